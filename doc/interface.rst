@@ -1,0 +1,324 @@
+..
+   ===========================================================================
+   interface.rst : ports, registers, ordering and resets of Udine-LUT
+   ===========================================================================
+
+=========================
+Udine-LUT interface
+=========================
+
+1 Overview
+==========
+
+Udine-LUT maps four RGB pixels per cycle of ``clk`` through a nonuniform 3D
+lattice with tetrahedral interpolation. Pixels enter and leave as a
+valid-qualified stream of 192 bits. The lattice and the axis tables are loaded
+through a 32-bit register port on its own clock ``reg_clk``. This document
+gives everything that is seen at the ports, in enough detail to verify the
+design from it. The arithmetic of the mapping is given in the specification,
+section 3.
+
+2 Ports
+=======
+
+2.1 Top level
+-------------
+
+The ports of ``udine_lut`` are listed in the next table. Every input except
+the clocks and resets is sampled on the rising edge of the clock named in the
+table, and every output changes only after that edge.
+
+================  =====  =====  =========  =========================================
+Port              Dir    Width  Clock      Function
+================  =====  =====  =========  =========================================
+clk               in     1      .          main clock, 1.0625 GHz
+rst_n             in     1      async      clk domain reset, active low
+pix_in_valid      in     1      clk        input beat valid
+pix_in_sof        in     1      clk        first beat of a frame
+pix_in_eol        in     1      clk        last beat of a line
+pix_in_data       in     192    clk        four pixels, pixel p in [48p+47:48p]
+pix_out_valid     out    1      clk        output beat valid
+pix_out_sof       out    1      clk        first beat of a frame
+pix_out_eol       out    1      clk        last beat of a line
+pix_out_data      out    192    clk        four mapped pixels, same layout
+reg_clk           in     1      .          register port clock, 200 MHz
+reg_rst_n         in     1      async      reg_clk domain reset, active low
+reg_req           in     1      reg_clk    access request (four-phase)
+reg_we            in     1      reg_clk    1 for a write
+reg_addr          in     6      reg_clk    word address
+reg_wdata         in     32     reg_clk    write data
+reg_ack           out    1      reg_clk    access acknowledge (four-phase)
+reg_rdata         out    32     reg_clk    read data, valid while reg_ack is high
+test_mode         in     1      static     test mode, clocks the reg_clk domain from clk
+scan_en           in     1      clk        scan shift enable
+scan_in           in     28     clk        scan chain inputs
+scan_out          out    28     clk        scan chain outputs
+mbist_mode        in     1      async      memory BIST request, static
+mbist_done        out    1      clk        memory BIST finished
+mbist_fail        out    1      clk        memory BIST found a fault
+================  =====  =====  =========  =========================================
+
+Each pixel holds red in bits [15:0], green in [31:16] and blue in [47:32].
+``mbist_mode`` and ``test_mode`` are static inputs. ``mbist_mode`` passes a
+two-flop synchronizer, so it may change at any time.
+
+2.2 Lane partition
+------------------
+
+The lane ``lut_lane`` maps one pixel per cycle. Its pins all lie on the edge
+that faces the spine. Every input and output is registered at the pin, except
+``test_mode``, ``scan_en`` and the scan chain ends.
+
+================  =====  =====  =================================================
+Port              Dir    Width  Function
+================  =====  =====  =================================================
+clk               in     1      main clock
+rst_n             in     1      synchronized clk domain reset, registered again
+pix_in_valid      in     1      input beat valid
+pix_in_sof        in     1      first beat of a frame
+pix_in_eol        in     1      last beat of a line
+pix_in_data       in     48     input pixel
+pix_out_valid     out    1      output beat valid, 12 cycles after the input
+pix_out_sof       out    1      first beat of a frame
+pix_out_eol       out    1      last beat of a line
+pix_out_data      out    48     mapped pixel
+dl_valid          in     1      table write, only on a beat whose valid is low
+dl_sel            in     2      table: 0 lattice, 1 breakpoints, 2 reciprocals
+dl_addr           in     12     entry, coded as the table pointer (section 4.3)
+dl_data           in     48     entry value, coded as in section 4.3
+bist_sel          in     1      SRAM inputs taken from the BIST register
+bist_ce           in     1      BIST chip enable
+bist_we           in     1      BIST write enable
+bist_addr         in     8      BIST word address
+bist_data         in     1      BIST background, written and expected on all 64 bits
+bist_cmp          in     1      compare the data of this read
+bist_clear        in     1      clear the fail flags
+bist_fail         out    16     sticky fail flag of each SRAM
+test_mode         in     1      clock gate test enable
+scan_en           in     1      scan shift enable
+scan_in           in     6      scan chain inputs
+scan_out          out    6      scan chain outputs
+================  =====  =====  =================================================
+
+A lane SRAM is numbered s = 2b + h, where b is the bank (section 3.2 of the
+specification) and h is address bit 8. Flag ``bist_fail[s]`` belongs to SRAM s.
+An operation presented at the BIST pins reaches the SRAM two cycles later, and
+its comparison reaches ``bist_fail`` at most six cycles after it was presented.
+
+2.3 Scan chain numbering
+------------------------
+
+Chain c of lane l is on ``scan_in[6l+c]`` and ``scan_out[6l+c]`` of the top,
+for c from 0 to 5. The top's own four chains are on bits 24 to 27. In the RTL
+every scan output is tied low. The chains are stitched after placement.
+
+3 Pixel stream
+==============
+
+3.1 Normal operation
+--------------------
+
+A beat is sampled on every rising edge of ``clk``. There is no back-pressure.
+A beat sampled at edge n appears on the outputs in the cycle after edge n+13,
+that is exactly L = 14 cycles later, with its ``sof``, ``eol`` and ``valid``
+unchanged. The latency is fixed and does not depend on the data, on table
+writes, on MBIST or on register traffic. ``pix_out_data`` holds no meaning in
+a beat whose ``pix_out_valid`` is low. ``sof`` and ``eol`` have no effect
+inside the design, and are carried for the downstream blocks.
+
+The full rate is four pixels per cycle, 4.25 Gpixel/s.
+
+3.2 Tables and beats
+--------------------
+
+Every table write is carried to the lanes in a beat whose ``pix_in_valid`` is
+low (a bubble), and travels down the pipeline with that beat. Every valid beat
+that is sampled after the bubble that carries a write sees the new entry, and
+every valid beat sampled before it sees the old one. A write is not split
+across lanes: all four lanes take it in the same bubble. A change of tables in
+the middle of a frame gives outputs that are well-formed but mixed from the
+old and the new tables. Section 3.4 of the specification states that every
+output lies between the smallest and the largest of the four lattice nodes that
+it uses, for any table contents.
+
+During MBIST (``mbist_mode`` high) the SRAMs are taken by the test, so
+``pix_out_data`` holds no meaning. Valid, ``sof`` and ``eol`` still follow the
+input with latency L. MBIST overwrites every lattice node, so the lattice must
+be loaded again afterwards.
+
+4 Register port
+===============
+
+4.1 Handshake
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The host sets ``reg_we``,
+``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four
+until ``reg_ack`` is high. The design raises ``reg_ack`` once the access is
+done, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``,
+and the design lowers ``reg_ack`` in the next cycle or later. A new access may
+start once ``reg_ack`` is low. Each access is carried into the ``clk`` domain,
+where the registers live, and takes about 14 ``reg_clk`` cycles from
+``reg_req`` to ``reg_ack``.
+
+Reads never wait for pixel traffic. A table write waits only when the posted
+write buffer is full (section 4.4).
+
+4.2 Register map
+----------------
+
+Addresses count 32-bit words. An address that the table does not list reads
+as zero, and a write to it is acknowledged and has no effect. Reserved bits
+read as zero.
+
+=======  ================  ======  ===========  =========================================
+Address  Name              Access  Reset        Fields
+=======  ================  ======  ===========  =========================================
+0x00     ID                RO      0x554C010F   [31:16] 0x554C, [15:8] version 1, [7:0] NODES
+0x01     CONTROL           RW      0x00000001   [0] auto_increment
+0x02     TABLE_POINTER     RW      0x00000000   [17:16] table, [11:0] entry (section 4.3)
+0x03     TABLE_DATA_LOW    RW      0x00000000   lattice node: [15:0] red, [31:16] green
+0x04     TABLE_DATA_HIGH   WO      .            write commits the entry (section 4.3); reads zero
+0x05     DOWNLOAD_STATUS   RO      0x00000000   [2:0] writes pending, [8] buffer full
+0x06     MBIST_STATUS      RO      0x00000000   [0] running, [1] done, [2] fail
+0x08     MBIST_FAIL_LOW    RO      0x00000000   fail flags of SRAMs 0 to 31
+0x09     MBIST_FAIL_HIGH   RO      0x00000000   fail flags of SRAMs 32 to 63
+=======  ================  ======  ===========  =========================================
+
+The ID's low byte gives NODES, the number of nodes per axis, which is 15 in
+this release. Fail flag bit n belongs to SRAM n mod 16 of lane n / 16
+(section 2.2).
+
+4.3 Table entries
+-----------------
+
+``TABLE_POINTER`` selects the table and the entry that the next commit writes.
+The entry field is coded as follows.
+
+===========  ======  =====================================  ==========================
+Table        Code    Entry field                            Range
+===========  ======  =====================================  ==========================
+lattice      0       [3:0] i (red), [7:4] j (green),        each index 0 to NODES-1
+                     [11:8] k (blue)
+breakpoints  1       [3:0] index n, [5:4] channel           n 0 to NODES-1, channel 0 to 2
+reciprocals  2       [3:0] interval n, [5:4] channel        n 0 to NODES-2, channel 0 to 2
+===========  ======  =====================================  ==========================
+
+Channel 0 is red, 1 green and 2 blue. A write to ``TABLE_DATA_HIGH`` commits
+one entry into the posted write buffer, with these values.
+
+===========  ==========================================================================
+Table        Entry value
+===========  ==========================================================================
+lattice      red and green from ``TABLE_DATA_LOW``, blue from ``TABLE_DATA_HIGH[15:0]``
+breakpoints  ``TABLE_DATA_HIGH[15:0]``, the breakpoint
+reciprocals  ``TABLE_DATA_HIGH[15:0]`` mantissa m, ``TABLE_DATA_HIGH[20:16]`` shift s
+===========  ==========================================================================
+
+If an index of the pointer is out of its range, or the table code is 3, the
+commit is acknowledged and dropped, and the pointer does not move. Otherwise,
+with ``auto_increment`` set, the pointer then moves to the next entry of the
+same table: i first, then j, then k for the lattice, and n first, then the
+channel, for the axis tables. From the last entry it returns to entry 0. Bits
+of the entry field outside the coded fields are written as zero by the move.
+
+A lattice load of NODES cubed nodes is therefore one write of
+``TABLE_POINTER`` followed by two writes for each node, in the order red
+fastest, which is the order of common cube files.
+
+4.4 Posted writes and status
+----------------------------
+
+The posted write buffer holds four entries. A commit is acknowledged as soon
+as it is in the buffer. If the buffer is full, the acknowledge waits until a
+bubble has taken the oldest entry. An entry leaves the buffer in the first
+bubble, one entry for each bubble, in the order of the commits.
+``DOWNLOAD_STATUS`` gives the number of entries still in the buffer, and the
+full flag. Writes and reads of the other registers never wait.
+
+4.5 Where requests meet
+-----------------------
+
+The following cases can meet on one address or resource. Each has a fixed
+outcome.
+
+===================================================  ============================================
+Case                                                 Outcome
+===================================================  ============================================
+Commit while the buffer is full                      acknowledge waits for a bubble
+Two commits in a row                                 applied in commit order, one bubble each
+Commit and a valid beat in the same cycle            beats sampled before the write's bubble see
+                                                     the old entry, later ones the new one
+``TABLE_POINTER`` written while entries are pending  entries already committed keep their address
+``TABLE_DATA_LOW`` written while a commit is pending the pending commit keeps its data
+Commit during MBIST                                  written to the SRAM input register and
+                                                     overridden by the test: the node is lost
+Read of ``DOWNLOAD_STATUS`` during a commit          counts the commit once it is acknowledged
+``mbist_mode`` raised while writes are pending       the buffer drains as usual; nodes are lost
+===================================================  ============================================
+
+5 Memory BIST
+=============
+
+While ``mbist_mode`` is low the test is idle and ``mbist_done`` and
+``mbist_fail`` are low. When the synchronized ``mbist_mode`` rises, the test
+clears the 64 fail flags and runs March C- on all 64 SRAMs at once, one
+operation per cycle over the 256 words: up w0; up r0, w1; up r1, w0; down r0,
+w1; down r1, w0; down r0. Every read compares all 64 bits. After the last
+comparison ``mbist_done`` rises and stays high, with ``mbist_fail`` high if
+any flag is set, until ``mbist_mode`` falls. The flags stay readable until the
+next test starts or ``rst_n`` is asserted. The test makes 2,560 operations and
+takes at most 2,600 cycles from the first rising edge of ``clk`` at which
+``mbist_mode`` is high to the rise of ``mbist_done``.
+
+6 Resets
+========
+
+6.1 Reset of the clk domain
+---------------------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. The clk domain leaves reset at the third rising edge of ``clk``
+after ``rst_n`` rises, or the fourth if ``rst_n`` changes within the setup
+time of an edge. While ``rst_n`` is low, and until then, no pixel beat is
+taken, ``pix_out_valid`` is low, and no register access is served. The first
+beat that is taken is the one sampled at that third edge.
+
+An assertion of ``rst_n`` alone:
+
+- clears the pixel pipeline, so ``pix_out_valid`` stays low until the first
+  beat taken after the reset has passed the latency L;
+- clears the registers, the breakpoint and reciprocal tables (to zero), the
+  posted write buffer and every write in flight, acknowledged or not;
+- leaves the lattice SRAMs unwritten, but the host must load the lattice and
+  both axis tables again, because writes already acknowledged may be lost;
+- stops MBIST and clears the fail flags;
+- does not disturb the register port handshake. An access already
+  acknowledged stays acknowledged, with ``reg_ack`` high until ``reg_req``
+  falls, and is not repeated. An access requested but not yet acknowledged is
+  served once the clk domain has left reset and then acknowledged. It is
+  served against the reset registers, and it may also have taken effect once
+  before the reset.
+
+6.2 Reset of the reg_clk domain
+-------------------------------
+
+``reg_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, so the reg_clk domain leaves reset at the third rising edge of
+``reg_clk`` after ``reg_rst_n`` rises. The host must hold ``reg_req`` low
+while ``reg_rst_n`` is low and until that edge. An assertion of
+``reg_rst_n`` alone:
+
+- lowers ``reg_ack`` and abandons an access in progress, which is never
+  acknowledged and may or may not have taken effect, so the host repeats it;
+- leaves the registers, tables, pixel stream and MBIST untouched.
+
+6.3 Minimum lengths
+-------------------
+
+Each reset must stay asserted for at least three ``reg_clk`` periods, which
+is 16 ``clk`` cycles, whether it is asserted alone or with the other. That is
+long enough for the other domain's two-flop synchronizer to see it, so the
+bridge abandons the access in flight on both sides. ``reg_ack`` never rises
+while either domain is in reset. In test mode the reg_clk domain runs from
+``clk``, and both resets follow ``clk``.

@@ -1,0 +1,296 @@
+..
+   ===========================================================================
+   specification.rst : Udine-LUT design specification
+   ===========================================================================
+
+===============================
+Udine-LUT design specification
+===============================
+
+1 Design
+========
+
+Udine-LUT is a four-lane 3D color lookup engine. It maps a stream of RGB
+pixels, 16 bits per channel, through a lattice of NODES nodes per axis placed
+at nonuniform breakpoints, with tetrahedral interpolation. Four identical lane
+partitions each map one pixel per cycle of ``clk`` at 1.0625 GHz (941.176 ps),
+so the block maps 4.25 Gpixel/s, enough for 8K video at 120 frames per
+second. The process is ASAP7.
+
+The top level ``udine_lut`` holds the pixel split and merge on a vertical
+spine, the download engine that writes every lane alike, a 32-bit register
+port on its own 200 MHz clock ``reg_clk``, and the memory BIST controller that
+tests all 64 SRAMs at once. The lane ``lut_lane`` is hardened once and placed
+four times as ``u_lane0`` to ``u_lane3``. Ports, registers, ordering and
+resets are specified in the interface document. This document gives the
+arithmetic, the structure, the floorplan and the clocking.
+
+The main figures are given in the next table.
+
+==========================  ==================  =====================================
+Item                        Value               Note
+==========================  ==================  =====================================
+Nodes per axis (NODES)      15                  13 to 16 keep 16 SRAMs per lane
+Lanes                       4                   one pixel per cycle each
+SRAMs                       64                  ``fakeram_256x64`` behind ``sram_256x64``
+Latency L                   14 cycles           input register, 12 lane stages, output
+Lane cells                  28,000 planned      section 10 gives the synthesized count
+Top cells                   12,000 planned      section 10 gives the synthesized count
+==========================  ==================  =====================================
+
+2 Data flow
+===========
+
+A beat of four pixels is registered at the bottom of the spine, in the top's
+input register. Pixel p goes to lane p, which maps it in twelve register
+stages. The four results meet in the top's output register at the top of the
+spine. Valid, ``sof`` and ``eol`` travel beside the data in every stage, so the
+latency is the same for every beat.
+
+The register file lives in the clk domain and is reached from ``reg_clk``
+through a bridge. A table write is committed into a posted write buffer of
+four entries. The download engine attaches the oldest entry to a bubble (a
+beat whose valid is low) at the top's input register, and the download bus
+then travels with that bubble through every stage to the lane tables and
+SRAMs. A write never meets a valid beat at a table or an SRAM, and beats keep
+their order relative to writes.
+
+3 Mapping
+=========
+
+3.1 Search
+----------
+
+For each channel c, with value x and breakpoints bp[0] to bp[NODES-1], the
+search computes ge[n] = (x >= bp[n]) for every n in parallel. The interval
+index is the largest n from 1 to NODES-2 for which ge[n] holds, or 0 if there
+is none. The full-scale flag is ge[NODES-1]. Breakpoints should be
+nondecreasing, but the result is defined for any contents.
+
+3.2 Fraction
+------------
+
+The interval n has a stored reciprocal with a 16-bit mantissa m[n] and a 5-bit
+shift s[n]. With the offset d = x - bp[n] as an unsigned 16-bit number, the
+fraction is
+
+   f = min(4095, (d * m[n]) >> s[n])
+
+computed on the full 32-bit product. If x < bp[n], f is 0. If the full-scale
+flag is set, f is 4096 whatever the offset. The fraction therefore lies in 0
+to 4096, and 4096 occurs only at full scale, where the last node is reached
+exactly.
+
+The host computes the reciprocal of an interval of width w = bp[n+1] - bp[n]
+as follows. For w > 0, s is the largest value from 0 to 31 for which
+round(2^(12+s) / w) is at most 65535, and m is that rounded value. For w = 0,
+m and s are 0. The reference model holds the same rule.
+
+3.3 Tetrahedron and weights
+---------------------------
+
+The base node of the cell is (i, j, k), the interval indices of red, green and
+blue, and the fractions are fr, fg and fb. The fractions are ordered to pick
+one of six tetrahedra. Each has four corners, given as offsets (di, dj, dk)
+from the base node, and four weights.
+
+==================  ========================================  ==============================================
+Order               Corners                                   Weights
+==================  ========================================  ==============================================
+fr >= fg >= fb      000, 100, 110, 111                        4096-fr, fr-fg, fg-fb, fb
+fr >= fb > fg       000, 100, 101, 111                        4096-fr, fr-fb, fb-fg, fg
+fb > fr >= fg       000, 001, 101, 111                        4096-fb, fb-fr, fr-fg, fg
+fg > fr >= fb       000, 010, 110, 111                        4096-fg, fg-fr, fr-fb, fb
+fg >= fb > fr       000, 010, 011, 111                        4096-fg, fg-fb, fb-fr, fr
+fb > fg > fr        000, 001, 011, 111                        4096-fb, fb-fg, fg-fr, fr
+==================  ========================================  ==============================================
+
+The weights are never negative and sum to 4096. Where fractions are equal, the
+corner between them has weight zero, so the choice of tetrahedron does not
+change the result.
+
+3.4 Interpolation
+-----------------
+
+Each output channel is
+
+   out = (w0 * N0 + w1 * N1 + w2 * N2 + w3 * N3 + 2048) >> 12
+
+where Nq is that channel's value at corner q. The sum fits in 29 bits and out
+in 16 bits. Because the weights are not negative and sum to 4096, out lies
+between the smallest and the largest of the four node values, for any table
+contents. A pixel that lies exactly on a node (x equal to a breakpoint in
+every channel, with nondecreasing breakpoints) returns that node's value.
+
+4 Lane
+======
+
+4.1 Pipeline
+------------
+
+The lane counts its registers from the input register (stage 1) to the
+output register (stage 12).
+
+=====  =================================================================
+Stage  Registered at the end of the stage
+=====  =================================================================
+1      pixel, valid, flags and download bus at the pins
+2      ge[n] for each channel, and x
+3      interval index, full flag, bp[n], m[n], s[n] and x
+4      offset d; SRAM addresses of the eight banks
+5      partial products of d * m; SRAM input registers
+6      fraction f (0 to 4096); the SRAM reads its word at this edge
+7      read data capture of all 16 SRAMs; fractions, base parity, half select
+8      four weights and the four corner nodes
+9      interpolation partial products
+10     products summed
+11     rounded result
+12     output register at the pins
+=====  =================================================================
+
+The download bus is registered at stage 1. A breakpoint or reciprocal write
+loads its table register at the end of stage 1. A lattice write goes on with
+its bubble to the SRAM input registers at stage 5.
+
+4.2 Lattice banks
+-----------------
+
+The lattice is split into eight banks by node-index parity, so that the eight
+corners of any cell lie in different banks. Node (i, j, k) lies in bank
+b = 4 i[0] + 2 j[0] + k[0], at address a = {i[3:1], j[3:1], k[3:1]} of 9 bits.
+Address bit 8 (i[3]) selects one of the bank's two SRAMs (the half h), and bits
+[7:0] are the SRAM word address. A word holds red in bits [15:0], green in
+[31:16] and blue in [47:32]; bits [63:48] are written zero and only MBIST
+reads them.
+
+For a cell with base (i, j, k), bank b = (pi, pj, pk) holds the corner whose
+offset in each axis is that axis's parity bit XOR the base's, and its address
+along axis i is (i >> 1) + (i[0] AND NOT pi), likewise for j and k. Every bank
+reads one word on every valid beat. Only the half that the address selects is
+enabled.
+
+4.3 SRAM interface
+------------------
+
+Every SRAM input (address, chip enable, write enable, write data) is driven by
+a register beside the macro through exactly one 2:1 mux. The mux's other input
+is the lane's BIST register, and its select is the static ``bist_sel``. The
+choice between a pixel read and a lattice write is made ahead of the register.
+Read data goes from ``rd_out`` straight into capture registers, which are
+clock-gated by the SRAM's chip enable, delayed one cycle, so no logic sits on
+their D pins. All 64 bits are captured. The half select of each bank is then
+applied in stage 8.
+
+4.4 Tables
+----------
+
+The breakpoints (3 x NODES x 16 bits) and the reciprocals (3 x (NODES-1) x 21
+bits) are registers, one clock gate for each entry, reset to zero. With zero
+tables every channel is at full scale, so the output is the last node's value,
+which is defined.
+
+4.5 BIST in the lane
+--------------------
+
+The BIST pins are registered at the pins and again in the BIST register beside
+the macros, which drives the SRAM muxes. The expected background and the
+compare strobe are delayed to meet the capture of the read data. Each SRAM's
+captured word is compared on all 64 bits with the background, and a mismatch
+sets that SRAM's sticky fail flag. ``bist_clear`` clears all 16 flags.
+
+5 Top
+=====
+
+5.1 Spine
+---------
+
+The input register takes all four pixels, valid, the flags and the download
+bus. The output register takes lane 0's valid and flags and all four lanes'
+data. The lanes' own valid and flags are equal to lane 0's.
+
+5.2 Register bridge
+-------------------
+
+The bridge carries an access from ``reg_clk`` to ``clk`` with a level request
+and a level acknowledge, each through a two-flop synchronizer. The address,
+write data and read data are held steady in registers while the level that
+qualifies them is high, so they cross without synchronizers.
+
+On the reg_clk side a request is issued when ``reg_req`` is high, the
+access's done flag is clear, the clk domain is out of reset (a synchronized
+copy of the clk domain's reset), and the synchronized acknowledge is low. The
+side latches the address and data, raises the request level, and waits for
+the synchronized acknowledge. It then takes the read data, sets the done flag,
+raises ``reg_ack``, and lowers the request level. The done flag and
+``reg_ack`` clear once ``reg_req`` is low. If the clk domain enters reset
+while the request level is high, the request is abandoned and issued again
+once the clk domain is out of reset. The done flag is reset only by the
+reg_clk domain's own reset, so an acknowledged access is never repeated.
+
+On the clk side a rising edge of the synchronized request starts the access.
+The edge detector's previous value resets to one, so a request level that was
+already high when the clk domain left reset is ignored until it has fallen
+and risen again. The access is done in one cycle, or waits while a commit
+finds the posted write buffer full. The read data is held, and the
+acknowledge level rises. It falls when the synchronized request falls.
+
+5.3 Download engine
+-------------------
+
+Commits enter a four-entry first-in first-out buffer. When the beat at the
+input register has valid low and the buffer is not empty, the oldest entry is
+attached to that beat as the download bus and leaves the buffer.
+
+5.4 MBIST controller
+--------------------
+
+The controller starts when the synchronized ``mbist_mode`` rises. It first
+pulses ``bist_clear``, then issues the six March C- elements on ``bist_ce``,
+``bist_we``, ``bist_addr`` and ``bist_data`` to all lanes at once, and waits
+for the last comparison before it raises ``mbist_done``. ``bist_sel`` is the
+synchronized ``mbist_mode``. ``mbist_fail`` is the OR of the 64 flags.
+
+5.5 Resets and test clock
+-------------------------
+
+Each reset has a synchronizer in its own domain, whose flops are the only ones
+with an asynchronous reset. All other flops take the synchronized reset
+synchronously. The lanes get the synchronized ``rst_n`` and register it once
+more, so the lanes leave reset one cycle after the top, in step with the
+first beat. With ``test_mode`` high a clock mux behind a wrapper clocks the
+reg_clk domain from ``clk``, so scan chains may mix both domains. The clock
+gates' test enables are driven by ``test_mode``.
+
+6 Clocks and modes
+==================
+
+The clocks and the modes are given in the next table.
+
+=====  =========  ==========================  =========  =======  ==========
+Mode   clk        reg_clk                     test_mode  scan_en  mbist_mode
+=====  =========  ==========================  =========  =======  ==========
+func   941.176 ps 5 ns, asynchronous to clk   0          0        0
+mbist  941.176 ps 5 ns, asynchronous to clk   0          0        1
+shift  10 ns      from clk through the mux    1          1        0
+=====  =========  ==========================  =========  =======  ==========
+
+7 Test
+======
+
+7.1 Memory BIST
+---------------
+
+March C- runs on all 64 SRAMs at once, 2,560 operations in about 2,600
+cycles, against the limit of 12,000. The kit's SRAM model writes the OR of the
+old and the new word, which would fail March C- at its first r0 after a w1.
+Every simulation of the project uses a behavioural ``fakeram_256x64`` of its
+own, with the kit model's pins, read timing and unknown-value behaviour, in
+which a write replaces the word. Sign-off is given the same model.
+
+7.2 Scan
+--------
+
+Flops become ASAP7 scan flops after the floorplan, and the chains are stitched
+by location after global placement: six chains in each lane and four at the
+top, each balanced within 10% at its level. Reset synchronizer flops are left
+off the chains. ``test_mode`` and ``scan_en`` reach the lanes unregistered.
