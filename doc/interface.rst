@@ -158,7 +158,7 @@ until ``reg_ack`` is high. The design raises ``reg_ack`` once the access is
 done, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``,
 and the design lowers ``reg_ack`` in the next cycle or later. A new access may
 start once ``reg_ack`` is low. Each access is carried into the ``clk`` domain,
-where the registers live, and takes about 14 ``reg_clk`` cycles from
+where the registers live, and takes about four ``reg_clk`` cycles from
 ``reg_req`` to ``reg_ack``.
 
 Reads never wait for pixel traffic. A table write waits only when the posted
@@ -267,7 +267,9 @@ operation per cycle over the 256 words: up w0; up r0, w1; up r1, w0; down r0,
 w1; down r1, w0; down r0. Every read compares all 64 bits. After the last
 comparison ``mbist_done`` rises and stays high, with ``mbist_fail`` high if
 any flag is set, until ``mbist_mode`` falls. The flags stay readable until the
-next test starts or ``rst_n`` is asserted. The test makes 2,560 operations and
+next test starts or ``rst_n`` is asserted. If ``mbist_mode`` is still high
+when the clk domain leaves reset, the test starts again. The test makes 2,560
+operations and
 takes at most 2,600 cycles from the first rising edge of ``clk`` at which
 ``mbist_mode`` is high to the rise of ``mbist_done``.
 

@@ -217,8 +217,11 @@ write data and read data are held steady in registers while the level that
 qualifies them is high, so they cross without synchronizers.
 
 On the reg_clk side a request is issued when ``reg_req`` is high, the
-access's done flag is clear, the clk domain is out of reset (a synchronized
-copy of the clk domain's reset), and the synchronized acknowledge is low. The
+access's done flag is clear, the clk domain is out of reset, and the
+synchronized acknowledge is low. The clk domain's reset reaches this side
+through a reset synchronizer of its own, which asserts at once and releases
+after two ``reg_clk`` edges, so no acknowledge can rise once the clk domain is
+in reset. The
 side latches the address and data, raises the request level, and waits for
 the synchronized acknowledge. It then takes the read data, sets the done flag,
 raises ``reg_ack``, and lowers the request level. The done flag and
