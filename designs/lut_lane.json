@@ -1,0 +1,70 @@
+{
+  "top": "lut_lane",
+  "files": [
+    "rtl/common/udine_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/lane/lut_search.sv",
+    "rtl/lane/lut_fraction.sv",
+    "rtl/lane/lut_corner.sv",
+    "rtl/lane/lut_interp.sv",
+    "rtl/lane/lut_tables.sv",
+    "rtl/lane/lut_bank.sv",
+    "rtl/lane/lut_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "udine_lut_tb",
+    "files": [
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/clock_mux.sv",
+      "rtl/top/reg_bridge_host.sv",
+      "rtl/top/reg_bridge_core.sv",
+      "rtl/top/reg_file.sv",
+      "rtl/top/download_engine.sv",
+      "rtl/top/mbist_controller.sv",
+      "rtl/top/udine_lut.sv",
+      "tb/udine_lut_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lut_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lut_lane/config.mk",
+    "sdc": [
+      "constraints/lut_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
