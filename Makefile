@@ -1,0 +1,195 @@
+# ============================================================================
+# Makefile : synthesis, layout and views of the lane and the top
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+
+BUILD := build
+LANE  := $(BUILD)/lut_lane
+TOP   := $(BUILD)/udine_lut
+
+design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+.PHONY: all lane lane-synth lane-floorplan lane-global-place lane-place lane-timing lane-abstract \
+        top-synth top-place ci-flow ci-proof FORCE
+
+all: lane top-place
+
+lane: lane-place lane-timing lane-abstract
+
+# ----------------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------------
+
+# A stage is rebuilt when the content of its inputs changes, whatever their
+# dates. Each stage depends on a list of its inputs' hashes, which is written
+# again only when one of them changes.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+# ============================================================================
+# Lane partition
+# ============================================================================
+
+LANE_RTL    := $(call design_files,designs/lut_lane.json)
+LANE_SDC    ?= constraints/lut_lane.sdc
+LANE_CONFIG := flow/lut_lane/config.mk
+LANE_WORK   := $(LANE)/work
+LANE_RESULT := $(LANE_WORK)/results/asap7/lut_lane/base
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+lane-synth: $(LANE)/synth/lut_lane.v
+
+$(LANE)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk)
+
+$(LANE)/synth/lut_lane.v: $(LANE)/synth/inputs.sha
+	$(call synthesize,lut_lane,$(LANE_RTL),$(LANE_SDC),$(LANE)/synth,)
+	cp $(LANE_SDC) $(LANE)/synth/lut_lane.sdc
+	@grep -h 'FLOW-040' $(LANE)/synth/synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan: die, pins, macros, channels, scan flops, taps and grid
+# ----------------------------------------------------------------------------
+
+LANE_FLOORPLAN_INPUTS := $(LANE_CONFIG) \
+                         $(addprefix flow/lut_lane/,pins.tcl macros.tcl channels.tcl tapcell.tcl pdn.tcl) \
+                         $(wildcard flow/scan/swap.tcl) tools/flow.mk
+
+lane-floorplan: $(LANE)/lut_lane_floorplan.def
+
+$(LANE)/floorplan.sha: $(LANE)/synth/lut_lane.v FORCE
+	$(call hash_inputs,$< $(LANE)/synth/lut_lane.sdc $(LANE_FLOORPLAN_INPUTS))
+
+$(LANE)/lut_lane_floorplan.def: $(LANE)/floorplan.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-yosys do-1_synth do-floorplan)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=2_def STAGE_DB=2_floorplan.odb STAGE_DEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Global placement, with the scan chains stitched by location
+# ----------------------------------------------------------------------------
+
+LANE_GLOBAL_PLACE_INPUTS := $(LANE_CONFIG) $(wildcard flow/scan/stitch.tcl) flow/common/test_inputs_low.tcl
+
+lane-global-place: $(LANE)/lut_lane_global_place.def
+
+$(LANE)/global_place.sha: $(LANE)/lut_lane_floorplan.def FORCE
+	$(call hash_inputs,$< $(LANE_GLOBAL_PLACE_INPUTS))
+
+$(LANE)/lut_lane_global_place.def: $(LANE)/global_place.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=3_3_def STAGE_DB=3_3_place_gp.odb STAGE_DEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+
+lane-place: $(LANE)/lut_lane_place.def
+
+$(LANE)/place.sha: $(LANE)/lut_lane_global_place.def FORCE
+	$(call hash_inputs,$< $(LANE_CONFIG) flow/common/place_repair.tcl)
+
+$(LANE)/lut_lane_place.def: $(LANE)/place.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=3_def STAGE_DB=3_place.odb STAGE_DEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Timing of the placed lane in each mode at the slow corner
+# ----------------------------------------------------------------------------
+
+LANE_MODES := func mbist
+
+lane-timing: $(LANE)/timing/summary.txt
+
+$(LANE)/timing/summary.txt: $(foreach mode,$(LANE_MODES),$(LANE)/timing/$(mode)_slow.txt)
+	cat $^ > $@
+	@cat $@
+
+$(LANE)/timing/%_slow.txt: $(LANE)/lut_lane_place.def flow/common/timing.tcl $(LANE_SDC)
+	@mkdir -p $(@D)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/timing.tcl) \
+	    RUN_LOG_NAME_STEM=timing_$* CORNERS=slow STAGE_DB=3_place.odb \
+	    TIMING_SDC=$(abspath $(LANE_SDC)) TIMING_MODE=$* TIMING_REPORT=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Abstract for the top: LEF, and Liberty from one session a corner
+# ----------------------------------------------------------------------------
+
+lane-abstract: $(addprefix $(LANE)/abstract/,lut_lane.lef lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib)
+
+view_corner = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typ,$(1))))
+
+$(LANE)/abstract/lut_lane_%.lib: $(LANE)/lut_lane_place.def flow/common/abstract.tcl $(LANE_SDC)
+	@mkdir -p $(@D)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=3_place.odb \
+	    VIEW_SDC=$(abspath $(LANE_SDC)) VIEW_LIB=$(abspath $@))
+
+$(LANE)/abstract/lut_lane.lef: $(LANE)/lut_lane_place.def flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=3_place.odb VIEW_LEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Continuous integration: flow to global placement, checks and proof
+# ----------------------------------------------------------------------------
+
+ci-flow: $(addprefix ci-checks-,$(LANE_MODES)) ci-proof
+
+ci-checks-%: $(LANE)/lut_lane_global_place.def
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/checks.tcl) \
+	    RUN_LOG_NAME_STEM=checks_$* STAGE_DB=3_3_place_gp.odb CHECK_SDC=$(abspath $(LANE_SDC)) \
+	    CHECK_MODE=$*)
+
+ci-proof: $(LANE)/lut_lane_global_place.def
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/proof_netlist.tcl) \
+	    RUN_LOG_NAME_STEM=proof_netlist STAGE_DB=3_3_place_gp.odb \
+	    PROOF_NETLIST=$(abspath $(LANE)/proof_netlist.v))
+	$(call prove,lut_lane,$(LANE_RTL),$(LANE)/proof_netlist.v,$(LANE)/synth/stages,$(LANE)/proof)
+
+# ============================================================================
+# Top level, with the lane as a black box
+# ============================================================================
+
+TOP_RTL    := $(call design_files,designs/udine_lut.json)
+TOP_SDC    ?= constraints/udine_lut.sdc
+TOP_CONFIG := flow/udine_lut/config.mk
+TOP_WORK   := $(TOP)/work
+TOP_RESULT := $(TOP_WORK)/results/asap7/udine_lut/base
+
+top-synth: $(TOP)/synth/udine_lut.v
+
+$(TOP)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk)
+
+$(TOP)/synth/udine_lut.v: $(TOP)/synth/inputs.sha
+	$(call synthesize,udine_lut,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,lut_lane)
+	cp $(TOP_SDC) $(TOP)/synth/udine_lut.sdc
+	@grep -h 'FLOW-040' $(TOP)/synth/synth.log
+
+top-place: $(TOP)/udine_lut_place.def
+
+$(TOP)/place.sha: $(TOP)/synth/udine_lut.v lane-abstract FORCE
+	$(call hash_inputs,$< $(TOP)/synth/udine_lut.sdc $(wildcard $(LANE)/abstract/*) \
+	    $(wildcard flow/udine_lut/*) $(wildcard flow/scan/*.tcl) tools/flow.mk)
+
+$(TOP)/udine_lut_place.def: $(TOP)/place.sha
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),do-yosys do-1_synth do-floorplan do-place)
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=3_def STAGE_DB=3_place.odb STAGE_DEF=$(abspath $@))
+
+FORCE:
