@@ -33,14 +33,14 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT), \
 
 # DFFHQx4 has no scan twin, and scan cells and clock gates come later or
 # from the RTL
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*
 
-# $(call synthesize,TOP,FILES,SDC,OUT_DIR,BLACK_BOXES)
+# $(call synthesize,TOP,FILES,SDC,OUT_DIR,BLACK_BOXES,BOX_LIBS)
 define synthesize
 	@mkdir -p $(4)
 	env TMPDIR=/tmp SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
 	    SYNTH_SDC_DIR='$(SIGNOFF_DIR)' SYNTH_OUT='$(4)' SYNTH_BLACKBOX='$(5)' \
-	    SYNTH_LIBS='$(strip $(SYNTH_LIBS))' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	    SYNTH_LIBS='$(strip $(SYNTH_LIBS) $(6))' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	    SYNTH_THREADS=$(THREADS) \
 	    $(PIN) $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 \
 	  || { tail -30 $(4)/synth.log; exit 1; }
