@@ -173,11 +173,12 @@ TOP_RESULT := $(TOP_WORK)/results/asap7/udine_lut/base
 
 top-synth: $(TOP)/synth/udine_lut.v
 
-$(TOP)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk)
+# The lanes are timed by their slow view
+$(TOP)/synth/inputs.sha: $(LANE)/abstract/lut_lane_ss.lib FORCE
+	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) $< tools/synth.tcl tools/flow.mk)
 
 $(TOP)/synth/udine_lut.v: $(TOP)/synth/inputs.sha
-	$(call synthesize,udine_lut,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,lut_lane)
+	$(call synthesize,udine_lut,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,lut_lane,$(LANE)/abstract/lut_lane_ss.lib)
 	cp $(TOP_SDC) $(TOP)/synth/udine_lut.sdc
 	@grep -h 'FLOW-040' $(TOP)/synth/synth.log
 
