@@ -174,25 +174,26 @@ while {[llength $pending] > 0} {
   }
 }
 
-# A flop has a reset when a reset net enters the two logic levels ahead of D
+# A flop has a synchronous reset when a reset net, behind any buffers, is
+# its D input or an input of the gate that drives D. Enables and other
+# deeper logic do not count, because they leave the flop unknown.
 proc scan_has_reset {inst} {
   set net [scan_source_net [[$inst findITerm D] getNet]]
-  set level [list $net]
-  for {set depth 0} {$depth <= 2} {incr depth} {
-    set next {}
-    foreach net $level {
-      if {[info exists ::scan_reset_net($net)]} {
-        return 1
-      }
-      set driver [scan_driver $net]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm CLK] ne "NULL"} {
-        continue
-      }
-      foreach input [scan_input_nets [$driver getInst]] {
-        lappend next [scan_source_net $input]
-      }
+  if {[info exists ::scan_reset_net($net)]} {
+    return 1
+  }
+  set driver [scan_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential]} {
+    return 0
+  }
+  foreach input [scan_input_nets [$driver getInst]] {
+    if {[info exists ::scan_reset_net([scan_source_net $input])]} {
+      return 1
     }
-    set level $next
   }
   return 0
 }
