@@ -4,7 +4,7 @@
 #
 # Run in the layout tool, from the project's root:
 #   CHECK_CONFIG=flow/lut_lane/config.mk CHECK_LAYOUT=PLACED.odb|PLACED.def \
-#     openroad -exit checks/check_floorplan.tcl
+#     LAYOUT_TOOL -exit checks/check_floorplan.tcl
 # CHECK_STAGE=floorplan checks a layout whose chains are not stitched yet,
 # and CHECK_CHAINS names the chain file where the settings do not.
 
