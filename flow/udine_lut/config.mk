@@ -1,0 +1,110 @@
+# ============================================================================
+# config.mk : layout settings of the top level
+# ============================================================================
+
+TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(TOP_FLOW)/../..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+SCAN_FLOW   := $(PROJECT_DIR)/flow/scan
+export COMMON_FLOW := $(PROJECT_DIR)/flow/common
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME         = udine_lut
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/udine_lut/synth/udine_lut.v
+export SDC_FILE            = $(BUILD_DIR)/udine_lut/synth/udine_lut.sdc
+
+# Flip-flops and clock buffers take the first flavour
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# DFFHQx4 has no scan twin; scan flops and clock gates may be resized
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------------
+# Lane abstract and corners
+# ----------------------------------------------------------------------------
+
+LANE_ABSTRACT ?= $(BUILD_DIR)/lut_lane/abstract
+LANE_LEF      := $(LANE_ABSTRACT)/lut_lane.lef
+
+export ADDITIONAL_LEFS = $(LANE_LEF)
+export ADDITIONAL_LIBS = $(LANE_ABSTRACT)/lut_lane_ss.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_ABSTRACT)/lut_lane_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_ABSTRACT)/lut_lane_ff.lib
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(LANE_ABSTRACT)/lut_lane_tt.lib
+export CORNER         = WC
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Four rows of margin all round; a spine of about 40 um between the lane
+# columns; the clock strip under the lower lanes and the channel between the
+# lane rows each at most 12 um. outline.tcl snaps them to the site and row
+# grid and sizes the die from the lane LEF.
+export TOP_CORE_MARGIN  = 1.08
+export TOP_SPINE_WIDTH  = 40.0
+export TOP_CLOCK_STRIP  = 12.0
+export TOP_LANE_CHANNEL = 12.0
+
+ifneq ($(wildcard $(LANE_LEF)),)
+DIE_AREA  := $(shell tclsh $(TOP_FLOW)/outline.tcl die $(LANE_LEF))
+CORE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl core $(LANE_LEF))
+endif
+export DIE_AREA
+export CORE_AREA
+
+# Rows stop 2 um short of a lane, which keeps cells off its pins
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export MACRO_PLACE_HALO  = 2.0 2.0
+
+export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/lanes.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The top's own four chains use scan_in and scan_out bits 24 to 27; bits 0 to
+# 23 pass through the lanes as the RTL connects them
+export POST_FLOORPLAN_TCL    = $(SCAN_FLOW)/swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCAN_FLOW)/stitch.tcl
+export SCAN_CHAIN_COUNT      = 4
+export SCAN_CHAIN_FIRST_BIT  = 24
+export SCAN_CHAIN_FILE       = $(BUILD_DIR)/udine_lut/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.45
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT   = 100
+
+# Placement times the functional period with the test inputs low, and the
+# placed top gets the same setup repair as the lane
+export PRE_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/test_inputs_low.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry only power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
