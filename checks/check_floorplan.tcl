@@ -198,35 +198,48 @@ if {$design eq "lut_lane"} {
 # Macro keep-outs
 # ============================================================================
 
-# Rows and cells stay out of each macro's outline grown by the row halo
+# Rows stay out of each macro's outline grown by the row halo, and so do
+# cells once they are legalized; globally placed cells are not yet on rows
+set row_heights [dict create]
+foreach row [$block getRows] {
+  dict set row_heights [lindex [$row getOrigin] 1] 1
+}
+set legalized 1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]
+      && ![dict exists $row_heights [[$inst getBBox] yMin]]} {
+    set legalized 0
+    break
+  }
+}
+
 set halo_x [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_X]]
 set halo_y [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_Y]]
 set intrusions 0
 foreach macro $macros {
   set box [$macro getBBox]
-  set keep_out [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-                     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  lassign $keep_out low_x low_y high_x high_y
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box xMin] < $high_x && [$row_box xMax] > $low_x
-        && [$row_box yMin] < $high_y && [$row_box yMax] > $low_y} {
-      incr intrusions
+  set low_x  [expr {[$box xMin] - $halo_x}]
+  set low_y  [expr {[$box yMin] - $halo_y}]
+  set high_x [expr {[$box xMax] + $halo_x}]
+  set high_y [expr {[$box yMax] + $halo_y}]
+  set boxes [lmap row [$block getRows] {$row getBBox}]
+  if {$legalized} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK" && [$inst isPlaced]} {
+        lappend boxes [$inst getBBox]
+      }
     }
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} {
-      continue
-    }
-    set inst_box [$inst getBBox]
-    if {[$inst_box xMin] < $high_x && [$inst_box xMax] > $low_x
-        && [$inst_box yMin] < $high_y && [$inst_box yMax] > $low_y} {
+  foreach other $boxes {
+    if {[$other xMin] < $high_x && [$other xMax] > $low_x
+        && [$other yMin] < $high_y && [$other yMax] > $low_y} {
       incr intrusions
     }
   }
 }
-result keep-outs [format "halo %s x %s um, %d rows or cells inside" \
-  [dict get $settings MACRO_ROWS_HALO_X] [dict get $settings MACRO_ROWS_HALO_Y] $intrusions] \
+result keep-outs [format "halo %s x %s um, %d rows%s inside" \
+  [dict get $settings MACRO_ROWS_HALO_X] [dict get $settings MACRO_ROWS_HALO_Y] $intrusions \
+  [expr {$legalized ? " or cells" : " (cells not legalized)"}]] \
   [expr {[llength $macros] > 0 && $intrusions == 0}]
 
 # ============================================================================
