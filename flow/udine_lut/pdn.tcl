@@ -31,8 +31,8 @@ add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch 8.0 -offse
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0 -offset 2.0
 
 # The stock via arrays put V6 cuts 34 nm apart, under the 45 nm that the
-# rule deck asks for, and V8 arrays break its spacing as well, so both get
-# a wider cut pitch
+# rule deck asks for, and V8 arrays at the stock pitch fail the sign-off
+# check of the GDS wires, so both get a wider cut pitch
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
