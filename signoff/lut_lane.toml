@@ -19,6 +19,26 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ============================================================================
+# Clocks and pins
+# ============================================================================
+
+# Capture runs on the shift clock
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Every pin is registered: inputs may arrive at 60% of the period and
+# outputs must leave by 30% (budgets document, section 1)
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 70.0]
+driver     = "BUFx4f_ASAP7_75t_R"
+load_ff    = 8
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -2,7 +2,7 @@
 # udine_lut.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/udine_lut.limits.toml"
+include  = ["signoff/udine_lut.limits.toml", "signoff/udine_lut.sources.toml"]
 design   = "designs/udine_lut.json"
 patience = 3
 
@@ -24,6 +24,57 @@ name = "lut_lane"
 lef  = "build/lut_lane/abstract/lut_lane.lef"
 gds  = "build/lut_lane/final/lut_lane.gds"
 lib  = { slow = "build/lut_lane/abstract/lut_lane_ss.lib", typical = "build/lut_lane/abstract/lut_lane_tt.lib", fast = "build/lut_lane/abstract/lut_lane_ff.lib" }
+
+# ============================================================================
+# Clocks and ports
+# ============================================================================
+
+# Capture runs on the shift clock, and the register domain follows clk
+# through the test clock mux in shift and capture
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "reg_clk"
+modes          = ["shift", "capture"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4f_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name     = "pix_in_*"
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "pix_out_*"
+output_ns = [0.0, 0.470]
+load_ff   = 12
+
+[[timing.port]]
+name      = "reg_*"
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Tester pins, budgets document section 3
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name      = "test_mode"
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name       = "mbist_*"
+output_pct = [0.0, 30.0]
 
 # ============================================================================
 # Modes
@@ -62,6 +113,16 @@ reason = "memory BIST request from the tester, static but asynchronous to clk"
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge_host.request", "u_bridge_core.acknowledge"]
+reason = "level request and acknowledge of the register bridge, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_host.request_write", "u_bridge_host.request_address", "u_bridge_host.request_wdata", "u_bridge_core.response_data"]
+reason = "held steady while the request or acknowledge level that qualifies them is high"
 
 # ============================================================================
 # Test logic added after synthesis
