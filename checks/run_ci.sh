@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_ci.sh : integration checks of every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# One step: name, then the command; its log goes to build/ci/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  $((SECONDS - start)) s"
+    tail -25 "$OUT/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Function: lock, design description and testbench at both levels
+step lane_bench signoff run signoff/lut_lane.toml --only lock,design,bench --out "$OUT/lane_bench"
+step top_bench  signoff run signoff/udine_lut.toml --only lock,design,bench,mutants --out "$OUT/top_bench"
+step model      python3 model/lut_model.py --self-test
+
+# Lane flow through global placement, its checks and the equivalence proof
+step lane_flow  make ci-flow
+
+# Constraints and taps before routing
+step lane_early signoff run signoff/lut_lane.toml --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early"
+step top_synth  make top-synth
+step top_early  signoff run signoff/udine_lut.toml --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early"
+
+# Floorplan, scan and threshold targets of the placed lane
+step floorplan  make ci-floorplan
+step slvt       python3 checks/slvt_share.py build/lut_lane/synth/lut_lane.v
+
+echo "${#failures[@]} failing steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
