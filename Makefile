@@ -8,6 +8,7 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+-include tools/sim.mk
 
 BUILD := build
 LANE  := $(BUILD)/lut_lane
