@@ -275,7 +275,13 @@ Mode   clk        reg_clk                     test_mode  scan_en  mbist_mode
 func   941.176 ps 5 ns, asynchronous to clk   0          0        0
 mbist  941.176 ps 5 ns, asynchronous to clk   0          0        1
 shift  10 ns      from clk through the mux    1          1        0
+cap.   10 ns      from clk through the mux    1          0        0
 =====  =========  ==========================  =========  =======  ==========
+
+Capture (cap.) applies one functional clock edge between two shifts. It is
+timed as a mode of its own because only there are the bridge's request flop
+and the first flop of its synchronizer clocked from one clock, over different
+trees, so that the path between them needs a hold check.
 
 7 Test
 ======
@@ -297,3 +303,114 @@ Flops become ASAP7 scan flops after the floorplan, and the chains are stitched
 by location after global placement: six chains in each lane and four at the
 top, each balanced within 10% at its level. Reset synchronizer flops are left
 off the chains. ``test_mode`` and ``scan_en`` reach the lanes unregistered.
+
+8 Floorplan
+===========
+
+8.1 Lane
+--------
+
+The lane is drawn as the left-hand lane, with the spine on its east edge,
+where every pin lies. Its 16 SRAMs (16.72 x 42.0 um each) stand in four
+columns of four, so a column is 168.0 um tall. The columns and bank channels
+are given in the next table, from the west edge inwards. Lattice SRAM s = 2b +
+h lies in column s / 4, row s mod 4 from the bottom, so each channel serves
+four whole banks.
+
+======  =======  ===========  ================  =====================
+Column  Banks    Orientation  Pins face         x of the left edge
+======  =======  ===========  ================  =====================
+1       0, 1     MY           east              1.08 um
+2       2, 3     R0           west              29.80 um
+3       4, 5     MY           east              46.52 um
+4       6, 7     R0           west              75.24 um
+======  =======  ===========  ================  =====================
+
+The bank channels lie at x = 17.80 to 29.80 um and 63.24 to 75.24 um, 12 um
+wide each. They hold the SRAM input registers, the BIST muxes and registers,
+the capture registers and their clock gates, in placement regions found by
+their connection to the macros. Four columns and two channels take 90.88 um,
+which leaves a logic region 81.92 um wide up to the east edge.
+
+The SRAMs take 11,236 um2 and the placed cells about 4,000 um2. At the 52%
+utilization of the plan that needs 29,300 um2, a side of about 171 um, and
+the side must also clear a 168 um column with its halo. The core is
+therefore 172.8 um square (640 rows of 0.27 um and 3,200 sites of 0.054 um),
+and the die adds 1.08 um on each side, 174.96 um square. The placed lane fills
+51.4% of its core.
+
+The pins lie on the east edge on M4, in the order given in the next table,
+from the bottom. The right-hand lanes are the same block mirrored (MY), which
+keeps every pin's height, so facing pins line up across the spine.
+
+===================================================  ==================
+Pins                                                 Height
+===================================================  ==================
+``pix_in_*``                                         5.2 to 43.8 um
+``dl_*``                                             45.5 to 80.5 um
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``   82.2 to 86.6 um
+``clk``                                              87.5 um
+``scan_out``                                         88.3 to 92.8 um
+``bist_*``                                           94.5 to 110.2 um
+``pix_out_*``                                        112.0 to 169.7 um
+===================================================  ==================
+
+8.2 Top
+-------
+
+The die is 392.04 x 372.60 um, derived from the lane's size. Lanes 0 and 1
+stack on the left of a spine 39.96 um wide, lanes 2 and 3 on the right,
+mirrored. A strip 10.80 um high along the bottom carries the clock trunk from
+the corner to the spine, and a channel 10.80 um high between the lanes of
+each side carries the register port and the test signals from the left edge to
+the spine. Lanes are placed on the row grid and on the M4 track grid, so their
+pins meet the top's tracks. The top's pins are given in the next table.
+
+========================================================  ============================
+Pins                                                      Edge
+========================================================  ============================
+``clk``                                                   bottom, at the left corner
+``rst_n``                                                 left, near the bottom
+``pix_in_*``                                              bottom, centred on the spine
+``pix_out_*``                                             top, centred on the spine
+``reg_*``, ``test_mode``, ``scan_*``, ``mbist_*``         left
+========================================================  ============================
+
+The right edge carries no pins. Lanes route on M1 to M6 and the top on M1 to
+M7, and M8 and M9 carry power.
+
+9 Clock and power
+=================
+
+The clock enters at the bottom-left corner and runs along the bottom strip to
+the foot of the spine, then up the spine, with matched taps to the four lane
+clock pins. Insertion is at most 595 ps from the corner pin to any register or
+SRAM clock pin, and skew at most 100 ps over both levels. The SRAM clock pins
+hang on the register tree about 40 ps ahead of their input registers. The
+budgets document gives the split between the levels.
+
+Each lane has M1 rails and M5 and M6 straps that cross the SRAMs' M4 supply
+stripes, with its supply pins on M6. The top has an M8 and M9 mesh over the
+whole die, joined to the lanes' M6 pins through M7. The top is fed at bump
+sites 50 um apart on each rail, each as several points on the M9 straps under
+a 16 um pad. The static drop is shared as 0.7% in a lane and 2.3% at the top,
+with 3.5 mW for each SRAM.
+
+10 Size
+=======
+
+The synthesized sizes are given in the next table. They come from the first
+synthesis of each level with registers kept, at NODES = 15.
+
+=====================  ===========  ===============  ============================
+Level                  Planned      Synthesized      Placed (with scan and taps)
+=====================  ===========  ===============  ============================
+lut_lane               28,000       20,734           23,393 cells, 4,772 taps
+udine_lut (own)        12,000       2,100            7,384 instances
+Whole block            124,000      85,036           about 101,000
+=====================  ===========  ===============  ============================
+
+The lane's datapath takes about 13,600 cells, of which the interpolator takes
+6,150. The top holds only the spine registers, the register port, the
+download buffer and the MBIST controller, so it is far below its estimate. No
+logic is added to reach a size.
