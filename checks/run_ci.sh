@@ -45,6 +45,10 @@ step top_early  signoff run signoff/udine_lut.toml --early build/udine_lut/synth
 step floorplan  make ci-floorplan
 step slvt       python3 checks/slvt_share.py build/lut_lane/synth/lut_lane.v
 
+# SRAM input muxes and read capture of the globally placed lane
+step sram_rule  make check-sram-rule OWN=$OUT/owncheck CHECK_LANE_NETLIST=$OUT/owncheck/netlist/lut_lane.v \
+                  CHECK_LANE_DB=build/lut_lane/work/results/asap7/lut_lane/base/3_3_place_gp.odb
+
 echo "${#failures[@]} failing steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
