@@ -1,0 +1,184 @@
+# ============================================================================
+# sim.mk : command lines of the netlist simulations and own checks
+# ============================================================================
+
+.PHONY: check-own check-scan check-mbist check-xprop check-sram-rule check-clock check-flat
+
+check-own: check-scan check-mbist check-xprop check-sram-rule check-clock check-flat
+
+# ----------------------------------------------------------------------------
+# Tools and folders
+# ----------------------------------------------------------------------------
+
+SIM_EXE        := poppy
+SIM_FLAGS      := -nospecify --threads $(THREADS)
+CHECK_SIM_ARGS ?=
+
+OWN             := build/owncheck
+OWN_LANE_RESULT := build/lut_lane/work/results/asap7/lut_lane/base
+OWN_TOP_RESULT  := build/udine_lut/work/results/asap7/udine_lut/base
+
+KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_MODEL  := tb/models/fakeram_256x64.sv
+
+# ----------------------------------------------------------------------------
+# Inputs: the final views where they exist, else the latest stage
+# ----------------------------------------------------------------------------
+
+latest_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+
+CHECK_LANE_DB      ?= $(call latest_stage,$(OWN_LANE_RESULT))
+CHECK_TOP_DB       ?= $(call latest_stage,$(OWN_TOP_RESULT))
+CHECK_LANE_NETLIST ?= $(firstword $(wildcard build/lut_lane/final/lut_lane.v $(OWN_LANE_RESULT)/6_final.v) $(OWN)/netlist/lut_lane.v)
+CHECK_TOP_NETLIST  ?= $(firstword $(wildcard build/udine_lut/final/udine_lut.v $(OWN_TOP_RESULT)/6_final.v) $(OWN)/netlist/udine_lut.v)
+CHECK_LANE_SPEF    ?= $(firstword $(wildcard build/lut_lane/final/lut_lane.spef $(OWN_LANE_RESULT)/6_final.spef))
+CHECK_TOP_SPEF     ?= $(firstword $(wildcard build/udine_lut/final/udine_lut.spef $(OWN_TOP_RESULT)/6_final.spef))
+CHECK_LANE_CHAINS  ?= $(firstword $(wildcard $(OWN_LANE_RESULT)/scan_chains.txt))
+CHECK_TOP_CHAINS   ?= $(firstword $(wildcard build/udine_lut/scan_chains.txt $(OWN_TOP_RESULT)/scan_chains.txt))
+
+# $(call require,VARIABLE) stops unless the variable names a readable file
+define require
+	@test -n "$($(1))" -a -r "$($(1))" || { echo "$(1) names no readable file: '$($(1))'"; exit 1; }
+endef
+
+# Written on every run, so that a change of stage is never missed
+$(OWN)/netlist/lut_lane.v: FORCE
+	$(call require,CHECK_LANE_DB)
+	@mkdir -p $(@D)
+	$(call layout_script,checks/write_netlist.tcl,$@.log,NETLIST_DB=$(CHECK_LANE_DB) NETLIST_OUT=$@)
+
+$(OWN)/netlist/udine_lut.v: FORCE
+	$(call require,CHECK_TOP_DB)
+	@mkdir -p $(@D)
+	$(call layout_script,checks/write_netlist.tcl,$@.log,NETLIST_DB=$(CHECK_TOP_DB) NETLIST_OUT=$@)
+
+# ============================================================================
+# Netlist simulations
+# ============================================================================
+
+# The kit models are RVT only, so LVT and SLVT cells are wrappers of them
+CELL_MODELS := $(addprefix $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                 asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+$(OWN)/cells/cells.f: checks/cell_flavours.py
+	@mkdir -p $(@D)
+	python3 checks/cell_flavours.py $(CELL_MODELS) -o $(OWN)/cells/flavours.v
+	printf -- '-v %s\n' $(CELL_MODELS) $(OWN)/cells/flavours.v > $@
+
+NETLIST_INPUTS = $(OWN)/cells/cells.f $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+
+# $(call simulate,TESTBENCH,LOG,PLUSARGS)
+define simulate
+	@mkdir -p $(dir $(2))
+	$(PIN) $(SIM_EXE) sim -f $(OWN)/cells/cells.f $(SRAM_MODEL) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) \
+	    tb/netlist/$(1).sv --top $(1) $(SIM_FLAGS) $(3) $(CHECK_SIM_ARGS) > $(2) 2>&1 \
+	  || { grep -v '^\s*$$' $(2) | tail -40; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+check-scan: $(NETLIST_INPUTS)
+	$(call require,CHECK_LANE_CHAINS)
+	$(call require,CHECK_TOP_CHAINS)
+	@mkdir -p $(OWN)/scan
+	python3 checks/scan_chain_map.py --lane $(CHECK_LANE_CHAINS) --top $(CHECK_TOP_CHAINS) -o $(OWN)/scan/chain_map.svh
+	$(call simulate,scan_shift_tb,$(OWN)/scan/scan.log,+incdir+$(OWN)/scan)
+	@grep '^scan:' $(OWN)/scan/scan.log
+	@grep -q '^scan: PASS' $(OWN)/scan/scan.log
+
+# ----------------------------------------------------------------------------
+# March C- on all macros, then with one stuck cell
+# ----------------------------------------------------------------------------
+
+MBIST_FAULT_LANE ?= 2
+MBIST_FAULT_BANK ?= 5
+MBIST_FAULT_HALF ?= 1
+MBIST_FAULT_CELL ?= +sram_stuck_word=77 +sram_stuck_bit=55 +sram_stuck_value=1
+
+mbist_fault_flag = $(shell echo $$((16 * $(MBIST_FAULT_LANE) + 2 * $(MBIST_FAULT_BANK) + $(MBIST_FAULT_HALF))))
+mbist_fault_args = '+sram_stuck=u_lane$(MBIST_FAULT_LANE).g_bank[$(MBIST_FAULT_BANK)].u_bank.g_half[$(MBIST_FAULT_HALF)].u_sram.u_macro' \
+                   $(MBIST_FAULT_CELL) +expect_flag=$(mbist_fault_flag)
+
+check-mbist: $(NETLIST_INPUTS)
+	$(call simulate,mbist_tb,$(OWN)/mbist/pass.log,)
+	@grep '^mbist:' $(OWN)/mbist/pass.log
+	@grep -q '^mbist: PASS' $(OWN)/mbist/pass.log
+	$(call simulate,mbist_tb,$(OWN)/mbist/fault.log,$(mbist_fault_args))
+	@grep -E '^mbist:|stuck at' $(OWN)/mbist/fault.log
+	@grep -q '^mbist: PASS' $(OWN)/mbist/fault.log
+
+# ----------------------------------------------------------------------------
+# Control outputs from an unknown start
+# ----------------------------------------------------------------------------
+
+check-xprop: $(NETLIST_INPUTS)
+	$(call simulate,xcheck_tb,$(OWN)/xprop/xprop.log,)
+	@grep '^xcheck:' $(OWN)/xprop/xprop.log
+	@grep -q '^xcheck: PASS' $(OWN)/xprop/xprop.log
+
+# ============================================================================
+# SRAM input rule of the lane netlist
+# ============================================================================
+
+RULE_LIBERTY := $(addprefix $(KIT_LIBERTY)/,asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz \
+                  asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz)
+
+check-sram-rule: $(CHECK_LANE_NETLIST)
+	@mkdir -p $(OWN)/sram_rule
+	python3 checks/sram_rule.py $(CHECK_LANE_NETLIST) --liberty $(RULE_LIBERTY) | tee $(OWN)/sram_rule/sram_rule.log
+
+# ============================================================================
+# Timing of both levels, flat, with the extracted parasitics
+# ============================================================================
+
+CLOCK_CORNERS ?= slow fast typ
+FLAT_CORNERS  ?= slow fast
+FLAT_MODES    ?= func mbist shift capture
+FLAT_SDC      ?= constraints/udine_lut.sdc
+
+FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+              FLAT_LANE_SPEF=$(CHECK_LANE_SPEF) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SDC=$(FLAT_SDC)
+
+# $(call timing_session,SCRIPT,LOG,VARIABLES), in the shell loops below
+timing_session = env $(FLAT_INPUTS) $(3) $(PIN) $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+                 || { grep -v 'STA-1212' $(2) | tail -20; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock insertion, skew and slew at every corner
+# ----------------------------------------------------------------------------
+
+check-clock: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call require,CHECK_LANE_SPEF)
+	$(call require,CHECK_TOP_SPEF)
+	@mkdir -p $(OWN)/clock
+	@rm -f $(OWN)/clock/*.txt
+	for corner in $(CLOCK_CORNERS); do \
+	  $(call timing_session,checks/clock_tree.tcl,$(OWN)/clock/$$corner.log,FLAT_CORNER=$$corner FLAT_MODE=func \
+	    CLOCK_REPORT=$(OWN)/clock/$$corner.txt CLOCK_SDC_FILES='$(wildcard constraints/*.sdc)'); \
+	done
+	@cat $(addprefix $(OWN)/clock/,$(addsuffix .txt,$(CLOCK_CORNERS))) | tee $(OWN)/clock/summary.txt
+	@! grep -q 'FAIL$$' $(OWN)/clock/summary.txt
+
+# ----------------------------------------------------------------------------
+# Setup and hold in every mode at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+check-flat: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call require,CHECK_LANE_SPEF)
+	$(call require,CHECK_TOP_SPEF)
+	@mkdir -p $(OWN)/flat
+	@rm -f $(OWN)/flat/*.txt
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call timing_session,checks/flat_timing.tcl,$(OWN)/flat/$${mode}_$$corner.log,FLAT_CORNER=$$corner \
+	      FLAT_MODE=$$mode FLAT_REPORT=$(OWN)/flat/$${mode}_$$corner.txt); \
+	  done; \
+	done
+	@cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN)/flat/$(mode)_$(corner).txt)) \
+	  | tee $(OWN)/flat/summary.txt
+	@! grep -q 'FAIL$$' $(OWN)/flat/summary.txt
