@@ -38,8 +38,13 @@ if {[llength $sram_cells]} {
 
 set sinks {}
 set other_clock 0
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+  if {[llength $clocks] == 0} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
   if {"clk" ni $clocks} {
     incr other_clock
     continue
@@ -65,8 +70,12 @@ lassign [lindex $sinks end] latest latest_pin
 # ============================================================================
 
 set srams [llength [lsearch -all -index 3 $sinks 1]]
+set sram_count [llength [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]]
 puts $out [format "%-8s %d clk sinks (%d SRAM clock pins), %d registers on other clocks left out" \
   $corner [llength $sinks] $srams $other_clock]
+result $out "clocked sinks" [format "%d of %d SRAMs on clk, %d clock pins reached by no clock%s" \
+  $srams $sram_count [llength $unclocked] [expr {[llength $unclocked] ? " ([lindex $unclocked 0] ...)" : ""}]] \
+  [expr {[llength $unclocked] == 0 && $srams == $sram_count}]
 
 result $out "insertion" [format "%.1f ps at %s (limit %.0f)" $latest $latest_pin $insertion_limit] \
   [expr {$latest <= $insertion_limit}]

@@ -25,10 +25,18 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "cannot read the parasitic annotation: $annotation"
 }
 
-set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+# A register or SRAM that no clock reaches has no timed paths
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    incr unclocked
+  }
+}
+
+set verdict [expr {$setup >= 0 && $hold >= 0 && $unclocked == 0 ? "PASS" : "FAIL"}]
 set out [open $report w]
-puts $out [format "%-8s %-5s setup %9.1f ps  TNS %11.1f ps  failing %6d  hold %8.1f ps  TNS %9.1f ps  failing %6d  no wire %4d  %s" \
-  $mode $corner $setup $tns $failing_setup $hold $hold_tns $failing_hold $unannotated $verdict]
+puts $out [format "%-8s %-5s setup %9.1f ps  TNS %11.1f ps  failing %6d  hold %8.1f ps  TNS %9.1f ps  failing %6d  unclocked %3d  no wire %4d  %s" \
+  $mode $corner $setup $tns $failing_setup $hold $hold_tns $failing_hold $unclocked $unannotated $verdict]
 close $out
 
 # ----------------------------------------------------------------------------
