@@ -5,6 +5,7 @@
 TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR ?= $(abspath $(TOP_FLOW)/../..)
 BUILD_DIR   ?= $(PROJECT_DIR)/build
+TOP_BUILD   ?= $(BUILD_DIR)/udine_lut
 SCAN_FLOW   := $(PROJECT_DIR)/flow/scan
 export COMMON_FLOW := $(PROJECT_DIR)/flow/common
 
@@ -14,8 +15,8 @@ export COMMON_FLOW := $(PROJECT_DIR)/flow/common
 
 export DESIGN_NAME         = udine_lut
 export PLATFORM            = asap7
-export SYNTH_NETLIST_FILES = $(BUILD_DIR)/udine_lut/synth/udine_lut.v
-export SDC_FILE            = $(BUILD_DIR)/udine_lut/synth/udine_lut.sdc
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/udine_lut.v
+export SDC_FILE            = $(TOP_BUILD)/synth/udine_lut.sdc
 
 # Flip-flops and clock buffers take the first flavour
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -32,6 +33,11 @@ LANE_LEF      := $(LANE_ABSTRACT)/lut_lane.lef
 
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_LIBS = $(LANE_ABSTRACT)/lut_lane_ss.lib
+
+# The lane's own layout goes into the merged GDS. The kit's fakeram has no
+# layout, so the SRAMs stay empty cells, as the platform allows.
+LANE_FINAL ?= $(BUILD_DIR)/lut_lane/final
+export ADDITIONAL_GDS = $(LANE_FINAL)/lut_lane.gds
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_ABSTRACT)/lut_lane_ss.lib
@@ -78,7 +84,7 @@ export POST_FLOORPLAN_TCL    = $(SCAN_FLOW)/swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCAN_FLOW)/stitch.tcl
 export SCAN_CHAIN_COUNT      = 4
 export SCAN_CHAIN_FIRST_BIT  = 24
-export SCAN_CHAIN_FILE       = $(BUILD_DIR)/udine_lut/scan_chains.txt
+export SCAN_CHAIN_FILE       = $(TOP_BUILD)/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -93,6 +99,19 @@ export TNS_END_PERCENT   = 100
 export PRE_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/test_inputs_low.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_SETUP_MARGIN    = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk to the lanes is built by script and the tree builder makes only
+# the leaf trees of the top's registers. Timing is repaired once the
+# constraints have been read again with the tree, so that port delays count
+# from the registers' mean clock arrival.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(PROJECT_DIR)/constraints/udine_lut.sdc
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -7,26 +7,137 @@ TOP_SDC    ?= constraints/udine_lut.sdc
 TOP_CONFIG := flow/udine_lut/config.mk
 TOP_WORK   := $(TOP)/work
 TOP_RESULT := $(TOP_WORK)/results/asap7/udine_lut/base
+TOP_FLOW   := flow/udine_lut
+
+# The top reads the lane's views and never builds them: a missing view
+# stops the hash of the stage that needs it
+LANE_VIEWS := $(addprefix $(LANE)/abstract/,lut_lane.lef lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib)
+LANE_GDS   := $(LANE)/final/lut_lane.gds
+
+# $(call top_stage,STEPS): the layout flow on the top's work folder
+top_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK),TOP_BUILD=$(abspath $(TOP)) $(1))
+
+# $(call top_def,STAGE_DB,DEF): DEF copy of a stage's database
+top_def = $(call top_stage,run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+              RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) STAGE_DB=$(1) STAGE_DEF=$(abspath $(2)))
+
+.PHONY: top-synth top-place top-cts top-grt top-route top-final top-timing top-picture
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
 
 top-synth: $(TOP)/synth/udine_lut.v
 
 # The lanes are timed by their slow view
-$(TOP)/synth/inputs.sha: $(LANE)/abstract/lut_lane_ss.lib FORCE
-	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) $< tools/synth.tcl tools/flow.mk)
+$(TOP)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) $(LANE)/abstract/lut_lane_ss.lib tools/synth.tcl tools/flow.mk)
 
 $(TOP)/synth/udine_lut.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,udine_lut,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,lut_lane,$(LANE)/abstract/lut_lane_ss.lib)
 	cp $(TOP_SDC) $(TOP)/synth/udine_lut.sdc
 	@grep -h 'FLOW-040' $(TOP)/synth/synth.log
 
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+TOP_PLACE_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,outline.tcl pins.tcl lanes.tcl pdn.tcl) \
+                    $(wildcard flow/scan/*.tcl) flow/common/test_inputs_low.tcl \
+                    flow/common/place_repair.tcl tools/flow.mk
+
 top-place: $(TOP)/udine_lut_place.def
 
-$(TOP)/place.sha: $(TOP)/synth/udine_lut.v lane-abstract FORCE
-	$(call hash_inputs,$< $(TOP)/synth/udine_lut.sdc $(wildcard $(LANE)/abstract/*) \
-	    $(wildcard flow/udine_lut/*) $(wildcard flow/scan/*.tcl) tools/flow.mk)
+$(TOP)/place.sha: $(TOP)/synth/udine_lut.v FORCE
+	$(call hash_inputs,$< $(TOP)/synth/udine_lut.sdc $(LANE_VIEWS) $(TOP_PLACE_INPUTS))
 
 $(TOP)/udine_lut_place.def: $(TOP)/place.sha
-	$(call layout,$(TOP_CONFIG),$(TOP_WORK),do-yosys do-1_synth do-floorplan do-place)
-	$(call layout,$(TOP_CONFIG),$(TOP_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
-	    RUN_LOG_NAME_STEM=3_def STAGE_DB=3_place.odb STAGE_DEF=$(abspath $@))
+	$(call top_stage,do-yosys do-1_synth do-floorplan do-place)
+	$(call top_def,3_place.odb,$@)
 
+# ----------------------------------------------------------------------------
+# Clock trunk, leaf trees and repair
+# ----------------------------------------------------------------------------
+
+TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_SDC) \
+                  $(addprefix $(TOP_FLOW)/,clock_trunk.tcl clock_arrival.tcl post_cts.tcl)
+
+top-cts: $(TOP)/udine_lut_cts.def
+
+$(TOP)/cts.sha: $(TOP)/udine_lut_place.def FORCE
+	$(call hash_inputs,$< $(LANE_VIEWS) $(TOP_CTS_INPUTS))
+
+$(TOP)/udine_lut_cts.def: $(TOP)/cts.sha
+	$(call top_stage,do-cts)
+	$(call top_def,4_cts.odb,$@)
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+top-grt: $(TOP)/udine_lut_grt.def
+
+$(TOP)/grt.sha: $(TOP)/udine_lut_cts.def FORCE
+	$(call hash_inputs,$< $(TOP_CONFIG))
+
+$(TOP)/udine_lut_grt.def: $(TOP)/grt.sha
+	$(call top_stage,do-5_1_grt)
+	$(call top_def,5_1_grt.odb,$@)
+
+top-route: $(TOP)/udine_lut_route.def
+
+$(TOP)/route.sha: $(TOP)/udine_lut_grt.def FORCE
+	$(call hash_inputs,$< $(TOP_CONFIG))
+
+$(TOP)/udine_lut_route.def: $(TOP)/route.sha
+	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_def,5_route.odb,$@)
+
+# ----------------------------------------------------------------------------
+# Final database, netlist and GDS merged with the lanes
+# ----------------------------------------------------------------------------
+
+TOP_FINAL := $(addprefix $(TOP)/final/udine_lut,.def .v .gds)
+
+top-final: $(TOP_FINAL)
+
+$(TOP)/final.sha: $(TOP)/udine_lut_route.def FORCE
+	$(call hash_inputs,$< $(LANE_GDS) $(LANE)/abstract/lut_lane.lef $(TOP_FLOW)/layer_rc.tcl $(TOP_CONFIG))
+
+$(TOP_FINAL) &: $(TOP)/final.sha
+	rm -f $(TOP_RESULT)/6_*
+	$(call top_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	@mkdir -p $(TOP)/final
+	cp $(TOP_RESULT)/6_final.def $(TOP)/final/udine_lut.def
+	cp $(TOP_RESULT)/6_final.v $(TOP)/final/udine_lut.v
+	cp $(TOP_RESULT)/6_final.gds $(TOP)/final/udine_lut.gds
+
+# ----------------------------------------------------------------------------
+# Timing of a stage by mode and corner, and picture of the final layout
+# ----------------------------------------------------------------------------
+
+# make top-timing TIMING_STAGE=4_cts.odb TIMING_PARASITICS=placement
+TIMING_STAGE      ?= 6_final.odb
+TIMING_PARASITICS ?= extraction
+TOP_MODES         := func mbist shift capture
+TOP_TIMING        := $(TOP)/timing/$(basename $(TIMING_STAGE))
+
+top-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,slow fast,$(TOP_TIMING)/$(mode)_$(corner).txt))
+	cat $^ > $(TOP_TIMING)/summary.txt
+	@cat $(TOP_TIMING)/summary.txt
+	@grep -h 'FLW-045' $(TOP_TIMING)/func_*.paths
+
+$(TOP_TIMING)/%.txt: FORCE
+	@mkdir -p $(@D)
+	$(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/timing_report.tcl) \
+	    RUN_LOG_NAME_STEM=timing_$(basename $(TIMING_STAGE))_$* STAGE_DB=$(TIMING_STAGE) \
+	    CORNERS=$(word 2,$(subst _, ,$*)) REPORT_MODE=$(word 1,$(subst _, ,$*)) \
+	    REPORT_PARASITICS=$(TIMING_PARASITICS) REPORT_FILE=$(abspath $@)) > /dev/null
+
+top-picture: doc/images/udine_lut.png
+
+doc/images/udine_lut.png: $(TOP)/final/udine_lut.def $(TOP_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/picture.tcl) \
+	    OPENROAD_EXE=$$(command -v openroad) RUN_LOG_NAME_STEM=picture \
+	    PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@))
