@@ -40,11 +40,24 @@
       "tb/udine_lut_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=bubbles",
+      "+test=burst",
+      "+test=edges",
+      "+test=midstream",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
