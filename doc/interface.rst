@@ -174,7 +174,7 @@ read as zero.
 =======  ================  ======  ===========  =========================================
 Address  Name              Access  Reset        Fields
 =======  ================  ======  ===========  =========================================
-0x00     ID                RO      0x554C010F   [31:16] 0x554C, [15:8] version 1, [7:0] NODES
+0x00     ID                RO      0x554C0110   [31:16] 0x554C, [15:8] version 1, [7:0] NODES
 0x01     CONTROL           RW      0x00000001   [0] auto_increment
 0x02     TABLE_POINTER     RW      0x00000000   [17:16] table, [11:0] entry (section 4.3)
 0x03     TABLE_DATA_LOW    RW      0x00000000   lattice node: [15:0] red, [31:16] green
@@ -185,7 +185,7 @@ Address  Name              Access  Reset        Fields
 0x09     MBIST_FAIL_HIGH   RO      0x00000000   fail flags of SRAMs 32 to 63
 =======  ================  ======  ===========  =========================================
 
-The ID's low byte gives NODES, the number of nodes per axis, which is 15 in
+The ID's low byte gives NODES, the number of nodes per axis, which is 16 in
 this release. Fail flag bit n belongs to SRAM n mod 16 of lane n / 16
 (section 2.2).
 

@@ -30,7 +30,7 @@ The main figures are given in the next table.
 ==========================  ==================  =====================================
 Item                        Value               Note
 ==========================  ==================  =====================================
-Nodes per axis (NODES)      15                  13 to 16 keep 16 SRAMs per lane
+Nodes per axis (NODES)      16                  13 to 16 keep 16 SRAMs per lane
 Lanes                       4                   one pixel per cycle each
 SRAMs                       64                  ``fakeram_256x64`` behind ``sram_256x64``
 Latency L                   14 cycles           input register, 12 lane stages, output

@@ -5,7 +5,7 @@
 package udine_pkg;
 
   // Lattice size
-  localparam int NODES        = 15;
+  localparam int NODES        = 16;
   localparam int INDEX_BITS   = 4;
 
   // Pixel and table formats
