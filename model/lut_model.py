@@ -7,7 +7,7 @@ import argparse
 import random
 import sys
 
-NODES = 15
+NODES = 16
 CHANNELS = 3
 FRACTION_ONE = 4096
 FRACTION_MAX = 4095
@@ -317,6 +317,11 @@ def self_test(seed):
             if not min(values) <= result[channel] <= max(values):
                 check(False, "output %s outside its corners %s" % (result, corners))
                 break
+
+    # Every node has an entry of its own within the 12-bit field
+    entries = {lattice_entry(i, j, k) for i in range(NODES) for j in range(NODES) for k in range(NODES)}
+    check(len(entries) == NODES ** 3 and max(entries) < 4096,
+          "lattice entries of %d nodes are not distinct 12-bit values" % NODES)
 
     # Unknown node in the cell gives no result
     partial = Tables()
