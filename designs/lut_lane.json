@@ -57,7 +57,7 @@
       "+test=reset_both",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=mbist_fault +sram_stuck=u_lane0.g_bank[7].u_bank.g_half[1].u_sram.u_macro +sram_stuck_word=77 +sram_stuck_bit=55 +sram_stuck_value=1 +expect_flag=15"
     ]
   },
   "spec": "doc/specification.rst",

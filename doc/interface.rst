@@ -267,7 +267,8 @@ operation per cycle over the 256 words: up w0; up r0, w1; up r1, w0; down r0,
 w1; down r1, w0; down r0. Every read compares all 64 bits. After the last
 comparison ``mbist_done`` rises and stays high, with ``mbist_fail`` high if
 any flag is set, until ``mbist_mode`` falls. The flags stay readable until the
-next test starts or ``rst_n`` is asserted. If ``mbist_mode`` is still high
+next test starts or ``rst_n`` is asserted. ``MBIST_STATUS`` follows the pins,
+so its done and fail bits read zero once ``mbist_mode`` is low. If ``mbist_mode`` is still high
 when the clk domain leaves reset, the test starts again. The test makes 2,560
 operations and
 takes at most 2,600 cycles from the first rising edge of ``clk`` at which
