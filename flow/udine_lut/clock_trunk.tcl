@@ -35,7 +35,8 @@ proc trunk_center {box} {
        [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# A buffer at (x, y) from the input net, driving a new net of the same name
+# A buffer at (x, y) from the input net, driving a new net. The net's name
+# differs from the buffer's, which the extraction of some readers confuses.
 proc trunk_buffer {name cell x y input} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -45,7 +46,7 @@ proc trunk_buffer {name cell x y input} {
   $inst setOrient R0
   $inst setLocation {*}[trunk_point $x $y]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

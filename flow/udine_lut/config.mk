@@ -113,6 +113,9 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(PROJECT_DIR)/constraints/udine_lut.sdc
 
+# Hold margin of the register port in test mode, which no later repair sees
+export TEST_HOLD_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

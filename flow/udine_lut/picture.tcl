@@ -13,5 +13,4 @@ set width 1200
 save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Misc/Fills false} \
   $::env(PICTURE_PNG)

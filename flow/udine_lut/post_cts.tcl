@@ -15,6 +15,9 @@ set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 set delay_limit 24
 set corner      slow
 
+# Register spread in a lane, from the budgets' skew shares
+set lane_spread 25.0
+
 # ----------------------------------------------------------------------------
 # Trunk fixed where it was legalized
 # ----------------------------------------------------------------------------
@@ -61,8 +64,10 @@ set mux_clock [$mux findITerm A2]
 
 # The lanes' registers are clocked at their pin's arrival plus the insertion
 # inside the lane, which its Liberty view gives as the earliest and latest
-# clock tree path. The top's registers are aimed at the middle of that
-# envelope by a delay line between the hub and the root of their tree.
+# clock tree path. The earliest is an SRAM's, which leads the registers,
+# so the top's registers are aimed at the middle of the lane's register
+# spread below the latest, by a delay line between the hub and the root of
+# their tree.
 set lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -74,7 +79,7 @@ set lane_arrivals [lmap pin $lane_pins {clock_pin_arrival $pin $corner}]
 set lane_arrival [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
 set lane_slew [tcl::mathfunc::max {*}[lmap pin $lane_pins {get_property $pin slew_max}]]
 lassign [lane_clock_insertion $lane_library $lane_slew] lane_earliest lane_latest
-set target [expr {$lane_arrival + ($lane_earliest + $lane_latest) / 2.0}]
+set target [expr {$lane_arrival + $lane_latest - $lane_spread / 2.0}]
 
 set root [$block findInst clk_root]
 set hub_net [[$root findITerm A] getNet]
@@ -94,7 +99,7 @@ while {$target - $top_arrival > $stage_delay / 2.0 && $stages < $delay_limit} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $name]
   $inst setLocation {*}[$root getLocation]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $hub_net
   [$inst findITerm Y] connect $net
@@ -149,7 +154,7 @@ lappend taps [[$root findITerm Y] getNet]
 set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clk_test_tap]
 $tap_buffer setLocation {*}[$root getLocation]
 $tap_buffer setPlacementStatus PLACED
-set tap_net [odb::dbNet_create $block clk_test_tap]
+set tap_net [odb::dbNet_create $block clk_test_tap_net]
 $tap_net setSigType CLOCK
 [$tap_buffer findITerm Y] connect $tap_net
 $mux_clock disconnect
@@ -217,6 +222,42 @@ report_clock_arrivals {slow fast} test
 unset_case_analysis [get_ports test_mode]
 
 repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every signal port meets a buffer. Setup repair takes out a port buffer
+# whose loads stand beside the pin (reg_rst_n at its synchronizer), so the
+# missing ones are put back and kept.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  # Bus brackets stay out of the new names, which a reader would take for
+  # bit indices
+  set name port_[string map {[ _ ] {}} [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+      -buffer_name $name -net_name ${name}_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+      -buffer_name $name -net_name ${name}_net]
+  }
+  set_dont_touch $buffer
+  utl::info FLW 445 "Buffer put back at port [$bterm getName]."
+}
+
 detailed_placement
 check_placement -verbose
 

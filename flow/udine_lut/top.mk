@@ -60,15 +60,17 @@ $(TOP)/udine_lut_place.def: $(TOP)/place.sha
 # ----------------------------------------------------------------------------
 
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_SDC) \
-                  $(addprefix $(TOP_FLOW)/,clock_trunk.tcl clock_arrival.tcl post_cts.tcl)
+                  $(addprefix $(TOP_FLOW)/,clock_trunk.tcl clock_arrival.tcl post_cts.tcl test_hold.tcl)
 
 top-cts: $(TOP)/udine_lut_cts.def
 
 $(TOP)/cts.sha: $(TOP)/udine_lut_place.def FORCE
 	$(call hash_inputs,$< $(LANE_VIEWS) $(TOP_CTS_INPUTS))
 
+# The tree stage leaves 4_1_cts.odb, and the test mode hold repair 4_cts.odb
 $(TOP)/udine_lut_cts.def: $(TOP)/cts.sha
-	$(call top_stage,do-cts)
+	$(call top_stage,do-4_1_cts)
+	$(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/test_hold.tcl) RUN_LOG_NAME_STEM=4_2_test_hold)
 	$(call top_def,4_cts.odb,$@)
 
 # ----------------------------------------------------------------------------
