@@ -16,12 +16,12 @@ TOP   := $(BUILD)/udine_lut
 
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
-.PHONY: all lane lane-synth lane-floorplan lane-global-place lane-place lane-timing lane-abstract \
-        top-synth top-place ci-flow ci-proof FORCE
+.PHONY: all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route \
+        lane-final lane-timing lane-abstract lane-picture top-synth top-place ci-flow ci-proof FORCE
 
 all: lane top-place
 
-lane: lane-place lane-timing lane-abstract
+lane: lane-final lane-timing lane-abstract
 
 # ----------------------------------------------------------------------------
 # Stage hashes
@@ -101,7 +101,8 @@ $(LANE)/lut_lane_global_place.def: $(LANE)/global_place.sha
 lane-place: $(LANE)/lut_lane_place.def
 
 $(LANE)/place.sha: $(LANE)/lut_lane_global_place.def FORCE
-	$(call hash_inputs,$< $(LANE_CONFIG) flow/common/place_repair.tcl)
+	$(call hash_inputs,$< $(LANE_CONFIG) $(addprefix flow/lut_lane/,pre_resize.tcl release_channels.tcl) \
+	    flow/common/port_buffers.tcl flow/common/place_repair.tcl)
 
 $(LANE)/lut_lane_place.def: $(LANE)/place.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -109,41 +110,135 @@ $(LANE)/lut_lane_place.def: $(LANE)/place.sha
 	    RUN_LOG_NAME_STEM=3_def STAGE_DB=3_place.odb STAGE_DEF=$(abspath $@))
 
 # ----------------------------------------------------------------------------
-# Timing of the placed lane in each mode at the slow corner
+# Clock tree, SRAM clocks and repair
 # ----------------------------------------------------------------------------
 
-LANE_MODES := func mbist
+LANE_CTS_INPUTS := flow/lut_lane/cts.mk $(addprefix flow/lut_lane/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl) \
+                   flow/common/cts_repair.tcl flow/common/test_inputs_low.tcl
+
+lane-cts: $(LANE)/lut_lane_cts.def
+
+$(LANE)/cts.sha: $(LANE)/lut_lane_place.def FORCE
+	$(call hash_inputs,$< $(LANE_CTS_INPUTS))
+
+$(LANE)/lut_lane_cts.def: $(LANE)/cts.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-4_1_cts do-4_cts)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=4_def STAGE_DB=4_cts.odb STAGE_DEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Global routing and its repair
+# ----------------------------------------------------------------------------
+
+LANE_ROUTE_INPUTS := flow/lut_lane/route.mk flow/common/grt_repair.tcl
+
+lane-grt: $(LANE)/lut_lane_grt.def
+
+$(LANE)/grt.sha: $(LANE)/lut_lane_cts.def FORCE
+	$(call hash_inputs,$< $(LANE_ROUTE_INPUTS))
+
+$(LANE)/lut_lane_grt.def: $(LANE)/grt.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-5_1_grt)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=5_1_def STAGE_DB=5_1_grt.odb STAGE_DEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill cells
+# ----------------------------------------------------------------------------
+
+lane-route: $(LANE)/lut_lane_route.def
+
+$(LANE)/route.sha: $(LANE)/lut_lane_grt.def FORCE
+	$(call hash_inputs,$< $(LANE_ROUTE_INPUTS))
+
+$(LANE)/lut_lane_route.def: $(LANE)/route.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=5_def STAGE_DB=5_route.odb STAGE_DEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Final database, extraction, netlist and GDS
+# ----------------------------------------------------------------------------
+
+LANE_FINAL := $(LANE)/final
+
+lane-final: $(LANE_FINAL)/lut_lane.gds
+
+$(LANE)/final.sha: $(LANE)/lut_lane_route.def FORCE
+	$(call hash_inputs,$< $(LANE_ROUTE_INPUTS))
+
+$(LANE_FINAL)/lut_lane.gds: $(LANE)/final.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-gds)
+	@mkdir -p $(@D)
+	cp $(LANE_RESULT)/6_final.def $(@D)/lut_lane.def
+	cp $(LANE_RESULT)/6_final.v $(@D)/lut_lane.v
+	cp $(LANE_RESULT)/6_final.spef $(@D)/lut_lane.spef
+	cp $(LANE_RESULT)/6_final.sdc $(@D)/lut_lane.sdc
+	cp $(LANE_RESULT)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Timing of the routed lane in each mode at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+LANE_MODES   := func mbist
+LANE_CORNERS := slow fast
 
 lane-timing: $(LANE)/timing/summary.txt
 
-$(LANE)/timing/summary.txt: $(foreach mode,$(LANE_MODES),$(LANE)/timing/$(mode)_slow.txt)
+$(LANE)/timing/summary.txt: $(foreach mode,$(LANE_MODES),$(foreach corner,$(LANE_CORNERS),$(LANE)/timing/$(mode)_$(corner).txt))
 	cat $^ > $@
 	@cat $@
 
-$(LANE)/timing/%_slow.txt: $(LANE)/lut_lane_place.def flow/common/timing.tcl $(LANE_SDC)
+$(LANE)/timing/%.txt: $(LANE_FINAL)/lut_lane.gds flow/common/timing.tcl $(LANE_SDC)
 	@mkdir -p $(@D)
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/timing.tcl) \
-	    RUN_LOG_NAME_STEM=timing_$* CORNERS=slow STAGE_DB=3_place.odb \
-	    TIMING_SDC=$(abspath $(LANE_SDC)) TIMING_MODE=$* TIMING_REPORT=$(abspath $@))
+	    RUN_LOG_NAME_STEM=timing_$* CORNERS=$(lastword $(subst _, ,$*)) STAGE_DB=6_final.odb \
+	    TIMING_SPEF=$(abspath $(LANE_FINAL)/lut_lane.spef) TIMING_SDC=$(abspath $(LANE_SDC)) \
+	    TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_REPORT=$(abspath $@))
 
 # ----------------------------------------------------------------------------
 # Abstract for the top: LEF, and Liberty from one session a corner
 # ----------------------------------------------------------------------------
 
+# The views come from the routed lane, so the top's tree is balanced on the
+# lane's extracted clock latency
 lane-abstract: $(addprefix $(LANE)/abstract/,lut_lane.lef lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib)
 
 view_corner = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typ,$(1))))
 
-$(LANE)/abstract/lut_lane_%.lib: $(LANE)/lut_lane_place.def flow/common/abstract.tcl $(LANE_SDC)
+$(LANE)/abstract/lut_lane_%.lib: $(LANE_FINAL)/lut_lane.gds flow/common/abstract.tcl $(LANE_SDC)
 	@mkdir -p $(@D)
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
-	    RUN_LOG_NAME_STEM=abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=3_place.odb \
-	    VIEW_SDC=$(abspath $(LANE_SDC)) VIEW_LIB=$(abspath $@))
+	    RUN_LOG_NAME_STEM=abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=6_final.odb \
+	    VIEW_SPEF=$(abspath $(LANE_FINAL)/lut_lane.spef) VIEW_SDC=$(abspath $(LANE_SDC)) \
+	    VIEW_LIB=$(abspath $@))
 
-$(LANE)/abstract/lut_lane.lef: $(LANE)/lut_lane_place.def flow/common/abstract.tcl
+$(LANE)/abstract/lut_lane.lef: $(LANE_FINAL)/lut_lane.gds flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
-	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=3_place.odb VIEW_LEF=$(abspath $@))
+	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=6_final.odb VIEW_LEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
+# Layout picture for the README
+# ----------------------------------------------------------------------------
+
+# OpenROAD draws it, headless, from the final DEF. Cells are drawn from
+# 800 pixels across, and ImageMagick then cuts the picture to 32 colours,
+# which keeps it near 100 kB.
+PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef)
+
+lane-picture: doc/images/lut_lane.png
+
+doc/images/lut_lane.png: $(LANE_FINAL)/lut_lane.gds flow/common/picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_FINAL)/lut_lane.def PICTURE_IMAGE=$(abspath $(LANE)/picture.png) \
+	    PICTURE_WIDTH=800 PICTURE_LEFS='$(PICTURE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef' \
+	    $(PIN) openroad -no_splash -threads $(THREADS) -exit flow/common/picture.tcl \
+	    > $(LANE)/picture.log 2>&1 || { tail -20 $(LANE)/picture.log; exit 1; }
+	magick $(LANE)/picture.png -colors 32 PNG8:$@
 
 # ----------------------------------------------------------------------------
 # Continuous integration: flow to global placement, checks and proof

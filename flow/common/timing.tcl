@@ -6,11 +6,23 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE_DB)
 
+# A routed stage is timed on its extracted parasitics, read ahead of the
+# constraints because the port budgets are measured from the clock arrival
+# as the constraints are read. Before routing the wires are estimated.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+  set ::clock_tree_built 1
+}
+
 set ::env(SDC_MODE) $::env(TIMING_MODE)
 read_sdc $::env(TIMING_SDC)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -35,4 +47,8 @@ close $out
 sta::redirect_file_begin [file rootname $report].paths
 report_checks -path_delay max -group_path_count 30 -format end
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 30 -format end
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_clock_latency
+report_clock_skew
 sta::redirect_file_end

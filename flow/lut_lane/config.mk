@@ -90,9 +90,21 @@ export PRE_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/test_inputs_low.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_SETUP_MARGIN    = 0
 
+# The bank channel fences end with global placement, and the scan outputs
+# get their buffers once the chains are stitched
+export PRE_RESIZE_TCL   = $(LANE_FLOW)/pre_resize.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+include $(LANE_FLOW)/cts.mk
+include $(LANE_FLOW)/route.mk

@@ -53,16 +53,22 @@ set column_left [list \
 set column_orient {MY R0 MY R0}
 
 # Columns stand flush with the west and south core edges, so no short rows
-# are left between a macro and the edge
+# are left between a macro and the edge. place_macro then lifts them by half
+# an M4 pitch (24 nm), which puts the macro pins on the M4 tracks; without
+# that the router finds no access point on any of them.
+# Macros in a column stand two M4 pitches apart. Abutted, the lowest pin of
+# each macro lies 48 nm from the M4 obstruction of the one below it, where
+# the wide-metal spacing asks for 72 nm, and the router cannot close there.
+set row_gap 0.096
+
 dict for {sram inst} $srams {
   set column [expr {$sram / 4}]
   set row    [expr {$sram % 4}]
   set x      [lindex $column_left $column]
-  set y      [expr {$core_low + $row * $height}]
+  set y      [expr {$core_low + $row * ($height + $row_gap)}]
   place_macro -macro_name [$inst getName] \
     -location [list $x $y] \
-    -orientation [lindex $column_orient $column] \
-    -exact
+    -orientation [lindex $column_orient $column]
   $inst setPlacementStatus FIRM
 }
 
