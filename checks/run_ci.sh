@@ -29,8 +29,8 @@ step() {
 }
 
 # Function: lock, design description and testbench at both levels
-step lane_bench signoff run signoff/lut_lane.toml --only lock,design,bench --out "$OUT/lane_bench"
-step top_bench  signoff run signoff/udine_lut.toml --only lock,design,bench,mutants --out "$OUT/top_bench"
+step lane_bench signoff run signoff/lut_lane.toml --only lock,design,bench,coverage,mutants --out "$OUT/lane_bench"
+step top_bench  signoff run signoff/udine_lut.toml --only lock,design,bench,coverage,mutants --out "$OUT/top_bench"
 step model      python3 model/lut_model.py --self-test
 
 # Lane flow through global placement, its checks and the equivalence proof
