@@ -131,6 +131,10 @@ if {$stages > 0} {
 if {$target - $top_arrival > $stage_delay} {
   utl::warn FLW 442 "The delay line reached its limit of $delay_limit stages."
 }
+if {$top_arrival - $target > $stage_delay / 2.0} {
+  utl::warn FLW 446 [format "The top's registers come %.1f ps after the lanes' without a delay line; the leaf trees are too deep." \
+    [expr {$top_arrival - $target}]]
+}
 utl::info FLW 443 [format "Delay line of %d stages; top registers at %.1f ps against %.1f ps." \
   $stages $top_arrival $target]
 
