@@ -115,6 +115,11 @@ from   = ["rst_n", "reg_rst_n"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync.sync_rst_n"]
+reason = "the clk domain's synchronized reset asserts the reg_clk side's own reset synchronizer, which releases it after two reg_clk edges (specification section 5.2)"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_bridge_host.request", "u_bridge_core.acknowledge"]
 reason = "level request and acknowledge of the register bridge, each through two flops"
