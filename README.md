@@ -1,0 +1,77 @@
+# Udine-LUT
+
+Udine-LUT is a four-lane 3D color lookup engine in ASAP7. Each lane maps one
+RGB pixel (16 bits per channel) per cycle of a 1.0625 GHz clock through a
+lattice of 16 nodes per axis at nonuniform breakpoints, with tetrahedral
+interpolation, so the block maps 4.25 Gpixel/s. The lane `lut_lane` holds 16
+SRAMs and is hardened once and placed four times; the top `udine_lut` holds
+the pixel spine, the register port on its own 200 MHz clock, the table
+download engine and the memory BIST controller for all 64 SRAMs. Scan chains
+are stitched at both levels.
+
+![Routed top level: four lanes around the spine](doc/images/udine_lut.png)
+
+The picture is drawn by `make top-picture` from the routed top. The lane's own
+picture is `doc/images/lut_lane.png` (`make lane-picture`).
+
+## Status
+
+The design is **not signed off**. Both levels are routed to GDS and timing
+closes flat in every mode, but the sign-off command has not given SIGNOFF PASS
+at both levels; every open item stands in `signoff/pending` with its figure.
+RTL freeze is declared at the commit that carries this README section
+(section "RTL freeze" below).
+
+## Targets and results
+
+Figures come from the runs named in the last column, on the RTL of this
+commit. SRAM timing and power rest on the macro's typical-only view, so every
+figure that involves an SRAM is an estimate.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps | setup +15.8 ps flat (func, mbist) | `make check-flat` | closed |
+| Hold at FF and SS | 0 ps | +0.6 ps (SS), +7.9 ps (FF) flat | `make check-flat` | closed |
+| Register clock, asynchronous | 5 ns | met in the top's sign-off timing group | `signoff --only timing` | closed |
+| Modes func, mbist, shift (and capture) | all closed | all four pass flat at SS and FF | `make check-flat` | closed |
+| Pixel input delay | 376 ps | met at sign-off (port budgets from the mean arrival) | `signoff --only timing` | closed |
+| Pixel output delay | 470 ps | met at sign-off | `signoff --only timing` | closed |
+| Port-to-port latency | at most 17 cycles | 14 cycles | bench `workload` | closed |
+| Throughput | 4.25 Gpixel/s | 4.000 pixels a cycle, 4.25 Gpixel/s | bench `workload` | closed |
+| Clock insertion from the corner pin | at most 595 ps | 415 ps (SS), 276 ps (FF) | `make check-clock` | closed |
+| Skew over both levels | at most 100 ps | 69.9 ps (SS), 49.3 ps (FF) | `make check-clock` | closed |
+| Lane utilization | 52% | 52.0% (routed), 51.4% (placed) | `make ci-floorplan`, lane sign-off | closed |
+| Plain channels | at most 12 um | 12.00 um | `make ci-floorplan` | closed |
+| SLVT share | at most 35% | 11.4% (lane), 11.1% (whole block) | `checks/slvt_share.py` | closed |
+| Static IR drop, lane | 0.7% | 0.63% | lane sign-off `ir` | closed |
+| Static IR drop, top | 2.3% | see `signoff/pending` | top sign-off `ir` | open |
+| One 2:1 mux before each SRAM input | at most one | one on all 1,184 inputs; 1,024 read bits captured directly | `make check-sram-rule` | closed |
+| March C- on the top netlist | under 12,000 cycles | 2,569 cycles, 64 macros pass, stuck bit found | `make check-mbist` | closed |
+| Scan chains | 6 a lane, 4 at the top, within 10% | 923/922 and 225/224 flops, 0.1% | `make check-scan`, `make ci-floorplan` | closed |
+| Cells | about 124,000 | see the specification, section 10 | synthesis | below plan |
+
+## Use
+
+The tools the project needs are the sign-off command `signoff`,
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, KLayout,
+Verilator and Python 3. The synthesis, layout, simulation and equivalence
+tools, their versions and which step each runs are listed in
+[tools/README.rst](tools/README.rst).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: benches with coverage and mutants at both levels, the lane flow through global placement with its equivalence proof, the early sign-off runs, floorplan, SLVT and SRAM rule checks |
+| `make lane` | lane from RTL to routed GDS and its views |
+| `make top-final` | top from RTL to routed GDS on the lane's views |
+| `make check-own` | the project's own netlist simulations and checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command at both levels and the project's own checks |
+
+The test command is `make ci`.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the design, its arithmetic, floorplan and clocking.
+- [doc/interface.rst](doc/interface.rst): ports, registers, ordering and resets.
+- [doc/budgets.rst](doc/budgets.rst): per-lane budgets.
+- [doc/design_review.rst](doc/design_review.rst): review findings and their cover.
+- [runs/](runs/): the run table and records.
