@@ -22,7 +22,7 @@ GDS              build/udine_lut/final/udine_lut.gds                ``make top-f
                  build/lut_lane/final/lut_lane.gds                  ``make lane-final``
 Netlist          build/udine_lut/final/udine_lut.v                  ``make top-final``
                  build/lut_lane/final/lut_lane.v                    ``make lane-final``
-SPEF             build/udine_lut/work/results/.../6_final.spef      ``make top-final``
+SPEF             build/udine_lut/final/udine_lut.spef               ``make top-final``
                  build/lut_lane/final/lut_lane.spef                 ``make lane-final``
 SDC              constraints/udine_lut.sdc, constraints/lut_lane.sdc  committed
 LEF              build/lut_lane/abstract/lut_lane.lef               ``make lane-abstract``

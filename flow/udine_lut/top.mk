@@ -99,7 +99,7 @@ $(TOP)/udine_lut_route.def: $(TOP)/route.sha
 # Final database, netlist and GDS merged with the lanes
 # ----------------------------------------------------------------------------
 
-TOP_FINAL := $(addprefix $(TOP)/final/udine_lut,.def .v .gds)
+TOP_FINAL := $(addprefix $(TOP)/final/udine_lut,.def .v .gds .spef)
 
 top-final: $(TOP_FINAL)
 
@@ -113,6 +113,7 @@ $(TOP_FINAL) &: $(TOP)/final.sha
 	cp $(TOP_RESULT)/6_final.def $(TOP)/final/udine_lut.def
 	cp $(TOP_RESULT)/6_final.v $(TOP)/final/udine_lut.v
 	cp $(TOP_RESULT)/6_final.gds $(TOP)/final/udine_lut.gds
+	cp $(TOP_RESULT)/6_final.spef $(TOP)/final/udine_lut.spef
 
 # ----------------------------------------------------------------------------
 # Timing of a stage by mode and corner, and picture of the final layout
