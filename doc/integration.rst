@@ -24,7 +24,8 @@ Netlist          build/udine_lut/final/udine_lut.v                  ``make top-f
                  build/lut_lane/final/lut_lane.v                    ``make lane-final``
 SPEF             build/udine_lut/final/udine_lut.spef               ``make top-final``
                  build/lut_lane/final/lut_lane.spef                 ``make lane-final``
-SDC              constraints/udine_lut.sdc, constraints/lut_lane.sdc  committed
+SDC              constraints/udine_lut.sdc                          committed
+                 constraints/lut_lane.sdc                           committed
 LEF              build/lut_lane/abstract/lut_lane.lef               ``make lane-abstract``
 Liberty          build/lut_lane/abstract/lut_lane_{ss,tt,ff}.lib    ``make lane-abstract``
 ===============  =================================================  ==================

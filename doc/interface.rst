@@ -242,20 +242,20 @@ full flag. Writes and reads of the other registers never wait.
 The following cases can meet on one address or resource. Each has a fixed
 outcome.
 
-===================================================  ============================================
-Case                                                 Outcome
-===================================================  ============================================
-Commit while the buffer is full                      acknowledge waits for a bubble
-Two commits in a row                                 applied in commit order, one bubble each
-Commit and a valid beat in the same cycle            beats sampled before the write's bubble see
-                                                     the old entry, later ones the new one
-``TABLE_POINTER`` written while entries are pending  entries already committed keep their address
-``TABLE_DATA_LOW`` written while a commit is pending the pending commit keeps its data
-Commit during MBIST                                  written to the SRAM input register and
-                                                     overridden by the test: the node is lost
-Read of ``DOWNLOAD_STATUS`` during a commit          counts the commit once it is acknowledged
-``mbist_mode`` raised while writes are pending       the buffer drains as usual; nodes are lost
-===================================================  ============================================
+======================================================  ============================================
+Case                                                    Outcome
+======================================================  ============================================
+Commit while the buffer is full                         acknowledge waits for a bubble
+Two commits in a row                                    applied in commit order, one bubble each
+Commit and a valid beat in the same cycle               beats sampled before the write's bubble see
+                                                        the old entry, later ones the new one
+``TABLE_POINTER`` written while entries are pending     entries already committed keep their address
+``TABLE_DATA_LOW`` written while a commit is pending    the pending commit keeps its data
+Commit during MBIST                                     written to the SRAM input register and
+                                                        overridden by the test: the node is lost
+Read of ``DOWNLOAD_STATUS`` during a commit             counts the commit once it is acknowledged
+``mbist_mode`` raised while writes are pending          the buffer drains as usual; nodes are lost
+======================================================  ============================================
 
 5 Memory BIST
 =============

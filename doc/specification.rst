@@ -270,14 +270,14 @@ gates' test enables are driven by ``test_mode``.
 
 The clocks and the modes are given in the next table.
 
-=====  =========  ==========================  =========  =======  ==========
-Mode   clk        reg_clk                     test_mode  scan_en  mbist_mode
-=====  =========  ==========================  =========  =======  ==========
-func   941.176 ps 5 ns, asynchronous to clk   0          0        0
-mbist  941.176 ps 5 ns, asynchronous to clk   0          0        1
-shift  10 ns      from clk through the mux    1          1        0
-cap.   10 ns      from clk through the mux    1          0        0
-=====  =========  ==========================  =========  =======  ==========
+=====  ==========  ==========================  =========  =======  ==========
+Mode   clk         reg_clk                     test_mode  scan_en  mbist_mode
+=====  ==========  ==========================  =========  =======  ==========
+func   941.176 ps  5 ns, asynchronous to clk   0          0        0
+mbist  941.176 ps  5 ns, asynchronous to clk   0          0        1
+shift  10 ns       from clk through the mux    1          1        0
+cap.   10 ns       from clk through the mux    1          0        0
+=====  ==========  ==========================  =========  =======  ==========
 
 Capture (cap.) applies one functional clock edge between two shifts. It is
 timed as a mode of its own because only there are the bridge's request flop
@@ -400,18 +400,22 @@ with 3.5 mW for each SRAM.
 10 Size
 =======
 
-The synthesized sizes are given in the next table. They come from the first
-synthesis of each level with registers kept, at NODES = 15.
+The sizes are given in the next table. The synthesized counts come from
+``make lane-synth`` and ``make top-synth`` at NODES = 16, with registers
+kept; the routed counts leave out taps and fill.
 
 =====================  ===========  ===============  ============================
-Level                  Planned      Synthesized      Placed (with scan and taps)
+Level                  Planned      Synthesized      Routed
 =====================  ===========  ===============  ============================
-lut_lane               28,000       20,734           23,393 cells, 4,772 taps
-udine_lut (own)        12,000       2,100            7,384 instances
-Whole block            124,000      85,036           about 101,000
+lut_lane               28,000       21,279           24,784
+udine_lut (own)        12,000       2,087            4,451
+Whole block            124,000      87,203           103,587
 =====================  ===========  ===============  ============================
 
-The lane's datapath takes about 13,600 cells, of which the interpolator takes
-6,150. The top holds only the spine registers, the register port, the
-download buffer and the MBIST controller, so it is far below its estimate. No
-logic is added to reach a size.
+NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the
+top, 85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane,
+16 comes nearest the planned 124,000 cells, so it was chosen. The block is
+still about 17% below the plan. The lane's datapath takes about 13,600 cells,
+of which the interpolator takes 6,150, and the top holds only the spine
+registers, the register port, the download buffer and the MBIST controller,
+so it is far below its estimate. No logic is added to reach a size.

@@ -71,10 +71,11 @@ deepest level first, and the root tree last, which then counts the delay
 behind each gate.
 
 ==========================  =====================  =====================
-Run on the placed views     Root tree registers    Gated registers
+Run on the placed views     Root tree registers    Gated registers (all 826
+                                                   registers in one range)
 ==========================  =====================  =====================
 One call                    363.7 to 369.4 ps      444.4 to 500.5 ps
-Deepest level first         339.6 to 353.0 ps (all 826 registers)
+Deepest level first         339.6 to 353.0 ps      339.6 to 353.0 ps
 ==========================  =====================  =====================
 
 **Arrivals mixed with test_mode.** With test_mode free, its input delay

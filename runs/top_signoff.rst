@@ -59,8 +59,8 @@ the drop failed.
 ==============================  ===========  ===========
 Grid                            VDD drop     VSS drop
 ==============================  ===========  ===========
-M8 and M9 1.6 um at 8 um       2.43%        3.23%
-M8 and M9 2.0 um at 6 um       below 2.3%   2.69%
+M8 and M9 1.6 um at 8 um        2.43%        3.23%
+M8 and M9 2.0 um at 6 um        below 2.3%   2.69%
 ==============================  ===========  ===========
 
 The limit is 2.3%. The lane's SRAMs drew 103.9 mW a lane there, against the
