@@ -30,7 +30,9 @@ export SRAM_CLOCK_BUFFERS   = BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
-# The SRAMs' 50 ps hold is in their Liberty view; the margins cover the
-# change from estimated to extracted wires
+# The SRAMs' 50 ps hold is in their Liberty view. The margins cover the
+# change from estimated to extracted wires; with 10 ps of hold margin the
+# routed lane kept 5.4 ps at FF, on an input pin, and flat timing of the top
+# reads hold inside a block 4 to 6 ps worse than the block alone.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
