@@ -11,16 +11,16 @@ Lane sign-off runs
 =========
 
 The routed lane of ``make lane-final`` was signed off with every check
-(``signoff run signoff/lut_lane.toml --record``, 22 minutes on 4 cores).
-All that failed is on the pending list, so the verdict is open:
+(``signoff run signoff/lut_lane.toml``, 27 minutes on 4 cores), after its
+figures had been recorded in ``runs/signoff.csv`` by the run before:
 
 ::
 
-   OPEN  gatesim      22 of 24 items passed, 1142 s
-   PASS  drc          3 of 3 items passed, 1271 s
-   N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN lut_lane (not signed off): 26 passed; open: gatesim; not applicable:
-   frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  gatesim      24 of 24 items passed, 1472 s
+   PASS  drc          3 of 3 items passed, 1566 s
+   PASS  mutants      2 of 2 items passed, 1635 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lut_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The main figures of that run are given in the next table.
 
@@ -41,11 +41,11 @@ Placed cells, utilization              25,092, 52.1%
 Signal wire length                     246,574 um
 =====================================  ===========================
 
-2 Open item
-===========
+2 MBIST fault test at gate level
+================================
 
-Both gate-level runs of the MBIST fault test fail, on the synthesized and
-on the final netlist alike:
+In the run that recorded the figures, both gate-level runs of the MBIST
+fault test failed, on the synthesized and on the final netlist alike:
 
 ::
 
@@ -53,13 +53,13 @@ on the final netlist alike:
    fails from seed1, seed2, seed3, ones: BENCH FAIL at 2546.346 ns, edge 2706: mbist_done 1
    and mbist_fail 0 0 cycles after done, with SRAM 15 faulty
 
-The same test passes on the RTL (``bench`` group). The SRAM model injects
-its stuck cell only where ``+sram_stuck`` is the end of its own instance
-path. In the flattened gate netlist of the gate simulation the macro is
-named ``u_g_bank[7].u_bank.g_half[1].u_sram.u_macro``, so the path reads
-``...u_lane0.u_g_bank[7]...`` and the fault is never injected. The cause lies
-in the test's way of naming the macro, not in the layout, and the item
-stands in ``signoff/pending``.
+The same test passed on the RTL. The SRAM model injected its stuck cell only
+where ``+sram_stuck`` ended its own instance path, and in the flattened
+gate netlist the macro is named ``u_g_bank[7].u_bank.g_half[1].u_sram.u_macro``,
+so the fault was never injected. The item stood in ``signoff/pending`` until
+the model matched the names of the path in order; the gate runs then passed
+(24 of 24 on their own, and in the whole run above), and the row was
+removed.
 
 3 Earlier group runs
 ====================
@@ -92,8 +92,8 @@ Hold slack, FF              +5.4 ps             +8.3 ps
 Mean clock arrival, SS      193.3 ps            193.5 ps
 Clock skew                  39.4 ps             39.3 ps
 Placed cells                24,784              25,092
-Verdict                     FAIL (gatesim,      OPEN (gatesim)
-                            record)
+Verdict                     FAIL (gatesim,      OPEN (gatesim),
+                            record)             then PASS
 ==========================  ==================  ==================
 
 4 Not checked
