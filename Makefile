@@ -279,9 +279,19 @@ include flow/udine_lut/top.mk
 # Continuous integration
 # ============================================================================
 
-.PHONY: ci
+.PHONY: ci signoff
 
 ci:
 	checks/run_ci.sh
+
+# Every level from its sources to GDS, then the sign-off command at both
+# levels and the project's own checks. A failing step does not stop the
+# later ones, and the target fails if any step failed.
+signoff: lane top-final
+	status=0; \
+	signoff run signoff/lut_lane.toml --out $(BUILD)/signoff/lut_lane || status=1; \
+	signoff run signoff/udine_lut.toml --out $(BUILD)/signoff/udine_lut || status=1; \
+	$(MAKE) -k check-own || status=1; \
+	exit $$status
 
 FORCE:

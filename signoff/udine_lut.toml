@@ -20,10 +20,11 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
-name = "lut_lane"
-lef  = "build/lut_lane/abstract/lut_lane.lef"
-gds  = "build/lut_lane/final/lut_lane.gds"
-lib  = { slow = "build/lut_lane/abstract/lut_lane_ss.lib", typical = "build/lut_lane/abstract/lut_lane_tt.lib", fast = "build/lut_lane/abstract/lut_lane_ff.lib" }
+name   = "lut_lane"
+report = "build/signoff/lut_lane/report.json"
+lef    = "build/lut_lane/abstract/lut_lane.lef"
+gds    = "build/lut_lane/final/lut_lane.gds"
+lib    = { slow = "build/lut_lane/abstract/lut_lane_ss.lib", typical = "build/lut_lane/abstract/lut_lane_tt.lib", fast = "build/lut_lane/abstract/lut_lane_ff.lib" }
 
 # ============================================================================
 # Clocks and ports
