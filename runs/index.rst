@@ -1,0 +1,114 @@
+..
+   ===========================================================================
+   index.rst : table of the implementation runs
+   ===========================================================================
+
+======================
+Udine-LUT run table
+======================
+
+1 Runs
+======
+
+Each run that decided something is listed in the next table, with its
+record. Timing is at SS for setup and at the worse of SS and FF for hold.
+Placement figures use ideal clocks and estimated wires; routed figures use
+extracted parasitics. SRAM timing rests on the macro's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 9 7 9 9 7 13 12
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Lane, NODES 15, scan enable timed at speed
+     - placement
+     - -147
+     - n/r
+     - n/r
+     - .
+     - .
+     - n/r
+     - lane_placement
+   * - Lane, NODES 15, test inputs held low in repair
+     - placement
+     - +55.2
+     - 0
+     - +2.4
+     - .
+     - .
+     - 3,968.5
+     - lane_placement
+   * - Lane, first tree with fences kept
+     - clock tree
+     - n/r
+     - n/r
+     - n/r
+     - .
+     - .
+     - .
+     - lane_clock_tree
+   * - Lane, SRAMs placed exactly and abutted
+     - global route
+     - .
+     - .
+     - .
+     - no access
+     - .
+     - .
+     - lane_route
+   * - Lane, SRAMs on tracks, abutted
+     - detailed route
+     - .
+     - .
+     - .
+     - 0
+     - 21
+     - .
+     - lane_route
+   * - Lane, hold margin 10 ps
+     - sign-off
+     - +26.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - n/r
+     - lane_signoff
+   * - Lane, hold margin 15 ps
+     - sign-off PASS
+     - +24.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,177.9
+     - lane_signoff
+   * - Top, on the placed lane's views
+     - placement
+     - +173.0
+     - 0
+     - +29.4
+     - .
+     - .
+     - 652.8
+     - top_layout
+   * - Top, on the first routed lane's views
+     - sign-off groups
+     - +53.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 636.0
+     - top_signoff
+
+"n/r" marks a figure that the run did not record, and "." one that the stage
+does not give.
