@@ -38,7 +38,7 @@ step lane_flow  make ci-flow
 
 # Constraints and taps before routing
 step lane_early signoff run signoff/lut_lane.toml --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early"
-step top_synth  make top-synth
+step top_synth  make lane-abstract top-synth
 step top_early  signoff run signoff/udine_lut.toml --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early"
 
 # Floorplan, scan and threshold targets of the placed lane
