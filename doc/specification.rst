@@ -419,3 +419,12 @@ still about 17% below the plan. The lane's datapath takes about 13,600 cells,
 of which the interpolator takes 6,150, and the top holds only the spine
 registers, the register port, the download buffer and the MBIST controller,
 so it is far below its estimate. No logic is added to reach a size.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at NODES = 16, at the commit that adds this section. The
+frozen lane fills 52.1% of its 172.8 um core, the lane die is 174.96 um
+square and the top die 392.04 x 372.60 um, with the cell counts of section
+10. A later RTL change needs a reason from a report, a review or a failing
+test.

@@ -16,39 +16,51 @@ picture is `doc/images/lut_lane.png` (`make lane-picture`).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and timing
-closes flat in every mode, but the sign-off command has not given SIGNOFF PASS
-at both levels; every open item stands in `signoff/pending` with its figure.
-RTL freeze is declared at the commit that carries this README section
-(section "RTL freeze" below).
+The design is **not signed off**. The lane `lut_lane` gives SIGNOFF PASS in
+a whole run of the sign-off command (`runs/lane_signoff.rst`). The top
+`udine_lut` is routed to GDS on the routed lane's views, and its timing,
+layout, logic and function groups were run one by one, but no whole run of
+the top has been made yet. Flat timing across both levels misses hold by
+9.4 ps at SS on the pixel input registers. Every open item stands in
+`signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at NODES = 16 from the commit that adds this section. The
+frozen lane fills 52.1% of its 172.8 um core (die 174.96 um square), and the
+top die is 392.04 x 372.60 um. Synthesis gives 21,279 cells a lane and 2,087
+at the top; the routed lane has 25,092 cells and the routed top 4,451
+(specification, section 10). From here on an RTL change needs a reason from
+a report, a review or a failing test, and coverage and mutants run in CI.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of this
-commit. SRAM timing and power rest on the macro's typical-only view, so every
-figure that involves an SRAM is an estimate.
+commit and the layouts that `make lane-final` and `make top-final` build
+from it. SRAM timing and power rest on the macro's typical-only view, so
+every figure that involves an SRAM is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps | setup +15.8 ps flat (func, mbist) | `make check-flat` | closed |
-| Hold at FF and SS | 0 ps | +0.6 ps (SS), +7.9 ps (FF) flat | `make check-flat` | closed |
-| Register clock, asynchronous | 5 ns | met in the top's sign-off timing group | `signoff --only timing` | closed |
-| Modes func, mbist, shift (and capture) | all closed | all four pass flat at SS and FF | `make check-flat` | closed |
-| Pixel input delay | 376 ps | met at sign-off (port budgets from the mean arrival) | `signoff --only timing` | closed |
-| Pixel output delay | 470 ps | met at sign-off | `signoff --only timing` | closed |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps | setup +18.4 ps flat (func, mbist); lane +24.6 ps, top +37.2 ps at sign-off | `make check-flat`, sign-off timing | closed |
+| Hold at SS and FF | 0 ps | flat -9.4 ps at SS (8 pixel input registers), +11.5 ps at FF; lane +8.3 ps, top +2.6 ps at sign-off | `make check-flat`, sign-off timing | open |
+| Register clock, asynchronous | 5 ns | met in the top's timing group | sign-off timing | closed |
+| Modes func, mbist, shift and capture | all closed | setup met in all four; hold as above | `make check-flat` | open |
+| Pixel input delay | 376 ps | met at the top's sign-off (budgets from the mean arrival) | sign-off timing | closed |
+| Pixel output delay | 470 ps | met at the top's sign-off | sign-off timing | closed |
 | Port-to-port latency | at most 17 cycles | 14 cycles | bench `workload` | closed |
 | Throughput | 4.25 Gpixel/s | 4.000 pixels a cycle, 4.25 Gpixel/s | bench `workload` | closed |
-| Clock insertion from the corner pin | at most 595 ps | 415 ps (SS), 276 ps (FF) | `make check-clock` | closed |
-| Skew over both levels | at most 100 ps | 69.9 ps (SS), 49.3 ps (FF) | `make check-clock` | closed |
-| Lane utilization | 52% | 52.0% (routed), 51.4% (placed) | `make ci-floorplan`, lane sign-off | closed |
+| Clock insertion from the corner pin | at most 595 ps | 417.5 ps (SS), 276.5 ps (FF) | `make check-clock` | closed |
+| Skew over both levels | at most 100 ps | 70.7 ps (SS), 49.7 ps (FF) | `make check-clock` | closed |
+| Lane utilization | 52% | 52.1% | lane sign-off `placement` | closed |
 | Plain channels | at most 12 um | 12.00 um | `make ci-floorplan` | closed |
-| SLVT share | at most 35% | 11.4% (lane), 11.1% (whole block) | `checks/slvt_share.py` | closed |
+| SLVT share | at most 35% | 11.5% (lane), 11.1% (whole block) | `checks/slvt_share.py` | closed |
 | Static IR drop, lane | 0.7% | 0.63% | lane sign-off `ir` | closed |
-| Static IR drop, top | 2.3% | see `signoff/pending` | top sign-off `ir` | open |
+| Static IR drop, top | 2.3% | 2.43% VDD, 3.23% VSS (estimate) | copy of the top's configuration | open |
 | One 2:1 mux before each SRAM input | at most one | one on all 1,184 inputs; 1,024 read bits captured directly | `make check-sram-rule` | closed |
-| March C- on the top netlist | under 12,000 cycles | 2,569 cycles, 64 macros pass, stuck bit found | `make check-mbist` | closed |
+| March C- on the top netlist | under 12,000 cycles | 2,569 cycles, 64 macros pass, a stuck bit raises exactly its flag | `make check-mbist` | closed |
 | Scan chains | 6 a lane, 4 at the top, within 10% | 923/922 and 225/224 flops, 0.1% | `make check-scan`, `make ci-floorplan` | closed |
-| Cells | about 124,000 | see the specification, section 10 | synthesis | below plan |
+| Cells | about 124,000 | 87,203 synthesized, 104,819 routed | synthesis, layout | below plan |
 
 ## Use
 
