@@ -82,10 +82,21 @@ module lut_lane
     bist_clear_s1 <= bist_clear;
   end
 
-  // Table writes ride only in bubbles
+  // Table writes ride only in bubbles. The check starts once the lane has
+  // seen its reset: before that, the registers feeding both inputs hold
+  // whatever state they powered up in.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n_s1 === 1'b0)
+      reset_seen <= 1'b1;
+  end
+
   download_in_bubble : assert property (
-    @(posedge clk) disable iff (rst_n_s1 !== 1'b1) !(dl_valid && pix_in_valid)
+    @(posedge clk) disable iff (rst_n_s1 !== 1'b1 || reset_seen !== 1'b1) !(dl_valid && pix_in_valid)
   );
+`endif
 
   // ==========================================================================
   // Beat flags, stages 1 to 12
