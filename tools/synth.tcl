@@ -27,7 +27,8 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
     lappend box_args -blackbox $box
   }
 }
-read_rtl -top $top {*}$box_args $::env(SYNTH_FILES)
+# SYNTHESIS leaves out the RTL's simulation-only checks, as other readers do
+read_rtl -top $top -define SYNTHESIS=1 {*}$box_args $::env(SYNTH_FILES)
 
 # ----------------------------------------------------------------------------
 # Registers as written
