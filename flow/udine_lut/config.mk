@@ -34,10 +34,11 @@ LANE_LEF      := $(LANE_ABSTRACT)/lut_lane.lef
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_LIBS = $(LANE_ABSTRACT)/lut_lane_ss.lib
 
-# The lane's own layout goes into the merged GDS. The kit's fakeram has no
-# layout, so the SRAMs stay empty cells, as the platform allows.
-LANE_FINAL ?= $(BUILD_DIR)/lut_lane/final
-export ADDITIONAL_GDS = $(LANE_FINAL)/lut_lane.gds
+# The lane's own layout goes into the merged GDS, as a copy whose standard
+# cells are left empty for the kit's layouts to fill (lane_gds_shell.py). The
+# kit's fakeram has no layout, so the SRAMs stay empty cells, as the platform
+# allows.
+export ADDITIONAL_GDS = $(TOP_BUILD)/lane_shell/lut_lane.gds
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_ABSTRACT)/lut_lane_ss.lib
@@ -123,6 +124,14 @@ export TEST_HOLD_MARGIN = 20
 # M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Hold margin of the pixel inputs' paths in the ECO on the routed top, at the
+# slow corner of the top alone. Timed flat, these paths count from the mean
+# clock arrival over both levels, 20 ps before the top's own mean at the slow
+# corner, and their registers' clocks arrive up to 5 ps later than here: the
+# routed top met 22.7 ps alone where the flat run read -9.4 ps. A margin of
+# 45 ps leaves about 10 ps flat.
+export ECO_HOLD_MARGIN = 45
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -21,7 +21,7 @@ top_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK),TOP_BUILD=$(abspath $(TOP)) 
 top_def = $(call top_stage,run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
               RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) STAGE_DB=$(1) STAGE_DEF=$(abspath $(2)))
 
-.PHONY: top-synth top-place top-cts top-grt top-route top-final top-timing top-picture
+.PHONY: top-synth top-place top-cts top-grt top-route top-eco top-final top-timing top-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -96,6 +96,22 @@ $(TOP)/udine_lut_route.def: $(TOP)/route.sha
 	$(call top_def,5_route.odb,$@)
 
 # ----------------------------------------------------------------------------
+# Hold ECO of the pixel inputs on the routed database
+# ----------------------------------------------------------------------------
+
+top-eco: $(TOP)/udine_lut_eco.def
+
+$(TOP)/eco.sha: $(TOP)/udine_lut_route.def FORCE
+	$(call hash_inputs,$< $(LANE_VIEWS) $(TOP_SDC) $(TOP_FLOW)/eco_hold.tcl $(TOP_CONFIG))
+
+# The stage reads 5_route.odb and leaves 5_4_eco.odb, and 6_1_fill.odb for the
+# final stage; the top has no metal fill
+$(TOP)/udine_lut_eco.def: $(TOP)/eco.sha
+	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/6_1_fill.*
+	$(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco CORNERS=slow)
+	$(call top_def,5_4_eco.odb,$@)
+
+# ----------------------------------------------------------------------------
 # Final database, netlist and GDS merged with the lanes
 # ----------------------------------------------------------------------------
 
@@ -103,12 +119,21 @@ TOP_FINAL := $(addprefix $(TOP)/final/udine_lut,.def .v .gds .spef)
 
 top-final: $(TOP_FINAL)
 
-$(TOP)/final.sha: $(TOP)/udine_lut_route.def FORCE
-	$(call hash_inputs,$< $(LANE_GDS) $(LANE)/abstract/lut_lane.lef $(TOP_FLOW)/layer_rc.tcl $(TOP_CONFIG))
+# The GDS merge reads the lane's layout as a copy whose standard cells and
+# shared vias are left empty (lane_gds_shell.py), made from the top's DEF
+LANE_SHELL := $(TOP)/lane_shell/lut_lane.gds
+
+$(TOP)/final.sha: $(TOP)/udine_lut_eco.def FORCE
+	$(call hash_inputs,$< $(LANE_GDS) $(LANE)/abstract/lut_lane.lef $(TOP_FLOW)/layer_rc.tcl \
+	    $(TOP_FLOW)/lane_gds_shell.py $(TOP_CONFIG))
 
 $(TOP_FINAL) &: $(TOP)/final.sha
-	rm -f $(TOP_RESULT)/6_*
-	$(call top_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	rm -f $(TOP_RESULT)/6_final.* $(TOP_RESULT)/6_1_merged.gds $(LANE_SHELL)
+	$(call top_stage,do-6_final.sdc do-6_report)
+	@mkdir -p $(dir $(LANE_SHELL))
+	klayout -zz -r $(TOP_FLOW)/lane_gds_shell.py -rd in=$(LANE_GDS) -rd out=$(LANE_SHELL) \
+	    -rd def=$(TOP_RESULT)/6_final.def -rd tech_lef=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	$(call top_stage,do-gds)
 	@mkdir -p $(TOP)/final
 	cp $(TOP_RESULT)/6_final.def $(TOP)/final/udine_lut.def
 	cp $(TOP_RESULT)/6_final.v $(TOP)/final/udine_lut.v

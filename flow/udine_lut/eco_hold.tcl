@@ -1,0 +1,149 @@
+# ============================================================================
+# eco_hold.tcl : hold padding of the pixel inputs on the routed top
+# ============================================================================
+#
+# The top is timed alone with its port budgets counted from the mean clock
+# arrival at its own registers. Timed flat with the lanes, the same budgets
+# count from the mean over both levels, which lies earlier, since the lanes'
+# registers are clocked before the top's. The pixel input registers at the
+# foot of the spine then meet hold by less, and by the slow corner's flat
+# timing some miss it. This stage pads those paths on the routed database:
+# only the pixel inputs' hold paths are repaired, to ECO_HOLD_MARGIN at the
+# slow corner of the top alone, and only new cells move. Its results are
+# 5_4_eco.odb and, for the final stage, 6_1_fill.odb with 6_1_fill.sdc.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+
+set block  [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
+
+set ::env(SDC_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Paths that this stage repairs
+# ----------------------------------------------------------------------------
+
+set pixel_inputs [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_data*}]
+set pixel_names  {}
+foreach port $pixel_inputs {
+  lappend pixel_names [get_full_name $port]
+}
+set other_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $pixel_names} {
+    lappend other_inputs $port
+  }
+}
+set_false_path -hold -from $other_inputs
+set_false_path -hold -to [all_outputs]
+set_false_path -hold -from [all_registers -clock_pins] -to [all_registers -data_pins]
+
+# Endpoints of the pixel inputs with their hold slack, extracted
+proc pixel_hold {title} {
+  global margin
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 1000]
+  set below 0
+  set worst 1e9
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack < $margin} { incr below }
+    if {$slack < $worst} { set worst $slack }
+  }
+  puts [format "ECO %s: %d pixel input paths, worst hold %.1f ps, %d below %s ps" \
+    $title [llength $paths] $worst $below $margin]
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+pixel_hold "before"
+
+# ----------------------------------------------------------------------------
+# Repair on the placed cells, with the fill taken out
+# ----------------------------------------------------------------------------
+
+# Each net's pins before the repair, to find the nets it changes
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+remove_fillers
+set before [net_pins]
+set old_names [dict create]
+set old_insts {}
+foreach inst [$block getInsts] {
+  dict set old_names [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend old_insts $inst
+  }
+}
+
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $margin -verbose
+
+# New cells are legalized around the others, which stay where they are
+foreach inst $old_insts { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $old_insts { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set after [net_pins]
+set touched {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} { incr added }
+}
+puts "ECO: $added cells added, [llength $touched] nets changed"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+foreach name $touched {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+pixel_hold "after"
+report_worst_slack -min
+report_worst_slack -max
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
