@@ -130,6 +130,13 @@ scheme = "qualified"
 from   = ["u_bridge_host.request_write", "u_bridge_host.request_address", "u_bridge_host.request_wdata", "u_bridge_core.response_data"]
 reason = "held steady while the request or acknowledge level that qualifies them is high"
 
+[[crossing]]
+scheme = "other"
+from   = ["u_bridge_host.reg_rdata"]
+to     = ["scan_out"]
+modes  = ["func", "mbist"]
+reason = "a top scan chain ends on a read data register of the reg_clk side; scan_out is read only in shift, where both domains run on clk, and carries no function in func and mbist"
+
 # ============================================================================
 # Test logic added after synthesis
 # ============================================================================
