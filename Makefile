@@ -16,7 +16,7 @@ TOP   := $(BUILD)/udine_lut
 
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
-.PHONY: all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route \
+.PHONY: check-ir all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route \
         lane-final lane-timing lane-abstract lane-picture top-synth top-place ci-flow ci-proof FORCE
 
 all: lane top-place
@@ -283,6 +283,32 @@ include flow/udine_lut/top.mk
 
 ci:
 	checks/run_ci.sh
+
+# ----------------------------------------------------------------------------
+# Own model of the top's static drop
+# ----------------------------------------------------------------------------
+
+# The sign-off drop analysis loads each lane at one node at its centre. This
+# model spreads each lane's power over its M6 supply pins, with each SRAM's
+# share over its own footprint, and adds the lane's own drop. Powers and the
+# lane's drop are those of the two levels' sign-off runs; the SRAM surcharge
+# and the limit are the specification's.
+IR_LANE_REPORT := $(BUILD)/signoff/lut_lane/report.json
+IR_TOP_REPORT  := $(BUILD)/signoff/udine_lut/report.json
+figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(1) $(2))
+limit  = $(shell python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb")); [value := value[key] for key in sys.argv[2].split(".")]; print(value)' $(1) $(2))
+
+check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(TOP)/final/udine_lut.def
+	@mkdir -p $(BUILD)/owncheck/ir
+	python3 checks/ir_top.py --def $(TOP)/final/udine_lut.def --lane-lef $(LANE)/abstract/lut_lane.lef \
+	    --sources signoff/udine_lut.sources.toml --supply 0.7 \
+	    --lane-mw $(call figure,$(IR_LANE_REPORT),power_mw) \
+	    --top-mw $$(python3 -c 'print(max(0.0, $(call figure,$(IR_TOP_REPORT),power_mw) - 4 * $(call figure,$(IR_LANE_REPORT),power_mw)))') \
+	    --lane-drop-pct $(call figure,$(IR_LANE_REPORT),ir_drop_pct) \
+	    --limit-pct $(call limit,signoff/udine_lut.limits.toml,limits.ir_drop_pct) \
+	    --lane-def $(LANE_FINAL)/lut_lane.def --lane-power $(BUILD)/signoff/lut_lane/power/instances.tsv \
+	    --sram-extra-mw $(call limit,signoff/lut_lane.limits.toml,power.macro_mw.fakeram_256x64) \
+	    --report $(BUILD)/owncheck/ir/summary.txt
 
 # Every level from its sources to GDS, then the sign-off command at both
 # levels and the project's own checks. A failing step does not stop the
