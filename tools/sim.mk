@@ -2,9 +2,9 @@
 # sim.mk : command lines of the netlist simulations and own checks
 # ============================================================================
 
-.PHONY: check-own check-scan check-mbist check-xprop check-sram-rule check-clock check-flat
+.PHONY: check-own check-scan check-mbist check-xprop check-sram-rule check-clock check-flat check-ir
 
-check-own: check-scan check-mbist check-xprop check-sram-rule check-clock check-flat
+check-own: check-scan check-mbist check-xprop check-sram-rule check-clock check-flat check-ir
 
 # ----------------------------------------------------------------------------
 # Tools and folders
