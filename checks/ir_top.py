@@ -18,7 +18,7 @@ os.environ.setdefault("OMP_NUM_THREADS", "1")
 
 import numpy as np
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 REPOSITORY = Path(__file__).resolve().parent.parent
 
 PIN_LAYER = "M6"
