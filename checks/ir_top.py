@@ -910,7 +910,7 @@ def run_net(net, args, wiring, lanes, lane_pins, vias, squares, cuts, sources, s
     if anywhere > args.limit_pct:
         say(f"  worst drop of the top grid alone, {anywhere:.2f} %, is above {args.limit_pct}")
     say(f"{net}  top grid {value * 1e3:.2f} mV ({grid_percent:.2f} %) at lane pins, worst {name}"
-        f" ({wx:.3f}, {wy:.3f}); with the lane's own {args.lane_drop_pct} %: {total_percent:.2f} %"
+        f" ({wx:.3f}, {wy:.3f}); with the lane's own {args.lane_drop_pct:.2f} %: {total_percent:.2f} %"
         f" (at most {args.limit_pct})  {'PASS' if passed else 'FAIL'}")
     say("")
     return passed
