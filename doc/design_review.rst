@@ -63,7 +63,7 @@ The first review gave nine findings, listed in the next table.
      - One feed point per bump 50 um apart drops 2.7% at 1.6 W/mm2, above the top's share
      - high
      - Bumps at most 50 um apart per rail, each fed as several points along the M9 straps under a 16 um pad; split 0.7% lane, 2.3% top
-     - Sign-off ``ir``: lane 0.63%; the top stands in the pending list
+     - Sign-off ``ir``: lane 0.63%. At the top the analysis loads each lane at one node and stays open; ``make check-ir`` with the lanes' power over their pins: 1.45% VDD, 1.32% VSS
    * - R8
      - The SRAM clock lead counted twice in the skew budget leaves nothing for the register tree
      - medium

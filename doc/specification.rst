@@ -408,8 +408,8 @@ kept; the routed counts leave out taps and fill.
 Level                  Planned      Synthesized      Routed
 =====================  ===========  ===============  ============================
 lut_lane               28,000       21,279           24,784
-udine_lut (own)        12,000       2,087            4,451
-Whole block            124,000      87,203           103,587
+udine_lut (own)        12,000       2,087            4,349
+Whole block            124,000      87,203           103,485
 =====================  ===========  ===============  ============================
 
 NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the

@@ -109,6 +109,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 636.0
      - top_signoff
+   * - Top, placed and routed again, pixel input hold ECO
+     - sign-off OPEN
+     - +37.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 628.7
+     - top_eco, top_signoff
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.

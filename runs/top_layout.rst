@@ -43,7 +43,11 @@ M5 36,178 um, M6 12,423 um and M7 15,285 um).
 ==============
 
 ``make top-timing`` times the final layout with extracted wires, each mode at
-each corner in a session of its own. Its results are given in the next table.
+each corner in a session of its own. Its results for the layout of the run
+above are given in the next table. The top was later placed and routed again
+and given a hold ECO of its pixel inputs, after which it holds 4,349 placed
+cells, 705 of them hold buffers, and ``make top-timing`` gives setup +40.9 ps
+and hold +32.0 ps at SS and hold +9.2 ps at FF in func (``runs/top_eco.rst``).
 
 ========  ======  =========  ==========  ========
 Mode      Corner  Setup WNS  Hold WNS    Failing

@@ -17,20 +17,26 @@ picture is `doc/images/lut_lane.png` (`make lane-picture`).
 ## Status
 
 The design is **not signed off**. The lane `lut_lane` gives SIGNOFF PASS in
-a whole run of the sign-off command (`runs/lane_signoff.rst`). The top
-`udine_lut` is routed to GDS on the routed lane's views, and its timing,
-layout, logic and function groups were run one by one, but no whole run of
-the top has been made yet. Flat timing across both levels misses hold by
-9.4 ps at SS on the pixel input registers. Every open item stands in
-`signoff/pending` with its figure.
+a whole run of the sign-off command, and the top `udine_lut` gives SIGNOFF
+OPEN, with 29 checks passed and the static drop open (`runs/top_signoff.rst`).
+The drop analysis of the sign-off command loads each lane at one node at its
+centre, so that node reads 3.23% against the top's 2.3% while no other node
+of the die exceeds 0.87%. That item stands in `signoff/pending` with a reason
+that starts with 'tool:'. In its place the project's own model of the top
+grid, `make check-ir`, spreads each lane's power over its supply pins and
+reads 1.45% on VDD and 1.32% on VSS with the lane's own drop included. The
+model is a simplified grid of M6 to M9 and was not compared with the
+sign-off analysis on a common case. Flat timing across both levels meets
+setup and hold in all four modes at SS and FF after a hold ECO on the routed
+top (`runs/top_eco.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at NODES = 16 from the commit that adds this section. The
 frozen lane fills 52.1% of its 172.8 um core (die 174.96 um square), and the
 top die is 392.04 x 372.60 um. Synthesis gives 21,279 cells a lane and 2,087
-at the top; the routed lane has 25,092 cells and the routed top 4,451
-(specification, section 10). From here on an RTL change needs a reason from
+at the top; the routed lane has 25,092 cells and the routed top 4,349,
+taps and fill aside (specification, section 10). From here on an RTL change needs a reason from
 a report, a review or a failing test, and coverage and mutants run in CI.
 
 ## Targets and results
@@ -43,9 +49,9 @@ every figure that involves an SRAM is an estimate.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps | setup +18.4 ps flat (func, mbist); lane +24.6 ps, top +37.2 ps at sign-off | `make check-flat`, sign-off timing | closed |
-| Hold at SS and FF | 0 ps | flat -9.4 ps at SS (8 pixel input registers), +11.5 ps at FF; lane +8.3 ps, top +2.6 ps at sign-off | `make check-flat`, sign-off timing | open |
+| Hold at SS and FF | 0 ps | flat +14.8 ps at SS, +11.5 ps at FF; lane +8.3 ps, top +10.3 ps at sign-off | `make check-flat`, sign-off timing | closed |
 | Register clock, asynchronous | 5 ns | met in the top's timing group | sign-off timing | closed |
-| Modes func, mbist, shift and capture | all closed | setup met in all four; hold as above | `make check-flat` | open |
+| Modes func, mbist, shift and capture | all closed | setup and hold met in all four | `make check-flat`, sign-off timing | closed |
 | Pixel input delay | 376 ps | met at the top's sign-off (budgets from the mean arrival) | sign-off timing | closed |
 | Pixel output delay | 470 ps | met at the top's sign-off | sign-off timing | closed |
 | Port-to-port latency | at most 17 cycles | 14 cycles | bench `workload` | closed |
@@ -56,11 +62,11 @@ every figure that involves an SRAM is an estimate.
 | Plain channels | at most 12 um | 12.00 um | `make ci-floorplan` | closed |
 | SLVT share | at most 35% | 11.5% (lane), 11.1% (whole block) | `checks/slvt_share.py` | closed |
 | Static IR drop, lane | 0.7% | 0.63% | lane sign-off `ir` | closed |
-| Static IR drop, top | 2.3% | 2.43% VDD, 3.23% VSS (estimate) | copy of the top's configuration | open |
+| Static IR drop, top | 2.3% | sign-off 2.43% VDD, 3.23% VSS with each lane at one node; own model 1.45% VDD, 1.32% VSS with the lanes' power over their pins | sign-off `ir`, `make check-ir` | open (tool) |
 | One 2:1 mux before each SRAM input | at most one | one on all 1,184 inputs; 1,024 read bits captured directly | `make check-sram-rule` | closed |
 | March C- on the top netlist | under 12,000 cycles | 2,569 cycles, 64 macros pass, a stuck bit raises exactly its flag | `make check-mbist` | closed |
-| Scan chains | 6 a lane, 4 at the top, within 10% | 923/922 and 225/224 flops, 0.1% | `make check-scan`, `make ci-floorplan` | closed |
-| Cells | about 124,000 | 87,203 synthesized, 104,819 routed | synthesis, layout | below plan |
+| Scan chains | 6 a lane, 4 at the top, within 10% | 942/941 and 225/224 flops, 0.1% | `make check-scan`, `make ci-floorplan` | closed |
+| Cells | about 124,000 | 87,203 synthesized, 104,717 routed | synthesis, layout | below plan |
 
 ## Use
 
@@ -74,8 +80,8 @@ tools, their versions and which step each runs are listed in
 |---|---|
 | `make ci` | the test command: benches with coverage and mutants at both levels, the lane flow through global placement with its equivalence proof, the early sign-off runs, floorplan, SLVT and SRAM rule checks |
 | `make lane` | lane from RTL to routed GDS and its views |
-| `make top-final` | top from RTL to routed GDS on the lane's views |
-| `make check-own` | the project's own netlist simulations and checks |
+| `make top-final` | top from RTL to routed GDS on the lane's views, with the hold ECO |
+| `make check-own` | the project's own netlist simulations and checks, and the drop model `make check-ir` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command at both levels and the project's own checks |
 
 The test command is `make ci`.
