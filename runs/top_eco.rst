@@ -40,14 +40,14 @@ session only, and repairs those to a margin of 45 ps (``ECO_HOLD_MARGIN``),
 which leaves about 10 ps in the flat run. Unchanged cells are locked during
 legalization, the wires of every changed net are removed, and the router
 rebuilds them. The stage writes ``5_4_eco.odb`` and the final stage's
-``6_1_fill.odb``. The log of the run at commit 58db991 reads:
+``6_1_fill.odb``. The stage's own lines in the log of the run at commit
+58db991 read as follows, and the router ended with no violation
+(``tools/log_excerpts.rst``):
 
 ::
 
    ECO before: 209 pixel input paths, worst hold 6.9 ps, 63 below 45 ps
-   [INFO RSZ-0032] Inserted 59 hold buffers.
    ECO: 59 cells added, 118 nets changed
-   [INFO DRT-0199]   Number of violations = 0.
    ECO after: 209 pixel input paths, worst hold 32.2 ps, 10 below 45 ps
 
 Ten paths stay below the margin, because the repair estimates the new wires
