@@ -96,7 +96,22 @@ Verdict                     FAIL (gatesim,      OPEN (gatesim),
                             record)             then PASS
 ==========================  ==================  ==================
 
-4 Not checked
+4 Run after the assertion change
+================================
+
+The lane's assertion ``download_in_bubble`` was changed to start only once
+the lane has seen its reset, because it fired at time 0 in every gate-level
+run of the top. Synthesis leaves the change out, and the lane's netlist
+came out byte for byte the same, so the layout was not built again. A whole
+run of the lane on the same layout at commit e4bf1a0 (about 8 minutes) gave
+the same figures as section 1:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 150 s
+   SIGNOFF PASS lut_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+5 Not checked
 =============
 
 The SRAM has a typical view only, so every path through it is an estimate,
