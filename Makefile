@@ -19,7 +19,7 @@ design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print
 .PHONY: check-ir all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route \
         lane-final lane-timing lane-abstract lane-picture top-synth top-place ci-flow ci-proof FORCE
 
-all: lane top-place
+all: lane top-final top-abstract
 
 lane: lane-final lane-timing lane-abstract
 
@@ -313,7 +313,7 @@ check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(TOP)/final/udine_lut.def
 # Every level from its sources to GDS, then the sign-off command at both
 # levels and the project's own checks. A failing step does not stop the
 # later ones, and the target fails if any step failed.
-signoff: lane top-final
+signoff: lane top-final top-abstract
 	status=0; \
 	signoff run signoff/lut_lane.toml --out $(BUILD)/signoff/lut_lane || status=1; \
 	signoff run signoff/udine_lut.toml --out $(BUILD)/signoff/udine_lut || status=1; \

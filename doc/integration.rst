@@ -25,10 +25,20 @@ Netlist          build/udine_lut/final/udine_lut.v                  ``make top-f
 SPEF             build/udine_lut/final/udine_lut.spef               ``make top-final``
                  build/lut_lane/final/lut_lane.spef                 ``make lane-final``
 SDC              constraints/udine_lut.sdc                          committed
+                 build/udine_lut/final/udine_lut.sdc (copy)         ``make top-abstract``
                  constraints/lut_lane.sdc                           committed
-LEF              build/lut_lane/abstract/lut_lane.lef               ``make lane-abstract``
-Liberty          build/lut_lane/abstract/lut_lane_{ss,tt,ff}.lib    ``make lane-abstract``
+LEF              build/udine_lut/abstract/udine_lut.lef             ``make top-abstract``
+                 build/lut_lane/abstract/lut_lane.lef               ``make lane-abstract``
+Liberty          build/udine_lut/abstract/udine_lut_{ss,tt,ff}.lib  ``make top-abstract``
+                 build/lut_lane/abstract/lut_lane_{ss,tt,ff}.lib    ``make lane-abstract``
 ===============  =================================================  ==================
+
+Each Liberty view is written in a session with its own corner alone, from
+the constraints without their ``set_driving_cell`` lines, on the extracted
+parasitics of the routed level. The top's views model the pixel, register
+and test ports of the whole block, and the timing model leaves out path
+exceptions given with ``-through`` or ``-to``, so it may be tighter than the
+constraints on those paths.
 
 The SRAM ``fakeram_256x64`` has no layout in the kit, so it is an empty cell
 in the GDS, and its Liberty has a typical view only. Timing and power figures

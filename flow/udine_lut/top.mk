@@ -21,7 +21,7 @@ top_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK),TOP_BUILD=$(abspath $(TOP)) 
 top_def = $(call top_stage,run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
               RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) STAGE_DB=$(1) STAGE_DEF=$(abspath $(2)))
 
-.PHONY: top-synth top-place top-cts top-grt top-route top-eco top-final top-timing top-picture
+.PHONY: top-synth top-place top-cts top-grt top-route top-eco top-final top-abstract top-timing top-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -139,6 +139,29 @@ $(TOP_FINAL) &: $(TOP)/final.sha
 	cp $(TOP_RESULT)/6_final.v $(TOP)/final/udine_lut.v
 	cp $(TOP_RESULT)/6_final.gds $(TOP)/final/udine_lut.gds
 	cp $(TOP_RESULT)/6_final.spef $(TOP)/final/udine_lut.spef
+
+# ----------------------------------------------------------------------------
+# Hand-off views: LEF, and Liberty from one session a corner
+# ----------------------------------------------------------------------------
+
+TOP_ABSTRACT := $(addprefix $(TOP)/abstract/,udine_lut.lef udine_lut_ss.lib udine_lut_ff.lib udine_lut_tt.lib)
+
+top-abstract: $(TOP_ABSTRACT) $(TOP)/final/udine_lut.sdc
+
+$(TOP)/final/udine_lut.sdc: $(TOP_SDC) $(TOP)/final/udine_lut.def
+	cp $(TOP_SDC) $@
+
+$(TOP)/abstract/udine_lut_%.lib: $(TOP)/final/udine_lut.def flow/common/abstract.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(call top_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=6_final.odb \
+	    VIEW_SPEF=$(abspath $(TOP)/final/udine_lut.spef) VIEW_SDC=$(abspath $(TOP_SDC)) \
+	    VIEW_LIB=$(abspath $@))
+
+$(TOP)/abstract/udine_lut.lef: $(TOP)/final/udine_lut.def flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call top_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=6_final.odb VIEW_LEF=$(abspath $@))
 
 # ----------------------------------------------------------------------------
 # Timing of a stage by mode and corner, and picture of the final layout

@@ -81,6 +81,7 @@ tools, their versions and which step each runs are listed in
 | `make ci` | the test command: benches with coverage and mutants at both levels, the lane flow through global placement with its equivalence proof, the early sign-off runs, floorplan, SLVT and SRAM rule checks |
 | `make lane` | lane from RTL to routed GDS and its views |
 | `make top-final` | top from RTL to routed GDS on the lane's views, with the hold ECO |
+| `make top-abstract` | the top's hand-off LEF, Liberty for each corner, and SDC (doc/integration.rst) |
 | `make check-own` | the project's own netlist simulations and checks, and the drop model `make check-ir` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command at both levels and the project's own checks |
 
