@@ -112,9 +112,24 @@ with an error.
 =============
 
 After the hold ECO (``runs/top_eco.rst``), ``make check-flat`` meets setup
-and hold in all four modes at SS and FF. Its worst figures are setup
-+18.4 ps (SS, func and mbist, inside the lanes) and hold +14.8 ps (SS, shift
-and capture) and +11.5 ps (FF). The run reports 145 drivers without
+and hold in all four modes at SS and FF, as the next table gives (worst
+slack and total negative slack in ps, from its summary).
+
+=========  ======  ==========  ==========  ==========  ==========
+Mode       Corner  Setup WNS   Setup TNS   Hold WNS    Hold TNS
+=========  ======  ==========  ==========  ==========  ==========
+func       SS      +18.4       0.0         +15.7       0.0
+func       FF      +286.9      0.0         +11.5       0.0
+mbist      SS      +18.4       0.0         +15.7       0.0
+mbist      FF      +286.9      0.0         +11.5       0.0
+shift      SS      +391.8      0.0         +14.8       0.0
+shift      FF      +662.0      0.0         +11.5       0.0
+capture    SS      +391.8      0.0         +14.8       0.0
+capture    FF      +662.0      0.0         +11.5       0.0
+=========  ======  ==========  ==========  ==========  ==========
+
+The worst setup path lies inside the lanes, from ``u_corner.weight_s8`` to
+``u_interp.product_s9``. The run reports 145 drivers without
 parasitics. Each is the CON output of a full adder (36 in each lane, one
 at the top) whose net reaches no other pin, so no path runs through them.
 
