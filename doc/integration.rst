@@ -50,8 +50,20 @@ that involve it are estimates.
 ``clk`` enters on the bottom edge at the left corner, and the chip's clock
 generator must give the abutting blocks the same insertion as the pixel port
 registers see, because the port budgets count from the mean clock arrival at
-the registers (budgets document, section 2). Both resets are asynchronous
-inputs with a minimum length of three ``reg_clk`` periods. Supply is taken
+the registers (budgets document, section 2). The mean clock arrival at the
+top's port registers, measured from the ``clk`` pin on the routed top by the
+top's whole sign-off run, is given in the next table.
+
+======  ===============  ==========================
+Corner  Mean arrival     Spread of port registers
+======  ===============  ==========================
+SS      402.4 ps         9.3 ps
+TT      302.5 ps         8.4 ps
+FF      247.3 ps         7.7 ps
+======  ===============  ==========================
+
+Both resets are asynchronous inputs with a minimum length of three
+``reg_clk`` periods. Supply is taken
 from bumps on the M9 straps of the top's mesh, at most 50 um apart on each
 rail. The sign-off configuration lists the feed points.
 
