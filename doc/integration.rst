@@ -54,13 +54,13 @@ the registers (budgets document, section 2). The mean clock arrival at the
 top's port registers, measured from the ``clk`` pin on the routed top by the
 top's whole sign-off run, is given in the next table.
 
-======  ===============  ==========================
-Corner  Mean arrival     Spread of port registers
-======  ===============  ==========================
+======  ===============  ==============================
+Corner  Mean arrival     Farthest port register from it
+======  ===============  ==============================
 SS      402.4 ps         9.3 ps
 TT      302.5 ps         8.4 ps
 FF      247.3 ps         7.7 ps
-======  ===============  ==========================
+======  ===============  ==============================
 
 Both resets are asynchronous inputs with a minimum length of three
 ``reg_clk`` periods. Supply is taken
