@@ -63,9 +63,9 @@ FF      247.3 ps         7.7 ps
 ======  ===============  ==============================
 
 Both resets are asynchronous inputs with a minimum length of three
-``reg_clk`` periods. Supply is taken
-from bumps on the M9 straps of the top's mesh, at most 50 um apart on each
-rail. The sign-off configuration lists the feed points.
+``reg_clk`` periods. Supply is taken from bumps on the M9 straps of the top's
+mesh, at most 50 um apart on each rail. The sign-off configuration lists the
+feed points.
 
 3 Memory BIST
 =============
