@@ -1,16 +1,11 @@
 # ============================================================================
 # eco_hold.tcl : hold padding of the pixel inputs on the routed top
 # ============================================================================
-#
-# The top is timed alone with its port budgets counted from the mean clock
-# arrival at its own registers. Timed flat with the lanes, the same budgets
-# count from the mean over both levels, which lies earlier, since the lanes'
-# registers are clocked before the top's. The pixel input registers at the
-# foot of the spine then meet hold by less, and by the slow corner's flat
-# timing some miss it. This stage pads those paths on the routed database:
-# only the pixel inputs' hold paths are repaired, to ECO_HOLD_MARGIN at the
-# slow corner of the top alone, and only new cells move. Its results are
-# 5_4_eco.odb and, for the final stage, 6_1_fill.odb with 6_1_fill.sdc.
+
+# Timed flat with the lanes, the pixel budgets count from the mean clock
+# arrival over both levels, which lies before the top's own mean, so the
+# pixel input registers meet hold by less than the top alone shows. Their
+# paths get a margin here that covers the difference.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

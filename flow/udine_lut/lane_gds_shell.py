@@ -1,10 +1,7 @@
 # ============================================================================
 # lane_gds_shell.py : the lane's layout for the top's GDS merge
 # ============================================================================
-#
-# klayout -zz -r flow/udine_lut/lane_gds_shell.py -rd in=LANE.gds -rd out=SHELL.gds \
-#         -rd def=TOP.def -rd tech_lef=TECH.lef
-#
+
 # The merge draws the top's DEF, then reads the kit's cell layouts and this
 # file into the same layout, and cells of the same name add up. The lane's
 # own GDS holds a copy of each standard cell that it uses, and of the vias
