@@ -30,6 +30,10 @@ sign-off analysis on a common case. Flat timing across both levels meets
 setup and hold in all four modes at SS and FF after a hold ECO on the routed
 top (`runs/top_eco.rst`).
 
+`make signoff` on a fresh clone at commit 316bd09 rebuilt both levels from
+the sources to GDS in 33 minutes with the sign-off runs and the own checks
+(four threads), and gave the same verdicts and figures, the drop included.
+
 ## RTL freeze
 
 The RTL is frozen at NODES = 16 from the commit that adds this section. The
