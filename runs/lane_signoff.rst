@@ -114,6 +114,10 @@ the same figures as section 1:
 5 Not checked
 =============
 
+The DRC deck runs on 65 of the lane's 324 windows of 10 um. Two more draws
+of the DRC group alone (``--only drc --seed 2`` and ``--seed 3``) passed as
+well, and the draws may overlap, so part of the lane is still unchecked.
+
 The SRAM has a typical view only, so every path through it is an estimate,
 with the 10% derate of the constraints. Its power and drop are estimates
 from ``power.macro_mw``. ASAP7 has no antenna rules. The fakeram has no

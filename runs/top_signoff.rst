@@ -39,7 +39,10 @@ DRC                                    0 markers in judged rules, 304 of 1,520 w
 =====================================  ==========================================
 
 The DRC deck runs on a sample of the die's windows, so 1,216 windows were not
-checked by this run. The LVS check traces the top's metal to the lanes'
+checked by this run. Two more draws of the DRC group alone (``--only drc
+--seed 2`` and ``--seed 3``, each in a folder of its own) also passed, with
+no marker in a judged rule on 304 windows each. The draws may overlap, so
+part of the die is still unchecked. The LVS check traces the top's metal to the lanes'
 pins and does not look inside a lane, which the lane's own run covers.
 
 2 Earlier whole runs
