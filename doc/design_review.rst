@@ -58,7 +58,7 @@ The first review gave nine findings, listed in the next table.
      - A spine stage on the pixel path but not on the download bus lets a write meet a valid beat
      - low
      - L fixed at 14; the write joins its bubble at the top input register and travels with it
-     - Lane assertion that ``dl_valid`` never meets ``pix_in_valid``, active in every run; latency checked equal to 14 in every run
+     - Lane assertion that ``dl_valid`` never meets ``pix_in_valid``, active in every run once the lane has seen its reset; latency checked equal to 14 in every run
    * - R7
      - One feed point per bump 50 um apart drops 2.7% at 1.6 W/mm2, above the top's share
      - high
