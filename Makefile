@@ -274,6 +274,7 @@ ci-floorplan: $(LANE)/lut_lane_global_place.def
 # ============================================================================
 
 include flow/udine_lut/top.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Continuous integration

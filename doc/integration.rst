@@ -11,34 +11,66 @@ Udine-LUT integration notes
 ================
 
 The block is delivered as the routed top ``udine_lut`` with the routed lane
-``lut_lane`` inside it four times. Each view is rebuilt by make from the
-committed sources, and none is committed. The views are given in the next
-table.
+``lut_lane`` inside it four times. ``make handoff`` gathers the views of both
+levels in ``build/handoff/LEVEL``, where LEVEL is ``lut_lane`` or
+``udine_lut``, and lists every file there in ``MANIFEST.txt`` with its size
+and SHA-256. Each view is rebuilt by make from the committed sources, and none
+is committed. The files of a level are given in the next table with the make
+target that builds each one's source and the step that produces it. MODE is
+``func``, ``mbist``, ``shift`` or ``capture``.
 
-===============  =================================================  ==================
-View             Path                                               Target
-===============  =================================================  ==================
-GDS              build/udine_lut/final/udine_lut.gds                ``make top-final``
-                 build/lut_lane/final/lut_lane.gds                  ``make lane-final``
-Netlist          build/udine_lut/final/udine_lut.v                  ``make top-final``
-                 build/lut_lane/final/lut_lane.v                    ``make lane-final``
-SPEF             build/udine_lut/final/udine_lut.spef               ``make top-final``
-                 build/lut_lane/final/lut_lane.spef                 ``make lane-final``
-SDC              constraints/udine_lut.sdc                          committed
-                 build/udine_lut/final/udine_lut.sdc (copy)         ``make top-abstract``
-                 constraints/lut_lane.sdc                           committed
-LEF              build/udine_lut/abstract/udine_lut.lef             ``make top-abstract``
-                 build/lut_lane/abstract/lut_lane.lef               ``make lane-abstract``
-Liberty          build/udine_lut/abstract/udine_lut_{ss,tt,ff}.lib  ``make top-abstract``
-                 build/lut_lane/abstract/lut_lane_{ss,tt,ff}.lib    ``make lane-abstract``
-===============  =================================================  ==================
+==========================  ===================  ===============================================
+File                        Made by              Source
+==========================  ===================  ===============================================
+``lut_lane.gds``            ``lane-final``       final stage of the router, streamed by KLayout
+``udine_lut.gds``           ``top-final``        final stage of the router, merged with the
+                                                 lane's layout
+``LEVEL.v``                 ``lane-final``,      final netlist of the router
+                            ``top-final``
+``LEVEL.lef``               ``lane-abstract``,   abstract of the final database
+                            ``top-abstract``
+``LEVEL_{ss,tt,ff}.lib``    ``lane-abstract``,   timing model, written in one session a corner
+                            ``top-abstract``
+``LEVEL_{ss,tt,ff}.spef``   ``signoff``          extraction of the level's whole sign-off run
+``LEVEL_MODE.sdc``          ``handoff``          SDC writer on the final database
+``MANIFEST.txt``            ``handoff``          size and SHA-256 of every file above
+==========================  ===================  ===============================================
 
-Each Liberty view is written in a session with its own corner alone, from
-the constraints without their ``set_driving_cell`` lines, on the extracted
-parasitics of the routed level. The top's views model the pixel, register
-and test ports of the whole block, and the timing model leaves out path
-exceptions given with ``-through`` or ``-to``, so it may be tighter than the
-constraints on those paths.
+Each Liberty view is written in a session with its own corner alone, in the
+``func`` mode, from the constraints without their ``set_driving_cell`` lines,
+on the flow's own extraction of the routed level. Section 3 gives the arcs
+that the top's views carry and the exceptions that they leave to the chip.
+
+The SPEF files are copies of the extraction that the level's last whole
+sign-off run (``make signoff``, report in ``build/signoff/LEVEL/report.json``)
+made for each corner and judged its timing on. The manifest records the
+SHA-256 of that report. ``make handoff`` never starts a sign-off run. It stops
+and asks for ``make signoff`` when the report is missing, or when the report's
+list of inputs does not hold the hash of the level's final DEF, and it then
+copies nothing of that level. The run
+extracts the slow corner with maximum and the fast corner with minimum RC, but
+the kit has one set of extraction rules, so the three files hold the same
+values. The flow's own SPEF, on which the Liberty views were written, is not
+handed off.
+
+Each SDC is written by a session of the router that reads the final database
+with the sign-off SPEF of the slow corner, marks the clock tree as built,
+selects the mode, reads the level's constraints (``constraints/LEVEL.sdc``)
+and writes them back. The written file sources no helper and reads no
+environment variable. Clocks are propagated, and every port delay is a number
+counted from the clock pin of the register nearest the mean clock arrival,
+which ``-reference_pin`` names (budgets document, section 2.1). A reference
+pin is a leaf pin of the netlist, so an SDC holds only with the netlist of the
+same build. The ``func`` and ``mbist`` files are equal. The lane's SDC derates
+the SRAM by its library cell ``fakeram_256x64/fakeram_256x64``, so it must be
+read with the SRAM's Liberty loaded.
+
+Before it is copied, each SDC must name no path of the build machine
+(``/opt``, ``/work`` or ``/var``), hold no ``source`` line and no environment
+variable, and be read without a warning or an error by a fresh session that
+loads only the kit's slow Liberty, the lane's slow view at the top, and the
+hand-off netlist. ``make handoff-check-sdc HANDOFF_CHECK_LEVEL=LEVEL
+HANDOFF_CHECK_SDC=FILE`` runs the same check on any SDC.
 
 The SRAM ``fakeram_256x64`` has no layout in the kit, so it is an empty cell
 in the GDS, and its Liberty has a typical view only. Timing and power figures
@@ -67,51 +99,240 @@ Both resets are asynchronous inputs with a minimum length of three
 mesh, at most 50 um apart on each rail. The sign-off configuration lists the
 feed points.
 
-3 Memory BIST
+3 Timing around the block
+=========================
+
+3.1 Arcs of the Liberty views
+-----------------------------
+
+The Liberty views model the ports of the whole block in the ``func`` mode.
+They keep every arc between a port and a register and the insertion of each
+clock pin, and leave out the exceptions given with ``-through`` or ``-to``, so
+they may be tighter than the constraints on those paths. The arcs of the slow
+view that ``make top-abstract`` wrote on the routed top (``udine_lut_ss.lib``,
+1,053 timing groups) are given in the next table. Every clock-to-output arc
+is given twice, once with late and once with early times, and the early group
+is the one with an ``sdf_cond``.
+
+===================  ==========  ==============================================  ======
+Arc                  Clock       Ports                                           Groups
+===================  ==========  ==============================================  ======
+setup and hold       clk         ``pix_in_data`` (192 bits), ``pix_in_valid``,   390
+                                 ``pix_in_sof``, ``pix_in_eol``
+setup and hold       reg_clk     ``reg_req``, ``reg_we``, ``reg_addr`` (6),      80
+                                 ``reg_wdata`` (32)
+setup and hold       clk         ``scan_in`` (26 bits)                           52
+setup and hold       reg_clk     ``scan_in`` (2 bits)                            4
+setup only           clk         ``rst_n``, ``mbist_mode``                       2
+setup only           reg_clk     ``reg_rst_n``                                   1
+clock to output      clk         ``pix_out_data`` (192 bits),                    390
+                                 ``pix_out_valid``, ``pix_out_sof``,
+                                 ``pix_out_eol``
+clock to output      reg_clk     ``reg_ack``, ``reg_rdata`` (32)                 66
+clock to output      clk         ``scan_out`` (27 bits)                          54
+clock to output      reg_clk     ``scan_out`` (1 bit)                            2
+clock to output      clk         ``mbist_done``, ``mbist_fail``                  4
+clock pin            own         insertion (minimum and maximum), minimum        8
+                                 period and minimum pulse width of ``clk`` and
+                                 ``reg_clk``
+none                 .           ``test_mode``, ``scan_en``                      0
+===================  ==========  ==============================================  ======
+
+The ``scan_in`` and ``scan_out`` bits on ``reg_clk`` belong to the top chains
+that begin or end on a flop of the register port's domain in the routed top.
+Under the chain-end rule of section 5.4 every ``scan_out`` bit is launched by
+``clk``. ``test_mode`` and ``scan_en`` carry no arc, because the ``func`` mode
+holds them constant. The ``shift`` and ``capture`` modes are therefore timed
+from the netlists with the hand-off SPEF and the SDC of the mode, and never
+from the Liberty views.
+
+3.2 Exceptions for the chip
+---------------------------
+
+The exceptions of the top's constraints that the chip must apply around the
+block are given in the next table, with the modes in which they hold and the
+reason written beside each in the constraints.
+
+===  ============================================  ===========  ===============================================
+No.  Exception                                     Modes        Reason
+===  ============================================  ===========  ===============================================
+1    ``set_case_analysis 0`` on ``test_mode``      func, mbist  the test clock mux passes ``reg_clk``
+     and on ``scan_en``                                         and no chain shifts
+2    ``set_case_analysis 1`` on ``test_mode``      shift        both domains run on ``clk`` through the test
+     and on ``scan_en``                                         clock mux, and every scan flop takes its scan
+                                                                input
+3    ``set_case_analysis 1`` on ``test_mode``,     capture      functional paths at the test clock, those
+     ``0`` on ``scan_en``                                       between the domains included
+4    ``set_max_delay 941.176``                     every mode   ``rst_n`` and ``reg_rst_n`` reach only the
+     ``-ignore_clock_latency`` from ``rst_n``,                  reset synchronizers and ``mbist_mode`` only the
+     ``reg_rst_n`` and ``mbist_mode``                           first flop of its synchronizer, so each may
+                                                                change at any time, and one main clock period
+                                                                bounds the wire against the synchronizer's
+                                                                clock
+5    ``set_false_path -hold`` from the same        every mode   they have no edge to hold against
+     three inputs
+6    ``set_max_delay 941.176``                     func, mbist  the bridge's request and acknowledge levels
+     ``-ignore_clock_latency`` from ``reg_clk``                 and the clk domain's reset enter two-flop
+     to ``clk`` and from ``clk`` to ``reg_clk``                 synchronizers, and the held address, write
+                                                                data and read data are stable while their
+                                                                level is high, so one ``clk`` period keeps
+                                                                each word's skew against its level below one
+                                                                synchronizer stage
+7    ``set_false_path -hold`` between ``reg_clk``  func, mbist  the clocks are asynchronous, so no hold
+     and ``clk``, both ways                                     relation exists
+===  ============================================  ===========  ===============================================
+
+Exceptions 1 to 3 are set on the chip's nets that drive ``test_mode`` and
+``scan_en``. Exceptions 4 and 5 bound the chip's own path to each of the three
+asynchronous inputs by one ``clk`` period with no hold check, while the views
+give them a setup arc only. Exceptions 6 and 7 lie inside the block and are
+absent from its views. They matter when the chip times the block flat from its
+netlists, and the chip must then keep ``clk`` and ``reg_clk`` apart with these
+bounds, because a clock group or a full false path between them would remove
+the bounds. The implementation mode and its two false paths on the register
+port serve the flow only and are not handed off.
+
+The lane's constraints hold no path exception. Their case analysis on
+``test_mode`` and ``scan_en`` follows the top's in every mode. Both levels
+derate the SRAM's cell delays by 10%, against 5% for every other cell and
+net, because the SRAM has a typical view only. The chip must apply that derate
+whenever it times the lanes flat from their netlists.
+
+4 Memory BIST
 =============
 
-One controller at the top drives all four lanes over the spine with
-``bist_sel``, ``bist_ce``, ``bist_we``, ``bist_addr``, ``bist_data``,
-``bist_cmp`` and ``bist_clear``, registered at the top and again at each lane
-pin. Inside a lane every bank has its own BIST register beside its two
-macros, and the static ``bist_sel`` switches the single 2:1 mux in front of
-each SRAM input. Each lane compares the captured read data on all 64 bits and
-returns 16 sticky flags, which the top gathers into ``MBIST_FAIL_LOW`` and
-``MBIST_FAIL_HIGH`` and ORs into ``mbist_fail``. The tester raises
-``mbist_mode`` and waits for ``mbist_done``, which rises 2,569 cycles later.
+One controller at the top (``u_mbist``, on ``clk``) tests all 64 SRAMs at once
+with March C- (interface document, section 5). ``mbist_mode`` passes a
+two-flop synchronizer, and the controller starts on the rising edge of the
+synchronized request. It pulses ``bist_clear`` and then issues one operation a
+cycle on ``bist_ce``, ``bist_we``, ``bist_addr``, ``bist_data`` and
+``bist_cmp``. ``bist_sel`` is the synchronized ``mbist_mode``, so it stays
+high as long as the request.
 
-4 Scan
+The BIST signals pass up to three registers on their way to the SRAMs, and
+the flags come back through two, as the next table gives. An operation therefore
+reaches the SRAMs two cycles after it reaches the lane pins.
+
+=========================  ==============================  ==========================================
+Register                   Place                           Signals
+=========================  ==============================  ==========================================
+controller outputs         top, on the spine               all seven ``bist_*`` inputs of the lanes
+lane pin register          every lane, stage 1             all seven, ``bist_clear`` used from here
+bank BIST register         beside the two SRAMs of a bank  ``bist_sel``, ``bist_ce``, ``bist_we``,
+                                                           ``bist_addr``, ``bist_data``, ``bist_cmp``
+fail flags                 one for each SRAM               sticky, set on a mismatch
+lane output register       every lane, stage 12            ``bist_fail[15:0]``
+=========================  ==============================  ==========================================
+
+Every SRAM input (chip enable, write enable, eight address bits and 64 write
+data bits) is driven by a register beside the macro through exactly one 2:1
+mux. The mux's other input is the bank's BIST register, and its select is the
+bank's registered ``bist_sel``. The read data goes straight into capture
+registers, which are clock-gated by the SRAM's chip enable delayed one cycle,
+so no logic sits on their D pins. The gate's test enable is ``test_mode``. On
+the routed lane netlist ``make check-sram-rule`` found the mux on all 1,184
+input bits and one capture flop on each of the 1,024 read bits.
+
+Each bank delays ``bist_cmp`` and the background by two more cycles to meet
+the captured word, compares all 64 bits, and on a mismatch sets the sticky
+fail flag of that SRAM. ``bist_clear`` from the lane pin register and the
+lane's reset clear the flags. Flag ``bist_fail[s]`` of lane l belongs to SRAM
+s = 2b + h of that lane and is flag 16l + s of the top (interface document,
+section 2.2). The top takes the 64 flags straight from the lane output
+registers into the controller and into the read data of ``MBIST_FAIL_LOW``
+(flags 0 to 31) and ``MBIST_FAIL_HIGH`` (flags 32 to 63).
+
+Once the last comparison has reached the flags, the controller raises
+``mbist_done`` and registers the OR of the 64 flags into ``mbist_fail`` on the
+same edge. Both hold until ``mbist_mode`` falls. The tester raises
+``mbist_mode`` and waits for ``mbist_done``. In ``make check-mbist``, on the
+top netlist with the lane netlists, ``mbist_done`` rose 2,569 cycles after the
+request with all 64 SRAMs passing, and a stuck bit in SRAM 11 of lane 2 raised
+flag 43 alone.
+
+5 Scan
 ======
 
-Every flop except the six reset synchronizer flops is an ASAP7 scan flop
-(SDFH, of the same threshold flavour and drive as the flop it replaced). The
-flops are swapped after the floorplan and the chains are stitched by
-placement after global placement, by ``flow/scan/swap.tcl`` and
-``flow/scan/stitch.tcl`` at both levels. The chains are given in the next
-table.
+5.1 Scan flops
+--------------
 
-=============  ======================  ======================  =============
-Level          Chains                  Pins of the top         Length
-=============  ======================  ======================  =============
-lut_lane (l)   6                       scan_in/out[6l+5:6l]    922 or 923
-udine_lut      4                       scan_in/out[27:24]      224 or 225
-=============  ======================  ======================  =============
+Every flop of both levels except the six reset synchronizer flops is an ASAP7
+scan flop. After the floorplan, ``flow/scan/swap.tcl`` replaces each DFFHQN
+flop with the SDFH of the same threshold flavour and drive, connects its SE
+pin to ``scan_en``, and ties its SI pin to its own output until the chains are
+stitched. Later repair may resize a scan flop. The reset synchronizer flops
+(DFFASRHQN) keep their asynchronous reset, which no ASAP7 scan flop has. All
+six are at the top, two each in ``u_rst_sync``, ``u_reg_rst_sync`` and
+``u_bridge_host.u_core_ready``, and the lane has none.
 
-The lane chains pass through the top on plain wires, so chain 6l + c of the
-top is chain c of lane l. ``test_mode`` and ``scan_en`` reach the lanes
-unregistered and drive the clock gates' test enables and the scan enables
-directly, so no clock gate closes during shift. With ``test_mode`` high, the
-register port's domain is clocked from ``clk`` through the test clock mux,
-and chains may mix both domains.
+5.2 Chains and their order
+--------------------------
 
-The SDFH cell has only an inverted output, so every hop inverts. Each build
-writes a chain file (``scan_chains.txt`` in the level's results) that lists
-every position with its inversion parity, and a pattern loaded at
-``scan_in`` reaches position k inverted k times. No chain ends on the first
-flop of a synchronizer, and every chain ends on a flop with a synchronous
-reset, so ``scan_out`` is known after reset in functional mode.
+After global placement ``flow/scan/stitch.tcl`` stitches the scan flops of a
+level by location. The flops are sorted by height and cut into two horizontal
+bands for each chain, with the lowest pair of bands going to the chain whose
+ports lie lowest. A chain runs away from its ports through its lower band and
+back through its upper band, each band in columns that alternate up and down,
+so both ends of the chain lie on the side of its ports. Chain lengths differ
+by at most one flop, and the stitch stops if a chain is more than 10% from
+the mean. The chains are given in the next table, with the lengths from the
+chain files of the routed layouts.
+
+=============  ======  ==========================  ==========================  ================
+Level          Chains  Pins of the top             Flops a chain               scan_out parity
+=============  ======  ==========================  ==========================  ================
+lut_lane (l)   6       ``scan_in/out[6l+5:6l]``    942 (chains 0 to 3)         even
+                                                   941 (chains 4 and 5)        odd
+udine_lut      4       ``scan_in/out[27:24]``      225 (bits 24 to 26)         odd
+                                                   224 (bit 27)                even
+=============  ======  ==========================  ==========================  ================
+
+The chain files of the routed layouts hold 5,650 flops a lane and 899 at the
+top, 23,499 in all. The lane chains pass through the top with no flop between,
+so chain 6l + c of the top is chain c of lane l. Each build writes the chain
+file of a level (``scan_chains.txt`` in the lane's results, and
+``build/udine_lut/scan_chains.txt`` at the top), which lists every position
+of every chain with its inversion parity.
+
+5.3 Inversion parity
+--------------------
+
+The SDFH cell has only an inverted output, and each flop drives the SI pin of
+the next from QN, so every hop inverts. The flop at position k, counted from 0
+at ``scan_in``, holds the ``scan_in`` bit inverted k times, and ``scan_out``
+gives it inverted as many times as the chain has flops. A chain of odd length
+therefore returns the complement of the bit shifted in.
+
+5.4 Chain ends
+--------------
+
+The last flop of a chain drives ``scan_out``. Every chain ends on a flop
+clocked by ``clk`` with a synchronous reset where one is near the end, and
+never on the first flop of a synchronizer. The stitch moves the flop of that
+kind nearest the end of the chain to its end. ``scan_out`` then follows
+``clk`` in every mode, no chain end crosses from the register port's domain,
+and ``scan_out`` is known after reset in functional mode.
+
+5.5 Test clocking
+-----------------
+
+``test_mode`` and ``scan_en`` reach the lanes unregistered. ``test_mode``
+drives the test enable of every clock gate at both levels, so no gate closes
+in shift or capture, and ``scan_en`` drives the SE pin of every scan flop.
+With ``test_mode`` high, the test clock mux ``u_reg_clock_mux`` clocks the
+register port's domain (``u_bridge_host`` and ``u_reg_rst_sync``) from
+``clk``, and ``reg_clk`` reaches no register. The chains may therefore mix
+both domains and shift on one clock. The mux is an AO22 with an inverter on
+its select, both instantiated from the kit, so that a constant select cuts the
+other clock in every timer.
+
+5.6 Shift and capture
+---------------------
 
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, and capture at
-the same period with ``scan_en`` low. Both modes are timed at sign-off, and
+the same period with ``scan_en`` low. Both modes are timed at sign-off.
 ``make check-scan`` shifts a pattern that sets and clears every bit through
-all 28 chains of the top netlist with the lane netlists.
+all 28 chains of the top netlist with the lane netlists, with ``rst_n`` and
+``reg_rst_n`` held high. On the routed layouts every one of the 23,499 flops
+held 0 and 1 in its place, and the length and inversion of each chain matched
+its chain file.

@@ -1,0 +1,187 @@
+# ============================================================================
+# handoff.mk : hand-off views of the lane and the top
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LOGS    := $(HANDOFF)/logs
+HANDOFF_LEVELS  := lut_lane udine_lut
+HANDOFF_MODES   := func mbist shift capture
+HANDOFF_CORNERS := ss tt ff
+
+# Slow corner of the kit, as the layouts were timed
+HANDOFF_KIT_LIBS := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
+
+HANDOFF_LIBERTY_lut_lane  := $(HANDOFF_KIT_LIBS) $(SRAM_LIB)
+HANDOFF_LIBERTY_udine_lut := $(HANDOFF_KIT_LIBS) $(HANDOFF)/lut_lane/lut_lane_ss.lib
+
+HANDOFF_RESULT_lut_lane  := $(LANE_RESULT)
+HANDOFF_RESULT_udine_lut := $(TOP_RESULT)
+
+HANDOFF_SDC_lut_lane  := $(LANE_SDC)
+HANDOFF_SDC_udine_lut := $(TOP_SDC)
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff handoff-check-sdc
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+
+# ----------------------------------------------------------------------------
+# Sign-off run of each level
+# ----------------------------------------------------------------------------
+
+# A missing report stops the hand-off, which never starts a sign-off run.
+$(BUILD)/signoff/lut_lane/report.json $(BUILD)/signoff/udine_lut/report.json:
+	@echo "$@ is missing. Run make signoff first: the hand-off SPEFs are the extraction of the sign-off run."
+	@exit 1
+
+# Each sign-off run extracts every corner itself and judges timing on that
+# extraction. Its files belong to the layout only while the run's list of
+# inputs holds the hash of the level's final DEF. Every hand-off file of a
+# level waits for this check, so that a failed check leaves the level's
+# folder as it was.
+# $(call handoff_signoff,LEVEL)
+define handoff_signoff
+	@mkdir -p $(@D)
+	python3 flow/handoff/check_signoff.py --report $(BUILD)/signoff/$(1)/report.json \
+	    --layout $(BUILD)/$(1)/final/$(1).def --design $(1) \
+	    $(foreach corner,SS TT FF,--spef $(BUILD)/signoff/$(1)/parasitics/$(corner).spef) > $@.new \
+	  || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+endef
+
+$(HANDOFF_LOGS)/lut_lane/signoff.txt: $(BUILD)/signoff/lut_lane/report.json $(LANE_FINAL)/lut_lane.gds \
+                                      flow/handoff/check_signoff.py
+	$(call handoff_signoff,lut_lane)
+
+$(HANDOFF_LOGS)/udine_lut/signoff.txt: $(BUILD)/signoff/udine_lut/report.json $(TOP)/final/udine_lut.def \
+                                       flow/handoff/check_signoff.py
+	$(call handoff_signoff,udine_lut)
+
+# ----------------------------------------------------------------------------
+# Layout, abstract and parasitics
+# ----------------------------------------------------------------------------
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $(1) $@
+	@test -s $@ || { echo "$@: copy of $(1) is empty"; exit 1; }
+endef
+
+handoff_spef_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# The lane's netlist and DEF are written by the rule of its GDS.
+$(HANDOFF)/lut_lane/lut_lane.gds: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FINAL)/lut_lane.gds
+	$(call handoff_copy,$(LANE_FINAL)/lut_lane.gds)
+
+$(HANDOFF)/lut_lane/lut_lane.v: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FINAL)/lut_lane.gds
+	$(call handoff_copy,$(LANE_FINAL)/lut_lane.v)
+
+$(HANDOFF)/lut_lane/lut_lane.lef: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE)/abstract/lut_lane.lef
+	$(call handoff_copy,$(LANE)/abstract/lut_lane.lef)
+
+$(HANDOFF)/lut_lane/lut_lane_%.lib: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE)/abstract/lut_lane_%.lib
+	$(call handoff_copy,$(LANE)/abstract/lut_lane_$*.lib)
+
+$(HANDOFF)/lut_lane/lut_lane_%.spef: $(HANDOFF_LOGS)/lut_lane/signoff.txt
+	$(call handoff_copy,$(BUILD)/signoff/lut_lane/parasitics/$(call handoff_spef_corner,$*).spef)
+
+# Top GDS, merged with the lanes
+$(HANDOFF)/udine_lut/udine_lut.gds: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/final/udine_lut.gds
+	$(call handoff_copy,$(TOP)/final/udine_lut.gds)
+
+$(HANDOFF)/udine_lut/udine_lut.v: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/final/udine_lut.v
+	$(call handoff_copy,$(TOP)/final/udine_lut.v)
+
+$(HANDOFF)/udine_lut/udine_lut.lef: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/abstract/udine_lut.lef
+	$(call handoff_copy,$(TOP)/abstract/udine_lut.lef)
+
+$(HANDOFF)/udine_lut/udine_lut_%.lib: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/abstract/udine_lut_%.lib
+	$(call handoff_copy,$(TOP)/abstract/udine_lut_$*.lib)
+
+$(HANDOFF)/udine_lut/udine_lut_%.spef: $(HANDOFF_LOGS)/udine_lut/signoff.txt
+	$(call handoff_copy,$(BUILD)/signoff/udine_lut/parasitics/$(call handoff_spef_corner,$*).spef)
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode
+# ----------------------------------------------------------------------------
+
+# The project's SDC sources a helper of the sign-off installation and reads
+# SDC_MODE. Each mode is read on the final database with the slow corner's
+# sign-off SPEF and the built tree, and written back with every port delay
+# resolved against its reference pin. A warning from the SPEF on would mean
+# parasitics of another layout or a constraint lost on the way, so it stops
+# the rule.
+# $(call handoff_write_sdc,LEVEL,MODE,OUT)
+define handoff_write_sdc
+	$(call layout_script,flow/handoff/write_sdc.tcl,$(HANDOFF_LOGS)/$(1)/write_$(2).log, \
+	    HANDOFF_LIBERTY='$(HANDOFF_LIBERTY_$(1))' HANDOFF_DB=$(HANDOFF_RESULT_$(1))/6_final.odb \
+	    HANDOFF_RC=$(PLATFORM_DIR)/setRC.tcl HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_ss.spef \
+	    HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_MODE=$(2) HANDOFF_OUT=$(3))
+	@grep -q '^handoff: wrote $(2) ' $(HANDOFF_LOGS)/$(1)/write_$(2).log \
+	  || { echo "$(HANDOFF_LOGS)/$(1)/write_$(2).log: no SDC written"; exit 1; }
+	@if sed -n '/^handoff: reading /,$$p' $(HANDOFF_LOGS)/$(1)/write_$(2).log | grep -E 'WARNING|ERROR|Error'; then \
+	    echo "$(HANDOFF_SDC_$(1)): not clean in the $(2) mode (log $(HANDOFF_LOGS)/$(1)/write_$(2).log)"; exit 1; fi
+endef
+
+# A hand-off SDC must name no file or variable of this machine, and must be
+# read without a warning or error by a fresh session that holds only the
+# level's hand-off netlist and the Liberty it is timed with.
+# $(call handoff_check_sdc,LEVEL,SDC,LOG)
+define handoff_check_sdc
+	@test -s $(2) || { echo "$(2): missing or empty"; exit 1; }
+	@if grep -nE '/opt|/work|/var|(^|[;[:space:][])source[[:space:]]|env\(|getenv' $(2); then \
+	    echo "$(2): names a path or the environment of this machine"; exit 1; fi
+	$(call layout_script,flow/handoff/check_sdc.tcl,$(3), \
+	    HANDOFF_LIBERTY='$(HANDOFF_LIBERTY_$(1))' HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	    HANDOFF_DESIGN=$(1) HANDOFF_CHECK_SDC=$(2))
+	@grep -q '^handoff: read [1-9][0-9]* clocks' $(3) || { echo "$(3): the SDC was not read to its end"; exit 1; }
+	@if sed -n '/^handoff: reading /,$$p' $(3) | grep -E 'WARNING|ERROR|Error'; then \
+	    echo "$(2): not clean when read alone (log $(3))"; exit 1; fi
+endef
+
+HANDOFF_SDC_SCRIPTS := flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl
+
+$(HANDOFF)/lut_lane/lut_lane_%.sdc: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_SDC) $(HANDOFF_SDC_SCRIPTS) \
+                                    $(HANDOFF)/lut_lane/lut_lane_ss.spef $(HANDOFF)/lut_lane/lut_lane.v
+	$(call handoff_write_sdc,lut_lane,$*,$(HANDOFF_LOGS)/lut_lane/lut_lane_$*.sdc)
+	$(call handoff_check_sdc,lut_lane,$(HANDOFF_LOGS)/lut_lane/lut_lane_$*.sdc,$(HANDOFF_LOGS)/lut_lane/check_$*.log)
+	cp $(HANDOFF_LOGS)/lut_lane/lut_lane_$*.sdc $@
+
+$(HANDOFF)/udine_lut/udine_lut_%.sdc: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP_SDC) $(HANDOFF_SDC_SCRIPTS) \
+                                      $(HANDOFF)/udine_lut/udine_lut_ss.spef $(HANDOFF)/udine_lut/udine_lut.v \
+                                      $(HANDOFF)/lut_lane/lut_lane_ss.lib
+	$(call handoff_write_sdc,udine_lut,$*,$(HANDOFF_LOGS)/udine_lut/udine_lut_$*.sdc)
+	$(call handoff_check_sdc,udine_lut,$(HANDOFF_LOGS)/udine_lut/udine_lut_$*.sdc,$(HANDOFF_LOGS)/udine_lut/check_$*.log)
+	cp $(HANDOFF_LOGS)/udine_lut/udine_lut_$*.sdc $@
+
+# The same check on any SDC, for example
+# make handoff-check-sdc HANDOFF_CHECK_LEVEL=lut_lane HANDOFF_CHECK_SDC=chip/lut_lane.sdc
+handoff-check-sdc:
+	@test -n "$(filter $(HANDOFF_CHECK_LEVEL),$(HANDOFF_LEVELS))" \
+	  || { echo "HANDOFF_CHECK_LEVEL must be one of $(HANDOFF_LEVELS)"; exit 1; }
+	$(call handoff_check_sdc,$(HANDOFF_CHECK_LEVEL),$(HANDOFF_CHECK_SDC),$(HANDOFF_LOGS)/$(HANDOFF_CHECK_LEVEL)/check_$(notdir $(basename $(HANDOFF_CHECK_SDC))).log)
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+# $(call handoff_manifest,LEVEL)
+define handoff_manifest
+	{ echo "# MANIFEST.txt : hand-off files of $(1)"; \
+	  echo "# Generated by make handoff, rule $@ of flow/handoff.mk. Do not edit."; \
+	  echo "# SPEF files: extraction of the sign-off run whose report.json has sha256 $$(sha256sum < $(BUILD)/signoff/$(1)/report.json | cut -d' ' -f1)"; \
+	  echo "# file bytes sha256"; \
+	  for file in $(notdir $(call handoff_files,$(1))); do \
+	    printf '%-24s %10d  %s\n' $$file $$(stat -c %s $(@D)/$$file) $$(sha256sum < $(@D)/$$file | cut -d' ' -f1); \
+	  done; } > $@
+	@cat $@
+endef
+
+$(HANDOFF)/lut_lane/MANIFEST.txt: $(call handoff_files,lut_lane)
+	$(call handoff_manifest,lut_lane)
+
+$(HANDOFF)/udine_lut/MANIFEST.txt: $(call handoff_files,udine_lut)
+	$(call handoff_manifest,udine_lut)
