@@ -21,6 +21,13 @@ if {[info exists ::env(SCAN_SYNC_FIRST_STAGE)]} {
   set sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
 }
 
+# Clock port of the flops that may drive scan_out, where a level has more
+# than one clock domain
+set end_clock ""
+if {[info exists ::env(SCAN_END_CLOCK)]} {
+  set end_clock $::env(SCAN_END_CLOCK)
+}
+
 # ----------------------------------------------------------------------------
 # Netlist helpers
 # ----------------------------------------------------------------------------
@@ -67,6 +74,31 @@ proc scan_source_net {net} {
     set net [lindex [scan_input_nets $inst] 0]
   }
   return $net
+}
+
+# Clock port behind a flop's clock pin, through buffers, inverters and clock
+# gates. A mux or any other cell on the way gives an empty name.
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[scan_is_repeater $cell] && [llength [scan_input_nets $cell]] == 1} {
+      set net [lindex [scan_input_nets $cell] 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
 }
 
 # A net that nothing reads any more loses its buffers, inverters and ties
@@ -305,9 +337,10 @@ foreach chain_item $chains {
 # Chain ends
 # ----------------------------------------------------------------------------
 
-# The last flop drives scan_out. It must not be a synchronizer's first stage,
-# and the flop with a reset that lies nearest the end of the chain is moved
-# there, so that scan_out is known after reset.
+# The last flop drives scan_out. It must not be a synchronizer's first stage
+# and must be clocked by the end clock where one is given, and the flop with
+# a reset that lies nearest the end of the chain is moved there, so that
+# scan_out is known after reset.
 set end_reset [dict create]
 dict for {chain members} $order {
   set chosen -1
@@ -315,6 +348,9 @@ dict for {chain members} $order {
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
     set inst [lindex $members $index]
     if {[string match $sync_pattern [scan_plain_name $inst]]} {
+      continue
+    }
+    if {$end_clock ne "" && [scan_clock_port $inst] ne $end_clock} {
       continue
     }
     if {$usable < 0} {
@@ -415,9 +451,14 @@ foreach chain_item [lsort -integer -index 0 $chains] {
     utl::error FLW 316 "Chain $chain does not reach [$out_port getName]."
   }
   set last [lindex [dict get $order $chain] end]
-  utl::info FLW 317 [format "Chain %d  %-12s %-13s %5d flops, ends on %s (reset %s)" \
+  set clock [scan_clock_port $last]
+  if {$end_clock ne "" && $clock ne $end_clock} {
+    utl::error FLW 320 "Chain $chain ends on [scan_plain_name $last], which is not clocked by $end_clock."
+  }
+  utl::info FLW 317 [format "Chain %d  %-12s %-13s %5d flops, ends on %s (clock %s, reset %s)" \
     $chain [$in_port getName] [$out_port getName] [llength [dict get $order $chain]] \
-    [scan_plain_name $last] [expr {[dict get $end_reset $chain] ? "yes" : "no"}]]
+    [scan_plain_name $last] [expr {$clock eq "" ? "behind a mux" : $clock}] \
+    [expr {[dict get $end_reset $chain] ? "yes" : "no"}]]
 }
 
 set mean [expr {double($flop_count) / $chain_count}]

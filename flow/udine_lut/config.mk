@@ -87,6 +87,10 @@ export SCAN_CHAIN_COUNT      = 4
 export SCAN_CHAIN_FIRST_BIT  = 24
 export SCAN_CHAIN_FILE       = $(TOP_BUILD)/scan_chains.txt
 
+# Every chain ends on a clk flop, so that scan_out follows clk in every mode
+# and no chain end crosses from the register domain
+export SCAN_END_CLOCK = clk
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

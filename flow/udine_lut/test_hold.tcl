@@ -1,5 +1,5 @@
 # ============================================================================
-# test_hold.tcl : hold repair of the register port in test mode
+# test_hold.tcl : hold repair of test-mode port paths
 # ============================================================================
 
 # The layout flow times the implementation mode, in which the register port
@@ -15,19 +15,21 @@ set ::env(SDC_MODE) capture
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# Only the register port's paths are repaired here; all others are the
-# implementation mode's, and padding them again would cost setup slack
-set register_port {^reg_(req|we|addr|wdata|ack|rdata)}
+# Only the register port's and the scan inputs' paths are repaired here. A
+# chain may start on a register of the reg_clk side, which shift clocks
+# through the mux. All other paths are the implementation mode's, and
+# padding them again would cost setup slack.
+set repaired_ports {^(reg_(req|we|addr|wdata|ack|rdata)|scan_in)}
 set other_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {![regexp $register_port $name] && $name ni {clk reg_clk}} {
+  if {![regexp $repaired_ports $name] && $name ni {clk reg_clk}} {
     lappend other_inputs $port
   }
 }
 set other_outputs {}
 foreach port [all_outputs] {
-  if {![regexp $register_port [get_full_name $port]]} {
+  if {![regexp $repaired_ports [get_full_name $port]]} {
     lappend other_outputs $port
   }
 }
