@@ -20,13 +20,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strip and the lane channel; the lanes' own obstructions cut them there.
 # M7 straps cross the lanes' M6 supply pins, and the M8 and M9 mesh covers
 # the die. Each layer alternates VDD and VSS at half its pitch.
+
+# The M7 straps are wide and dense because each lane's current leaves its
+# thin M6 pins through them. At 0.544 um every 8 um a pin carried its share
+# up to 4 um along the M6 to the next via; at 1.6 um every 4 um no point of
+# a pin is more than 1.2 um from one. M7 carries few of the top's signals.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 1.600 -spacing 0.400 -pitch 4.0 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0 -offset 2.0
 
