@@ -289,19 +289,26 @@ ci:
 # Own model of the top's static drop
 # ----------------------------------------------------------------------------
 
-# The sign-off drop analysis loads each lane at one node at its centre. This
-# model spreads each lane's power over its M6 supply pins, with each SRAM's
-# share over its own footprint, and adds the lane's own drop. Powers and the
-# lane's drop are those of the two levels' sign-off runs; the SRAM surcharge
-# and the limit are the specification's.
+# The sign-off drop analysis feeds each lane's current into the midpoint of
+# every M6 supply pin. The model solves that case too, compared with the
+# top's last sign-off analysis, and judges the case with each SRAM's power
+# over its own footprint and the rest spread over the pins, plus the lane's
+# own drop. Powers and the lane's drop are those of the two levels' sign-off
+# runs; the SRAM surcharge and the limit are the specification's. IR_DEF
+# judges another routed top, and IR_ARGS=--table prints the table alone.
 IR_LANE_REPORT := $(BUILD)/signoff/lut_lane/report.json
 IR_TOP_REPORT  := $(BUILD)/signoff/udine_lut/report.json
 figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(1) $(2))
 limit  = $(shell python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb")); [value := value[key] for key in sys.argv[2].split(".")]; print(value)' $(1) $(2))
 
-check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(TOP)/final/udine_lut.def
+IR_DEF  ?= $(TOP)/final/udine_lut.def
+IR_ARGS ?=
+IR_REFERENCE ?= $(BUILD)/signoff/udine_lut/ir
+
+check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR_DEF)
 	@mkdir -p $(BUILD)/owncheck/ir
-	python3 checks/ir_top.py --def $(TOP)/final/udine_lut.def --lane-lef $(LANE)/abstract/lut_lane.lef \
+	python3 checks/ir_top.py --def $(IR_DEF) --lane-lef $(LANE)/abstract/lut_lane.lef \
+	    --reference $(IR_REFERENCE) $(IR_ARGS) \
 	    --sources signoff/udine_lut.sources.toml --supply 0.7 \
 	    --lane-mw $(call figure,$(IR_LANE_REPORT),power_mw) \
 	    --top-mw $$(python3 -c 'print(max(0.0, $(call figure,$(IR_TOP_REPORT),power_mw) - 4 * $(call figure,$(IR_LANE_REPORT),power_mw)))') \

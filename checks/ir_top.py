@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# ir_top.py : static drop of the top grid with spread lane loads
+# ir_top.py : static drop of the top grid, two load cases
 # ============================================================================
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import sys
@@ -29,8 +31,14 @@ VIA_PAIRS = tuple(zip(STACK[:-1], STACK[1:]))
 # Nodes closer than this (um) on one stripe are the same node
 SNAP = 0.0005
 
+# Farthest node of the analysis from a pin midpoint that lies under a via
+SNAP_UNDER_VIA = 0.5
+
 RELATIVE_RESIDUAL = 1e-10
 BALANCE_TOLERANCE = 1e-6
+
+# Agreement sought between the common case and the sign-off analysis
+AGREEMENT = 0.15
 
 # SRAM loads
 SRAM_MACRO      = "fakeram_256x64"
@@ -123,12 +131,16 @@ def read_lane_lef(path, nets):
     if not size:
         raise ModelError(f"{path}: no SIZE for {name}")
 
-    pins = {}
+    pins, uses = {}, {}
     for net in nets:
         block = re.search(rf"^\s*PIN\s+{re.escape(net)}\s*$(.*?)^\s*END\s+{re.escape(net)}\s*$",
                           text, re.M | re.S)
         if not block:
             raise ModelError(f"{path}: no PIN {net}")
+        use = re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", block.group(1), re.M)
+        if not use:
+            raise ModelError(f"{path}: PIN {net} is neither USE POWER nor USE GROUND")
+        uses[net] = use.group(1)
         rects = []
         layer = None
         for words in (statement.split() for statement in block.group(1).split(";")):
@@ -146,7 +158,7 @@ def read_lane_lef(path, nets):
         if not rects:
             raise ModelError(f"{path}: PIN {net} has no {PIN_LAYER} RECT")
         pins[net] = rects
-    return name, float(size.group(1)), float(size.group(2)), pins
+    return name, float(size.group(1)), float(size.group(2)), pins, uses
 
 
 def place_point(x, y, orient, width, height):
@@ -186,7 +198,9 @@ def read_via_definitions(section, dbu, tech_layers, tech_order):
         layers = None
         rows = columns = 1
         origin = (0.0, 0.0)
+        cut_size = cut_spacing = (0.0, 0.0)
         cut_rects = {}
+        cut_centres = []
         metals = set()
         i = 2
         while i < len(words):
@@ -200,10 +214,17 @@ def read_via_definitions(section, dbu, tech_layers, tech_order):
                 rows, columns = int(words[i + 2]), int(words[i + 3])
             elif key == "ORIGIN":
                 origin = (int(words[i + 2]) / dbu, int(words[i + 3]) / dbu)
+            elif key == "CUTSIZE":
+                cut_size = (int(words[i + 2]) / dbu, int(words[i + 3]) / dbu)
+            elif key == "CUTSPACING":
+                cut_spacing = (int(words[i + 2]) / dbu, int(words[i + 3]) / dbu)
             elif key in ("RECT", "POLYGON"):
                 layer = words[i + 2]
                 if tech_layers.get(layer, {}).get("type") == "CUT":
                     cut_rects[layer] = cut_rects.get(layer, 0) + 1
+                    if key == "RECT":
+                        corners = [int(word) / dbu for word in words[i + 3:i + 11] if word not in ("(", ")")]
+                        cut_centres.append(((corners[0] + corners[2]) / 2, (corners[1] + corners[3]) / 2))
                 else:
                     metals.add(layer)
             i += 2
@@ -211,12 +232,20 @@ def read_via_definitions(section, dbu, tech_layers, tech_order):
         if layers:
             bottom, cut, top = layers
             count = rows * columns
+            step_x, step_y = cut_size[0] + cut_spacing[0], cut_size[1] + cut_spacing[1]
+            cut_centres = [(origin[0] + (column - (columns - 1) / 2) * step_x,
+                            origin[1] + (row - (rows - 1) / 2) * step_y)
+                           for row in range(rows) for column in range(columns)]
         elif len(cut_rects) == 1 and len(metals) == 2:
             cut, count = next(iter(cut_rects.items()))
             bottom, top = sorted(metals, key=tech_order.index)
+            cut_centres = [(origin[0] + x, origin[1] + y) for x, y in cut_centres]
         else:
             continue
-        definitions[name] = {"bottom": bottom, "top": top, "cut": cut, "cuts": count, "origin": origin}
+        if len(cut_centres) != count:
+            cut_centres = [origin] * count
+        definitions[name] = {"bottom": bottom, "top": top, "cut": cut, "cuts": count, "origin": origin,
+                             "cut_centres": np.array(cut_centres, dtype=float)}
     return definitions
 
 
@@ -246,7 +275,6 @@ def read_placements(section, macro, width, height, dbu, path):
     for instance in placed:
         span_x, span_y = instance["span"]
         instance["outline"] = (instance["x"], instance["y"], instance["x"] + span_x, instance["y"] + span_y)
-        instance["centre"] = (instance["x"] + span_x / 2, instance["y"] + span_y / 2)
     return sorted(placed, key=lambda instance: instance["name"])
 
 
@@ -547,7 +575,24 @@ def stripe_from_rect(layer, rect, lane):
             "rect": rect, "lane": lane}
 
 
-def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources):
+def cut_groups(centres, spread):
+    """Cuts of one via gathered into at most spread x spread groups, as (x, y, cuts)."""
+    labels = []
+    for axis in (0, 1):
+        values = np.round(centres[:, axis], 6)
+        distinct = np.unique(values)
+        parts = min(distinct.size, spread)
+        bounds = distinct[np.linspace(0, distinct.size, parts + 1).astype(int)[1:-1]]
+        labels.append(np.searchsorted(bounds, values, side="right"))
+    key = labels[0] * spread + labels[1]
+    groups = []
+    for value in np.unique(key):
+        members = centres[key == value]
+        groups.append((members[:, 0].mean(), members[:, 1].mean(), len(members)))
+    return groups
+
+
+def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources, spread):
     items = merge_collinear([stripe_from_segment(*segment) for segment in wiring["segments"]
                              if segment[0] in GRID_LAYERS])
     top_m6_wires = sum(1 for segment in wiring["segments"] if segment[0] == PIN_LAYER)
@@ -565,6 +610,8 @@ def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources):
 
     def node(stripe, x, y):
         along = y if stripe["vertical"] else x
+        low, high = stripe["rect"][1::2] if stripe["vertical"] else stripe["rect"][0::2]
+        along = min(max(along, low), high)
         key = (stripe["index"], round(along / SNAP))
         if key not in keys:
             keys[key] = len(node_stripe)
@@ -580,6 +627,7 @@ def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources):
     stray = []
     counts = {pair: 0 for pair in VIA_PAIRS}
     cut_counts = {pair: set() for pair in VIA_PAIRS}
+    groups = {}
     chosen = [entry for entry in wiring["vias"]
               if entry[0] in vias and (vias[entry[0]]["bottom"], vias[entry[0]]["top"]) in VIA_PAIRS]
     for pair in VIA_PAIRS:
@@ -605,10 +653,21 @@ def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources):
             definition = vias[entry[0]]
             if definition["cut"] not in cuts:
                 raise ModelError(f"no per-cut resistance for {definition['cut']}")
-            edges_a.append(node(bottom, x[k], y[k]))
-            edges_b.append(node(top, x[k], y[k]))
-            edges_r.append(cuts[definition["cut"]] / definition["cuts"])
-            via_kind.append(pair)
+
+            # Cut array over its footprint
+            # Vias onto the lane pins stay at one node, because the physical
+            # case places the lane loads on those nodes.
+            if pair[0] == PIN_LAYER:
+                parts = [(x[k], y[k], definition["cuts"])]
+            else:
+                if entry[0] not in groups:
+                    groups[entry[0]] = cut_groups(definition["cut_centres"], spread)
+                parts = [(entry[1] + dx, entry[2] + dy, share) for dx, dy, share in groups[entry[0]]]
+            for px, py, share in parts:
+                edges_a.append(node(bottom, px, py))
+                edges_b.append(node(top, px, py))
+                edges_r.append(cuts[definition["cut"]] / share)
+                via_kind.append(pair)
             counts[pair] += 1
             cut_counts[pair].add(definition["cuts"])
 
@@ -634,6 +693,15 @@ def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources):
             idle_sources += 1
             continue
         source_nodes.add(node(landed[0], sx, sy))
+
+    # Pin midpoints
+    # The sign-off analysis ties a macro's pin shapes to its instance at the
+    # middle of each shape, so the common case loads the lane there.
+    midpoints = [[] for _ in lanes]
+    for item in items:
+        if item["lane"] is not None:
+            x0, y0, x1, y1 = item["rect"]
+            midpoints[item["lane"]].append(node(item, (x0 + x1) / 2, (y0 + y1) / 2))
 
     # Stripe segments
     node_stripe = np.array(node_stripe, dtype=int)
@@ -667,6 +735,7 @@ def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources):
         "layer": layer_of, "x": x, "y": y, "lane": lane_of,
         "sources": np.array(sorted(source_nodes), dtype=int),
         "pin_nodes": pin_nodes, "top_cell_nodes": top_cell_nodes,
+        "midpoints": [np.array(nodes, dtype=int) for nodes in midpoints],
         "stripes": {layer: len(by_layer[layer].items) for layer in STACK},
         "unused": unused, "missed": missed, "ambiguous": ambiguous, "via_counts": counts,
         "cut_counts": cut_counts, "idle_sources": idle_sources, "top_m6_wires": top_m6_wires,
@@ -674,7 +743,7 @@ def build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources):
     }
 
 
-def assign_loads(net, grid, lanes, lane_current, top_current, lump, srams):
+def assign_loads(net, grid, lanes, lane_current, top_current, case, srams):
     count = grid["x"].size
     load = np.zeros(count)
     per_lane = []
@@ -684,11 +753,9 @@ def assign_loads(net, grid, lanes, lane_current, top_current, lump, srams):
         mine = grid["pin_nodes"][grid["lane"][grid["pin_nodes"]] == index]
         if mine.size == 0:
             raise ModelError(f"{lane['name']} has no {PIN_LAYER}-M7 via on its pins, so no load node")
-        if lump:
-            cx, cy = lane["centre"]
-            nearest = mine[np.argmin((grid["x"][mine] - cx) ** 2 + (grid["y"][mine] - cy) ** 2)]
-            load[nearest] += lane_current
-            per_lane.append((mine, 1, []))
+        if case == "common":
+            load[grid["midpoints"][index][0]] += lane_current
+            per_lane.append((mine, grid["midpoints"][index].size, []))
             continue
 
         # SRAMs on the pin nodes over them
@@ -727,20 +794,21 @@ def assign_loads(net, grid, lanes, lane_current, top_current, lump, srams):
 # ----------------------------------------------------------------------------
 
 def supplied_nodes(count, a, b, sources):
+    # Hook each edge's larger root onto its smaller one, then compress the
+    # paths, until both ends of every edge share a root.
     parent = np.arange(count)
-
-    def root(n):
-        while parent[n] != n:
-            parent[n] = parent[parent[n]]
-            n = parent[n]
-        return n
-
-    for u, v in zip(a.tolist(), b.tolist()):
-        ru, rv = root(u), root(v)
-        if ru != rv:
-            parent[ru] = rv
-    roots = np.array([root(n) for n in range(count)])
-    return np.isin(roots, roots[sources])
+    while True:
+        low = np.minimum(parent[a], parent[b])
+        high = np.maximum(parent[a], parent[b])
+        if not np.any(low != high):
+            break
+        np.minimum.at(parent, high, low)
+        while True:
+            jumped = parent[parent]
+            if np.array_equal(jumped, parent):
+                break
+            parent = jumped
+    return np.isin(parent, parent[sources])
 
 
 def conjugate_gradient(diagonal, ea, eb, conductance, rhs, limit):
@@ -783,12 +851,21 @@ def conjugate_gradient(diagonal, ea, eb, conductance, rhs, limit):
     raise ModelError(f"solver did not converge in {limit} iterations (relative residual {achieved:.2e})")
 
 
-def solve(grid, load, limit):
+def solve(grid, load, limit, joined=()):
     count = grid["x"].size
-    a, b = grid["a"], grid["b"]
     if np.any(grid["resistance"] <= 0):
         raise ModelError("a conductor or via of zero resistance")
-    conductance = 1.0 / grid["resistance"]
+
+    # Joined nodes
+    # Each group is solved as its first node, because a tie of near-zero
+    # resistance would spoil the conditioning of the system.
+    alias = np.arange(count)
+    for group in joined:
+        alias[group] = group[0]
+    a, b = alias[grid["a"]], alias[grid["b"]]
+    keep = a != b
+    a, b = a[keep], b[keep]
+    conductance = 1.0 / grid["resistance"][keep]
 
     # Parts of the grid with a source
     reach = supplied_nodes(count, a, b, grid["sources"])
@@ -815,6 +892,9 @@ def solve(grid, load, limit):
     drop = np.zeros(count)
     drop[free] = drop_free
     drop[~reach] = np.nan
+    for group in joined:
+        drop[group] = drop[group[0]]
+        reach[group] = reach[group[0]]
 
     # Current balance at the sources
     into_grid = 0.0
@@ -829,65 +909,183 @@ def solve(grid, load, limit):
     return drop, reach, iterations, achieved, into_grid, mismatch
 
 
+def node_currents(grid, drop, nodes):
+    """Sum of the current magnitudes in the conductors that meet at each node."""
+    flow = np.abs((drop[grid["a"]] - drop[grid["b"]]) / grid["resistance"])
+    count = grid["x"].size
+    total = (np.bincount(grid["a"], weights=flow, minlength=count)
+             + np.bincount(grid["b"], weights=flow, minlength=count))
+    return total[nodes]
+
+
+# ----------------------------------------------------------------------------
+# Sign-off reference
+# ----------------------------------------------------------------------------
+
+VOLTAGE_HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
+CURRENT_HEADER = ("Node0 Layer,Node0 X location,Node0 Y location,"
+                  "Node1 Layer,Node1 X location,Node1 Y location,Current")
+
+
+def csv_lines(path, header):
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].strip() != header:
+        raise ModelError(f"{path}: header is not '{header}'")
+    return lines[1:]
+
+
+def reference_layout(directory, def_path):
+    """Whether the analysis behind the reference read this very DEF."""
+    report = Path(directory).parent / "report.json"
+    try:
+        inputs = json.loads(read_text(report))["inputs"]
+    except (json.JSONDecodeError, KeyError, TypeError):
+        raise ModelError(f"{report}: no inputs table") from None
+    digest = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()
+    return digest in inputs.values()
+
+
+def reference_lane_drops(directory, net, lanes, use, supply):
+    path = Path(directory) / f"{net}.voltage.csv"
+    names = {lane["name"] for lane in lanes}
+    found = {}
+    for number, line in enumerate(csv_lines(path, VOLTAGE_HEADER), start=2):
+        fields = line.split(",")
+        if len(fields) != 6:
+            raise ModelError(f"{path} line {number}: {len(fields)} fields, not 6")
+        if fields[0] not in names or fields[1] != net:
+            continue
+        try:
+            volts = float(fields[5])
+        except ValueError:
+            raise ModelError(f"{path} line {number}: voltage '{fields[5]}' is not a number") from None
+        drop = supply - volts if use == "POWER" else volts
+        found[fields[0]] = max(drop, found.get(fields[0], drop))
+    absent = sorted(names - set(found))
+    if absent:
+        raise ModelError(f"{path}: no {net} row for {', '.join(absent)}")
+    return found
+
+
+def position(x, y):
+    return (round(float(x) * 1e4), round(float(y) * 1e4))
+
+
+def reference_currents(directory, net, points, lanes):
+    """Current magnitudes summed per pin midpoint, and the M6-M7 vias on the lane pins."""
+    path = Path(directory) / f"{net}.current.csv"
+    wanted = {position(x, y): k for k, (x, y) in enumerate(points)}
+    total = np.zeros(len(points))
+    touched = np.zeros(len(points), dtype=bool)
+    m6_nodes = {}
+    pin_vias = set()
+    for number, line in enumerate(csv_lines(path, CURRENT_HEADER), start=2):
+        fields = line.split(",")
+        if len(fields) != 7:
+            raise ModelError(f"{path} line {number}: {len(fields)} fields, not 7")
+        for layer, x, y in (fields[0:3], fields[3:6]):
+            if layer != PIN_LAYER:
+                continue
+            try:
+                key = position(x, y)
+                current = abs(float(fields[6]))
+            except ValueError:
+                raise ModelError(f"{path} line {number}: not a number in '{line}'") from None
+            if key in wanted:
+                total[wanted[key]] += current
+                touched[wanted[key]] = True
+            m6_nodes.setdefault(key[1], set()).add(key[0])
+            if fields[3] == "M7" and any(inside(lane["outline"], float(x), float(y)) for lane in lanes):
+                pin_vias.add(key)
+    # A midpoint under a via array has no node of its own in the analysis,
+    # which ties the pin to a cut's node nearby. Such a pin's current is not
+    # separable from the via's and is left out of the comparison.
+    snapped = 0
+    for k in np.flatnonzero(~touched):
+        x, y = points[int(k)]
+        near = [key for key in m6_nodes.get(position(0, y)[1], ())
+                if abs(key - position(x, y)[0]) <= SNAP_UNDER_VIA * 1e4]
+        if not near:
+            raise ModelError(f"{path}: {(~touched).sum()} pin midpoints carry no resistor and no node "
+                             f"within {SNAP_UNDER_VIA} um, first {PIN_LAYER} ({x:.3f}, {y:.3f}), so the "
+                             "reference is of another lane abstract")
+        total[k] = np.nan
+        snapped += 1
+    return total, pin_vias, snapped
+
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-def run_net(net, args, wiring, lanes, lane_pins, vias, squares, cuts, sources, srams, say):
-    grid = build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources)
+def run_net(net, args, wiring, lanes, lane_pins, use, vias, squares, cuts, sources, srams, detail):
+    grid = build_grid(net, wiring, lanes, lane_pins, vias, squares, cuts, sources, args.via_spread)
     lane_current = args.lane_mw / args.supply / 1000.0
     top_current = args.top_mw / args.supply / 1000.0
-    load, per_lane, top_nodes = assign_loads(net, grid, lanes, lane_current, top_current, args.lump, srams)
+
+    # Physical case
+    load, per_lane, top_nodes = assign_loads(net, grid, lanes, lane_current, top_current, "physical", srams)
     drop, reach, iterations, achieved, into_grid, mismatch = solve(grid, load, args.max_iterations)
 
+    # Common case
+    common_load, _, _ = assign_loads(net, grid, lanes, lane_current, top_current, "common", srams)
+    common_drop, _, common_iterations, common_achieved, common_into, common_mismatch = solve(
+        grid, common_load, args.max_iterations, grid["midpoints"])
+    lane_node_drop = [common_drop[nodes[0]] for nodes in grid["midpoints"]]
+    pin_current = [node_currents(grid, common_drop, nodes) for nodes in grid["midpoints"]]
+
     # Model summary
-    say(f"{net}")
-    say(f"  {'stripes':<24}" + "  ".join(f"{layer} {grid['stripes'][layer]}" for layer in STACK)
-        + f"  ({PIN_LAYER} = lane pins)")
-    say(f"  {'stripes without a via':<24}" + "  ".join(f"{layer} {grid['unused'][layer]}" for layer in STACK))
-    say(f"  {'vias':<24}" + "  ".join(
-        f"{pair[0]}-{pair[1]} {grid['via_counts'][pair]} ({'/'.join(str(c) for c in sorted(grid['cut_counts'][pair]))} cuts)"
+    detail(f"{net}")
+    detail(f"  {'stripes':<24}" + "  ".join(f"{layer} {grid['stripes'][layer]}" for layer in STACK)
+           + f"  ({PIN_LAYER} = lane pins)")
+    detail(f"  {'stripes without a via':<24}"
+           + "  ".join(f"{layer} {grid['unused'][layer]}" for layer in STACK))
+    detail(f"  {'vias':<24}" + "  ".join(
+        f"{pair[0]}-{pair[1]} {grid['via_counts'][pair]}"
+        f" ({'/'.join(str(c) for c in sorted(grid['cut_counts'][pair]))} cuts)"
         for pair in VIA_PAIRS))
-    say(f"  {'vias not landed':<24}" + "  ".join(
+    detail(f"  {'vias not landed':<24}" + "  ".join(
         f"{pair[0]}-{pair[1]} {grid['missed'][pair]}"
         for pair in VIA_PAIRS)
         + f"  (top {PIN_LAYER} wires not modelled: {grid['top_m6_wires']})")
     if grid["ambiguous"]:
-        say(f"  {'vias on two stripes':<24}{grid['ambiguous']} (first stripe used)")
+        detail(f"  {'vias on two stripes':<24}{grid['ambiguous']} (first stripe used)")
     if grid["skipped"]:
-        say(f"  {'other wires skipped':<24}{grid['skipped']} (below {PIN_LAYER}, not parsed)")
-    say(f"  {'nodes / edges':<24}{grid['x'].size} / {grid['a'].size}"
-        f"  ({int((~reach).sum())} nodes without a path to a source left out)")
-    say(f"  {'sources':<24}{grid['sources'].size} nodes from {len(sources)} points"
-        f"  ({grid['idle_sources']} on stripes without a via)")
-    if args.lump:
-        mode = "lumped at the pin node nearest the centre"
-    elif srams:
-        mode = "SRAMs on the pin nodes over them, the rest spread"
-    else:
-        mode = "spread over its pin nodes"
-    say(f"  {'load':<24}{load.sum() * 1e3:.3f} mA  (lanes {lane_current * 1e3:.3f} mA each, {mode};"
-        f" top {top_current * 1e3:.3f} mA over {top_nodes} M7-M8 nodes)")
+        detail(f"  {'other wires skipped':<24}{grid['skipped']} (below {PIN_LAYER}, not parsed)")
+    detail(f"  {'via model':<24}M7-M8 and M8-M9 vias in up to {args.via_spread} x {args.via_spread}"
+           f" cut groups over their footprint, {PIN_LAYER}-M7 vias at one node")
+    detail(f"  {'nodes / edges':<24}{grid['x'].size} / {grid['a'].size}"
+           f"  ({int((~reach).sum())} nodes without a path to a source left out)")
+    detail(f"  {'sources':<24}{grid['sources'].size} nodes from {len(sources)} points"
+           f"  ({grid['idle_sources']} on stripes without a via)")
+    mode = "SRAMs on the pin nodes over them, the rest spread" if srams else "spread over its pin nodes"
+    detail(f"  {'physical load':<24}{load.sum() * 1e3:.3f} mA  (lanes {lane_current * 1e3:.3f} mA each,"
+           f" {mode}; top {top_current * 1e3:.3f} mA over {top_nodes} M7-M8 nodes)")
     if srams:
         sram_current = sum(sram["current"] for sram in srams)
         counts = [nodes.size for _, _, covered in per_lane for nodes in covered]
-        say(f"  {'SRAM load':<24}{sram_current * 1e3:.3f} mA a lane from {len(srams)} SRAMs, each on"
-            f" {min(counts)} to {max(counts)} pin nodes; rest {(lane_current - sram_current) * 1e3:.3f} mA"
-            f" over all pin nodes")
-    say(f"  {'solution':<24}{iterations} iterations, relative residual {achieved:.1e}")
-    say(f"  {'balance':<24}sources {into_grid * 1e3:.4f} mA, load {load.sum() * 1e3:.4f} mA,"
-        f" relative error {mismatch:.1e}")
+        detail(f"  {'SRAM load':<24}{sram_current * 1e3:.3f} mA a lane from {len(srams)} SRAMs, each on"
+               f" {min(counts)} to {max(counts)} pin nodes; rest {(lane_current - sram_current) * 1e3:.3f} mA"
+               f" over all pin nodes")
+    pins = "/".join(str(count) for count in sorted({nodes.size for nodes in grid["midpoints"]}))
+    detail(f"  {'common load':<24}{common_load.sum() * 1e3:.3f} mA  (each lane at one node joined to the"
+           f" midpoints of its {pins} {PIN_LAYER} pins; top cells as above)")
+    for name, steps, residual, source_current, total, error in (
+            ("physical", iterations, achieved, into_grid, load.sum(), mismatch),
+            ("common", common_iterations, common_achieved, common_into, common_load.sum(), common_mismatch)):
+        detail(f"  {name + ' solution':<24}{steps} iterations, relative residual {residual:.1e};"
+               f" sources {source_current * 1e3:.4f} mA against load {total * 1e3:.4f} mA"
+               f" (relative error {error:.1e})")
 
-    # Drops and verdict
+    # Physical case per lane
     worst = int(np.nanargmax(drop))
-    say(f"  {'worst drop':<24}{drop[worst] * 1e3:.2f} mV ({drop[worst] / args.supply * 100:.2f} %)"
-        f" on {grid['layer'][worst]} at ({grid['x'][worst]:.3f}, {grid['y'][worst]:.3f})")
-
+    detail(f"  {'worst drop':<24}{drop[worst] * 1e3:.2f} mV ({drop[worst] / args.supply * 100:.2f} %)"
+           f" on {grid['layer'][worst]} at ({grid['x'][worst]:.3f}, {grid['y'][worst]:.3f}), physical case")
     if srams:
-        say(f"  {'lane':<10}{'load nodes':>11}{'SRAM nodes':>11}{'peak mA':>9}{'worst mV':>10}"
-            f"{'worst %':>9}   at")
+        detail(f"  {'lane':<10}{'load nodes':>11}{'SRAM nodes':>11}{'peak mA':>9}{'worst mV':>10}"
+               f"{'worst %':>9}   at")
     else:
-        say(f"  {'lane':<10}{'load nodes':>11}{'worst mV':>10}{'worst %':>9}   at")
+        detail(f"  {'lane':<10}{'load nodes':>11}{'worst mV':>10}{'worst %':>9}   at")
     lane_worst = []
     for lane, (nodes, loaded, covered) in zip(lanes, per_lane):
         k = nodes[int(np.nanargmax(drop[nodes]))]
@@ -895,25 +1093,135 @@ def run_net(net, args, wiring, lanes, lane_pins, vias, squares, cuts, sources, s
         figures = (f"{drop[k] * 1e3:>10.2f}{drop[k] / args.supply * 100:>9.3f}"
                    f"   ({grid['x'][k]:.3f}, {grid['y'][k]:.3f})")
         if not srams:
-            say(f"  {lane['name']:<10}{loaded:>11}{figures}")
+            detail(f"  {lane['name']:<10}{loaded:>11}{figures}")
             continue
         under = np.unique(np.concatenate(covered)).size
         above = [sram["name"] for sram, over in zip(srams, covered) if k in over]
-        say(f"  {lane['name']:<10}{loaded:>11}{under:>11}{load[nodes].max() * 1e3:>9.3f}{figures}"
-            + (f" over {above[0]}" if above else ""))
+        detail(f"  {lane['name']:<10}{loaded:>11}{under:>11}{load[nodes].max() * 1e3:>9.3f}{figures}"
+               + (f" over {above[0]}" if above else ""))
 
+    # Common case per lane, against the sign-off analysis
+    reference = None
+    if args.reference:
+        midpoints = np.concatenate(grid["midpoints"])
+        points = list(zip(grid["x"][midpoints], grid["y"][midpoints]))
+        currents, pin_vias, snapped = reference_currents(args.reference, net, points, lanes)
+        if snapped:
+            detail(f"  {snapped} pin midpoints lie under a via array of the reference and are left out"
+                   " of the pin comparison")
+        bounds = np.cumsum([nodes.size for nodes in grid["midpoints"]])[:-1]
+        own_vias = {position(grid["x"][n], grid["y"][n]) for n in grid["pin_nodes"]}
+        reference = {
+            "drops": reference_lane_drops(args.reference, net, lanes, use, args.supply),
+            "pins": np.split(currents, bounds),
+            "same_vias": own_vias == pin_vias,
+            "vias": (len(own_vias & pin_vias), len(own_vias), len(pin_vias)),
+        }
+        detail(f"  {'lane':<10}{'pins':>5}{'lane node mV':>14}{'pin mA':>16}{'sign-off mV':>13}"
+               f"{'pin mA':>16}{'pin rms %':>11}{'largest difference mA':>25}")
+    else:
+        detail(f"  {'lane':<10}{'pins':>5}{'lane node mV':>14}{'pin mA':>16}")
+    for index, lane in enumerate(lanes):
+        model = pin_current[index] * 1e3
+        line = (f"  {lane['name']:<10}{model.size:>5}{lane_node_drop[index] * 1e3:>14.2f}"
+                f"{model.min():>8.2f} to {model.max():>5.2f}")
+        if reference:
+            other = reference["pins"][index] * 1e3
+            kept = ~np.isnan(other)
+            line += f"{reference['drops'][lane['name']] * 1e3:>13.2f}"
+            if kept.any():
+                difference = model[kept] - other[kept]
+                largest = int(np.argmax(np.abs(difference)))
+                rms = np.sqrt(np.mean((difference / other[kept]) ** 2)) * 100
+                line += (f"{other[kept].min():>8.2f} to {other[kept].max():>5.2f}{rms:>11.1f}"
+                         f"{difference[largest]:>+15.2f} of {other[kept][largest]:>5.2f}")
+            else:
+                line += f"{'none comparable':>16}"
+        detail(line)
+
+    # Verdict on the physical case
     value, name, wx, wy = max(lane_worst)
     grid_percent = value / args.supply * 100
     total_percent = grid_percent + args.lane_drop_pct
     anywhere = drop[worst] / args.supply * 100
     passed = total_percent <= args.limit_pct and anywhere <= args.limit_pct
+    verdict = []
     if anywhere > args.limit_pct:
-        say(f"  worst drop of the top grid alone, {anywhere:.2f} %, is above {args.limit_pct}")
-    say(f"{net}  top grid {value * 1e3:.2f} mV ({grid_percent:.2f} %) at lane pins, worst {name}"
-        f" ({wx:.3f}, {wy:.3f}); with the lane's own {args.lane_drop_pct:.2f} %: {total_percent:.2f} %"
-        f" (at most {args.limit_pct})  {'PASS' if passed else 'FAIL'}")
+        verdict.append(f"{net}  worst drop of the top grid alone, {anywhere:.2f} %,"
+                       f" is above {args.limit_pct}")
+    verdict.append(f"{net}  top grid {value * 1e3:.2f} mV ({grid_percent:.2f} %) at lane pins, worst {name}"
+                   f" ({wx:.3f}, {wy:.3f}); with the lane's own {args.lane_drop_pct:.2f} %:"
+                   f" {total_percent:.2f} % (at most {args.limit_pct})  {'PASS' if passed else 'FAIL'}")
+    detail("")
+    return {
+        "passed": passed,
+        "verdict": verdict,
+        "physical": [worst_drop for worst_drop, _, _, _ in lane_worst],
+        "common": lane_node_drop,
+        "reference": reference,
+    }
+
+
+def print_summary(nets, results, lanes, args, say):
+    calibrated = bool(args.reference) and (bool(args.reference_current) or all(
+        results[net]["reference"]["same_vias"] for net in nets))
+    say("Lane drops of the top grid (mV)")
+    heading = f"  {'lane':<10}{'net':<5}{'physical':>10}{'common':>10}"
+    if args.reference:
+        heading += f"{'sign-off':>10}" + (f"{'ratio':>8}" if calibrated else "")
+    say(heading)
+    for net in nets:
+        result = results[net]
+        for index, lane in enumerate(lanes):
+            line = (f"  {lane['name']:<10}{net:<5}{result['physical'][index] * 1e3:>10.2f}"
+                    f"{result['common'][index] * 1e3:>10.2f}")
+            if args.reference:
+                signoff = result["reference"]["drops"][lane["name"]]
+                line += f"{signoff * 1e3:>10.2f}"
+                if calibrated:
+                    line += f"{signoff / result['common'][index]:>8.3f}"
+            say(line)
     say("")
-    return passed
+
+    # Calibration
+    # The ratio is the sign-off analysis over the common case at the worst
+    # lane. The physical case times the ratio estimates what the analysis
+    # would read with the lanes' current spread as in the physical case.
+    say("Calibration")
+    if not args.reference:
+        say("  no sign-off reference given (--reference), so the common case is not calibrated")
+    else:
+        if args.reference_current:
+            state = "the analysis of this DEF"
+        elif calibrated:
+            state = "the analysis of another DEF with the same M6-M7 vias on the lane pins"
+        else:
+            state = "the analysis of another grid, so the common case is not calibrated"
+        say(f"  {'reference':<11}{args.reference} ({state})")
+        if not args.reference_current:
+            for net in nets:
+                shared, own, other = results[net]["reference"]["vias"]
+                say(f"  {net:<11}{own} {PIN_LAYER}-M7 vias on the lane pins here, {other} in the reference,"
+                    f" {shared} at the same place")
+    if calibrated:
+        say(f"  {'net':<5}{'physical mV':>13}{'common mV':>11}{'sign-off mV':>13}{'ratio':>8}"
+            f"{'physical scaled':>17}   agreement")
+    else:
+        say(f"  {'net':<5}{'physical mV':>13}{'common mV':>11}")
+    for net in nets:
+        result = results[net]
+        common = max(result["common"])
+        physical = max(result["physical"])
+        line = f"  {net:<5}{physical * 1e3:>13.2f}{common * 1e3:>11.2f}"
+        if calibrated:
+            signoff = max(result["reference"]["drops"].values())
+            ratio = signoff / common
+            within = abs(ratio - 1) <= AGREEMENT
+            line += (f"{signoff * 1e3:>13.2f}{ratio:>8.3f}{physical * ratio * 1e3:>9.2f} mV"
+                     f" ({physical * ratio / args.supply * 100:.2f} %)"
+                     f"   {'within' if within else 'outside'} {AGREEMENT * 100:.0f} %")
+        say(line)
+    say("")
 
 
 def read_sources(path, nets):
@@ -953,8 +1261,12 @@ def main():
                         help="lane's own internal drop (%% of supply)")
     parser.add_argument("--limit-pct", type=float, required=True, help="drop limit (%% of supply)")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--lump", action="store_true",
-                        help="put each lane's current on the one pin node nearest its centre")
+    parser.add_argument("--reference", help="folder of the sign-off drop analysis (NET.voltage.csv, "
+                        "NET.current.csv), to calibrate the common case")
+    parser.add_argument("--via-spread", type=int, default=4,
+                        help="cut groups along each axis of an M7-M8 or M8-M9 via (1: one node)")
+    parser.add_argument("--table", action="store_true",
+                        help="print only the drop of both cases per lane and net, and the verdict")
     parser.add_argument("--lane-def", help="routed DEF of the lane, to place its SRAM loads")
     parser.add_argument("--lane-power", help="instance power table of the lane's own run")
     parser.add_argument("--sram-lef", default=str(PLATFORM / f"lef/{SRAM_MACRO}.lef"))
@@ -968,14 +1280,19 @@ def main():
     args = parser.parse_args()
     if bool(args.lane_def) != bool(args.lane_power):
         parser.error("--lane-def and --lane-power go together")
-    if args.lane_def and args.lump:
-        parser.error("--lump puts the whole lane on one node, so it cannot take --lane-def")
+    if args.via_spread < 1:
+        parser.error("--via-spread is at least 1")
 
     lines = []
 
     def say(text=""):
         print(text, flush=True)
         lines.append(text)
+
+    def quiet(text=""):
+        pass
+
+    detail = quiet if args.table else say
 
     def write_report():
         if args.report:
@@ -993,7 +1310,7 @@ def main():
                              "not negative")
         # Inputs
         squares, cuts, wires, tech_layers, tech_order = sheet_resistance(args)
-        macro, width, height, lane_pins = read_lane_lef(args.lane_lef, args.nets)
+        macro, width, height, lane_pins, uses = read_lane_lef(args.lane_lef, args.nets)
         sources = read_sources(args.sources, args.nets)
         vias, lanes, special = read_top_def(args.def_path, args.nets, macro, width, height,
                                             tech_layers, tech_order)
@@ -1016,9 +1333,12 @@ def main():
                 raise ModelError(f"the SRAMs draw {sram_sum:.3f} mW, more than the lane's "
                                  f"{args.lane_mw} mW")
 
+        args.reference_current = args.reference and reference_layout(args.reference, args.def_path)
+
         # Header
-        style = "lumped" if args.lump else "SRAM-weighted" if srams else "spread"
-        say(f"Top grid drop, {style} lane loads")
+        style = "SRAM-weighted" if srams else "spread"
+        say(f"Top grid drop, {style} lane loads (physical case) and each lane at its pin midpoints"
+            " (common case)")
         say(f"  {'layout':<24}{args.def_path}")
         say(f"  {'lane':<24}{args.lane_lef} ({macro}, {width} x {height} um)")
         say(f"  {'sources':<24}{args.sources}")
@@ -1026,39 +1346,44 @@ def main():
         say("")
         if srams:
             difference = (file_mw + extra_mw - args.lane_mw) / args.lane_mw * 100
-            say("SRAM loads")
-            say(f"  {'lane layout':<24}{args.lane_def} ({len(srams)} {SRAM_MACRO}, "
-                f"{sram_width} x {sram_height} um)")
-            say(f"  {'lane power':<24}{args.lane_power}")
-            say(f"  {'file total':<24}{file_mw:.3f} mW, with {extra_mw:.3f} mW added to the SRAMs "
-                f"{file_mw + extra_mw:.3f} mW ({difference:+.1f} % against {args.lane_mw} mW)")
-            say(f"  {'SRAM sum':<24}{sum(sram_mw.values()):.3f} mW in the file, {sram_sum:.3f} mW used")
-            say(f"  {'rest of the lane':<24}{args.lane_mw - sram_sum:.3f} mW, spread over its pin nodes")
-            say(f"  {'instance':<44}{'orient':<7}{'lane x, y um':<20}{'file mW':>9}{'used mW':>9}")
+            detail("SRAM loads")
+            detail(f"  {'lane layout':<24}{args.lane_def} ({len(srams)} {SRAM_MACRO}, "
+                   f"{sram_width} x {sram_height} um)")
+            detail(f"  {'lane power':<24}{args.lane_power}")
+            detail(f"  {'file total':<24}{file_mw:.3f} mW, with {extra_mw:.3f} mW added to the SRAMs "
+                   f"{file_mw + extra_mw:.3f} mW ({difference:+.1f} % against {args.lane_mw} mW)")
+            detail(f"  {'SRAM sum':<24}{sum(sram_mw.values()):.3f} mW in the file, {sram_sum:.3f} mW used")
+            detail(f"  {'rest of the lane':<24}{args.lane_mw - sram_sum:.3f} mW, spread over its pin nodes")
+            detail(f"  {'instance':<44}{'orient':<7}{'lane x, y um':<20}{'file mW':>9}{'used mW':>9}")
             for sram in srams:
-                say(f"  {sram['name']:<44}{sram['orient']:<7}{sram['x']:>8.3f} {sram['y']:>8.3f}   "
-                    f"{sram_mw[sram['name']]:>9.3f}{sram['mw']:>9.3f}")
-            say("")
-        say("Resistance used")
-        say(f"  {'layer':<7}{'kohm/um':>12}{'min width um':>14}{'ohm/sq':>10}")
+                detail(f"  {sram['name']:<44}{sram['orient']:<7}{sram['x']:>8.3f} {sram['y']:>8.3f}   "
+                       f"{sram_mw[sram['name']]:>9.3f}{sram['mw']:>9.3f}")
+            detail("")
+        detail("Resistance used")
+        detail(f"  {'layer':<7}{'kohm/um':>12}{'min width um':>14}{'ohm/sq':>10}")
         for layer in STACK:
-            say(f"  {layer:<7}{wires[layer]:>12.5e}{tech_layers[layer]['width']:>14.3f}{squares[layer]:>10.4f}")
+            detail(f"  {layer:<7}{wires[layer]:>12.5e}{tech_layers[layer]['width']:>14.3f}"
+                   f"{squares[layer]:>10.4f}")
         for pair in VIA_PAIRS:
             names = {v["cut"] for v in vias.values() if (v["bottom"], v["top"]) == pair}
             for cut in sorted(names):
                 if cut not in cuts:
                     raise ModelError(f"no per-cut resistance for {cut}")
-                say(f"  {cut:<7}{cuts[cut]:>12.2f} ohm per cut")
-        say("")
-        say("Lanes")
+                detail(f"  {cut:<7}{cuts[cut]:>12.2f} ohm per cut")
+        detail("")
+        detail("Lanes")
         for lane in lanes:
             x0, y0, x1, y1 = lane["outline"]
-            say(f"  {lane['name']:<10}{lane['orient']:<4}({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
-        say("")
+            detail(f"  {lane['name']:<10}{lane['orient']:<4}({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
+        detail("")
 
         # Nets
-        verdicts = [run_net(net, args, special[net], lanes, lane_pins, vias, squares, cuts,
-                            sources[net], srams, say) for net in args.nets]
+        results = {net: run_net(net, args, special[net], lanes, lane_pins, uses[net], vias, squares, cuts,
+                                sources[net], srams, detail) for net in args.nets}
+        print_summary(args.nets, results, lanes, args, say)
+        for net in args.nets:
+            for line in results[net]["verdict"]:
+                say(line)
     except (ModelError, ValueError, KeyError, IndexError, TypeError) as problem:
         print(f"ir_top: error: {problem}", file=sys.stderr)
         lines.append(f"error: {problem}")
@@ -1066,7 +1391,7 @@ def main():
         write_report()
         return 2
 
-    passed = all(verdicts)
+    passed = all(result["passed"] for result in results.values())
     say(f"run time {time.perf_counter() - start:.1f} s")
     say(f"IR MODEL {'PASS' if passed else 'FAIL'}")
     if not write_report():
