@@ -251,8 +251,8 @@ The controller starts when the synchronized ``mbist_mode`` rises. It first
 pulses ``bist_clear``, then issues the six March C- elements on ``bist_ce``,
 ``bist_we``, ``bist_addr`` and ``bist_data`` to all lanes at once, and waits
 for the last comparison before it raises ``mbist_done``. ``bist_sel`` is the
-synchronized ``mbist_mode``. While ``mbist_mode`` is high, ``mbist_fail`` is the
-OR of the 64 flags, and it may rise before ``mbist_done``.
+synchronized ``mbist_mode``. ``mbist_fail`` takes the OR of the 64 flags in
+the cycle that ``mbist_done`` rises, and both hold until ``mbist_mode`` falls.
 
 5.5 Resets and test clock
 -------------------------
