@@ -149,36 +149,74 @@ timing_session = env $(FLAT_INPUTS) $(3) $(PIN) $(LAYOUT_EXE) -no_splash -thread
                  || { grep -v 'STA-1212' $(2) | tail -20; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Clock insertion, skew and slew at every corner
+# Views of the sign-off runs
 # ----------------------------------------------------------------------------
 
-check-clock: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
-	$(call require,CHECK_LANE_SPEF)
-	$(call require,CHECK_TOP_SPEF)
+# Both checks below read the netlists and the extracted parasitics of the
+# last sign-off run of each level, one extraction a corner, in place of the
+# flow's views that FLAT_INPUTS names. A missing file stops the check.
+FLAT_LANE_RUN ?= build/signoff/lut_lane
+FLAT_TOP_RUN  ?= build/signoff/udine_lut
+
+# Shell lines for the corner in $$corner: set the extraction, test the files
+signoff_views = case $$corner in \
+                  slow) extraction=SS ;; \
+                  typ)  extraction=TT ;; \
+                  fast) extraction=FF ;; \
+                  *) echo "$@: no sign-off parasitics for the $$corner corner"; exit 1 ;; \
+                esac; \
+                for file in $(FLAT_LANE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
+                            $(FLAT_LANE_RUN)/parasitics/$$extraction.spef $(FLAT_TOP_RUN)/parasitics/$$extraction.spef; do \
+                  test -r $$file || { echo "$@: cannot read $$file"; exit 1; }; \
+                done
+
+signoff_inputs = FLAT_LANE_NETLIST=$(FLAT_LANE_RUN)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+                 FLAT_LANE_SPEF=$(FLAT_LANE_RUN)/parasitics/$$extraction.spef \
+                 FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$extraction.spef
+
+# ----------------------------------------------------------------------------
+# Clock insertion, skew and shares at every corner, clock-pin slew in every mode
+# ----------------------------------------------------------------------------
+
+CLOCK_MODES    ?= func mbist shift capture
+CLOCK_LANE_SDC ?= constraints/lut_lane.sdc
+CLOCK_BUDGETS  ?= doc/budgets.rst
+
+check-clock:
 	@mkdir -p $(OWN)/clock
-	@rm -f $(OWN)/clock/*.txt
+	@rm -f $(OWN)/clock/*.txt $(OWN)/clock/*.row
 	for corner in $(CLOCK_CORNERS); do \
-	  $(call timing_session,checks/clock_tree.tcl,$(OWN)/clock/$$corner.log,FLAT_CORNER=$$corner FLAT_MODE=func \
-	    CLOCK_REPORT=$(OWN)/clock/$$corner.txt CLOCK_SDC_FILES='$(wildcard constraints/*.sdc)'); \
+	  $(signoff_views); \
+	  for mode in $(CLOCK_MODES); do \
+	    $(call timing_session,checks/clock_tree.tcl,$(OWN)/clock/$${mode}_$$corner.log,$(signoff_inputs) \
+	      FLAT_CORNER=$$corner FLAT_MODE=$$mode CLOCK_REPORT=$(OWN)/clock/$${mode}_$$corner.txt \
+	      CLOCK_ROW=$(OWN)/clock/$${mode}_$$corner.row CLOCK_LANE_SDC=$(CLOCK_LANE_SDC) CLOCK_BUDGETS=$(CLOCK_BUDGETS)); \
+	  done; \
 	done
-	@cat $(addprefix $(OWN)/clock/,$(addsuffix .txt,$(CLOCK_CORNERS))) | tee $(OWN)/clock/summary.txt
+	@{ cat $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(OWN)/clock/$(mode)_$(corner).txt)); \
+	   echo; \
+	   printf '%-6s %-8s %11s %10s %7s %11s %10s %7s\n' '' '' 'Lane clock' 'Lane tree' '' 'Top clock' 'Top tree' ''; \
+	   printf '%-6s %-8s %11s %10s %7s %11s %10s %7s\n' Corner Mode 'pins, ps' 'pins, ps' Limit 'pins, ps' 'pins, ps' Limit; \
+	   cat $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(OWN)/clock/$(mode)_$(corner).row)); \
+	 } | tee $(OWN)/clock/summary.txt
 	@! grep -q 'FAIL$$' $(OWN)/clock/summary.txt
 
 # ----------------------------------------------------------------------------
 # Setup and hold in every mode at the slow and fast corners
 # ----------------------------------------------------------------------------
 
-check-flat: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
-	$(call require,CHECK_LANE_SPEF)
-	$(call require,CHECK_TOP_SPEF)
+check-flat:
 	@mkdir -p $(OWN)/flat
 	@rm -f $(OWN)/flat/*.txt
-	for mode in $(FLAT_MODES); do \
-	  for corner in $(FLAT_CORNERS); do \
-	    $(call timing_session,checks/flat_timing.tcl,$(OWN)/flat/$${mode}_$$corner.log,FLAT_CORNER=$$corner \
-	      FLAT_MODE=$$mode FLAT_REPORT=$(OWN)/flat/$${mode}_$$corner.txt); \
+	for corner in $(FLAT_CORNERS); do \
+	  $(signoff_views); \
+	  for mode in $(FLAT_MODES); do \
+	    $(call timing_session,checks/flat_timing.tcl,$(OWN)/flat/$${mode}_$$corner.log,$(signoff_inputs) \
+	      FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(OWN)/flat/$${mode}_$$corner.txt); \
 	  done; \
 	done
-	@cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN)/flat/$(mode)_$(corner).txt)) \
-	  | tee $(OWN)/flat/summary.txt
+	@{ printf '%-8s %-6s %9s %11s %7s %9s %9s %7s %9s %7s  %s\n' Mode Corner 'WNS ps' 'TNS ps' Failing \
+	     'Hold ps' 'TNS ps' Failing Unclocked 'No wire' Verdict; \
+	   cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN)/flat/$(mode)_$(corner).txt)); \
+	 } | tee $(OWN)/flat/summary.txt
 	@! grep -q 'FAIL$$' $(OWN)/flat/summary.txt
