@@ -19,10 +19,28 @@ set hold_tns [sta::total_negative_slack -min]
 set failing_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0]]
 set failing_hold  [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0]]
 
-# Drivers whose nets the SPEF files miss are timed without wire
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Drivers whose nets the SPEF files miss are timed without wire. Only those
+# with a load count: an unused full-adder carry has no wire to extract.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+        $annotation -> count names partial partial_names]} {
   error "cannot read the parasitic annotation: $annotation"
+}
+set names [regexp -all -inline {\S+} $names]
+set partial_names [regexp -all -inline {\S+} $partial_names]
+if {[llength $names] != $count || [llength $partial_names] != $partial} {
+  error "cannot read the parasitic annotation: $annotation"
+}
+set unannotated 0
+foreach name [concat $names $partial_names] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "cannot find the unannotated driver $name"
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+    incr unannotated
+  }
 }
 
 # A register or SRAM that no clock reaches has no timed paths
@@ -33,9 +51,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-set verdict [expr {$setup >= 0 && $hold >= 0 && $unclocked == 0 ? "PASS" : "FAIL"}]
+set verdict [expr {$setup >= 0 && $hold >= 0 && $unclocked == 0 && $unannotated == 0 ? "PASS" : "FAIL"}]
 set out [open $report w]
-puts $out [format "%-8s %-5s setup %9.1f ps  TNS %11.1f ps  failing %6d  hold %8.1f ps  TNS %9.1f ps  failing %6d  unclocked %3d  no wire %4d  %s" \
+puts $out [format "%-8s %-6s %9.1f %11.1f %7d %9.1f %9.1f %7d %9d %7d  %s" \
   $mode $corner $setup $tns $failing_setup $hold $hold_tns $failing_hold $unclocked $unannotated $verdict]
 close $out
 
@@ -44,7 +62,7 @@ close $out
 # ----------------------------------------------------------------------------
 
 sta::redirect_file_begin [file rootname $report].paths
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1

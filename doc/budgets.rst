@@ -132,21 +132,22 @@ all outputs     output delay 0.7 T        658.8 ps   7000 ps
 The lane has 0.4 T, less setup and uncertainty, from an input pin to its pin
 register, and 0.3 T from its pin register to an output pin. What remains for
 the top's spine wires and repeaters between its registers and the lane pins
-is derived in the next table. A top register may lie 35 ps from a lane's
-mean (25 ps of lane register spread and 10 ps between lane clock pins,
-section 4). The register figures are from the kit's slow Liberty, for a
-DFFHQNx1 LVT flop timed alone in OpenSTA with a 5 fF load, its
-clock-to-output derated by 5%.
+is derived in the next table. A top register may lie 63 ps from a lane's
+mean, which is the sum of the register spread in a lane, the lane clock pins
+and the top registers outside the lanes' envelope (section 4.2). The routed
+layout gives 29.6 ps at most. The register figures are from the kit's slow
+Liberty, for a DFFHQNx1 LVT flop timed alone in OpenSTA with a 5 fF load,
+its clock-to-output derated by 5%.
 
 ==============================  ================  ================
 Item                            Top to lane       Lane to top
 ==============================  ================  ================
 Lane share of the period        0.4 T             0.3 T
 Top share of the period         564.7 ps          658.8 ps
-Register clock offset           35.0 ps           35.0 ps
+Register clock offset           63.0 ps           63.0 ps
 Clock-to-output or setup        47.9 ps           14.5 ps
 Uncertainty                     .                 28.0 ps
-Left for the spine wire         481.8 ps          581.3 ps
+Left for the spine wire         453.8 ps          553.3 ps
 ==============================  ================  ================
 
 The shift period of 10 ns leaves several nanoseconds on every pin.
@@ -156,74 +157,190 @@ The shift period of 10 ns leaves several nanoseconds on every pin.
 
 The main clock enters at the bottom-left corner and is carried to the foot of
 the spine, up the spine, and out to the four lane clock pins. The insertion
-from the corner pin to any register or SRAM clock pin is at most 595 ps. It is
-shared as given in the next table.
+from the corner pin to any register or SRAM clock pin is at most 595 ps, and
+the skew over all registers and SRAMs of both levels is at most 100 ps, at
+every corner. The shares of the lane and the top are given in the tables of
+this section. ``make check-clock`` reads each bound from these tables, checks
+that the shares of each table add up to its total, and fails where the routed
+layout misses a share, so a share is changed here and nowhere else.
 
-====================================  ==========
-Share                                 Insertion
-====================================  ==========
-Top trunk, corner pin to lane pin     300 ps
-Lane, clock pin to register or SRAM   220 ps
-Margin                                75 ps
-Total                                 595 ps
-====================================  ==========
+Arrivals are those of the rising edge in func, taken without the on-chip
+variation derates, so that they compare the trees' own delays. Every share
+must hold at SS, TT and FF. The routed figures are those of the worst
+corner, which is SS for every share but the SRAM clock lead. They come from
+``make check-clock``, which reads the netlists and extracted parasitics of
+the last sign-off run of each level. The last column is kept for the figures
+of the release run.
 
-The skew over all registers and SRAMs of both levels is at most 100 ps. The
-SRAM clock pins hang on the lane's tree ahead of their input registers, so
-that the lead covers most of the SRAM's hold time without a hold buffer on
-each of the 1,200 SRAM inputs of a lane. The skew is shared as given in the
-next table.
+4.1 Insertion
+-------------
 
-=================================================  ======
-Share                                              Skew
-=================================================  ======
-SRAM clock lead in a lane (SS)                     40 ps
-Register spread in a lane                          25 ps
-Lane clock pins matched                            10 ps
-Top registers, inside the lanes' envelope          0 ps
-Margin                                             25 ps
-Total                                              100 ps
-=================================================  ======
+The insertion is shared as given in the next table. The top trunk is counted
+to the latest of the four lane clock pins, and the lane from its clock pin to
+its latest register or SRAM clock pin.
 
-The lead shrinks with the corner, to about 22 ps at FF, and the SRAM's hold
-time of 50 ps (kit Liberty, typical view) does not. The input register's
-clock-to-output and the SRAM mux must make up the rest, with the 8 ps hold
-uncertainty on top (58 ps less the lead). The next table compares the need
-with the stage alone, taken from the kit's Liberty as a DFFHQNx1 LVT flop
-driving an AO22x1 LVT mux into 5 fF, with the early derate of 5% and no
-wire.
+======================================  ==============  ===============  ===========
+Share                                   Insertion       Routed           Release run
+======================================  ==============  ===============  ===========
+Top trunk, corner pin to lane pin       at most 300 ps  217.2 ps (SS)
+Lane, clock pin to register or SRAM     at most 220 ps  201.7 ps (SS)
+Margin                                  75 ps
+Total                                   at most 595 ps  422.4 ps (SS)
+======================================  ==============  ===============  ===========
 
-======  =========  ==================  ============  ======
-Corner  SRAM lead  Needed (58 - lead)  Flop and mux  Margin
-======  =========  ==================  ============  ======
-SS      40 ps      18 ps               86.3 ps       68 ps
-FF      22 ps      36 ps               44.5 ps       8 ps
-======  =========  ==================  ============  ======
+The routed layout leaves 172.6 ps of the 595 ps unused.
 
-The margin at FF is small, so hold into every SRAM pin must be closed at FF
-in sign-off. A larger lead would help hold but would take from the skew
-budget, which has no room beyond its 25 ps margin. The lead also gives the SRAM's read data
-40 ps more to reach the capture registers, and takes 40 ps from the path into
-the SRAM, which has the whole period less the SRAM's 50 ps setup.
+4.2 Skew
+--------
+
+The SRAM clock pins hang on the lane's tree ahead of their input registers,
+so that the lead covers most of the SRAM's hold time without a hold buffer
+on each of the 1,184 SRAM inputs of a lane. The skew over both levels is
+made up of four parts, which are shared as given in the next table.
+
+=============================================  ==============  ===============  ===========
+Share                                          Skew            Routed           Release run
+=============================================  ==============  ===============  ===========
+SRAM clock pins ahead of the lane's registers  at most 25 ps   20.0 ps (SS)
+Register spread in a lane                      at most 48 ps   42.1 ps (SS)
+Lane clock pins matched                        at most 5 ps    2.8 ps (SS)
+Top registers outside the lanes' envelope      at most 10 ps   3.5 ps (SS)
+Margin                                         12 ps
+Total                                          at most 100 ps  68.6 ps (SS)
+=============================================  ==============  ===============  ===========
+
+The rows are measured as follows:
+
+- SRAM clock pins ahead of the lane's registers: the earliest register of a
+  lane less the earliest SRAM clock pin of the same lane.
+- Register spread in a lane: the latest register of a lane less its earliest.
+- Lane clock pins matched: the latest of the four lane clock pins less the
+  earliest.
+- Top registers outside the lanes' envelope: how far the top's registers lie
+  before the earliest or after the latest clock pin of the four lanes.
+
+Each share is the routed figure rounded up, with a few picoseconds for the
+repairs of the release run. The register spread of about 40 ps is set by the
+lane's routed tree, in which the registers of the narrow bank channels arrive
+last (lane clock tree runs, section 6). The top's registers are balanced on
+the lane's latest clock path, so the latest of them lie a few picoseconds
+after the lanes' envelope at SS. The 12 ps that the shares leave of the
+100 ps are held as margin, and the routed layout uses 68.6 ps, 31.4 ps under
+the limit.
+
+4.3 SRAM clock lead
+-------------------
+
+The lead of an SRAM is the mean clock arrival of its input registers (about
+70 registers that feed its pins through the single mux before each input)
+less the arrival at its own clock pin. The lane's tree places each SRAM clock
+buffer for a lead of 40 ps at SS. The lead shrinks with the corner, and the
+SRAM's hold time of 50 ps (kit Liberty, typical view) does not. The input
+register's clock-to-output and the SRAM mux must make up the rest, with the
+8 ps hold uncertainty on top (58 ps less the lead). The next table compares
+the need at the least routed lead with the stage alone, taken from the kit's
+Liberty as a DFFHQNx1 LVT flop driving an AO22x1 LVT mux into 5 fF, with the
+early derate of 5% and no wire.
+
+======  ==========  ==================  ============  ======
+Corner  Least lead  Needed (58 - lead)  Flop and mux  Margin
+======  ==========  ==================  ============  ======
+SS      26.4 ps     31.6 ps             86.3 ps       54.7 ps
+FF      14.2 ps     43.8 ps             44.5 ps       0.7 ps
+======  ==========  ==================  ============  ======
+
+At FF the stage alone covers a lead of 13.5 ps, which is the share given in
+the next table.
+
+========================================  ================  ===============  ===========
+Share                                     Lead              Routed           Release run
+========================================  ================  ===============  ===========
+SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)
+========================================  ================  ===============  ===========
+
+The margin at FF is 0.7 ps, so hold into every SRAM pin must be closed at FF
+in sign-off and in the flat timing. The lead counts from the mean of the
+input registers, and the earliest of them, the BIST chip-enable register of
+a bank, is clocked 1.2 ps after the SRAM at SS and 2.0 ps before it at FF.
+Hold into the chip enable therefore rests on the wire and the hold repair,
+not on the lead. A larger lead would help hold but would take from the skew
+budget. The lead also gives the SRAM's read data more time to reach the
+capture registers, and takes the same from the path into the SRAM, which
+has the whole period less the SRAM's 50 ps setup. The greatest routed lead
+is 42.3 ps, at SS.
+
+4.4 Clock slew
+--------------
+
+The sign-off clock check holds every register and SRAM clock pin to 60 ps at
+the typical corner. ``make check-clock`` reports the slew at every pin of both
+trees, clock pins and tree pins alike, in each mode at every corner, and
+fails where a pin is over the limit that the level's constraints give with
+``set_max_transition -clock_path``. Neither level's constraints give such a
+limit, so the check reports the figures and names both trees as not judged.
+The worst slews of the routed trees are given in the next table. They are the
+same in all four modes.
+
+======  ===============  ==============  ===============  ==============
+Corner  Lane clock pins  Lane tree pins  Top clock pins   Top tree pins
+======  ===============  ==============  ===============  ==============
+SS      39.9 ps          89.1 ps         44.9 ps          56.3 ps
+TT      34.0 ps          82.6 ps         35.2 ps          48.2 ps
+FF      33.2 ps          82.5 ps         32.0 ps          44.7 ps
+======  ===============  ==============  ===============  ==============
+
+Every clock pin meets 60 ps at every corner. A limit of 60 ps on the whole
+clock path is missed in each lane by the loads of two inner tree nets, which
+drive eleven of the SRAM clock buffers and four tree buffers (15 pins a lane
+at SS, 89.1 ps at worst). Those nets must be repaired before the limit is
+added to the lane's constraints.
 
 5 Static IR drop
 ================
 
 The static drop limit of 3% of the supply is shared between the levels,
-because a lane's drop adds to the top's drop at its supply pins. Each SRAM
-counts with 3.5 mW. The shares are given in the next table, in millivolts of
-the 0.7 V typical supply, at which sign-off takes power.
+because a lane's drop adds to the top's drop at its supply pins. Sign-off
+takes power at the 0.7 V typical supply. Each SRAM counts with its own
+Liberty power at the workload, about 3.0 mW because every SRAM is clocked in
+every cycle, plus the 3.5 mW for each ``fakeram_256x64`` that the lane's
+sign-off limits add. Each SRAM therefore counts with about 6.5 mW, and the
+top counts each lane with the power of the lane's own run. The power of each
+level is given in the next table, from the power check of the last sign-off
+runs.
 
-=====  =====  =========  ==========================
-Level  Share  At 0.7 V   SRAM power
-=====  =====  =========  ==========================
-Lane   0.7%   4.9 mV     16 x 3.5 mW = 56 mW
-Top    2.3%   16.1 mV    64 x 3.5 mW = 224 mW
-Total  3.0%   21.0 mV
-=====  =====  =========  ==========================
+=====================================  ===================  ====================
+Item                                   Lane                 Top
+=====================================  ===================  ====================
+SRAMs, Liberty power at the workload   16 x 3.0 = 47.9 mW   64 x 3.0 = 191.7 mW
+SRAMs, added in sign-off               16 x 3.5 = 56.0 mW   64 x 3.5 = 224.0 mW
+SRAMs in all                           103.9 mW             415.7 mW
+Other cells                            12.6 mW              52.9 mW
+Total                                  116.6 mW             468.6 mW
+=====================================  ===================  ====================
 
-The lane's drop is measured from its supply pins on M6, and the top's from
-its bumps to those pins.
+The top's other cells are those of the four lanes and 2.3 mW of its own.
+The shares of the drop are given in the next table, in millivolts of the
+0.7 V supply, beside the drop that the sign-off analysis measures at each
+level. The top's figures are those of its current grid, with M7 straps
+1.6 um wide every 4 um.
+
+=====  =====  ========  ====================  ========================  ===========
+Level  Share  At 0.7 V  Measured              Run                       Release run
+=====  =====  ========  ====================  ========================  ===========
+Lane   0.7%   4.9 mV    0.63% (4.39 mV)       lane sign-off ``ir``
+Top    2.3%   16.1 mV   1.47% VDD, 1.96% VSS  top sign-off ``ir``
+Total  3.0%   21.0 mV   2.10% VDD, 2.59% VSS  sum of the two
+=====  =====  ========  ====================  ========================  ===========
+
+The shares were first set with 3.5 mW for each SRAM, 56 mW a lane. With the
+103.9 mW of SRAM power that sign-off takes, the lane still meets its share
+with 0.07% (0.51 mV) to spare, and the top meets its own with 0.34%, so the
+split stands. The lane's drop is measured from its supply pins on M6, and
+the top's from its bumps to those pins. The sign-off analysis feeds each
+lane's current into the midpoints of its M6 supply pins, which reads high.
+The project's model of the top grid, which spreads each SRAM's power over
+its footprint and the rest over the lane's pins, gives 1.15% on VDD and
+1.04% on VSS with the lane's own drop included (``make check-ir``).
 
 6 Pin placement
 ===============
@@ -277,5 +394,5 @@ Lane, spine edge        spine repeater or register      40 um         7 fF      
 
 The wire lengths are planning figures for the distance to the neighbour's
 first cell, not measured ones. The constraints set no transition or fanout
-limit of their own, so the kit's Liberty limits apply, and the clock slew is
-left to the sign-off clock check.
+limit of their own, so the kit's Liberty limits apply. The clock path has no
+limit yet (section 4.4).
