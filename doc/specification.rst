@@ -392,10 +392,11 @@ budgets document gives the split between the levels.
 
 Each lane has M1 rails and M5 and M6 straps that cross the SRAMs' M4 supply
 stripes, with its supply pins on M6. The top has an M8 and M9 mesh over the
-whole die, joined to the lanes' M6 pins through M7. The top is fed at bump
-sites 50 um apart on each rail, each as several points on the M9 straps under
-a 16 um pad. The static drop is shared as 0.7% in a lane and 2.3% at the top,
-with 3.5 mW for each SRAM.
+whole die, joined to the lanes' M6 pins through M7 straps 1.6 um wide every
+4 um on each rail. The top is fed at bump sites 50 um apart on each rail,
+each as several points on the M9 straps under a 16 um pad. The static drop is
+shared as 0.7% in a lane and 2.3% at the top. Each SRAM counts with its
+Liberty power at the workload and 3.5 mW more, about 6.5 mW in all.
 
 10 Size
 =======
