@@ -10,10 +10,15 @@ patience = 3
 # Views
 # ============================================================================
 
+# The top's build folder; another layout of the same RTL is judged with
+# -D layout=FOLDER
+[vars]
+layout = "build/udine_lut"
+
 [files]
-synth = "build/udine_lut/synth/udine_lut.v"
-def   = "build/udine_lut/final/udine_lut.def"
-gds   = "build/udine_lut/final/udine_lut.gds"
+synth = "$layout/synth/udine_lut.v"
+def   = "$layout/final/udine_lut.def"
+gds   = "$layout/final/udine_lut.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -129,13 +134,6 @@ reason = "level request and acknowledge of the register bridge, each through two
 scheme = "qualified"
 from   = ["u_bridge_host.request_write", "u_bridge_host.request_address", "u_bridge_host.request_wdata", "u_bridge_core.response_data"]
 reason = "held steady while the request or acknowledge level that qualifies them is high"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_bridge_host.reg_rdata"]
-to     = ["scan_out"]
-modes  = ["func", "mbist"]
-reason = "a top scan chain ends on a read data register of the reg_clk side; scan_out is read only in shift, where both domains run on clk, and carries no function in func and mbist"
 
 # ============================================================================
 # Test logic added after synthesis
