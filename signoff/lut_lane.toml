@@ -71,3 +71,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Full-scale fraction, design review R3
+[[fault]]
+patch = "tests/faults/fraction_full_scale.patch"
+fails = "bench:run/test=edges"
+
+# SRAM model that ORs writes, design review R4
+[[fault]]
+patch = "tests/faults/sram_model_or_write.patch"
+fails = "bench:run/test=mbist"
+
+# The netlist faults damage the copied views in place. Make would rebuild the
+# top's final netlist from layout stages that the copy does not hold, so
+# check-scan keeps that file as it is with -o.
+
+# Second 2:1 mux ahead of one SRAM input
+[[fault]]
+name    = "second_sram_mux"
+build   = "python3 tests/faults/netlist_fault.py second-sram-mux build/lut_lane/final/lut_lane.v"
+command = "make check-sram-rule"
+says    = "sram_rule: FAIL, 2207 of 2208 bits keep the rule"
+needs   = ["build/lut_lane/final/lut_lane.v"]
+
+# Lane chain cut halfway along
+[[fault]]
+name    = "lane_chain_cut"
+build   = "python3 tests/faults/netlist_fault.py cut-chain build/lut_lane/final/lut_lane.v build/lut_lane/work/results/asap7/lut_lane/base/scan_chains.txt --chain 0 --position 471"
+command = "make -o build/udine_lut/final/udine_lut.v check-scan"
+says    = "scan: FAIL"
+needs   = ["build/lut_lane/final/lut_lane.v"]

@@ -144,3 +144,65 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Bridge requests during the clk domain's reset, design review R1
+[[fault]]
+patch = "tests/faults/bridge_ignores_core_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+# Table write taken in a valid beat, design review R2
+[[fault]]
+patch = "tests/faults/write_in_valid_beat.patch"
+fails = "bench:run/test=burst"
+
+# Spine stage on the pixel path alone, design review R6
+[[fault]]
+patch = "tests/faults/spine_stage_pixel_only.patch"
+fails = "bench:run/test=workload"
+
+# Port budgets from the clk pin, design review S1
+[[fault]]
+patch = "tests/faults/port_budget_from_clock_pin.patch"
+fails = "slack"
+
+# Done flag cleared by rst_n, design review S2
+[[fault]]
+patch = "tests/faults/done_flag_core_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+# Write buffer on the register port's reset, design review S3
+[[fault]]
+patch = "tests/faults/write_buffer_on_register_reset.patch"
+fails = "bench:run/test=reset_clk"
+
+# The netlist faults damage the copied views in place. Make would rebuild the
+# top's final views from layout stages that the copy does not hold, so each
+# command keeps the file it reads as it is with -o.
+
+# MBIST compare dropped in lane 2, where check-mbist plants its stuck bit
+[[fault]]
+name    = "lane_compare_dropped"
+build   = "python3 tests/faults/netlist_fault.py drop-lane-compare build/udine_lut/final/udine_lut.v build/lut_lane/final/lut_lane.v --lane u_lane2"
+command = "make -o build/udine_lut/final/udine_lut.v check-mbist"
+says    = "mbist: flag 43 (lane 2, SRAM 11) is 0"
+needs   = ["build/lut_lane/final/lut_lane.v"]
+
+# Top chain cut halfway along
+[[fault]]
+name    = "top_chain_cut"
+build   = "python3 tests/faults/netlist_fault.py cut-chain build/udine_lut/final/udine_lut.v build/udine_lut/scan_chains.txt --chain 0 --position 112"
+command = "make -o build/udine_lut/final/udine_lut.v check-scan"
+says    = "scan: FAIL"
+needs   = ["build/lut_lane/final/lut_lane.v"]
+
+# Registered scan_en that shifts with a top chain, design review R5
+[[fault]]
+name    = "registered_scan_enable"
+build   = "python3 tests/faults/netlist_fault.py registered-scan-enable build/udine_lut/final/udine_lut.v build/udine_lut/scan_chains.txt --lane u_lane1 --chain 0 --position 20"
+command = "make -o build/udine_lut/final/udine_lut.v check-scan"
+says    = "scan: FAIL"
+needs   = ["build/lut_lane/final/lut_lane.v"]
