@@ -137,6 +137,13 @@ export MAX_ROUTING_LAYER = M7
 # 45 ps leaves about 10 ps flat.
 export ECO_HOLD_MARGIN = 45
 
+# Hold margin of the register port and the scan inputs in capture at FF, in
+# the same ECO. On one routed top, sign-off read -0.2 ps from reg_addr[1] in
+# shift and capture at FF where this stage read 13.5 ps, since sign-off
+# extracts the fast corner with minimum RC. A margin of 30 ps leaves about
+# 15 ps at sign-off.
+export ECO_TEST_HOLD_MARGIN = 30
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -1,46 +1,52 @@
 # ============================================================================
-# eco_hold.tcl : hold padding of the pixel inputs on the routed top
+# eco_hold.tcl : hold padding of port paths on the routed top
 # ============================================================================
 
-# Timed flat with the lanes, the pixel budgets count from the mean clock
-# arrival over both levels, which lies before the top's own mean, so the
-# pixel input registers meet hold by less than the top alone shows. Their
-# paths get a margin here that covers the difference.
+# One round pads the hold of the paths from one group of input ports, in one
+# mode at one corner, and routes the changed nets again. The pixel round runs
+# in func at SS: timed flat with the lanes, the pixel budgets count from the
+# mean clock arrival over both levels, which lies before the top's own mean,
+# so the pixel input registers meet hold by less than the top alone shows.
+# The test round runs in capture at FF on the register port and the scan
+# inputs, whose registers are clocked through the test clock mux and which
+# the repair after the tree saw only with estimated wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 
 set block  [ord::get_db_block]
-set margin $::env(ECO_HOLD_MARGIN)
+set margin $::env($::env(ECO_MARGIN_VARIABLE))
 
-set ::env(SDC_MODE) func
+set ::env(SDC_MODE) $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
-# Paths that this stage repairs
+# Paths that this round repairs
 # ----------------------------------------------------------------------------
 
-set pixel_inputs [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_data*}]
-set pixel_names  {}
-foreach port $pixel_inputs {
-  lappend pixel_names [get_full_name $port]
-}
 set other_inputs {}
+set repaired 0
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni $pixel_names} {
+  set name [get_full_name $port]
+  if {[regexp $::env(ECO_PORTS) $name]} {
+    incr repaired
+  } elseif {$name ni {clk reg_clk}} {
     lappend other_inputs $port
   }
+}
+if {$repaired == 0} {
+  utl::error FLW 501 "No input port matches $::env(ECO_PORTS)."
 }
 set_false_path -hold -from $other_inputs
 set_false_path -hold -to [all_outputs]
 set_false_path -hold -from [all_registers -clock_pins] -to [all_registers -data_pins]
 
-# Endpoints of the pixel inputs with their hold slack, extracted
-proc pixel_hold {title} {
+# Endpoints of the repaired ports with their hold slack, extracted
+proc port_hold {title} {
   global margin
   set paths [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 1000]
   set below 0
@@ -50,12 +56,12 @@ proc pixel_hold {title} {
     if {$slack < $margin} { incr below }
     if {$slack < $worst} { set worst $slack }
   }
-  puts [format "ECO %s: %d pixel input paths, worst hold %.1f ps, %d below %s ps" \
-    $title [llength $paths] $worst $below $margin]
+  puts [format "ECO %s %s: %d port paths in %s, worst hold %.1f ps, %d below %s ps" \
+    $::env(ECO_ROUND) $title [llength $paths] $::env(ECO_MODE) $worst $below $margin]
 }
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-pixel_hold "before"
+port_hold "before"
 
 # ----------------------------------------------------------------------------
 # Repair on the placed cells, with the fill taken out
@@ -107,7 +113,7 @@ set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $old_names [$inst getName]]} { incr added }
 }
-puts "ECO: $added cells added, [llength $touched] nets changed"
+puts "ECO $::env(ECO_ROUND): $added cells added, [llength $touched] nets changed"
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -122,7 +128,7 @@ foreach name $touched {
 }
 
 global_route -congestion_iterations 30 -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUND)_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1
 
@@ -135,10 +141,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-pixel_hold "after"
+port_hold "after"
 report_worst_slack -min
 report_worst_slack -max
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

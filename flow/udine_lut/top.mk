@@ -96,7 +96,7 @@ $(TOP)/udine_lut_route.def: $(TOP)/route.sha
 	$(call top_def,5_route.odb,$@)
 
 # ----------------------------------------------------------------------------
-# Hold ECO of the pixel inputs on the routed database
+# Hold ECO of the port paths on the routed database
 # ----------------------------------------------------------------------------
 
 top-eco: $(TOP)/udine_lut_eco.def
@@ -104,12 +104,22 @@ top-eco: $(TOP)/udine_lut_eco.def
 $(TOP)/eco.sha: $(TOP)/udine_lut_route.def FORCE
 	$(call hash_inputs,$< $(LANE_VIEWS) $(TOP_SDC) $(TOP_FLOW)/eco_hold.tcl $(TOP_CONFIG))
 
-# The stage reads 5_route.odb and leaves 5_4_eco.odb, and 6_1_fill.odb for the
-# final stage; the top has no metal fill
+# $(call eco_round,ROUND,INPUT,OUTPUT,MODE,CORNER,PORTS,MARGIN_VARIABLE), the
+# margin being a setting of the top's configuration
+eco_round = $(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_hold.tcl) RUN_LOG_NAME_STEM=$(1)_eco \
+                ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_MODE=$(4) CORNERS=$(5) \
+                ECO_PORTS='$(6)' ECO_MARGIN_VARIABLE=$(7))
+
+# The pixel round reads 5_route.odb and the test round its result; the
+# second leaves 6_1_fill.odb for the final stage, since the top has no metal
+# fill
 $(TOP)/udine_lut_eco.def: $(TOP)/eco.sha
-	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/6_1_fill.*
-	$(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco CORNERS=slow)
-	$(call top_def,5_4_eco.odb,$@)
+	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/6_1_fill.*
+	$(call eco_round,5_4,5_route.odb,5_4_eco.odb,func,slow,^pix_in_,ECO_HOLD_MARGIN)
+	$(call eco_round,5_5,5_4_eco.odb,5_5_eco.odb,capture,fast,^(reg_(req|we|addr|wdata)|scan_in),ECO_TEST_HOLD_MARGIN)
+	cp $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/6_1_fill.odb
+	cp $(TOP_RESULT)/5_route.sdc $(TOP_RESULT)/6_1_fill.sdc
+	$(call top_def,5_5_eco.odb,$@)
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS merged with the lanes
