@@ -21,17 +21,17 @@ udine_lut,bench_mbist_cycles,2569
 udine_lut,bench_pixels_per_cycle,4
 udine_lut,bench_stream_end_ns,12584.9
 udine_lut,bench_stream_start_ns,9694.2
-udine_lut,cell_area_um2,628.733
+udine_lut,cell_area_um2,658.039
 udine_lut,core_area_um2,144427
 udine_lut,die_area_um2,146074
-udine_lut,excepted_endpoints,1344
+udine_lut,excepted_endpoints,1328
 udine_lut,exceptions,12
-udine_lut,hold_slack_ns,0.010287
+udine_lut,hold_slack_ns,0.005476
 udine_lut,max_delays_ns,0.941176
 udine_lut,period_ns,0.941176
-udine_lut,power_mw,468.558
-udine_lut,setup_slack_ns,0.0372
+udine_lut,power_mw,468.648
+udine_lut,setup_slack_ns,0.017292
 udine_lut,synth_cells,2083
 udine_lut,throughput_gpixel_s,4.25
 udine_lut,timed_endpoints,10452
-udine_lut,wire_length_um,127764
+udine_lut,wire_length_um,128365
