@@ -118,6 +118,42 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 628.7
      - top_eco, top_signoff
+   * - Top, M7 straps 1.0 um every 4 um, chains end on clk
+     - sign-off layout group
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - 659.6
+     - top_ir
+   * - Top, M7 straps 1.6 um every 4 um
+     - sign-off groups
+     - +40.0
+     - 0
+     - +7.8
+     - 0
+     - 194 (M7.W.2)
+     - 649.1
+     - top_ir
+   * - Top, M7 straps 0.544 um every 2 um, lane halo 0.2 um
+     - sign-off groups
+     - +39.2
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 657.8
+     - top_ir
+   * - Top, same grid, hold ECO with its test round
+     - sign-off PASS
+     - +17.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 658.0
+     - top_eco, top_signoff
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   top_eco.rst : hold ECO of the pixel inputs on the routed top
+   top_eco.rst : hold ECO of port paths on the routed top
    ===========================================================================
 
 ==========================
@@ -78,3 +78,37 @@ input of the register bridge.
 The top was placed and routed again in this session before the ECO, from
 the same netlist, so the "before" figures of the ECO log belong to that
 route and not to the route of the first flat run.
+
+4 Test round
+============
+
+With the M7 straps every 2 um (static drop record, section 2), the top's
+sign-off groups missed hold by 0.2 ps at FF in shift and capture, from
+``reg_addr[1]`` to ``u_bridge_host.request_address[1]``. That register is
+clocked through the test clock mux 44.7 ps after the reference register of
+the port budget, and the repair after the tree had seen the path with
+estimated wires only:
+
+::
+
+   fail hold/shift/FF: -0.000245 ns (at least 0), reg_addr[1] to u_bridge_host.request_address[1]$_DFF_P_/D; 1 of 2348 endpoints miss
+
+The ECO stage now runs a second round on the result of the first, in
+capture at FF, on the paths from the register port and the scan inputs. The
+same stage read that path 13.5 ps better than sign-off, because sign-off
+extracts the fast corner with minimum RC, so the round pads to a margin of
+30 ps (``ECO_TEST_HOLD_MARGIN``). Its lines in the log read as follows, and
+the router ended with no violation:
+
+::
+
+   ECO 5_5 before: 77 port paths in capture, worst hold 13.5 ps, 8 below 30 ps
+   ECO 5_5: 2 cells added, 4 nets changed
+   ECO 5_5 after: 77 port paths in capture, worst hold 22.5 ps, 2 below 30 ps
+
+The top's timing group then met hold by 5.5 ps at FF in shift and capture
+(``reg_wdata[4]``) and setup by 17.3 ps at SS in func, where the worst path
+now runs from ``scan_in[25]`` under its maximum delay to a register of the
+``reg_clk`` side. The figures of the whole run are in the top sign-off
+record.
+

@@ -10,40 +10,42 @@ Top sign-off record
 1 Verdict
 =========
 
-The whole sign-off run of the top (``signoff run signoff/udine_lut.toml``,
-about 20 minutes) on the layout of ``make top-final`` at commit f02dece, after
-the lane's own whole run had given SIGNOFF PASS on the same RTL and GDS,
-ended as follows:
+The whole sign-off run of the top (``signoff run signoff/udine_lut.toml
+--record``, about 28 minutes with the faults) on the layout of ``make
+top-final`` at commit 741b43b, with the M7 straps every 2 um and both hold
+ECO rounds, gave SIGNOFF PASS:
 
 ::
 
-   PASS  lvs          7 of 7 items passed, 292 s
-   OPEN  ir           0 of 2 items passed, 302 s
-   PASS  drc          3 of 3 items passed, 663 s
+   PASS  ir           2 of 2 items passed, 388 s
+   PASS  drc          3 of 3 items passed, 775 s
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF OPEN udine_lut (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 335 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS udine_lut: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
 The main figures of that run are given in the next table.
 
 =====================================  ==========================================
 Figure                                 Value
 =====================================  ==========================================
-Setup slack, SS                        +37.2 ps
-Hold slack, worst mode and corner      +10.3 ps
+Setup slack, SS                        +17.3 ps (func, ``scan_in[25]`` under its
+                                       maximum delay)
+Hold slack, worst mode and corner      +5.5 ps (shift and capture, FF)
 Power at TT (workload)                 468.6 mW, each lane at 116.6 mW
-Static drop, VDD and VSS               2.43%, 3.23% (open, section 3)
+Static drop, VDD and VSS               1.39%, 1.84% (static drop record)
+Die area                               146,074 um2 (goal at most 146,075)
 Cells, synthesized                     2,083 (buffers and ties aside)
-Signal wire length                     127,764 um
-DRC                                    0 markers in judged rules, 304 of 1,520 windows
+Signal wire length                     128,365 um
+DRC                                    0 markers in judged rules
 =====================================  ==========================================
 
-The DRC deck runs on a sample of the die's windows, so 1,216 windows were not
-checked by this run. Two more draws of the DRC group alone (``--only drc
---seed 2`` and ``--seed 3``, each in a folder of its own) also passed, with
-no marker in a judged rule on 304 windows each. The draws may overlap, so
-part of the die is still unchecked. The LVS check traces the top's metal to the lanes'
-pins and does not look inside a lane, which the lane's own run covers.
+The DRC deck runs on a fifth of the die's 10 um windows. Two more draws of
+the DRC group alone (``--only drc --seed 2`` and ``--seed 3``, each in a
+folder of its own) were run on the same layout. The
+LVS check traces the top's metal to the lanes' pins and does not look inside
+a lane, which the lane's own run covers.
 
 2 Earlier whole runs
 ====================
@@ -73,68 +75,61 @@ mbist, with scheme ``other`` and its reason, so the sign-off command takes it
 on the reason alone and does not verify it. ``scan_out`` is read only in
 shift, where both domains run on ``clk``.
 
+The third whole run, on the layout before the grid change, gave SIGNOFF OPEN
+with 29 checks passed and the static drop open, at 2.43% on VDD and 3.23% on
+VSS. That run's verdict lines were:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 292 s
+   OPEN  ir           0 of 2 items passed, 302 s
+   PASS  drc          3 of 3 items passed, 663 s
+   SIGNOFF OPEN udine_lut (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The cause and the grid change are in the static drop record. Since then
+every chain of the top ends on a ``clk`` flop, so the crossing entry of
+scheme ``other`` is gone, and the hold ECO has a second round for the
+register port and the scan inputs (top ECO record, section 4).
+
 3 Static drop
 =============
 
-The drop analysis gives each lane instance the 116.6 mW of the lane's own
-run and places that load on one node at the lane's centre. The four lane
-nodes read 10.7 to 17.0 mV on VDD and 22.0 to 22.6 mV on VSS, while the
-worst other node of the die reads 3.7 mV on VDD and 6.1 mV on VSS
-(``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``). The lane draws its current
-through its M6 supply pins over its whole area, so the single node does not
-describe the design. The item stays open in ``signoff/pending`` with a reason
-that starts with 'tool:'.
-
-``make check-ir`` stands in for it. It solves each supply's grid of the
-routed top from the M6 lane pins to the M9 straps, between the 630 feed
-points of each rail, with each SRAM's power (its Liberty figure and the
-3.5 mW that the lane's configuration adds) over the pin vias above its own
-footprint, the rest of the lane's power spread over the lane's pins, and the
-top's own 2.3 mW spread outside the lanes. The lane's own drop of 0.63% is
-added. Its results are given in the next table.
-
-=================================  ==========  ==========
-Load of the lanes                  VDD         VSS
-=================================  ==========  ==========
-SRAMs over their footprints        1.45%       1.32%
-Spread evenly over the pins        1.03%       0.99%
-Whole lane on one pin node         40.6%       35.8%
-=================================  ==========  ==========
-
-The last row shows how much the result depends on where the load is placed.
-It does not reproduce the sign-off figure, because the model feeds that node
-through one M6 pin and its via, where the sign-off analysis joins its node to
-the grid in a way that its reports do not show. The model leaves out M1 to
-M5 and the top's own M6, which can only raise its drop, takes the feed points
-as ideal, takes the lane's drop as a fixed figure, and was not compared with
-the sign-off analysis on a common case. With the lane's power set to 1000 mW
-it reports FAIL (4.08% on VDD), and a feed point off every strap stops it
-with an error.
+The analysis feeds each lane's current into the midpoint of every one of its
+M6 supply pins. With the top's M7 straps every 2 um, no point of a pin is
+more than 0.73 um from a via, and the run read 1.39% on VDD (9.76 mV at
+``u_lane1``) and 1.84% on VSS (12.9 mV at ``u_lane1``) against 2.3%. ``make
+check-ir`` reads the same case within 2.3% of the analysis, and 1.23% on VDD
+and 1.10% on VSS with each SRAM's power over its own footprint and the lane's
+own 0.63% included. The static drop record gives the cause, the attempts and
+the calibration.
 
 4 Flat timing
 =============
 
-After the hold ECO (``runs/top_eco.rst``), ``make check-flat`` meets setup
-and hold in all four modes at SS and FF, as the next table gives (worst
-slack and total negative slack in ps, from its summary).
+``make check-flat`` times both levels flat on the netlists and per-corner
+parasitics of the two sign-off runs, the lane's for each of its four
+instances. On the layout of section 1 it meets setup and hold in all four
+modes at SS and FF, as the next table gives (worst slack and total negative
+slack in ps, from its summary).
 
 =========  ======  ==========  ==========  ==========  ==========
 Mode       Corner  Setup WNS   Setup TNS   Hold WNS    Hold TNS
 =========  ======  ==========  ==========  ==========  ==========
-func       SS      +18.4       0.0         +15.7       0.0
-func       FF      +286.9      0.0         +11.5       0.0
-mbist      SS      +18.4       0.0         +15.7       0.0
-mbist      FF      +286.9      0.0         +11.5       0.0
-shift      SS      +391.8      0.0         +14.8       0.0
-shift      FF      +662.0      0.0         +11.5       0.0
-capture    SS      +391.8      0.0         +14.8       0.0
-capture    FF      +662.0      0.0         +11.5       0.0
+func       SS      +24.3       0.0         +25.4       0.0
+func       FF      +263.1      0.0         +11.1       0.0
+mbist      SS      +24.3       0.0         +25.4       0.0
+mbist      FF      +263.1      0.0         +11.1       0.0
+shift      SS      +409.4      0.0         +21.6       0.0
+shift      FF      +677.8      0.0         +11.1       0.0
+capture    SS      +409.4      0.0         +21.6       0.0
+capture    FF      +677.8      0.0         +11.1       0.0
 =========  ======  ==========  ==========  ==========  ==========
 
-The worst setup path lies inside the lanes, from ``u_corner.weight_s8`` to
-``u_interp.product_s9``. The run reports 145 drivers without
-parasitics. Each is the CON output of a full adder (36 in each lane, one
-at the top) whose net reaches no other pin, so no path runs through them.
+The worst flat setup path lies inside the lanes. The top's own worst path at
+sign-off (+17.3 ps, from ``scan_in[25]``) was not traced in the flat run,
+whose worst func setup slack is +24.3 ps, so the two runs disagree on that
+path by at least 7 ps. Every driver with a load has parasitics, and the 145
+CON outputs of full adders that drive nothing are left out.
 
 5 Group runs
 ============
