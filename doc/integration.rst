@@ -89,9 +89,9 @@ top's whole sign-off run, is given in the next table.
 ======  ===============  ==============================
 Corner  Mean arrival     Farthest port register from it
 ======  ===============  ==============================
-SS      402.4 ps         9.3 ps
-TT      302.5 ps         8.4 ps
-FF      247.3 ps         7.7 ps
+SS      403.9 ps         12.1 ps
+TT      302.1 ps         12.2 ps
+FF      245.6 ps         12.6 ps
 ======  ===============  ==============================
 
 Both resets are asynchronous inputs with a minimum length of three
@@ -129,8 +129,7 @@ clock to output      clk         ``pix_out_data`` (192 bits),                   
                                  ``pix_out_valid``, ``pix_out_sof``,
                                  ``pix_out_eol``
 clock to output      reg_clk     ``reg_ack``, ``reg_rdata`` (32)                 66
-clock to output      clk         ``scan_out`` (27 bits)                          54
-clock to output      reg_clk     ``scan_out`` (1 bit)                            2
+clock to output      clk         ``scan_out`` (28 bits)                          56
 clock to output      clk         ``mbist_done``, ``mbist_fail``                  4
 clock pin            own         insertion (minimum and maximum), minimum        8
                                  period and minimum pulse width of ``clk`` and
@@ -309,9 +308,14 @@ therefore returns the complement of the bit shifted in.
 The last flop of a chain drives ``scan_out``. Every chain ends on a flop
 clocked by ``clk`` with a synchronous reset where one is near the end, and
 never on the first flop of a synchronizer. The stitch moves the flop of that
-kind nearest the end of the chain to its end. ``scan_out`` then follows
-``clk`` in every mode, no chain end crosses from the register port's domain,
-and ``scan_out`` is known after reset in functional mode.
+kind nearest the end of the chain to its end, and stops with an error if a
+chain has no flop of the ``clk`` domain. ``scan_out`` then follows ``clk`` in
+every mode, no chain end crosses from the register port's domain, and
+``scan_out`` is known after reset in functional mode. The lane's chains end
+on flops of its only clock. On the routed top the four chains end on
+``u_reg_file.data_low[13]``, ``u_reg_file.data_low[15]``,
+``u_mbist.mode_previous`` and ``pix_out_eol`` (stitch log of the build that
+gave the top's sign-off pass), each with a synchronous reset.
 
 5.5 Test clocking
 -----------------
