@@ -167,10 +167,9 @@ layout misses a share, so a share is changed here and nowhere else.
 Arrivals are those of the rising edge in func, taken without the on-chip
 variation derates, so that they compare the trees' own delays. Every share
 must hold at SS, TT and FF. The routed figures are those of the worst
-corner, which is SS for every share but the SRAM clock lead. They come from
-``make check-clock``, which reads the netlists and extracted parasitics of
-the last sign-off run of each level. The last column is kept for the figures
-of the release run.
+corner, which is SS for every share but the SRAM clock lead. They are those
+of release 1.0, from the ``make check-clock`` run that ``make signoff`` made
+on the netlists and extracted parasitics of its sign-off runs.
 
 4.1 Insertion
 -------------
@@ -179,16 +178,16 @@ The insertion is shared as given in the next table. The top trunk is counted
 to the latest of the four lane clock pins, and the lane from its clock pin to
 its latest register or SRAM clock pin.
 
-======================================  ==============  ===============  ===========
-Share                                   Insertion       Routed           Release run
-======================================  ==============  ===============  ===========
-Top trunk, corner pin to lane pin       at most 300 ps  217.2 ps (SS)
-Lane, clock pin to register or SRAM     at most 220 ps  201.7 ps (SS)
+======================================  ==============  ===============
+Share                                   Insertion       Release 1.0
+======================================  ==============  ===============
+Top trunk, corner pin to lane pin       at most 300 ps  218.9 ps (SS)
+Lane, clock pin to register or SRAM     at most 220 ps  201.8 ps (SS)
 Margin                                  75 ps
-Total                                   at most 595 ps  422.4 ps (SS)
-======================================  ==============  ===============  ===========
+Total                                   at most 595 ps  424.7 ps (SS)
+======================================  ==============  ===============
 
-The routed layout leaves 172.6 ps of the 595 ps unused.
+The routed layout leaves 170.3 ps of the 595 ps unused.
 
 4.2 Skew
 --------
@@ -198,16 +197,16 @@ so that the lead covers most of the SRAM's hold time without a hold buffer
 on each of the 1,184 SRAM inputs of a lane. The skew over both levels is
 made up of four parts, which are shared as given in the next table.
 
-=============================================  ==============  ===============  ===========
-Share                                          Skew            Routed           Release run
-=============================================  ==============  ===============  ===========
+=============================================  ==============  ===============
+Share                                          Skew            Release 1.0
+=============================================  ==============  ===============
 SRAM clock pins ahead of the lane's registers  at most 25 ps   20.0 ps (SS)
 Register spread in a lane                      at most 48 ps   42.1 ps (SS)
-Lane clock pins matched                        at most 5 ps    2.8 ps (SS)
-Top registers outside the lanes' envelope      at most 10 ps   3.5 ps (SS)
+Lane clock pins matched                        at most 5 ps    0.5 ps (SS)
+Top registers outside the lanes' envelope      at most 10 ps   4.1 ps (SS)
 Margin                                         12 ps
-Total                                          at most 100 ps  68.6 ps (SS)
-=============================================  ==============  ===============  ===========
+Total                                          at most 100 ps  66.6 ps (SS)
+=============================================  ==============  ===============
 
 The rows are measured as follows:
 
@@ -219,14 +218,14 @@ The rows are measured as follows:
 - Top registers outside the lanes' envelope: how far the top's registers lie
   before the earliest or after the latest clock pin of the four lanes.
 
-Each share is the routed figure rounded up, with a few picoseconds for the
-repairs of the release run. The register spread of about 40 ps is set by the
+Each share is the routed figure of the lane's layout rounded up, with a few
+picoseconds for later repairs. The register spread of about 40 ps is set by the
 lane's routed tree, in which the registers of the narrow bank channels arrive
 last (lane clock tree runs, section 6). The top's registers are balanced on
 the lane's latest clock path, so the latest of them lie a few picoseconds
 after the lanes' envelope at SS. The 12 ps that the shares leave of the
-100 ps are held as margin, and the routed layout uses 68.6 ps, 31.4 ps under
-the limit.
+100 ps are held as margin, and release 1.0 uses 66.6 ps, 33.4 ps under the
+limit.
 
 4.3 SRAM clock lead
 -------------------
@@ -252,11 +251,11 @@ FF      14.2 ps     43.8 ps             44.5 ps       0.7 ps
 At FF the stage alone covers a lead of 13.5 ps, which is the share given in
 the next table.
 
-========================================  ================  ===============  ===========
-Share                                     Lead              Routed           Release run
-========================================  ================  ===============  ===========
+========================================  ================  ===============
+Share                                     Lead              Release 1.0
+========================================  ================  ===============
 SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)
-========================================  ================  ===============  ===========
+========================================  ================  ===============
 
 The margin at FF is 0.7 ps, so hold into every SRAM pin must be closed at FF
 in sign-off and in the flat timing. The lead counts from the mean of the
@@ -278,15 +277,15 @@ trees, clock pins and tree pins alike, in each mode at every corner, and
 fails where a pin is over the limit that the level's constraints give with
 ``set_max_transition -clock_path``. Neither level's constraints give such a
 limit, so the check reports the figures and names both trees as not judged.
-The worst slews of the routed trees are given in the next table. They are the
-same in all four modes.
+The worst slews of the trees of release 1.0 are given in the next table.
+They are the same in all four modes.
 
 ======  ===============  ==============  ===============  ==============
 Corner  Lane clock pins  Lane tree pins  Top clock pins   Top tree pins
 ======  ===============  ==============  ===============  ==============
-SS      39.9 ps          89.1 ps         44.9 ps          56.3 ps
-TT      34.0 ps          82.6 ps         35.2 ps          48.2 ps
-FF      33.2 ps          82.5 ps         32.0 ps          44.7 ps
+SS      39.9 ps          89.1 ps         44.9 ps          64.8 ps
+TT      34.0 ps          82.6 ps         40.4 ps          61.2 ps
+FF      33.2 ps          82.5 ps         39.7 ps          60.4 ps
 ======  ===============  ==============  ===============  ==============
 
 Every clock pin meets 60 ps at every corner. A limit of 60 ps on the whole
@@ -321,26 +320,26 @@ Total                                  116.6 mW             468.6 mW
 The top's other cells are those of the four lanes and 2.3 mW of its own.
 The shares of the drop are given in the next table, in millivolts of the
 0.7 V supply, beside the drop that the sign-off analysis measures at each
-level. The top's figures are those of its current grid, with M7 straps
-1.6 um wide every 4 um.
+level in release 1.0. The top has M7 straps 0.544 um wide every 2 um on
+each rail.
 
-=====  =====  ========  ====================  ========================  ===========
-Level  Share  At 0.7 V  Measured              Run                       Release run
-=====  =====  ========  ====================  ========================  ===========
+=====  =====  ========  ====================  ========================
+Level  Share  At 0.7 V  Release 1.0           Run
+=====  =====  ========  ====================  ========================
 Lane   0.7%   4.9 mV    0.63% (4.39 mV)       lane sign-off ``ir``
-Top    2.3%   16.1 mV   1.47% VDD, 1.96% VSS  top sign-off ``ir``
-Total  3.0%   21.0 mV   2.10% VDD, 2.59% VSS  sum of the two
-=====  =====  ========  ====================  ========================  ===========
+Top    2.3%   16.1 mV   1.39% VDD, 1.84% VSS  top sign-off ``ir``
+Total  3.0%   21.0 mV   2.02% VDD, 2.47% VSS  sum of the two
+=====  =====  ========  ====================  ========================
 
 The shares were first set with 3.5 mW for each SRAM, 56 mW a lane. With the
 103.9 mW of SRAM power that sign-off takes, the lane still meets its share
-with 0.07% (0.51 mV) to spare, and the top meets its own with 0.34%, so the
+with 0.07% (0.51 mV) to spare, and the top meets its own with 0.46%, so the
 split stands. The lane's drop is measured from its supply pins on M6, and
 the top's from its bumps to those pins. The sign-off analysis feeds each
 lane's current into the midpoints of its M6 supply pins, which reads high.
 The project's model of the top grid, which spreads each SRAM's power over
-its footprint and the rest over the lane's pins, gives 1.15% on VDD and
-1.04% on VSS with the lane's own drop included (``make check-ir``).
+its footprint and the rest over the lane's pins, gives 1.23% on VDD and
+1.10% on VSS with the lane's own drop included (``make check-ir``).
 
 6 Pin placement
 ===============

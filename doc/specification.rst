@@ -403,14 +403,15 @@ Liberty power at the workload and 3.5 mW more, about 6.5 mW in all.
 
 The sizes are given in the next table. The synthesized counts come from
 ``make lane-synth`` and ``make top-synth`` at NODES = 16, with registers
-kept; the routed counts leave out taps and fill.
+kept; the routed counts are the components of the final DEF of each level
+less taps, fill, decap cells, SRAMs and lanes.
 
 =====================  ===========  ===============  ============================
 Level                  Planned      Synthesized      Routed
 =====================  ===========  ===============  ============================
-lut_lane               28,000       21,279           24,784
-udine_lut (own)        12,000       2,087            4,349
-Whole block            124,000      87,203           103,485
+lut_lane               28,000       21,279           25,092
+udine_lut (own)        12,000       2,087            4,615
+Whole block            124,000      87,203           104,983
 =====================  ===========  ===============  ============================
 
 NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the
