@@ -154,6 +154,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 658.0
      - top_eco, top_signoff
+   * - Release 1.0, both levels from a clean clone
+     - release PASS
+     - +17.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 658.0
+     - release_1_0
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.

@@ -43,7 +43,9 @@ DRC                                    0 markers in judged rules
 
 The DRC deck runs on a fifth of the die's 10 um windows. Two more draws of
 the DRC group alone (``--only drc --seed 2`` and ``--seed 3``, each in a
-folder of its own) were run on the same layout. The
+folder of its own) also passed on the same layout, with no marker in a judged
+rule on 304 windows each. The draws may overlap, so part of the die is still
+unchecked. The
 LVS check traces the top's metal to the lanes' pins and does not look inside
 a lane, which the lane's own run covers.
 
