@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/udine_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/sram_clock_gate.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/lane/lut_search.sv",
     "rtl/lane/lut_fraction.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/udine_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/sram_clock_gate.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",

@@ -115,12 +115,13 @@ module lut_bank (
     assign sram_wdata = bist_sel ? {64{bist_data}} : {16'd0, data_s5};
 
     sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata (sram_wdata),
-      .rdata (sram_rdata)
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (sram_ce),
+      .we        (sram_we),
+      .addr      (sram_addr),
+      .wdata     (sram_wdata),
+      .rdata     (sram_rdata)
     );
 
     // Read data capture
