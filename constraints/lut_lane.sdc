@@ -32,6 +32,10 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28.0 [get_clocks clk]
 set_clock_uncertainty -hold  8.0  [get_clocks clk]
 
+# Clock-path transition limit at every pin of the tree, the SRAM and
+# register clock pins included (budgets document, section 4.4)
+set_max_transition -clock_path 80.0 [all_clocks]
+
 # ============================================================================
 # On-chip variation
 # ============================================================================

@@ -40,6 +40,10 @@ create_clock -name reg_clk -period 5000.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 28.0 [all_clocks]
 set_clock_uncertainty -hold  8.0  [all_clocks]
 
+# Clock-path transition limit at every pin of the tree, the SRAM and
+# register clock pins included (budgets document, section 4.4)
+set_max_transition -clock_path 80.0 [all_clocks]
+
 # ============================================================================
 # On-chip variation
 # ============================================================================
