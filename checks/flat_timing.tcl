@@ -58,13 +58,63 @@ puts $out [format "%-8s %-6s %9.1f %11.1f %7d %9.1f %9.1f %7d %9d %7d  %s" \
 close $out
 
 # ----------------------------------------------------------------------------
+# Port paths beside the register-to-register paths
+# ----------------------------------------------------------------------------
+
+# Clock ports start no data path of their own
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+set path_classes [list registers [list -from [all_registers] -to [all_registers]] \
+                       inputs    [list -from $inputs] \
+                       outputs   [list -to [all_outputs]]]
+
+set out [open [file rootname $report].ports w]
+foreach {paths filter} $path_classes {
+  foreach {check side} {setup max hold min} {
+    set worst ""
+    foreach end [find_timing_paths {*}$filter -path_delay $side -group_path_count 1] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      error "no $check path among the $paths"
+    }
+    set slack [get_property $worst slack]
+    puts $out [format "%-8s %-6s %-9s %-5s %9.1f  %-7s %s -> %s" $mode $corner $paths $check $slack \
+      [expr {$slack >= 0 ? "PASS" : "FAIL"}] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
+}
+close $out
+
+# Constraints as timed, for comparison with sign-off's
+write_sdc -no_timestamp -digits 6 [file rootname $report].sdc
+
+# ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 
-sta::redirect_file_begin [file rootname $report].paths
+set out [open [file rootname $report].paths w]
+dict for {clock reference} $references {
+  lassign $reference pin name arrival mean count
+  puts $out [format "Port delays on %s count from %s at %.1f ps (mean of %d top registers %.1f ps)" \
+    $clock $name $arrival $count $mean]
+}
+puts $out ""
+close $out
+
+sta::redirect_file_append_begin [file rootname $report].paths
 report_parasitic_annotation -report_unannotated
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1
+foreach {paths filter} [lrange $path_classes 2 end] {
+  report_checks {*}$filter -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_checks {*}$filter -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
 sta::redirect_file_end
