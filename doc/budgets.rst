@@ -268,31 +268,56 @@ capture registers, and takes the same from the path into the SRAM, which
 has the whole period less the SRAM's 50 ps setup. The greatest routed lead
 is 42.3 ps, at SS.
 
-4.4 Clock slew
---------------
+4.4 Clock-path transition
+-------------------------
 
-The sign-off clock check holds every register and SRAM clock pin to 60 ps at
-the typical corner. ``make check-clock`` reports the slew at every pin of both
-trees, clock pins and tree pins alike, in each mode at every corner, and
-fails where a pin is over the limit that the level's constraints give with
-``set_max_transition -clock_path``. Neither level's constraints give such a
-limit, so the check reports the figures and names both trees as not judged.
-The worst slews of the trees of release 1.0 are given in the next table.
-They are the same in all four modes.
+The constraints of both levels limit the transition on the whole clock path
+to 80 ps with ``set_max_transition -clock_path``. The limit holds at every
+pin of both trees, the clock pins of registers, SRAMs and clock gates
+included, in every mode and at every corner, and SS sets it.
 
-======  ===============  ==============  ===============  ==============
-Corner  Lane clock pins  Lane tree pins  Top clock pins   Top tree pins
-======  ===============  ==============  ===============  ==============
-SS      39.9 ps          89.1 ps         44.9 ps          64.8 ps
-TT      34.0 ps          82.6 ps         40.4 ps          61.2 ps
-FF      33.2 ps          82.5 ps         39.7 ps          60.4 ps
-======  ===============  ==============  ===============  ==============
+The limit is derived from the kit's Liberty views of the cells on the clock
+path, whose slew ranges are given in the next table.
 
-Every clock pin meets 60 ps at every corner. A limit of 60 ps on the whole
-clock path is missed in each lane by the loads of two inner tree nets, which
-drive eleven of the SRAM clock buffers and four tree buffers (15 pins a lane
-at SS, 89.1 ps at worst). Those nets must be repaired before the limit is
-added to the lane's constraints.
+===================================  ==============================  =============
+Clock path pins                      Slew index of the tables        Limit of view
+===================================  ==============================  =============
+SRAM ``clk`` (``fakeram_256x64``)    9 and 227 ps                    227 ps
+BUFx4 to BUFx16f SLVT clock buffers  5, 10, 20, 40, 80, 160, 320 ps  320 ps
+ICG ``CLK``                          5, 10, 20, 40, 80, 160, 320 ps  320 ps
+Flop ``CLK``                         5, 10, 20, 40, 80, 160, 320 ps  320 ps
+===================================  ==============================  =============
+
+Every cell table has a point at 80 ps, so a clock pin within the limit is
+timed between points at most 40 ps apart, never across the wide step from 80
+to 160 ps. The limit is also about a third of the SRAM's range and under a
+tenth of the 941 ps period. The shares of sections 4.2 and 4.3 were measured
+on trees whose clock pins stay under 45 ps at SS, so one limit leaves the
+clock pins of both levels room and binds only the inner nets of the trees.
+
+The lane's flow sizes each SRAM clock gate so that the gate's clock input and
+the macro's clock pin stay under 70 ps at SS on estimated wires, 10 ps inside
+the limit for the change to extracted wires.
+
+The limit is judged against the worst slews of release 1.0 at SS, which are
+given in the next table. The release 1.1 column is filled from ``make
+check-clock`` on the routed layouts of that release.
+
+=================================================  =====  ===========  ===========
+Pins at SS                                         Limit  Release 1.0  Release 1.1
+=================================================  =====  ===========  ===========
+Lane clock pins (registers, SRAMs, clock gates)    80 ps  39.9 ps      pending
+Lane tree pins                                     80 ps  89.1 ps      pending
+Top clock pins                                     80 ps  44.9 ps      pending
+Top tree pins                                      80 ps  64.8 ps      pending
+=================================================  =====  ===========  ===========
+
+The figures of release 1.0 are the same in all four modes, and lower at TT
+and FF. Release 1.0 is over the limit only at lane tree pins on the two
+inner nets that fed eleven of its SRAM lead buffers, 89.1 ps at worst at a
+lead buffer's input. Release 1.1 has no lead buffers. ``make check-clock``
+reads the limit of each level from its constraints, and fails where a pin of
+either tree is over it at any corner in any mode.
 
 5 Static IR drop
 ================

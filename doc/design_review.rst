@@ -155,6 +155,36 @@ fix and the run that covers it are given.
    * - C6
      - Clock-pin slew was checked only at sign-off's register and SRAM pins, at the typical corner
      - low
-     - ``make check-clock`` reports the slew at every pin of both trees in each mode and corner, and fails where the constraints' ``set_max_transition -clock_path`` limit is missed. Neither level's constraints give one, since inner nets of the lane's tree reach 89 ps at SS (budgets document, section 4.4)
-     - ``make check-clock``; seen to fail with a 60 ps limit added to copies of the constraints
+     - ``make check-clock`` reports the slew at every pin of both trees in each mode and corner, and fails where the constraints' ``set_max_transition -clock_path`` limit is missed. From release 1.1 the constraints of both levels give 80 ps (budgets document, section 4.4). The inner lane nets that reached 89 ps at SS fed the SRAM lead buffers, which release 1.1 no longer has
+     - ``make check-clock`` at SS, TT and FF in all four modes; seen to fail with a 60 ps limit added to copies of the constraints
 
+1.4 Release 1.1 findings
+------------------------
+
+The SRAM clock gates of release 1.1 (specification, section 4.6) raised the
+cases in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The ICGx1 of the capture-gate wrapper is too weak for the macro's 25 fF clock pin. It gives 187 ps of delay and 364 ps of slew at SS, against the SRAM's limit of 227 ps, and 224 ps of slew at TT. A lead of 40 ps at a mean arrival of 201 ps would need the gate's input tapped at -26 ps, before the lane's clock pin
+     - high
+     - Strong gate cells of their own (ICGx5 or ICGx8DC RVT, ICGx4 SLVT, 48 to 85 ps of delay at SS and 32 to 52 ps of slew at TT), sized by the layout from their own list (specification, section 4.3). The capture gates keep ICGx1
+     - Sign-off electrical checks (slew, capacitance) and ``make check-clock`` (SRAM lead at SS and FF, clock-pin slew) on the routed lane
+   * - G2
+     - The release 1.0 step that takes the SRAM clock pins off the net before the tree would bypass the gate. The step after the tree would wire each macro pin straight to the tree, all 16 SRAMs would stay clocked, and the netlist would differ from the RTL at 64 pins while the testbench, MBIST, scan and X checks all still pass. Without the step, the tree builder balances the gate's input with the registers, and the SRAM pin arrives a gate delay late (lead -48.5 ps at SS, hold about -20 ps at SS and -38 ps at FF on each of the 1,184 SRAM inputs)
+     - high
+     - The gate's clock input leaves the net before the tree and is hung back on it after, with the gate's delay inside the lead (specification, section 9). A flow check fails unless each macro clock pin is driven by a clock gate enabled by that macro's ``ce_in`` net
+     - ``make check-sram-gates`` and the CI floorplan checks (``make ci-floorplan``), each of which also judges a copy with one macro's clock pin moved past its gate, where the check must fail; sign-off equivalence and the power goals; hold into every SRAM input at FF (``make check-sram-timing``)
+   * - G3
+     - A power figure quoted from a valid beat alone. The workload run also holds about 2,600 MBIST cycles with every SRAM clocked, and a table load, so 93.7 mW a lane is not what sign-off measures
+     - low
+     - The measured ``power_mw`` of the workload run is quoted with its mix. The targets stay at 96 mW a lane and 388 mW in all (specification, section 9)
+     - Sign-off ``power`` at both levels against the power goals of the sign-off configurations; the table of the workload mix in the release 1.1 run record

@@ -49,7 +49,8 @@ reg_addr          in     6      reg_clk    word address
 reg_wdata         in     32     reg_clk    write data
 reg_ack           out    1      reg_clk    access acknowledge (four-phase)
 reg_rdata         out    32     reg_clk    read data, valid while reg_ack is high
-test_mode         in     1      static     test mode, clocks the reg_clk domain from clk
+test_mode         in     1      static     test mode, clocks the reg_clk domain from clk and
+                                           opens every clock gate
 scan_en           in     1      clk        scan shift enable
 scan_in           in     28     clk        scan chain inputs
 scan_out          out    28     clk        scan chain outputs
@@ -86,15 +87,15 @@ dl_valid          in     1      table write, only on a beat whose valid is low
 dl_sel            in     2      table: 0 lattice, 1 breakpoints, 2 reciprocals
 dl_addr           in     12     entry, coded as the table pointer (section 4.3)
 dl_data           in     48     entry value, coded as in section 4.3
-bist_sel          in     1      SRAM inputs taken from the BIST register
-bist_ce           in     1      BIST chip enable
+bist_sel          in     1      SRAM inputs and clock gates taken from the BIST register
+bist_ce           in     1      BIST chip enable, opens every SRAM clock gate
 bist_we           in     1      BIST write enable
 bist_addr         in     8      BIST word address
 bist_data         in     1      BIST background, written and expected on all 64 bits
 bist_cmp          in     1      compare the data of this read
 bist_clear        in     1      clear the fail flags
 bist_fail         out    16     sticky fail flag of each SRAM
-test_mode         in     1      clock gate test enable
+test_mode         in     1      test enable of every clock gate
 scan_en           in     1      scan shift enable
 scan_in           in     6      scan chain inputs
 scan_out          out    6      scan chain outputs
@@ -186,7 +187,9 @@ Address  Name              Access  Reset        Fields
 =======  ================  ======  ===========  =========================================
 
 The ID's low byte gives NODES, the number of nodes per axis, which is 16 in
-this release. Fail flag bit n belongs to SRAM n mod 16 of lane n / 16
+this release. The version field reads 1 in release 1.1 as well, because that
+release gates each SRAM's clock (section 7) and changes nothing at the
+ports. Fail flag bit n belongs to SRAM n mod 16 of lane n / 16
 (section 2.2).
 
 4.3 Table entries
@@ -296,6 +299,7 @@ An assertion of ``rst_n`` alone:
 - leaves the lattice SRAMs unwritten, but the host must load the lattice and
   both axis tables again, because writes already acknowledged may be lost;
 - stops MBIST and clears the fail flags;
+- closes every SRAM clock gate outside test mode (section 7);
 - does not disturb the register port handshake. An access already
   acknowledged stays acknowledged, with ``reg_ack`` high until ``reg_req``
   falls, and is not repeated. An access requested but not yet acknowledged is
@@ -325,3 +329,48 @@ long enough for the other domain's two-flop synchronizer to see it, so the
 bridge abandons the access in flight on both sides. ``reg_ack`` never rises
 while either domain is in reset. In test mode the reg_clk domain runs from
 ``clk``, and both resets follow ``clk``.
+
+7 SRAM clock gates
+==================
+
+From release 1.1 each of the 64 SRAMs is clocked through a clock gate of its
+own, which passes an edge of ``clk`` only when that SRAM reads or writes, or
+while ``test_mode`` is high. The macro does nothing at the edges that the gate
+removes, so the pixel stream, the register port, MBIST and scan behave at
+the ports exactly as in release 1.0. Only the power changes, and it now
+follows the traffic. A valid beat clocks 8 of a lane's 16 SRAMs, a lattice
+write clocks one, and a bubble without a lattice write clocks none. The
+gate's structure and timing are given in the specification, section 4.6.
+
+The SRAM clocks follow the events at the ports as given in the next table.
+
+=============================  ===================================================
+Event                          SRAM clocks
+=============================  ===================================================
+``rst_n`` asserted             an access in flight may still clock its SRAM at
+                               the first three edges, and every gate is closed
+                               from the fourth
+``rst_n`` released             every gate closed until the first valid beat or
+                               lattice write reaches the SRAMs, or MBIST starts
+``reg_rst_n`` alone            no effect
+``mbist_mode`` rises           one edge with every gate closed as the test takes
+                               the SRAMs, then all 64 clocked on each of the
+                               2,560 operations and none after the last
+``mbist_mode`` falls           the pixel stream governs the gates from the edge
+                               at which the test hands the SRAMs back
+``test_mode`` high             every SRAM clocked at every edge
+=============================  ===================================================
+
+Before the first assertion of ``rst_n`` after power-up the gates' state is
+unknown, and an SRAM may be clocked and written. The lattice holds no
+defined contents until it is loaded, as in release 1.0.
+
+A designer who places the lane in another top must drive its BIST pins from
+registers on ``clk``, as the top's MBIST controller does. The lane registers
+them twice more, so each gate's enable changes only after a rising edge,
+while the gate's clock is high and its latch is closed. A change of
+``bist_sel`` therefore never cuts an SRAM clock pulse, whatever the order in
+which ``bist_sel`` and ``bist_ce`` change, and the first edge after it
+follows the newly selected source. The gates latch ``test_mode`` together
+with the enable, but ``test_mode`` must still be held static in operation,
+because it also switches the clock of the reg_clk domain.

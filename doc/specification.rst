@@ -32,10 +32,11 @@ Item                        Value               Note
 ==========================  ==================  =====================================
 Nodes per axis (NODES)      16                  13 to 16 keep 16 SRAMs per lane
 Lanes                       4                   one pixel per cycle each
-SRAMs                       64                  ``fakeram_256x64`` behind ``sram_256x64``
+SRAMs                       64                  ``fakeram_256x64``, each clock-gated
 Latency L                   14 cycles           input register, 12 lane stages, output
-Lane cells                  28,000 planned      section 10 gives the synthesized count
-Top cells                   12,000 planned      section 10 gives the synthesized count
+Lane cells                  21,279 planned      synthesized, section 10
+Top cells                   2,087 planned       synthesized, section 10
+Power at TT, workload       at most 96 mW       a lane, 388 mW in all (section 9)
 ==========================  ==================  =====================================
 
 2 Data flow
@@ -167,7 +168,9 @@ For a cell with base (i, j, k), bank b = (pi, pj, pk) holds the corner whose
 offset in each axis is that axis's parity bit XOR the base's, and its address
 along axis i is (i >> 1) + (i[0] AND NOT pi), likewise for j and k. Every bank
 reads one word on every valid beat. Only the half that the address selects is
-enabled.
+enabled and clocked, so 8 of the lane's 16 SRAMs are clocked on a valid beat,
+one on a bubble that carries a lattice write, and none on any other bubble
+(section 4.6).
 
 4.3 SRAM interface
 ------------------
@@ -181,6 +184,20 @@ clock-gated by the SRAM's chip enable, delayed one cycle, so no logic sits on
 their D pins. All 64 bits are captured. The half select of each bank is then
 applied in stage 8.
 
+The macro's clock pin is driven by a clock gate of its own, placed beside the
+macro inside the wrapper ``sram_256x64`` (``u_sram.u_clock_gate.u_icg`` beside
+``u_sram.u_macro``). Its enable is the net on the macro's ``ce_in`` pin, the
+output of the chip-enable mux, so the gate opens for exactly the cycles in
+which the macro reads or writes. Its test enable is ``test_mode``. The gate's
+enable pin is not an SRAM input, and no second mux stands in front of
+``ce_in``, so the rule above is unchanged.
+
+The gate is a strong cell, synthesized as ICGx5_ASAP7_75t_R and sized again by
+the layout from ICGx4 and ICGx5 SLVT and ICGx5, ICGx6p67DC and ICGx8DC RVT.
+The ICGx1 of the capture gates would drive the macro's 25 fF clock pin with
+364 ps of slew at SS, beyond the 227 ps that the SRAM's Liberty view covers.
+The capture registers keep their ICGx1 gates.
+
 4.4 Tables
 ----------
 
@@ -193,10 +210,78 @@ which is defined.
 --------------------
 
 The BIST pins are registered at the pins and again in the BIST register beside
-the macros, which drives the SRAM muxes. The expected background and the
-compare strobe are delayed to meet the capture of the read data. Each SRAM's
-captured word is compared on all 64 bits with the background, and a mismatch
-sets that SRAM's sticky fail flag. ``bist_clear`` clears all 16 flags.
+the macros, which drives the SRAM muxes. While ``bist_sel`` is high the
+bank's ``bist_ce`` enables both SRAMs and opens both of their clock gates, so
+all 16 SRAMs of the lane are clocked on every BIST operation. The expected
+background and the compare strobe are delayed to meet the capture of the read
+data. Each SRAM's captured word is compared on all 64 bits with the
+background, and a mismatch sets that SRAM's sticky fail flag. ``bist_clear``
+clears all 16 flags.
+
+4.6 SRAM clock gates
+--------------------
+
+The gate's latch is transparent while its clock input is low and holds while
+it is high, and its output is the clock ANDed with the latched value. The
+enable and the test enable are latched together. An SRAM therefore receives a
+rising edge at exactly those edges of ``clk`` at which its chip enable or
+``test_mode``, as latched at the end of the low phase before the edge, is
+high. The macro does nothing at an edge at which ``ce_in`` is low, so the
+gate removes only idle edges. Every access, the function and the latency are
+those of release 1.0.
+
+The state of the gate in each mode is given in the next table.
+
+=======  =========  ==============  ==================================================
+Mode     test_mode  Enable from     Gate open for
+=======  =========  ==============  ==================================================
+func     0          ``ce_s5``       a pixel read of its half, or a lattice write to it
+mbist    0          ``bist_ce``     every March C- operation, all 16 SRAMs together
+shift    1          either          every edge
+capture  1          either          every edge
+=======  =========  ==============  ==================================================
+
+In func mode the gate is closed on every bubble that carries no lattice write
+to its SRAM, and on every beat that reads the other half. In mbist mode it is
+closed in the cycle in which ``bist_sel`` first selects ``bist_ce``, because
+``bist_sel`` rises one cycle ahead of the first operation, and closed again
+from the end of the last operation until ``mbist_mode`` falls.
+
+The enable is the output of a mux whose select ``bist_sel`` and whose inputs
+``ce_s5`` and ``bist_ce`` are all registers on ``clk`` beside the macro. It
+therefore changes only after a rising edge, and it may glitch when the select
+and an input change at the same edge. The gate's clock input is hung a gate
+delay ahead of the SRAM clock pin, which itself leads the registers, so such
+a change arrives while the gate's clock is high and its latch is closed.
+While the clock is low the latch is open but the gated clock is held low, so
+a glitch never reaches the macro, which sees only whole clock pulses. The
+gate passes the next edge according to the enable as it has settled at the
+end of the low phase, and the gate's setup and hold checks time exactly
+that. The first edge after a change of ``bist_sel`` therefore follows the
+newly selected source. When ``mbist_mode`` falls in the middle of a test,
+``bist_ce`` stays high for one more cycle after ``bist_sel`` has fallen, but
+``ce_s5`` already governs the gate at that edge.
+
+On a reset of the clk domain, ``ce_s5`` is cleared by the lane's registered
+reset, at the second edge of ``clk`` after the top's synchronized reset
+asserts. ``bist_sel`` and ``bist_ce`` of the bank have no reset of their own.
+They take the reset value 0 of the MBIST controller's outputs through the
+lane's pin register and the bank's BIST register, at the third edge. An
+access already in flight can therefore still clock its SRAM at the first two
+edges of the reset in func mode, and at the first three in mbist mode. From
+the fourth edge every gate is closed, and it stays closed after the reset
+until the first valid beat or lattice write reaches the SRAM input registers,
+or MBIST starts. Before the first reset after power-up the enable is unknown,
+and in simulation the gated clock may be unknown until the fourth edge of the
+reset. A reset of the reg_clk domain alone does not reach the gates. In shift
+and capture ``test_mode`` keeps every gate open, during a reset as well.
+
+The chip-enable register loads at the end of stage 5 and the SRAM samples at
+the end of stage 6, so the enable has stage 6 to reach the gate, less the
+gate's setup and the gate's own lead over the SRAM clock pin. Hold at the
+gate gains both that lead and the SRAM's own, since the gate is clocked
+before the registers that drive its enable. Both are setup and hold checks
+of the gate's Liberty view, timed with the SRAM's inputs.
 
 5 Top
 =====
@@ -262,8 +347,9 @@ with an asynchronous reset. All other flops take the synchronized reset
 synchronously. The lanes get the synchronized ``rst_n`` and register it once
 more, so the lanes leave reset one cycle after the top, in step with the
 first beat. With ``test_mode`` high a clock mux behind a wrapper clocks the
-reg_clk domain from ``clk``, so scan chains may mix both domains. The clock
-gates' test enables are driven by ``test_mode``.
+reg_clk domain from ``clk``, so scan chains may mix both domains. The test
+enables of all clock gates, the SRAM clock gates included, are driven by
+``test_mode``.
 
 6 Clocks and modes
 ==================
@@ -304,6 +390,8 @@ Flops become ASAP7 scan flops after the floorplan, and the chains are stitched
 by location after global placement: six chains in each lane and four at the
 top, each balanced within 10% at its level. Reset synchronizer flops are left
 off the chains. ``test_mode`` and ``scan_en`` reach the lanes unregistered.
+In shift and capture ``test_mode`` holds every SRAM clock gate open, so every
+SRAM is clocked at each edge, as in release 1.0.
 
 8 Floorplan
 ===========
@@ -330,8 +418,9 @@ Column  Banks    Orientation  Pins face         x of the left edge
 The bank channels lie at x = 17.80 to 29.80 um and 63.24 to 75.24 um, 12 um
 wide each. They hold the SRAM input registers, the BIST muxes and registers,
 the capture registers and their clock gates, in placement regions found by
-their connection to the macros. Four columns and two channels take 90.88 um,
-which leaves a logic region 81.92 um wide up to the east edge.
+their connection to the macros. Each SRAM's own clock gate stands 1 um from
+its macro's clock pin, in the channel. Four columns and two channels take
+90.88 um, which leaves a logic region 81.92 um wide up to the east edge.
 
 The SRAMs take 11,236 um2 and the placed cells about 4,000 um2. At the 52%
 utilization of the plan that needs 29,300 um2, a side of about 171 um, and
@@ -386,41 +475,78 @@ M7, and M8 and M9 carry power.
 The clock enters at the bottom-left corner and runs along the bottom strip to
 the foot of the spine, then up the spine, with matched taps to the four lane
 clock pins. Insertion is at most 595 ps from the corner pin to any register or
-SRAM clock pin, and skew at most 100 ps over both levels. The SRAM clock pins
-hang on the register tree about 40 ps ahead of their input registers. The
-budgets document gives the split between the levels.
+SRAM clock pin, and skew at most 100 ps over both levels. The budgets
+document gives the split between the levels.
+
+Each SRAM clock pin must arrive about 40 ps at SS ahead of the mean of its
+input registers, and it is driven through its own clock gate. Before the
+clock tree is built, the flow takes each gate's clock input off the clock
+net, with the macro's pin left on the gate's output, so that the tree
+builder does not balance the gate with the registers. Once the tree is
+built, the flow hangs each gate's clock input on the tree net that gives the
+SRAM clock pin its lead of 40 ps at SS, with the gate's own delay (about 20
+to 150 ps at SS over the list of section 4.3) inside the lead, and sizes the
+gate from that list. A flow check fails unless each macro clock pin is
+driven by a clock gate of its own, enabled by that macro's ``ce_in`` net.
 
 Each lane has M1 rails and M5 and M6 straps that cross the SRAMs' M4 supply
 stripes, with its supply pins on M6. The top has an M8 and M9 mesh over the
-whole die, joined to the lanes' M6 pins through M7 straps 1.6 um wide every
-4 um on each rail. The top is fed at bump sites 50 um apart on each rail,
+whole die, joined to the lanes' M6 pins through M7 straps 0.544 um wide, one
+of each rail every 2 um. The top is fed at bump sites 50 um apart on each rail,
 each as several points on the M9 straps under a 16 um pad. The static drop is
 shared as 0.7% in a lane and 2.3% at the top. Each SRAM counts with its
-Liberty power at the workload and 3.5 mW more, about 6.5 mW in all.
+Liberty power at the workload and 3.5 mW more.
+
+Power at TT on the workload run must be at most 96 mW a lane and 388 mW in
+all. Release 1.0 took 116.6 mW a lane, of which 47.9 mW was the SRAMs' own
+Liberty power. Almost all of that is the macro's clock pin, which the
+Liberty view charges 1.345 pJ at every rising and every falling edge
+whatever ``ce_in`` is, 2.86 mW for each SRAM at 1.0625 GHz. With each SRAM
+clock gated, a valid beat clocks 8 of a lane's 16 SRAMs and a bubble none,
+which saves about 22.9 mW a lane on a stream of valid beats. The workload
+run also holds about 2,600 MBIST cycles, in which every SRAM is clocked,
+and a table load, so the power that sign-off measures on it is judged
+against the targets, not the saving on valid beats alone.
 
 10 Size
 =======
 
-The sizes are given in the next table. The synthesized counts come from
-``make lane-synth`` and ``make top-synth`` at NODES = 16, with registers
-kept; the routed counts are the components of the final DEF of each level
-less taps, fill, decap cells, SRAMs and lanes.
+The requirements estimated about 124,000 cells, 28,000 in each lane placed
+four times and 12,000 at the top, before the RTL was written. The planned
+size is now the size of release 1.0, measured at NODES = 16, the largest
+node count that keeps 16 SRAMs a lane and so 64 in all. A larger lattice
+would need more SRAMs, and no logic is added to reach a size.
 
-=====================  ===========  ===============  ============================
-Level                  Planned      Synthesized      Routed
-=====================  ===========  ===============  ============================
-lut_lane               28,000       21,279           25,092
-udine_lut (own)        12,000       2,087            4,615
-Whole block            124,000      87,203           104,983
-=====================  ===========  ===============  ============================
+The counts are given in the next table. The synthesized counts are the cell
+counts that synthesis reports for ``make lane-synth`` and ``make top-synth``
+at NODES = 16 with registers kept, the 16 SRAMs of each lane included. The
+routed counts are the components of the final DEF of each level less taps,
+fill, decap cells, SRAMs and lanes. The whole block counts each lane four
+times.
 
-NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the
-top, 85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane,
-16 comes nearest the planned 124,000 cells, so it was chosen. The block is
-still about 17% below the plan. The lane's datapath takes about 13,600 cells,
-of which the interpolator takes 6,150, and the top holds only the spine
-registers, the register port, the download buffer and the MBIST controller,
-so it is far below its estimate. No logic is added to reach a size.
+======================================  ===========  ===============  ============
+Count                                   lut_lane     udine_lut (own)  Whole block
+======================================  ===========  ===============  ============
+Original estimate                       28,000       12,000           124,000
+Planned, synthesized (release 1.0)      21,279       2,087            87,203
+Planned, routed (release 1.0)           25,092       4,615            104,983
+Synthesized, release 1.1                21,048       2,087            86,279
+Routed, release 1.1                     pending      pending          pending
+======================================  ===========  ===============  ============
+
+Release 1.1 adds exactly one clock gate per SRAM, 16 a lane and 64 in all.
+Its lane keeps the 5,650 registers of release 1.0, and synthesis maps the
+datapath into 247 fewer gates, so the lane is 231 cells smaller in all. The
+top's own RTL is unchanged, and its count is that of release 1.0 until the
+top is synthesized again. The routed counts of release 1.1 are taken from
+the final DEFs of its layouts.
+
+NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the top,
+85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane, 16
+comes nearest the estimate, so it was chosen. The lane's datapath takes
+about 13,600 cells, of which the interpolator takes 6,150. The top holds
+only the spine registers, the register port, the download buffer and the
+MBIST controller, which is why it lies far below its estimate.
 
 11 RTL freeze
 =============
@@ -430,3 +556,10 @@ frozen lane fills 52.1% of its 172.8 um core, the lane die is 174.96 um
 square and the top die 392.04 x 372.60 um, with the cell counts of section
 10. A later RTL change needs a reason from a report, a review or a failing
 test.
+
+Release 1.1 changes the RTL, and its reason is the power report of release
+1.0. There the SRAMs' own power was 47.9 mW of a lane's 116.6 mW, almost all
+of it taken at their clock pins whether or not they were enabled (section
+9). Release 1.1 gives each SRAM a clock gate of its own (sections 4.3 and
+4.6). The function, the ports, the latency of 14 cycles and the floorplan
+are unchanged.
