@@ -73,6 +73,16 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # ============================================================================
+# Goals of release 1.1
+# ============================================================================
+
+# Power at TT over the whole workload run, a lane, with each SRAM's clock
+# gated by its chip enable (specification, section 9)
+[[goal]]
+figure = "power_mw"
+max    = 96
+
+# ============================================================================
 # Faults
 # ============================================================================
 
