@@ -203,7 +203,7 @@ $(LANE)/timing/%.txt: $(LANE_FINAL)/lut_lane.gds flow/common/timing.tcl $(LANE_S
 
 # The views come from the routed lane, so the top's tree is balanced on the
 # lane's extracted clock latency
-lane-abstract: $(addprefix $(LANE)/abstract/,lut_lane.lef lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib)
+lane-abstract: $(addprefix $(LANE)/abstract/,lut_lane.lef lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib lut_lane_clock.txt)
 
 view_corner = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typ,$(1))))
 
@@ -218,6 +218,15 @@ $(LANE)/abstract/lut_lane.lef: $(LANE_FINAL)/lut_lane.gds flow/common/abstract.t
 	@mkdir -p $(@D)
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=6_final.odb VIEW_LEF=$(abspath $@))
+
+# Register clock arrivals of the routed lane at SS, which the top's clock
+# stage balances its own registers on
+$(LANE)/abstract/lut_lane_clock.txt: $(LANE_FINAL)/lut_lane.gds flow/lut_lane/clock_figures.tcl $(LANE_SDC)
+	@mkdir -p $(@D)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/lut_lane/clock_figures.tcl) \
+	    RUN_LOG_NAME_STEM=clock_figures CORNERS=slow STAGE_DB=6_final.odb \
+	    FIGURES_SPEF=$(abspath $(LANE_FINAL)/lut_lane.spef) FIGURES_SDC=$(abspath $(LANE_SDC)) \
+	    FIGURES_FILE=$(abspath $@))
 
 # ----------------------------------------------------------------------------
 # Layout picture for the README

@@ -16,14 +16,24 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
                   -sink_clustering_max_diameter 20 \
                   -max_skew 30
 
-# SRAM clock pins leave the net before the tree and are hung on it after,
-# each through its own buffer, 40 ps ahead of their input registers
-export PRE_CTS_TCL          = $(LANE_FLOW)/sram_clock_detach.tcl
-export POST_CTS_TCL         = $(LANE_FLOW)/post_cts.tcl
-export SRAM_CLOCK_LEAD      = 40
-export SRAM_CLOCK_TOLERANCE = 5
-export SRAM_CLOCK_BUFFERS   = BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
-                              BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# Each SRAM's clock gate leaves the net before the tree and is hung on it
+# after, beside the macro's clock pin, so that the pin arrives 40 ps ahead of
+# its input registers with the gate's own delay inside the lead (20 to 180 ps
+# at the slow corner, a repeater at the tap included). No choice may come
+# within 10 ps of the constraints' clock-path transition limit (budgets
+# document, section 4.4), which CLOCK_PATH_SLEW repeats for the flow.
+export PRE_CTS_TCL                = $(LANE_FLOW)/sram_clock_detach.tcl
+export POST_CTS_TCL               = $(LANE_FLOW)/post_cts.tcl
+export SRAM_CLOCK_LEAD            = 40
+export SRAM_CLOCK_TOLERANCE       = 5
+export SRAM_CLOCK_GATES           = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_R \
+                                    ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+export SRAM_CLOCK_REPEATERS       = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                    BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_GATE_DELAY_MIN  = 20
+export SRAM_CLOCK_GATE_DELAY_MAX  = 180
+export CLOCK_PATH_SLEW            = 80
+export SRAM_CLOCK_SLEW_MARGIN     = 10
 
 # The stock repair would time the port budgets from the ideal clock; the
 # hook repairs once the constraints are read again on the tree

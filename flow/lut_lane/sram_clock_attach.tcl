@@ -1,11 +1,15 @@
 # ============================================================================
-# sram_clock_attach.tcl : SRAM clock pins hung on the register tree
+# sram_clock_attach.tcl : SRAM clock gates hung on the register tree
 # ============================================================================
 
-# Each SRAM gets a clock buffer beside its clock pin, fed from the tree net
-# and sized so that the pin arrives SRAM_CLOCK_LEAD before the mean of the
-# SRAM's input registers at the slow corner. The lead covers most of the
-# SRAM's hold time, so its 1,200 inputs need few hold buffers.
+# Each SRAM's clock gate stands beside the macro's clock pin. Its clock input
+# is hung on the tree net, and the gate sized from SRAM_CLOCK_GATES, so that
+# the macro pin arrives SRAM_CLOCK_LEAD before the mean of the SRAM's input
+# registers at the slow corner, the gate's own delay included. The lead
+# covers most of the SRAM's hold time, so its 74 inputs need few hold
+# buffers. No choice may put the gate's clock input or the macro's clock pin
+# over CLOCK_PATH_SLEW at the slow corner, less SRAM_CLOCK_SLEW_MARGIN for
+# the change from estimated to extracted wires.
 
 set block  [ord::get_db_block]
 set lead   $::env(SRAM_CLOCK_LEAD)
@@ -36,7 +40,7 @@ proc liberty_cell {inst} {
 
 # Nets from the clock port down through buffers, with the arrival and place
 # of their driver. Inner nets drive buffers and clock gates alone, so no
-# register's clock moves much when an SRAM buffer is hung on them.
+# register's clock moves much when an SRAM gate is hung on them.
 set tree_nets  {}
 set pending    [list [[$block findBTerm clk] getNet]]
 while {[llength $pending] > 0} {
@@ -111,38 +115,98 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# One buffer for each SRAM
+# The gate of each SRAM, moved beside its clock pin
 # ----------------------------------------------------------------------------
 
-# The buffer stands 1 um from the clock pin, in the bank channel
-set sizes  $::env(SRAM_CLOCK_BUFFERS)
+# The gate drives the macro's clock net alone; anything else there is an
+# error, since a macro clocked past its gate would not be gated at all
+proc sram_gate {inst} {
+  set net  [[$inst findITerm clk] getNet]
+  set gate ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]
+      || [llength [$net getITerms]] != 2} {
+    utl::error FLW 67 "SRAM [$inst getName] is not clocked through a clock gate of its own."
+  }
+  return $gate
+}
+
+# The gate stands 1 um from the clock pin, in the bank channel
+set sizes  $::env(SRAM_CLOCK_GATES)
 set offset [ord::microns_to_dbu 1.0]
-set index  0
+set gates  {}
 foreach inst $srams {
-  set clock_pin [$inst findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set master [[ord::get_db] findMaster [lindex $sizes 0]]
-  set x      [expr {[$inst getOrient] eq "MY" ? $pin_x + $offset : $pin_x - $offset - [$master getWidth]}]
-  set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  set gate [sram_gate $inst]
+  if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+    utl::error FLW 68 "The clock gate of SRAM [$inst getName] is still on a clock net."
+  }
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set width [[$gate getMaster] getWidth]
+  set x     [expr {[$inst getOrient] eq "MY" ? $pin_x + $offset : $pin_x - $offset - $width}]
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  lappend gates $gate
+}
+
+# Worst slew at the slow corner on the way from the tree net to the macro
+set ::slew_limit [expr {$::env(CLOCK_PATH_SLEW) - $::env(SRAM_CLOCK_SLEW_MARGIN)}]
+proc path_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+  }
+  return $worst
+}
+
+# A gate far from its tree net sees the slew of a long wire. Such a gate may
+# take its clock through a repeater that stands at the net's driver, so the
+# repeater's input sees the driver's own slew and its output drives the wire.
+set repeaters $::env(SRAM_CLOCK_REPEATERS)
+set index     0
+foreach inst $srams {
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $repeaters 0]] "clkbuf_sram_$index"]
+  set net      [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
+  [$repeater findITerm Y] connect $net
   incr index
 }
 
-# Each buffer tries the nearest inner nets that arrive early enough, at each
-# size, and keeps the pair closest to its target. Nets that clock registers
-# are tried only when no inner net comes within SRAM_CLOCK_TOLERANCE. The
-# later rounds see the loads that the other buffers added.
-for {set round 1} {$round <= 3} {incr round} {
+proc hang_gate {gate repeater net x y} {
+  [$gate findITerm CLK] disconnect
+  [$repeater findITerm A] disconnect
+  if {$x eq ""} {
+    [$gate findITerm CLK] connect $net
+  } else {
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    [$gate findITerm CLK] connect [[$repeater findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+}
+
+# Each gate tries the four nearest inner nets that arrive early enough, at
+# each gate size, and keeps the choice closest to its target within the slew
+# limit. Only when none comes within SRAM_CLOCK_TOLERANCE is the repeater
+# tried on the eight nearest, and then nets that clock registers. The second round sees the
+# loads that the other gates added.
+set window_late  [expr {$::env(SRAM_CLOCK_GATE_DELAY_MIN)}]
+set window_early [expr {$::env(SRAM_CLOCK_GATE_DELAY_MAX)}]
+for {set round 1} {$round <= 2} {incr round} {
   set index 0
   foreach inst $srams {
-    set name   [$inst getName]
-    set target [expr {[input_arrival $name] - $lead}]
-    set buffer [$block findInst "clkbuf_sram_$index"]
+    set name     [$inst getName]
+    set target   [expr {[input_arrival $name] - $lead}]
+    set gate     [lindex $gates $index]
+    set repeater [$block findInst "clkbuf_sram_$index"]
+    set gate_pin "[$gate getName]/CLK"
+    set sram_pin "$name/clk"
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
 
     set best {}
@@ -151,21 +215,42 @@ for {set round 1} {$round <= 3} {incr round} {
       set candidates {}
       foreach tree_net $tree_nets {
         lassign $tree_net net time x y inner
-        if {$inner == $pool && $time < $target - 10.0 && $time > $target - 90.0} {
-          lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+        if {$inner == $pool && $time < $target - $window_late && $time > $target - $window_early} {
+          lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $x $y]
         }
       }
-      foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-        set net [lindex $candidate 1]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        foreach size $sizes {
-          $buffer swapMaster [[ord::get_db] findMaster $size]
-          set error [expr {abs([clock_arrival [get_pins $name/clk]] - $target)}]
-          if {$error < $best_error} {
-            set best_error $error
-            set best [list $net $size]
+      set nearest [lsort -real -index 0 $candidates]
+      foreach way {direct repeated} reach {3 7} {
+        if {$way eq "repeated" && $best_error < $::env(SRAM_CLOCK_TOLERANCE)} {
+          break
+        }
+        foreach candidate [lrange $nearest 0 $reach] {
+          lassign $candidate distance net x y
+          if {$way eq "direct"} {
+            hang_gate $gate $repeater $net "" ""
+            set options [lmap size $sizes {list $size ""}]
+            set pins    [list $gate_pin $sram_pin]
+          } else {
+            hang_gate $gate $repeater $net $x $y
+            set options {}
+            foreach size $sizes {
+              foreach buffer $repeaters {
+                lappend options [list $size $buffer]
+              }
+            }
+            set pins [list "[$repeater getName]/A" $gate_pin $sram_pin]
+          }
+          foreach option $options {
+            lassign $option size buffer
+            $gate swapMaster [[ord::get_db] findMaster $size]
+            if {$buffer ne ""} {
+              $repeater swapMaster [[ord::get_db] findMaster $buffer]
+            }
+            set error [expr {abs([clock_arrival [get_pins $sram_pin]] - $target)}]
+            if {$error < $best_error && [path_slew $pins] <= $::slew_limit} {
+              set best_error $error
+              set best [list $net $size $buffer $x $y]
+            }
           }
         }
       }
@@ -174,16 +259,34 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
     if {$best eq {}} {
-      utl::error FLW 64 "No tree net arrives in time for SRAM $name."
+      utl::error FLW 64 "No tree net arrives in time for SRAM $name within the slew limit."
     }
-    lassign $best net size
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer swapMaster [[ord::get_db] findMaster $size]
+    lassign $best net size buffer x y
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    if {$buffer eq ""} {
+      hang_gate $gate $repeater $net "" ""
+      set through $size
+    } else {
+      $repeater swapMaster [[ord::get_db] findMaster $buffer]
+      hang_gate $gate $repeater $net $x $y
+      set through "$buffer and $size"
+    }
     utl::info FLW 65 [format "Round %d: SRAM %s on %s through %s, %.1f ps from its target." \
-      $round $name [$net getName] $size $best_error]
+      $round $name [$net getName] $through $best_error]
     incr index
   }
+}
+
+# Repeaters left unused
+set index 0
+foreach inst $srams {
+  set repeater [$block findInst "clkbuf_sram_$index"]
+  if {[[$repeater findITerm A] getNet] eq "NULL"} {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  incr index
 }
 
 # ----------------------------------------------------------------------------
@@ -194,6 +297,7 @@ estimate_parasitics -placement
 foreach inst $srams {
   set name [$inst getName]
   set at   [clock_arrival [get_pins $name/clk]]
-  utl::info FLW 66 [format "SRAM %s clocked at %.1f ps, %.1f ps before its input registers." \
-    $name $at [expr {[input_arrival $name] - $at}]]
+  set gate [sram_gate $inst]
+  utl::info FLW 66 [format "SRAM %s clocked at %.1f ps, %.1f ps before its input registers, through %s (slew %.1f ps at the gate)." \
+    $name $at [expr {[input_arrival $name] - $at}] [[$gate getMaster] getName] [path_slew [list "[$gate getName]/CLK" "$name/clk"]]]
 }

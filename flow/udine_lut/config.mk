@@ -118,6 +118,10 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(PROJECT_DIR)/constraints/udine_lut.sdc
 
+# The top's registers are aimed at the mean of the lanes' registers, which
+# the routed lane's figures place below its latest register
+export LANE_CLOCK_FIGURES     = $(LANE_ABSTRACT)/lut_lane_clock.txt
+
 # Hold margin of the register port in test mode, which no later repair sees
 export TEST_HOLD_MARGIN = 20
 

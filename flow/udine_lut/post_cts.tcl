@@ -15,8 +15,21 @@ set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 set delay_limit 24
 set corner      slow
 
-# Register spread in a lane, from the budgets' skew shares
-set lane_spread 25.0
+# Lane registers' mean below the latest, from the routed lane's figures
+set figures [dict create]
+set stream  [open $::env(LANE_CLOCK_FIGURES)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(\w+)\s+([-0-9.]+)$} $line -> key value]} {
+    dict set figures $key $value
+  }
+}
+close $stream
+foreach key {earliest latest mean} {
+  if {![dict exists $figures $key]} {
+    utl::error FLW 447 "No $key in $::env(LANE_CLOCK_FIGURES)."
+  }
+}
+set lane_mean_offset [expr {[dict get $figures latest] - [dict get $figures mean]}]
 
 # ----------------------------------------------------------------------------
 # Trunk fixed where it was legalized
@@ -65,9 +78,9 @@ set mux_clock [$mux findITerm A2]
 # The lanes' registers are clocked at their pin's arrival plus the insertion
 # inside the lane, which its Liberty view gives as the earliest and latest
 # clock tree path. The earliest is an SRAM's, which leads the registers,
-# so the top's registers are aimed at the middle of the lane's register
-# spread below the latest, by a delay line between the hub and the root of
-# their tree.
+# so the top's registers are aimed at the mean of the lane's registers, as
+# far below the latest as in the routed lane, by a delay line between the
+# hub and the root of their tree.
 set lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -79,7 +92,7 @@ set lane_arrivals [lmap pin $lane_pins {clock_pin_arrival $pin $corner}]
 set lane_arrival [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_arrivals]}]
 set lane_slew [tcl::mathfunc::max {*}[lmap pin $lane_pins {get_property $pin slew_max}]]
 lassign [lane_clock_insertion $lane_library $lane_slew] lane_earliest lane_latest
-set target [expr {$lane_arrival + $lane_latest - $lane_spread / 2.0}]
+set target [expr {$lane_arrival + $lane_latest - $lane_mean_offset}]
 
 set root [$block findInst clk_root]
 set hub_net [[$root findITerm A] getNet]

@@ -11,7 +11,7 @@ TOP_FLOW   := flow/udine_lut
 
 # The top reads the lane's views and never builds them: a missing view
 # stops the hash of the stage that needs it
-LANE_VIEWS := $(addprefix $(LANE)/abstract/,lut_lane.lef lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib)
+LANE_VIEWS := $(addprefix $(LANE)/abstract/,lut_lane.lef lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib lut_lane_clock.txt)
 LANE_GDS   := $(LANE)/final/lut_lane.gds
 
 # $(call top_stage,STEPS): the layout flow on the top's work folder
