@@ -156,6 +156,16 @@ figure = "power_mw"
 max    = 388
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# SRAM clock gates in test mode, which the locked testbench never enters
+[[extra_bench]]
+top      = "sram_clock_gate_tb"
+files    = ["tests/benches/sram_clock_gate_tb.sv"]
+plusargs = ["+test=clock_gates"]
+
+# ============================================================================
 # Faults
 # ============================================================================
 
