@@ -2,9 +2,11 @@
 # sim.mk : command lines of the netlist simulations and own checks
 # ============================================================================
 
-.PHONY: check-own check-scan check-mbist check-xprop check-sram-rule check-clock check-flat check-ir
+.PHONY: check-own check-scan check-mbist check-xprop check-sram-rule check-sram-gates check-sram-timing \
+        check-clock check-flat check-ir
 
-check-own: check-scan check-mbist check-xprop check-sram-rule check-clock check-flat check-ir
+check-own: check-scan check-mbist check-xprop check-sram-rule check-sram-gates check-sram-timing \
+           check-clock check-flat check-ir
 
 # ----------------------------------------------------------------------------
 # Tools and folders
@@ -132,6 +134,26 @@ check-sram-rule: $(CHECK_LANE_NETLIST)
 	@mkdir -p $(OWN)/sram_rule
 	python3 checks/sram_rule.py $(CHECK_LANE_NETLIST) --liberty $(RULE_LIBERTY) | tee $(OWN)/sram_rule/sram_rule.log
 
+# ----------------------------------------------------------------------------
+# Clock gate of every SRAM in the routed lane
+# ----------------------------------------------------------------------------
+
+# The check runs on the layout, then again with one macro's clock pin moved
+# past its gate in memory, where it must fail. GATES_LAYOUT may name the
+# sign-off run's layout/final.def instead; the sign-off's ODB is written by
+# another tool and cannot be read here.
+GATES_LAYOUT ?= build/lut_lane/final/lut_lane.def
+
+check-sram-gates:
+	$(call require,GATES_LAYOUT)
+	@mkdir -p $(OWN)/sram_gates
+	$(call layout_script,checks/sram_gates.tcl,$(OWN)/sram_gates/gates.log, \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=flow/lut_lane/config.mk CHECK_LAYOUT=$(GATES_LAYOUT))
+	@sed -n '/^SRAM clock gate check/,$$p' $(OWN)/sram_gates/gates.log
+	$(call layout_script,checks/sram_gates.tcl,$(OWN)/sram_gates/bypass.log, \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=flow/lut_lane/config.mk CHECK_LAYOUT=$(GATES_LAYOUT) CHECK_BYPASS=1)
+	@grep -E '^(Bypassed|sram_gates)' $(OWN)/sram_gates/bypass.log
+
 # ============================================================================
 # Timing of both levels, flat, with the extracted parasitics
 # ============================================================================
@@ -207,7 +229,7 @@ check-clock:
 
 check-flat:
 	@mkdir -p $(OWN)/flat
-	@rm -f $(OWN)/flat/*.txt
+	@rm -f $(OWN)/flat/*.txt $(OWN)/flat/*.ports
 	for corner in $(FLAT_CORNERS); do \
 	  $(signoff_views); \
 	  for mode in $(FLAT_MODES); do \
@@ -219,4 +241,76 @@ check-flat:
 	     'Hold ps' 'TNS ps' Failing Unclocked 'No wire' Verdict; \
 	   cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN)/flat/$(mode)_$(corner).txt)); \
 	 } | tee $(OWN)/flat/summary.txt
+	@echo
+	@{ printf '%-8s %-6s %-9s %-5s %9s  %-7s %s\n' Mode Corner Paths Check 'Slack ps' Verdict 'Startpoint -> endpoint'; \
+	   cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN)/flat/$(mode)_$(corner).ports)); \
+	 } | tee $(OWN)/flat/ports.txt
 	@! grep -q 'FAIL$$' $(OWN)/flat/summary.txt
+
+# ----------------------------------------------------------------------------
+# SRAM inputs and SRAM clock gates of the lane in every mode
+# ----------------------------------------------------------------------------
+
+# Read from the lane's sign-off run alone, with the lane's own constraints
+SRAM_TIMING_RUN ?= $(FLAT_LANE_RUN)
+SRAM_TIMING_SDC ?= constraints/lut_lane.sdc
+
+# Shell lines for the corner in $$corner: set the extraction, test the files
+sram_views = case $$corner in \
+               slow) extraction=SS ;; \
+               fast) extraction=FF ;; \
+               *) echo "$@: no sign-off parasitics for the $$corner corner"; exit 1 ;; \
+             esac; \
+             for file in $(SRAM_TIMING_RUN)/layout/final.v $(SRAM_TIMING_RUN)/parasitics/$$extraction.spef; do \
+               test -r $$file || { echo "$@: cannot read $$file"; exit 1; }; \
+             done
+
+check-sram-timing:
+	@mkdir -p $(OWN)/sram_timing
+	@rm -f $(OWN)/sram_timing/*.txt
+	for corner in $(FLAT_CORNERS); do \
+	  $(sram_views); \
+	  for mode in $(FLAT_MODES); do \
+	    $(call timing_session,checks/sram_timing.tcl,$(OWN)/sram_timing/$${mode}_$$corner.log, \
+	      FLAT_LANE_NETLIST=$(SRAM_TIMING_RUN)/layout/final.v \
+	      FLAT_LANE_SPEF=$(SRAM_TIMING_RUN)/parasitics/$$extraction.spef \
+	      FLAT_CORNER=$$corner FLAT_MODE=$$mode SRAM_SDC=$(SRAM_TIMING_SDC) \
+	      SRAM_REPORT=$(OWN)/sram_timing/$${mode}_$$corner.txt); \
+	  done; \
+	done
+	@{ printf '%-8s %-6s %-12s %9s %9s  %-58s %9s  %-58s %s\n' Mode Corner Pins Timed 'Setup ps' \
+	     'Worst setup pin' 'Hold ps' 'Worst hold pin' Verdict; \
+	   cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(OWN)/sram_timing/$(mode)_$(corner).txt)); \
+	 } | tee $(OWN)/sram_timing/summary.txt
+	@test $$(grep -cE '(PASS|FAIL)$$' $(OWN)/sram_timing/summary.txt) -eq $$((2 * $(words $(FLAT_MODES)) * $(words $(FLAT_CORNERS)))) \
+	  || { echo "$@: a mode or corner gave no result"; exit 1; }
+	@! grep -q 'FAIL$$' $(OWN)/sram_timing/summary.txt
+
+# ----------------------------------------------------------------------------
+# RTL under its own bench
+# ----------------------------------------------------------------------------
+
+bench_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+                print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2))
+rtl_inputs  = $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODEL) $(call design_files,designs/$(1).json) \
+              $(call bench_field,$(1),files)
+
+# $(call simulate_rtl,DESIGN,DIR,PLUSARGS,MORE_FILES): standard scheduling
+define simulate_rtl
+	@mkdir -p $(2)
+	$(PIN) $(SIM_EXE) sim $(call rtl_inputs,$(1)) $(4) --top $(call bench_field,$(1),top) \
+	    $(SIM_FLAGS) $(3) > $(2)/run.log 2>&1 \
+	  || { grep -v '^\s*$$' $(2)/run.log | tail -40; exit 1; }
+endef
+
+# $(call verilate_rtl,DESIGN,DIR,PLUSARGS,MORE_FILES): the scheduling of the
+# sign-off simulator, which starts the bench's clock without a falling edge
+define verilate_rtl
+	@mkdir -p $(2)
+	$(PIN) $(SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique -j $(THREADS) --Mdir $(2)/obj -o bench \
+	    --top-module $(call bench_field,$(1),top) $(call rtl_inputs,$(1)) $(4) > $(2)/build.log 2>&1 \
+	  || { tail -30 $(2)/build.log; exit 1; }
+	$(PIN) $(2)/obj/bench +verilator+seed+1 $(3) > $(2)/run.log 2>&1 \
+	  || { grep -v '^\s*$$' $(2)/run.log | tail -40; exit 1; }
+endef
