@@ -113,7 +113,7 @@ $(LANE)/lut_lane_place.def: $(LANE)/place.sha
 # Clock tree, SRAM clocks and repair
 # ----------------------------------------------------------------------------
 
-LANE_CTS_INPUTS := flow/lut_lane/cts.mk $(addprefix flow/lut_lane/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl) \
+LANE_CTS_INPUTS := flow/lut_lane/cts.mk $(addprefix flow/lut_lane/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl sram_enable.tcl) \
                    flow/common/cts_repair.tcl flow/common/test_inputs_low.tcl
 
 lane-cts: $(LANE)/lut_lane_cts.def
@@ -130,7 +130,7 @@ $(LANE)/lut_lane_cts.def: $(LANE)/cts.sha
 # Global routing and its repair
 # ----------------------------------------------------------------------------
 
-LANE_ROUTE_INPUTS := flow/lut_lane/route.mk flow/common/grt_repair.tcl
+LANE_ROUTE_INPUTS := flow/lut_lane/route.mk flow/common/grt_repair.tcl flow/lut_lane/sram_enable.tcl
 
 lane-grt: $(LANE)/lut_lane_grt.def
 
@@ -272,11 +272,38 @@ ci-proof: $(LANE)/lut_lane_global_place.def
 
 .PHONY: ci-floorplan
 
+# The SRAM clock gate check runs twice: on the layout as placed, and with one
+# macro's clock pin moved past its gate in memory, where it must fail
 ci-floorplan: $(LANE)/lut_lane_global_place.def
 	$(call layout_script,checks/check_floorplan.tcl,$(BUILD)/ci/floorplan_lane.log, \
 	    FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=$(LANE_CONFIG) CHECK_LAYOUT=$< \
 	    CHECK_CHAINS=$(LANE_RESULT)/scan_chains.txt)
 	@cat $(BUILD)/ci/floorplan_lane.log
+	$(call layout_script,checks/sram_gates.tcl,$(BUILD)/ci/sram_gates_lane.log, \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=$(LANE_CONFIG) CHECK_LAYOUT=$<)
+	@sed -n '/^SRAM clock gate check/,$$p' $(BUILD)/ci/sram_gates_lane.log
+	$(call layout_script,checks/sram_gates.tcl,$(BUILD)/ci/sram_gates_bypass.log, \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=$(LANE_CONFIG) CHECK_LAYOUT=$< CHECK_BYPASS=1)
+	@grep -E '^(Bypassed|sram_gates)' $(BUILD)/ci/sram_gates_bypass.log
+
+# ============================================================================
+# Workload mix and SRAM clock edges
+# ============================================================================
+
+.PHONY: check-mix
+
+MIX_DIR       ?= $(BUILD)/owncheck/mix
+MIX_SIMULATOR ?= verilate
+MIX_PERIOD    ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/udine_lut.json)
+MIX_ARGS      ?=
+
+check-mix:
+	$(call $(MIX_SIMULATOR)_rtl,udine_lut,$(MIX_DIR),+test=workload +period_ns=$(MIX_PERIOD) \
+	    +workload_mix=$(MIX_DIR)/workload_mix.txt,tb/monitors/workload_mix_monitor.sv)
+	@grep -q '^BENCH PASS' $(MIX_DIR)/run.log || { tail -20 $(MIX_DIR)/run.log; exit 1; }
+	python3 checks/workload_mix.py $(MIX_DIR)/workload_mix.txt --liberty $(SRAM_LIB) \
+	    --limits signoff/lut_lane.limits.toml --design designs/lut_lane.json $(MIX_ARGS) \
+	  | tee $(MIX_DIR)/summary.txt
 
 # ============================================================================
 # Top level

@@ -22,6 +22,9 @@ source $::env(COMMON_FLOW)/test_inputs_low.tcl
 repair_timing_helper -setup
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing_helper -hold
+if {[info exists ::env(POST_REPAIR_TCL)]} {
+  source $::env(POST_REPAIR_TCL)
+}
 
 detailed_placement
 optimize_mirroring

@@ -30,6 +30,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing_helper -hold
 
 global_route -start_incremental
+if {[info exists ::env(POST_REPAIR_TCL)]} {
+  source $::env(POST_REPAIR_TCL)
+}
 detailed_placement
 global_route -end_incremental
 

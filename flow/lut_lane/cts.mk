@@ -35,6 +35,10 @@ export SRAM_CLOCK_GATE_DELAY_MAX  = 180
 export CLOCK_PATH_SLEW            = 80
 export SRAM_CLOCK_SLEW_MARGIN     = 10
 
+# Each hold repair is followed by the join of any SRAM gate enable that a
+# hold buffer has split from its macro's chip enable
+export POST_REPAIR_TCL = $(LANE_FLOW)/sram_enable.tcl
+
 # The stock repair would time the port budgets from the ideal clock; the
 # hook repairs once the constraints are read again on the tree
 export SKIP_CTS_REPAIR_TIMING = 1
