@@ -141,12 +141,18 @@ export MAX_ROUTING_LAYER = M7
 # 45 ps leaves about 10 ps flat.
 export ECO_HOLD_MARGIN = 45
 
-# Hold margin of the register port and the scan inputs in capture at FF, in
-# the same ECO. On one routed top, sign-off read -0.2 ps from reg_addr[1] in
-# shift and capture at FF where this stage read 13.5 ps, since sign-off
-# extracts the fast corner with minimum RC. A margin of 30 ps leaves about
-# 15 ps at sign-off.
+# Hold margin of the register port in capture at FF, in the same ECO. On one
+# routed top, sign-off read -0.2 ps from reg_addr[1] in shift and capture at
+# FF where this stage read 13.5 ps, since sign-off extracts the fast corner
+# with minimum RC. A margin of 30 ps leaves about 15 ps at sign-off.
 export ECO_TEST_HOLD_MARGIN = 30
+
+# Hold margin of the scan inputs, in a round of their own. In func their
+# paths into the reg_clk domain's scan flops also carry the one-period bound
+# between the clocks, which this capture round at FF cannot see: at a margin
+# of 30 ps sign-off read hold 37.9 ps at FF and setup -6.5 ps at SS on
+# scan_in[26]. A margin of 15 ps takes one buffer less from such a path.
+export ECO_SCAN_HOLD_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -110,16 +110,17 @@ eco_round = $(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_hold.tcl) 
                 ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_MODE=$(4) CORNERS=$(5) \
                 ECO_PORTS='$(6)' ECO_MARGIN_VARIABLE=$(7))
 
-# The pixel round reads 5_route.odb and the test round its result; the
-# second leaves 6_1_fill.odb for the final stage, since the top has no metal
-# fill
+# The pixel round reads 5_route.odb, and each test round the result of the
+# one before; the last leaves 6_1_fill.odb for the final stage, since the top
+# has no metal fill
 $(TOP)/udine_lut_eco.def: $(TOP)/eco.sha
-	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/6_1_fill.*
+	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/5_6_eco.odb $(TOP_RESULT)/6_1_fill.*
 	$(call eco_round,5_4,5_route.odb,5_4_eco.odb,func,slow,^pix_in_,ECO_HOLD_MARGIN)
-	$(call eco_round,5_5,5_4_eco.odb,5_5_eco.odb,capture,fast,^(reg_(req|we|addr|wdata)|scan_in),ECO_TEST_HOLD_MARGIN)
-	cp $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/6_1_fill.odb
+	$(call eco_round,5_5,5_4_eco.odb,5_5_eco.odb,capture,fast,^reg_(req|we|addr|wdata),ECO_TEST_HOLD_MARGIN)
+	$(call eco_round,5_6,5_5_eco.odb,5_6_eco.odb,capture,fast,^scan_in,ECO_SCAN_HOLD_MARGIN)
+	cp $(TOP_RESULT)/5_6_eco.odb $(TOP_RESULT)/6_1_fill.odb
 	cp $(TOP_RESULT)/5_route.sdc $(TOP_RESULT)/6_1_fill.sdc
-	$(call top_def,5_5_eco.odb,$@)
+	$(call top_def,5_6_eco.odb,$@)
 
 # ----------------------------------------------------------------------------
 # Final database, netlist and GDS merged with the lanes
