@@ -7,9 +7,9 @@
 # the macro pin arrives SRAM_CLOCK_LEAD before the mean of the SRAM's input
 # registers at the slow corner, the gate's own delay included. The lead
 # covers most of the SRAM's hold time, so its 74 inputs need few hold
-# buffers. No choice may put the gate's clock input or the macro's clock pin
-# over CLOCK_PATH_SLEW at the slow corner, less SRAM_CLOCK_SLEW_MARGIN for
-# the change from estimated to extracted wires.
+# buffers. No choice may put a pin between the tree net and the macro over
+# CLOCK_PATH_SLEW at the slow corner, less SRAM_CLOCK_SLEW_MARGIN for the
+# change from estimated to extracted wires.
 
 set block  [ord::get_db_block]
 set lead   $::env(SRAM_CLOCK_LEAD)
@@ -205,7 +205,8 @@ for {set round 1} {$round <= 2} {incr round} {
     set target   [expr {[input_arrival $name] - $lead}]
     set gate     [lindex $gates $index]
     set repeater [$block findInst "clkbuf_sram_$index"]
-    set gate_pin "[$gate getName]/CLK"
+    set gate_pin    "[$gate getName]/CLK"
+    set gate_output "[$gate getName]/GCLK"
     set sram_pin "$name/clk"
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
 
@@ -229,7 +230,7 @@ for {set round 1} {$round <= 2} {incr round} {
           if {$way eq "direct"} {
             hang_gate $gate $repeater $net "" ""
             set options [lmap size $sizes {list $size ""}]
-            set pins    [list $gate_pin $sram_pin]
+            set pins    [list $gate_pin $gate_output $sram_pin]
           } else {
             hang_gate $gate $repeater $net $x $y
             set options {}
@@ -238,7 +239,7 @@ for {set round 1} {$round <= 2} {incr round} {
                 lappend options [list $size $buffer]
               }
             }
-            set pins [list "[$repeater getName]/A" $gate_pin $sram_pin]
+            set pins [list "[$repeater getName]/A" "[$repeater getName]/Y" $gate_pin $gate_output $sram_pin]
           }
           foreach option $options {
             lassign $option size buffer
@@ -299,5 +300,5 @@ foreach inst $srams {
   set at   [clock_arrival [get_pins $name/clk]]
   set gate [sram_gate $inst]
   utl::info FLW 66 [format "SRAM %s clocked at %.1f ps, %.1f ps before its input registers, through %s (slew %.1f ps at the gate)." \
-    $name $at [expr {[input_arrival $name] - $at}] [[$gate getMaster] getName] [path_slew [list "[$gate getName]/CLK" "$name/clk"]]]
+    $name $at [expr {[input_arrival $name] - $at}] [[$gate getMaster] getName] [path_slew [list "[$gate getName]/CLK" "[$gate getName]/GCLK" "$name/clk"]]]
 }
