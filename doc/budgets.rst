@@ -167,9 +167,11 @@ layout misses a share, so a share is changed here and nowhere else.
 Arrivals are those of the rising edge in func, taken without the on-chip
 variation derates, so that they compare the trees' own delays. Every share
 must hold at SS, TT and FF. The routed figures are those of the worst
-corner, which is SS for every share but the SRAM clock lead. They are those
-of release 1.0, from the ``make check-clock`` run that ``make signoff`` made
-on the netlists and extracted parasitics of its sign-off runs.
+corner, which is SS for every share but the SRAM clock lead. They come from
+the ``make check-clock`` run that ``make signoff`` made on the netlists and
+extracted parasitics of each release's sign-off runs. The shares were derived
+again from the routed layouts of release 1.1, whose SRAM clock gates move
+the SRAM clock pins and load the lane's tree.
 
 4.1 Insertion
 -------------
@@ -178,16 +180,18 @@ The insertion is shared as given in the next table. The top trunk is counted
 to the latest of the four lane clock pins, and the lane from its clock pin to
 its latest register or SRAM clock pin.
 
-======================================  ==============  ===============
-Share                                   Insertion       Release 1.0
-======================================  ==============  ===============
-Top trunk, corner pin to lane pin       at most 300 ps  218.9 ps (SS)
-Lane, clock pin to register or SRAM     at most 220 ps  201.8 ps (SS)
+======================================  ==============  ===============  ===============
+Share                                   Insertion       Release 1.0      Release 1.1
+======================================  ==============  ===============  ===============
+Top trunk, corner pin to lane pin       at most 295 ps  218.9 ps (SS)    221.3 ps (SS)
+Lane, clock pin to register or SRAM     at most 225 ps  201.8 ps (SS)    209.2 ps (SS)
 Margin                                  75 ps
-Total                                   at most 595 ps  424.7 ps (SS)
-======================================  ==============  ===============
+Total                                   at most 595 ps  424.7 ps (SS)    430.5 ps (SS)
+======================================  ==============  ===============  ===============
 
-The routed layout leaves 170.3 ps of the 595 ps unused.
+The lane's share grew by 5 ps because the buffers that feed some SRAM clock
+gates load the upper levels of its tree. The routed layout of release 1.1
+leaves 164.5 ps of the 595 ps unused.
 
 4.2 Skew
 --------
@@ -197,16 +201,16 @@ so that the lead covers most of the SRAM's hold time without a hold buffer
 on each of the 1,184 SRAM inputs of a lane. The skew over both levels is
 made up of four parts, which are shared as given in the next table.
 
-=============================================  ==============  ===============
-Share                                          Skew            Release 1.0
-=============================================  ==============  ===============
-SRAM clock pins ahead of the lane's registers  at most 25 ps   20.0 ps (SS)
-Register spread in a lane                      at most 48 ps   42.1 ps (SS)
-Lane clock pins matched                        at most 5 ps    0.5 ps (SS)
-Top registers outside the lanes' envelope      at most 10 ps   4.1 ps (SS)
-Margin                                         12 ps
-Total                                          at most 100 ps  66.6 ps (SS)
-=============================================  ==============  ===============
+=============================================  ==============  ===============  ===============
+Share                                          Skew            Release 1.0      Release 1.1
+=============================================  ==============  ===============  ===============
+SRAM clock pins ahead of the lane's registers  at most 32 ps   20.0 ps (SS)     28.1 ps (SS)
+Register spread in a lane                      at most 40 ps   42.1 ps (SS)     36.8 ps (SS)
+Lane clock pins matched                        at most 5 ps    0.5 ps (SS)      0.9 ps (SS)
+Top registers outside the lanes' envelope      at most 10 ps   4.1 ps (SS)      0.0 ps (SS)
+Margin                                         13 ps
+Total                                          at most 100 ps  66.6 ps (SS)     65.9 ps (SS)
+=============================================  ==============  ===============  ===============
 
 The rows are measured as follows:
 
@@ -218,55 +222,58 @@ The rows are measured as follows:
 - Top registers outside the lanes' envelope: how far the top's registers lie
   before the earliest or after the latest clock pin of the four lanes.
 
-Each share is the routed figure of the lane's layout rounded up, with a few
-picoseconds for later repairs. The register spread of about 40 ps is set by the
-lane's routed tree, in which the registers of the narrow bank channels arrive
-last (lane clock tree runs, section 6). The top's registers are balanced on
-the lane's latest clock path, so the latest of them lie a few picoseconds
-after the lanes' envelope at SS. The 12 ps that the shares leave of the
-100 ps are held as margin, and release 1.0 uses 66.6 ps, 33.4 ps under the
-limit.
+Each share is the routed figure of release 1.1 rounded up, with a few
+picoseconds for later repairs. The SRAM clock pins lie further ahead of the
+lane's earliest register than in release 1.0, since each SRAM gate's own
+delay now counts inside its lead and the gates are placed for the lead at
+each SRAM, not for the spread. The register spread of about 37 ps is set by
+the lane's routed tree, in which the registers of the narrow bank channels
+arrive last (lane clock tree runs, section 6). The top's registers are
+aimed at the mean of the lane's registers, from the routed lane's own
+figures, and lie within the lanes' envelope. The 13 ps that the shares leave
+of the 100 ps are held as margin, and release 1.1 uses 65.9 ps, 34.1 ps
+under the limit.
 
 4.3 SRAM clock lead
 -------------------
 
 The lead of an SRAM is the mean clock arrival of its input registers (about
 70 registers that feed its pins through the single mux before each input)
-less the arrival at its own clock pin. The lane's tree places each SRAM clock
-buffer for a lead of 40 ps at SS. The lead shrinks with the corner, and the
-SRAM's hold time of 50 ps (kit Liberty, typical view) does not. The input
-register's clock-to-output and the SRAM mux must make up the rest, with the
-8 ps hold uncertainty on top (58 ps less the lead). The next table compares
-the need at the least routed lead with the stage alone, taken from the kit's
-Liberty as a DFFHQNx1 LVT flop driving an AO22x1 LVT mux into 5 fF, with the
-early derate of 5% and no wire.
+less the arrival at its own clock pin. The lane's flow hangs each SRAM's
+clock gate on its tree for a lead of 40 ps at SS, the gate's own delay
+included. The lead shrinks with the corner, and the SRAM's hold time of
+50 ps (kit Liberty, typical view) does not. The input register's
+clock-to-output and the SRAM mux must make up the rest, with the 8 ps hold
+uncertainty on top (58 ps less the lead). The next table compares the need
+at the least routed lead of release 1.1 with the stage alone, taken from the
+kit's Liberty as a DFFHQNx1 LVT flop driving an AO22x1 LVT mux into 5 fF,
+with the early derate of 5% and no wire.
 
 ======  ==========  ==================  ============  ======
 Corner  Least lead  Needed (58 - lead)  Flop and mux  Margin
 ======  ==========  ==================  ============  ======
-SS      26.4 ps     31.6 ps             86.3 ps       54.7 ps
-FF      14.2 ps     43.8 ps             44.5 ps       0.7 ps
+SS      29.5 ps     28.5 ps             86.3 ps       57.8 ps
+FF      18.8 ps     39.2 ps             44.5 ps       5.3 ps
 ======  ==========  ==================  ============  ======
 
 At FF the stage alone covers a lead of 13.5 ps, which is the share given in
 the next table.
 
-========================================  ================  ===============
-Share                                     Lead              Release 1.0
-========================================  ================  ===============
-SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)
-========================================  ================  ===============
+========================================  ================  ===============  ===============
+Share                                     Lead              Release 1.0      Release 1.1
+========================================  ================  ===============  ===============
+SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)     18.8 ps (FF)
+========================================  ================  ===============  ===============
 
-The margin at FF is 0.7 ps, so hold into every SRAM pin must be closed at FF
-in sign-off and in the flat timing. The lead counts from the mean of the
-input registers, and the earliest of them, the BIST chip-enable register of
-a bank, is clocked 1.2 ps after the SRAM at SS and 2.0 ps before it at FF.
-Hold into the chip enable therefore rests on the wire and the hold repair,
-not on the lead. A larger lead would help hold but would take from the skew
-budget. The lead also gives the SRAM's read data more time to reach the
-capture registers, and takes the same from the path into the SRAM, which
-has the whole period less the SRAM's 50 ps setup. The greatest routed lead
-is 42.3 ps, at SS.
+The margin at FF is 5.3 ps, so hold into every SRAM pin must still be closed
+at FF in sign-off and in the flat timing (``make check-sram-timing`` reads
+it on all 1,184 inputs). The lead counts from the mean of the input
+registers, and the earliest of them, a BIST register of a bank, is clocked
+17.6 ps after the SRAM at SS and 9.7 ps after it at FF. A larger lead would
+help hold but would take from the skew budget. The lead also gives the
+SRAM's read data more time to reach the capture registers, and takes the
+same from the path into the SRAM, which has the whole period less the
+SRAM's 50 ps setup. The greatest routed lead is 44.6 ps, at SS.
 
 4.4 Clock-path transition
 -------------------------
@@ -291,31 +298,35 @@ Flop ``CLK``                         5, 10, 20, 40, 80, 160, 320 ps  320 ps
 Every cell table has a point at 80 ps, so a clock pin within the limit is
 timed between points at most 40 ps apart, never across the wide step from 80
 to 160 ps. The limit is also about a third of the SRAM's range and under a
-tenth of the 941 ps period. The shares of sections 4.2 and 4.3 were measured
-on trees whose clock pins stay under 45 ps at SS, so one limit leaves the
-clock pins of both levels room and binds only the inner nets of the trees.
+tenth of the 941 ps period. At SS the worst pins of release 1.1 are an SRAM
+clock gate's clock input in the lane (67.9 ps) and an inner net of the top's
+tree (68.6 ps).
 
-The lane's flow sizes each SRAM clock gate so that the gate's clock input and
-the macro's clock pin stay under 70 ps at SS on estimated wires, 10 ps inside
-the limit for the change to extracted wires.
+The lane's flow sizes each SRAM clock gate, and the buffer that feeds it
+where there is one, so that every pin from the tree net to the macro's clock
+pin stays under 70 ps at SS on estimated wires, 10 ps inside the limit for
+the change to extracted wires. The gate's own output counts too: on one
+routed lane an RVT ICGx5 read 85.0 ps at its output at SS, and the flow now
+chose an ICGx8DC there.
 
-The limit is judged against the worst slews of release 1.0 at SS, which are
-given in the next table. The release 1.1 column is filled from ``make
-check-clock`` on the routed layouts of that release.
+The limit is judged against the worst slews at SS, which are given in the
+next table, from ``make check-clock`` on the routed layouts of each release.
 
 =================================================  =====  ===========  ===========
 Pins at SS                                         Limit  Release 1.0  Release 1.1
 =================================================  =====  ===========  ===========
-Lane clock pins (registers, SRAMs, clock gates)    80 ps  39.9 ps      pending
-Lane tree pins                                     80 ps  89.1 ps      pending
-Top clock pins                                     80 ps  44.9 ps      pending
-Top tree pins                                      80 ps  64.8 ps      pending
+Lane clock pins (registers, SRAMs, clock gates)    80 ps  39.9 ps      67.9 ps
+Lane tree pins                                     80 ps  89.1 ps      63.7 ps
+Top clock pins                                     80 ps  44.9 ps      57.0 ps
+Top tree pins                                      80 ps  64.8 ps      68.6 ps
 =================================================  =====  ===========  ===========
 
-The figures of release 1.0 are the same in all four modes, and lower at TT
-and FF. Release 1.0 is over the limit only at lane tree pins on the two
+The figures of both releases are the same in all four modes, and lower at
+TT and FF. Release 1.0 is over the limit only at lane tree pins on the two
 inner nets that fed eleven of its SRAM lead buffers, 89.1 ps at worst at a
-lead buffer's input. Release 1.1 has no lead buffers. ``make check-clock``
+lead buffer's input. Release 1.1 has no lead buffers. Where an SRAM clock
+gate is far from its tree net, it takes its clock through a buffer placed at
+the net's driver, which drives the long wire itself. ``make check-clock``
 reads the limit of each level from its constraints, and fails where a pin of
 either tree is over it at any corner in any mode.
 

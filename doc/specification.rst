@@ -484,10 +484,14 @@ clock tree is built, the flow takes each gate's clock input off the clock
 net, with the macro's pin left on the gate's output, so that the tree
 builder does not balance the gate with the registers. Once the tree is
 built, the flow hangs each gate's clock input on the tree net that gives the
-SRAM clock pin its lead of 40 ps at SS, with the gate's own delay (about 20
-to 150 ps at SS over the list of section 4.3) inside the lead, and sizes the
-gate from that list. A flow check fails unless each macro clock pin is
-driven by a clock gate of its own, enabled by that macro's ``ce_in`` net.
+SRAM clock pin its lead of 40 ps at SS, with the gate's own delay inside the
+lead, and sizes the gate from the list of section 4.3. A gate far from any
+suitable tree net takes its clock through a clock buffer placed at the net's
+driver, so that no clock pin on the way comes within 10 ps of the 80 ps
+clock-path limit. After each hold repair, a gate enable that a hold buffer
+has split from its macro's ``ce_in`` is moved onto the ``ce_in`` net. A flow
+check fails unless each macro clock pin is driven by a clock gate of its
+own, enabled by that macro's ``ce_in`` net.
 
 Each lane has M1 rails and M5 and M6 straps that cross the SRAMs' M4 supply
 stripes, with its supply pins on M6. The top has an M8 and M9 mesh over the
