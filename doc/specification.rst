@@ -534,16 +534,16 @@ Count                                   lut_lane     udine_lut (own)  Whole bloc
 Original estimate                       28,000       12,000           124,000
 Planned, synthesized (release 1.0)      21,279       2,087            87,203
 Planned, routed (release 1.0)           25,092       4,615            104,983
-Synthesized, release 1.1                21,048       2,087            86,279
-Routed, release 1.1                     pending      pending          pending
+Synthesized, release 1.1                21,048       2,090            86,282
+Routed, release 1.1                     25,027       4,452            104,560
 ======================================  ===========  ===============  ============
 
 Release 1.1 adds exactly one clock gate per SRAM, 16 a lane and 64 in all.
 Its lane keeps the 5,650 registers of release 1.0, and synthesis maps the
 datapath into 247 fewer gates, so the lane is 231 cells smaller in all. The
-top's own RTL is unchanged, and its count is that of release 1.0 until the
-top is synthesized again. The routed counts of release 1.1 are taken from
-the final DEFs of its layouts.
+top's own RTL is unchanged, and synthesis of the top on the new lane's view
+gives 3 cells more. The routed block of release 1.1 is 0.4% under the
+planned size, since the lane needs fewer repair buffers.
 
 NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the top,
 85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane, 16

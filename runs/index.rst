@@ -163,6 +163,51 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 658.0
      - release_1_0
+   * - Lane 1.1, SRAM clock gates hung directly (run A)
+     - routed, flow timing
+     - +20.3
+     - 0
+     - +12.2
+     - .
+     - n/r
+     - n/r
+     - lane_sram_gates
+   * - Lane 1.1, buffer at the tap over the eight nearest nets (run D)
+     - sign-off groups
+     - +29.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - n/r
+     - lane_sram_gates
+   * - Top 1.1 on lane D, one test ECO round for the register port and scan inputs
+     - sign-off groups
+     - -6.5
+     - -11.6
+     - +11.4
+     - 0
+     - 0
+     - 676.7
+     - lane_sram_gates
+   * - Lane 1.1, gate enables joined, gate output held to the slew cap
+     - sign-off PASS
+     - +23.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 4,167.6
+     - lane_sram_gates
+   * - Top 1.1, scan inputs in an ECO round of their own
+     - sign-off groups
+     - +32.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - n/r
+     - lane_sram_gates
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.
