@@ -182,7 +182,7 @@ cases in the next table.
      - The release 1.0 step that takes the SRAM clock pins off the net before the tree would bypass the gate. The step after the tree would wire each macro pin straight to the tree, all 16 SRAMs would stay clocked, and the netlist would differ from the RTL at 64 pins while the testbench, MBIST, scan and X checks all still pass. Without the step, the tree builder balances the gate's input with the registers, and the SRAM pin arrives a gate delay late (lead -48.5 ps at SS, hold about -20 ps at SS and -38 ps at FF on each of the 1,184 SRAM inputs)
      - high
      - The gate's clock input leaves the net before the tree and is hung back on it after, with the gate's delay inside the lead (specification, section 9). A flow check fails unless each macro clock pin is driven by a clock gate enabled by that macro's ``ce_in`` net
-     - ``make check-sram-gates`` and the CI floorplan checks (``make ci-floorplan``), each of which also judges a copy with one macro's clock pin moved past its gate, where the check must fail; sign-off equivalence and the power goals; hold into every SRAM input at FF (``make check-sram-timing``)
+     - ``make check-sram-gates`` and the CI floorplan checks (``make ci-floorplan``), each of which also judges a copy with one macro's clock pin moved past its gate, where the check must fail. On one routed lane the check failed on a hold buffer that split a gate's enable from its macro's ``ce_in``, and the flow now joins such enables after each hold repair (SRAM clock gate runs, section 4). Sign-off equivalence and the power goals; hold into every SRAM input at FF (``make check-sram-timing``)
    * - G3
      - A power figure quoted from a valid beat alone. The workload run also holds about 2,600 MBIST cycles with every SRAM clocked, and a table load, so 93.7 mW a lane is not what sign-off measures
      - low

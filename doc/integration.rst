@@ -89,9 +89,9 @@ top's whole sign-off run, is given in the next table.
 ======  ===============  ==============================
 Corner  Mean arrival     Farthest port register from it
 ======  ===============  ==============================
-SS      403.9 ps         12.1 ps
-TT      302.1 ps         12.2 ps
-FF      245.6 ps         12.6 ps
+SS      406.7 ps         5.9 ps
+TT      304.7 ps         7.3 ps
+FF      248.3 ps         8.8 ps
 ======  ===============  ==============================
 
 Both resets are asynchronous inputs with a minimum length of three
