@@ -336,46 +336,46 @@ either tree is over it at any corner in any mode.
 The static drop limit of 3% of the supply is shared between the levels,
 because a lane's drop adds to the top's drop at its supply pins. Sign-off
 takes power at the 0.7 V typical supply. Each SRAM counts with its own
-Liberty power at the workload, about 3.0 mW because every SRAM is clocked in
-every cycle, plus the 3.5 mW for each ``fakeram_256x64`` that the lane's
-sign-off limits add. Each SRAM therefore counts with about 6.5 mW, and the
-top counts each lane with the power of the lane's own run. The power of each
-level is given in the next table, from the power check of the last sign-off
-runs.
+Liberty power at the workload plus the 3.5 mW for each ``fakeram_256x64``
+that the lane's sign-off limits add, and the top counts each lane with the
+power of the lane's own run. From release 1.1 each SRAM is clocked only
+when its chip enable is set, so its Liberty power falls from about 3.0 mW to
+about 1.4 mW over the workload run. The power of each level is given in the
+next table, from the power check of the sign-off runs of each release.
 
-=====================================  ===================  ====================
-Item                                   Lane                 Top
-=====================================  ===================  ====================
-SRAMs, Liberty power at the workload   16 x 3.0 = 47.9 mW   64 x 3.0 = 191.7 mW
-SRAMs, added in sign-off               16 x 3.5 = 56.0 mW   64 x 3.5 = 224.0 mW
-SRAMs in all                           103.9 mW             415.7 mW
-Other cells                            12.6 mW              52.9 mW
-Total                                  116.6 mW             468.6 mW
-=====================================  ===================  ====================
+=====================================  ========  ========  ========  ========
+Item                                   Lane 1.0  Lane 1.1  Top 1.0   Top 1.1
+=====================================  ========  ========  ========  ========
+SRAMs, Liberty power at the workload   47.9 mW   22.6 mW   191.7 mW  90.4 mW
+SRAMs, added in sign-off               56.0 mW   56.0 mW   224.0 mW  224.0 mW
+SRAMs in all                           103.9 mW  78.6 mW   415.7 mW  314.4 mW
+Other cells                            12.6 mW   12.2 mW   52.9 mW   51.0 mW
+Total                                  116.6 mW  90.8 mW   468.6 mW  365.3 mW
+=====================================  ========  ========  ========  ========
 
 The top's other cells are those of the four lanes and 2.3 mW of its own.
-The shares of the drop are given in the next table, in millivolts of the
-0.7 V supply, beside the drop that the sign-off analysis measures at each
-level in release 1.0. The top has M7 straps 0.544 um wide every 2 um on
-each rail.
+The 16 SRAM clock gates of a lane take 0.13 mW. The shares of the drop are
+given in the next table, in millivolts of the 0.7 V supply, beside the drop
+that the sign-off analysis measures at each level. The top has M7 straps
+0.544 um wide every 2 um on each rail.
 
-=====  =====  ========  ====================  ========================
-Level  Share  At 0.7 V  Release 1.0           Run
-=====  =====  ========  ====================  ========================
-Lane   0.7%   4.9 mV    0.63% (4.39 mV)       lane sign-off ``ir``
-Top    2.3%   16.1 mV   1.39% VDD, 1.84% VSS  top sign-off ``ir``
-Total  3.0%   21.0 mV   2.02% VDD, 2.47% VSS  sum of the two
-=====  =====  ========  ====================  ========================
+=====  =====  ========  ====================  ====================  ========================
+Level  Share  At 0.7 V  Release 1.0           Release 1.1           Run
+=====  =====  ========  ====================  ====================  ========================
+Lane   0.7%   4.9 mV    0.63% (4.39 mV)       0.60% (4.18 mV)       lane sign-off ``ir``
+Top    2.3%   16.1 mV   1.39% VDD, 1.84% VSS  1.09% VDD, 1.43% VSS  top sign-off ``ir``
+Total  3.0%   21.0 mV   2.02% VDD, 2.47% VSS  1.69% VDD, 2.03% VSS  sum of the two
+=====  =====  ========  ====================  ====================  ========================
 
-The shares were first set with 3.5 mW for each SRAM, 56 mW a lane. With the
-103.9 mW of SRAM power that sign-off takes, the lane still meets its share
-with 0.07% (0.51 mV) to spare, and the top meets its own with 0.46%, so the
-split stands. The lane's drop is measured from its supply pins on M6, and
-the top's from its bumps to those pins. The sign-off analysis feeds each
-lane's current into the midpoints of its M6 supply pins, which reads high.
-The project's model of the top grid, which spreads each SRAM's power over
-its footprint and the rest over the lane's pins, gives 1.23% on VDD and
-1.10% on VSS with the lane's own drop included (``make check-ir``).
+The shares were first set with 3.5 mW for each SRAM, 56 mW a lane, and held
+with the 103.9 mW of SRAM power of release 1.0. The lower SRAM power of
+release 1.1 leaves more room at both levels, so the split stands. The lane's
+drop is measured from its supply pins on M6, and the top's from its bumps
+to those pins. The sign-off analysis feeds each lane's current into the
+midpoints of its M6 supply pins, which reads high. The project's model of
+the top grid, which spreads each SRAM's power over its footprint and the
+rest over the lane's pins, gives 1.04% on VDD and 0.97% on VSS with the
+lane's own drop included (``make check-ir``).
 
 6 Pin placement
 ===============
@@ -428,6 +428,6 @@ Lane, spine edge        spine repeater or register      40 um         7 fF      
 ======================  ==============================  ============  =========  ==========
 
 The wire lengths are planning figures for the distance to the neighbour's
-first cell, not measured ones. The constraints set no transition or fanout
-limit of their own, so the kit's Liberty limits apply. The clock path has no
-limit yet (section 4.4).
+first cell, not measured ones. The constraints set no fanout limit and no
+transition limit on data paths, so the kit's Liberty limits apply there. The
+clock path is limited to 80 ps (section 4.4).
