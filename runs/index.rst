@@ -208,6 +208,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - n/r
      - lane_sram_gates
+   * - Release 1.1, both levels from a clean clone
+     - release PASS
+     - +32.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 640.1
+     - release_1_1
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.
