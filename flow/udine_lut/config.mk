@@ -134,11 +134,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Hold margin of the pixel inputs' paths in the ECO on the routed top, at the
-# slow corner of the top alone. Timed flat, these paths count from the mean
-# clock arrival over both levels, 20 ps before the top's own mean at the slow
-# corner, and their registers' clocks arrive up to 5 ps later than here: the
-# routed top met 22.7 ps alone where the flat run read -9.4 ps. A margin of
-# 45 ps leaves about 10 ps flat.
+# slow corner of the top alone. It was set when the flat run counted these
+# paths from the mean clock arrival over both levels, 20 ps before the top's
+# own mean, where the routed top met 22.7 ps alone and the flat run read
+# -9.4 ps. The flat run now counts from the top's own registers, as sign-off
+# does, and the margin is kept: it leaves the pixel inputs 10 to 30 ps of
+# hold at FF and SS in both runs.
 export ECO_HOLD_MARGIN = 45
 
 # Hold margin of the register port in capture at FF, in the same ECO. On one
