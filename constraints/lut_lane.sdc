@@ -22,10 +22,22 @@ if {$mode ni {implementation func mbist shift capture}} {
 # Clock
 # ============================================================================
 
+# Speed grade: the main clock period of the functional and MBIST modes, in
+# ps. CLK_PERIOD_PS gives it (833.333 for the 1.2 GHz grade); without it the
+# specification's 1.0625 GHz applies. Shift and capture run at 100 MHz at
+# either grade.
+set grade_period 941.176
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set grade_period $::env(CLK_PERIOD_PS)
+}
+if {![string is double -strict $grade_period] || $grade_period < 500.0 || $grade_period > 2000.0} {
+  error "CLK_PERIOD_PS is '$grade_period', not a clk period in ps"
+}
+
 if {$mode in {shift capture}} {
   set clk_period 10000.0
 } else {
-  set clk_period 941.176
+  set clk_period $grade_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 

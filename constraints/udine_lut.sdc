@@ -24,10 +24,22 @@ set test_clocking [expr {$mode in {shift capture}}]
 # ============================================================================
 
 # Main clock, created first
+# Speed grade: the main clock period of the functional and MBIST modes, in
+# ps. CLK_PERIOD_PS gives it (833.333 for the 1.2 GHz grade); without it the
+# specification's 1.0625 GHz applies. Shift and capture run at 100 MHz at
+# either grade.
+set grade_period 941.176
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set grade_period $::env(CLK_PERIOD_PS)
+}
+if {![string is double -strict $grade_period] || $grade_period < 500.0 || $grade_period > 2000.0} {
+  error "CLK_PERIOD_PS is '$grade_period', not a clk period in ps"
+}
+
 if {$test_clocking} {
   set clk_period 10000.0
 } else {
-  set clk_period 941.176
+  set clk_period $grade_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -153,10 +165,18 @@ set_output_delay {*}$clk_outside -min 0.0         $test_outputs
 # Asynchronous inputs
 # ============================================================================
 
+# Bounds of the asynchronous inputs and of the crossings are not a grade's
+# clock period: each follows from the synchronizer or handshake that uses the
+# data, and 941.176 ps lies inside every derivation below at both grades
+# (specification, section 11; budgets document, section 3).
+set async_bound 941.176
+
 # rst_n and reg_rst_n only reach the reset synchronizers, and mbist_mode only
-# the first flop of its synchronizer, so each may change at any time. One
-# main clock period bounds the wire against the synchronizer's clock.
-set_max_delay 941.176 -ignore_clock_latency -from $async_inputs
+# the first flop of its synchronizer, so each may change at any time; the
+# bound only keeps the wire short. An asserted reset lasts at least 15 ns
+# (three reg_clk periods), so 941.176 ps reaches every synchronizer well
+# within it, and mbist_mode is static while a test runs.
+set_max_delay $async_bound -ignore_clock_latency -from $async_inputs
 # They have no edge to hold against
 set_false_path -hold -from $async_inputs
 
@@ -167,11 +187,16 @@ set_false_path -hold -from $async_inputs
 if {!$test_clocking} {
   # The bridge's request and acknowledge levels and the clk domain's reset
   # enter two-flop synchronizers, and the held address, write data and read
-  # data are stable while their level is high. One clk period keeps each
-  # word's skew against its level below one synchronizer stage.
-  set_max_delay 941.176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-  # Same bound in the acknowledge direction
-  set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  # data are stable while their level is high. The clk side uses the held
+  # word at the second clk edge after the request level reaches its first
+  # synchronizer flop, so a word may trail its level by up to two clk
+  # periods less setup and uncertainty: 1,588 ps at 833.333 ps, 1,804 ps at
+  # 941.176 ps. The bound of 941.176 ps on every path keeps within that at
+  # both grades.
+  set_max_delay $async_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  # Acknowledge direction: the register side uses the read word two reg_clk
+  # edges (10 ns) after the acknowledge level reaches its synchronizer
+  set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
   # The clocks are asynchronous, so no hold relation exists
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
   # Same in the acknowledge direction

@@ -45,22 +45,22 @@ load_ff    = 8
 [[mode]]
 name = "func"
 sdc  = ["constraints/lut_lane.sdc"]
-vars = { SDC_MODE = "func" }
+vars = { SDC_MODE = "func", CLK_PERIOD_PS = "941.176" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/lut_lane.sdc"]
-vars = { SDC_MODE = "mbist" }
+vars = { SDC_MODE = "mbist", CLK_PERIOD_PS = "941.176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lut_lane.sdc"]
-vars = { SDC_MODE = "shift" }
+vars = { SDC_MODE = "shift", CLK_PERIOD_PS = "941.176" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/lut_lane.sdc"]
-vars = { SDC_MODE = "capture" }
+vars = { SDC_MODE = "capture", CLK_PERIOD_PS = "941.176" }
 
 # ============================================================================
 # Test logic added after synthesis

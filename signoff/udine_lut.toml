@@ -89,22 +89,22 @@ output_pct = [0.0, 30.0]
 [[mode]]
 name = "func"
 sdc  = ["constraints/udine_lut.sdc"]
-vars = { SDC_MODE = "func" }
+vars = { SDC_MODE = "func", CLK_PERIOD_PS = "941.176" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/udine_lut.sdc"]
-vars = { SDC_MODE = "mbist" }
+vars = { SDC_MODE = "mbist", CLK_PERIOD_PS = "941.176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/udine_lut.sdc"]
-vars = { SDC_MODE = "shift" }
+vars = { SDC_MODE = "shift", CLK_PERIOD_PS = "941.176" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/udine_lut.sdc"]
-vars = { SDC_MODE = "capture" }
+vars = { SDC_MODE = "capture", CLK_PERIOD_PS = "941.176" }
 
 # ============================================================================
 # Crossings
