@@ -3,10 +3,10 @@
 # ============================================================================
 
 .PHONY: check-own check-scan check-mbist check-xprop check-sram-rule check-sram-gates check-sram-timing \
-        check-clock check-flat check-ir
+        check-clock check-flat check-ir check-slvt
 
 check-own: check-scan check-mbist check-xprop check-sram-rule check-sram-gates check-sram-timing \
-           check-clock check-flat check-ir
+           check-clock check-flat check-ir check-slvt
 
 # ----------------------------------------------------------------------------
 # Tools and folders
@@ -16,7 +16,13 @@ SIM_EXE        := poppy
 SIM_FLAGS      := -nospecify --threads $(THREADS)
 CHECK_SIM_ARGS ?=
 
-OWN             := build/owncheck
+# The grade under test: the sign-off runs read, the clk period of the
+# netlist simulations and the folder of the results. GRADE_SUFFIX is empty
+# for the specification's grade and _1200 for the 1.2 GHz grade.
+GRADE_SUFFIX    ?=
+CHECK_PERIOD_NS ?= 0.941176
+
+OWN             ?= build/owncheck$(GRADE_SUFFIX)
 OWN_LANE_RESULT := build/lut_lane/work/results/asap7/lut_lane/base
 OWN_TOP_RESULT  := build/udine_lut/work/results/asap7/udine_lut/base
 
@@ -106,10 +112,10 @@ mbist_fault_args = '+sram_stuck=u_lane$(MBIST_FAULT_LANE).g_bank[$(MBIST_FAULT_B
                    $(MBIST_FAULT_CELL) +expect_flag=$(mbist_fault_flag)
 
 check-mbist: $(NETLIST_INPUTS)
-	$(call simulate,mbist_tb,$(OWN)/mbist/pass.log,)
+	$(call simulate,mbist_tb,$(OWN)/mbist/pass.log,+period_ns=$(CHECK_PERIOD_NS))
 	@grep '^mbist:' $(OWN)/mbist/pass.log
 	@grep -q '^mbist: PASS' $(OWN)/mbist/pass.log
-	$(call simulate,mbist_tb,$(OWN)/mbist/fault.log,$(mbist_fault_args))
+	$(call simulate,mbist_tb,$(OWN)/mbist/fault.log,+period_ns=$(CHECK_PERIOD_NS) $(mbist_fault_args))
 	@grep -E '^mbist:|stuck at' $(OWN)/mbist/fault.log
 	@grep -q '^mbist: PASS' $(OWN)/mbist/fault.log
 
@@ -118,7 +124,7 @@ check-mbist: $(NETLIST_INPUTS)
 # ----------------------------------------------------------------------------
 
 check-xprop: $(NETLIST_INPUTS)
-	$(call simulate,xcheck_tb,$(OWN)/xprop/xprop.log,)
+	$(call simulate,xcheck_tb,$(OWN)/xprop/xprop.log,+period_ns=$(CHECK_PERIOD_NS))
 	@grep '^xcheck:' $(OWN)/xprop/xprop.log
 	@grep -q '^xcheck: PASS' $(OWN)/xprop/xprop.log
 
@@ -133,6 +139,17 @@ RULE_LIBERTY := $(addprefix $(KIT_LIBERTY)/,asap7sc7p5t_AO_RVT_TT_nldm_211120.li
 check-sram-rule: $(CHECK_LANE_NETLIST)
 	@mkdir -p $(OWN)/sram_rule
 	python3 checks/sram_rule.py $(CHECK_LANE_NETLIST) --liberty $(RULE_LIBERTY) | tee $(OWN)/sram_rule/sram_rule.log
+
+# ----------------------------------------------------------------------------
+# SLVT share of the routed lane and of the whole block
+# ----------------------------------------------------------------------------
+
+check-slvt: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(OWN)/slvt
+	python3 checks/slvt_share.py $(CHECK_LANE_NETLIST) | tee $(OWN)/slvt/lane.log
+	python3 checks/slvt_share.py $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) --top udine_lut | tee $(OWN)/slvt/block.log
+	@grep -q '^slvt_share: PASS' $(OWN)/slvt/lane.log
+	@grep -q '^slvt_share: PASS' $(OWN)/slvt/block.log
 
 # ----------------------------------------------------------------------------
 # Clock gate of every SRAM in the routed lane
@@ -177,8 +194,8 @@ timing_session = env $(FLAT_INPUTS) $(3) $(PIN) $(LAYOUT_EXE) -no_splash -thread
 # Both checks below read the netlists and the extracted parasitics of the
 # last sign-off run of each level, one extraction a corner, in place of the
 # flow's views that FLAT_INPUTS names. A missing file stops the check.
-FLAT_LANE_RUN ?= build/signoff/lut_lane
-FLAT_TOP_RUN  ?= build/signoff/udine_lut
+FLAT_LANE_RUN ?= build/signoff/lut_lane$(GRADE_SUFFIX)
+FLAT_TOP_RUN  ?= build/signoff/udine_lut$(GRADE_SUFFIX)
 
 # Shell lines for the corner in $$corner: set the extraction, test the files
 signoff_views = case $$corner in \
