@@ -9,10 +9,29 @@ SHELL         := /bin/bash
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tests/resets.mk
 
 BUILD := build
 LANE  := $(BUILD)/lut_lane
 TOP   := $(BUILD)/udine_lut
+
+# ----------------------------------------------------------------------------
+# Speed grade of the layout
+# ----------------------------------------------------------------------------
+
+# One layout of both levels is built at the 1.2 GHz grade and signed off at
+# both grades (specification, section 6.2). The constraints read the clk
+# period from CLK_PERIOD_PS; each sign-off mode sets it for its own grade.
+GRADE_PERIOD_PS ?= 833.333
+export CLK_PERIOD_PS := $(GRADE_PERIOD_PS)
+GRADE_FILE := $(BUILD)/grade_period.txt
+
+# The file changes only when the grade does, so that synthesis is redone on
+# a new grade and not on a new date
+$(GRADE_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "$(GRADE_PERIOD_PS)" > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
@@ -52,8 +71,8 @@ LANE_RESULT := $(LANE_WORK)/results/asap7/lut_lane/base
 
 lane-synth: $(LANE)/synth/lut_lane.v
 
-$(LANE)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk)
+$(LANE)/synth/inputs.sha: $(GRADE_FILE) FORCE
+	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) $(GRADE_FILE) tools/synth.tcl tools/flow.mk)
 
 $(LANE)/synth/lut_lane.v: $(LANE)/synth/inputs.sha
 	$(call synthesize,lut_lane,$(LANE_RTL),$(LANE_SDC),$(LANE)/synth,)
@@ -332,17 +351,17 @@ ci:
 # own drop. Powers and the lane's drop are those of the two levels' sign-off
 # runs; the SRAM surcharge and the limit are the specification's. IR_DEF
 # judges another routed top, and IR_ARGS=--table prints the table alone.
-IR_LANE_REPORT := $(BUILD)/signoff/lut_lane/report.json
-IR_TOP_REPORT  := $(BUILD)/signoff/udine_lut/report.json
+IR_LANE_REPORT := $(BUILD)/signoff/lut_lane$(GRADE_SUFFIX)/report.json
+IR_TOP_REPORT  := $(BUILD)/signoff/udine_lut$(GRADE_SUFFIX)/report.json
 figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(1) $(2))
 limit  = $(shell python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb")); [value := value[key] for key in sys.argv[2].split(".")]; print(value)' $(1) $(2))
 
 IR_DEF  ?= $(TOP)/final/udine_lut.def
 IR_ARGS ?=
-IR_REFERENCE ?= $(BUILD)/signoff/udine_lut/ir
+IR_REFERENCE ?= $(BUILD)/signoff/udine_lut$(GRADE_SUFFIX)/ir
 
 check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR_DEF)
-	@mkdir -p $(BUILD)/owncheck/ir
+	@mkdir -p $(OWN)/ir
 	python3 checks/ir_top.py --def $(IR_DEF) --lane-lef $(LANE)/abstract/lut_lane.lef \
 	    --reference $(IR_REFERENCE) $(IR_ARGS) \
 	    --sources signoff/udine_lut.sources.toml --supply 0.7 \
@@ -350,18 +369,25 @@ check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR_DEF)
 	    --top-mw $$(python3 -c 'print(max(0.0, $(call figure,$(IR_TOP_REPORT),power_mw) - 4 * $(call figure,$(IR_LANE_REPORT),power_mw)))') \
 	    --lane-drop-pct $(call figure,$(IR_LANE_REPORT),ir_drop_pct) \
 	    --limit-pct $(call limit,signoff/udine_lut.limits.toml,limits.ir_drop_pct) \
-	    --lane-def $(LANE_FINAL)/lut_lane.def --lane-power $(BUILD)/signoff/lut_lane/power/instances.tsv \
+	    --lane-def $(LANE_FINAL)/lut_lane.def --lane-power $(BUILD)/signoff/lut_lane$(GRADE_SUFFIX)/power/instances.tsv \
 	    --sram-extra-mw $(call limit,signoff/lut_lane.limits.toml,power.macro_mw.fakeram_256x64) \
-	    --report $(BUILD)/owncheck/ir/summary.txt
+	    --report $(OWN)/ir/summary.txt
 
-# Every level from its sources to GDS, then the sign-off command at both
-# levels and the project's own checks. A failing step does not stop the
-# later ones, and the target fails if any step failed.
+# Every level from its sources to GDS, then the sign-off command on both
+# levels at both grades, one run at a time, and the project's own checks at
+# each grade. A failing step does not stop the later ones, and the target
+# fails if any step failed.
+MISSION_GRADE := CLK_PERIOD_PS=941.176 CHECK_PERIOD_NS=0.941176 GRADE_SUFFIX=
+FAST_GRADE    := CLK_PERIOD_PS=833.333 CHECK_PERIOD_NS=0.833333 GRADE_SUFFIX=_1200
+
 signoff: lane top-final top-abstract
 	status=0; \
-	signoff run signoff/lut_lane.toml --out $(BUILD)/signoff/lut_lane || status=1; \
-	signoff run signoff/udine_lut.toml --out $(BUILD)/signoff/udine_lut || status=1; \
-	$(MAKE) -k check-own || status=1; \
+	for config in lut_lane lut_lane_1200 udine_lut udine_lut_1200; do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) -k check-own $(MISSION_GRADE) || status=1; \
+	$(MAKE) -k check-own $(FAST_GRADE) || status=1; \
+	$(MAKE) check-resets || status=1; \
 	exit $$status
 
 FORCE:

@@ -36,11 +36,14 @@ def main():
     for key in ("period_ns", "target_ns"):
         if abs(float(clock.get(key, 0.0)) - arguments.period_ns) > 1e-6:
             problems.append(f"clk {key} is {clock.get(key)}, not {arguments.period_ns}")
+    # The claimed throughput follows the period
     for design in (mission, grade):
         for entry in design["clocks"]:
             if entry["port"] == "clk":
                 entry.pop("period_ns", None)
                 entry.pop("target_ns", None)
+        if isinstance(design.get("goal"), dict):
+            design["goal"].pop("claimed", None)
     if mission != grade:
         keys = sorted(key for key in set(mission) | set(grade) if mission.get(key) != grade.get(key))
         problems.append(f"differs from {arguments.mission} in {', '.join(keys)}")

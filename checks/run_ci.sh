@@ -28,18 +28,33 @@ step() {
   fi
 }
 
-# Function: lock, design description and testbench at both levels
-step lane_bench signoff run signoff/lut_lane.toml --only lock,design,bench,coverage,mutants --out "$OUT/lane_bench"
-step top_bench  signoff run signoff/udine_lut.toml --only lock,design,bench,coverage,mutants --out "$OUT/top_bench"
+# Design files of the 1.2 GHz grade, and a changed one that must fail
+step grades     python3 checks/grade_designs.py designs/lut_lane.json designs/lut_lane_1200.json --period-ns 0.833333
+step grades_top python3 checks/grade_designs.py designs/udine_lut.json designs/udine_lut_1200.json --period-ns 0.833333
+step grades_bad bash -c '! python3 checks/grade_designs.py designs/udine_lut.json designs/udine_lut.json --period-ns 0.833333'
+
+# Function: lock and design description at both grades, testbench at the
+# 1.2 GHz grade
+step lane_lock  signoff run signoff/lut_lane.toml --only lock,design --out "$OUT/lane_lock"
+step top_lock   signoff run signoff/udine_lut.toml --only lock,design --out "$OUT/top_lock"
+step lane_bench signoff run signoff/lut_lane_1200.toml --only lock,design,bench,coverage,mutants --out "$OUT/lane_bench"
+step top_bench  signoff run signoff/udine_lut_1200.toml --only lock,design,bench,coverage,mutants --out "$OUT/top_bench"
 step model      python3 model/lut_model.py --self-test
 
-# Lane flow through global placement, its checks and the equivalence proof
-step lane_flow  make ci-flow
+# Resets of 19 cycles at 833.333 ps, and the bad cases that must fail
+step resets     make check-resets
+step resets_bad make check-resets-negative
 
-# Constraints and taps before routing
-step lane_early signoff run signoff/lut_lane.toml --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early"
-step top_synth  make lane-abstract top-synth
-step top_early  signoff run signoff/udine_lut.toml --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early"
+# Lane flow through global placement at 833.333 ps, its checks and the
+# equivalence proof
+step lane_flow  make ci-flow GRADE_PERIOD_PS=833.333
+
+# Constraints and taps before routing, at both grades
+step lane_early      signoff run signoff/lut_lane_1200.toml --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early"
+step lane_early_941  signoff run signoff/lut_lane.toml --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early_941"
+step top_synth       make lane-abstract top-synth GRADE_PERIOD_PS=833.333
+step top_early       signoff run signoff/udine_lut_1200.toml --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early"
+step top_early_941   signoff run signoff/udine_lut.toml --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early_941"
 
 # Floorplan, scan and threshold targets of the placed lane
 step floorplan  make ci-floorplan

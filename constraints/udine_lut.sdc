@@ -168,7 +168,7 @@ set_output_delay {*}$clk_outside -min 0.0         $test_outputs
 # Bounds of the asynchronous inputs and of the crossings are not a grade's
 # clock period: each follows from the synchronizer or handshake that uses the
 # data, and 941.176 ps lies inside every derivation below at both grades
-# (specification, section 11; budgets document, section 3).
+# (specification, section 6.2; budgets document, section 2.2).
 set async_bound 941.176
 
 # rst_n and reg_rst_n only reach the reset synchronizers, and mbist_mode only

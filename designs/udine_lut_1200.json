@@ -87,7 +87,7 @@
   },
   "goal": {
     "figure": "throughput_gpixel_s",
-    "claimed": 4.25
+    "claimed": 4.8
   },
   "lineage": {
     "kind": "own",

@@ -20,9 +20,11 @@ HANDOFF_RESULT_udine_lut := $(TOP_RESULT)
 HANDOFF_SDC_lut_lane  := $(LANE_SDC)
 HANDOFF_SDC_udine_lut := $(TOP_SDC)
 
+# Constraints of each mode at each grade: LEVEL_MODE.sdc at 941.176 ps and
+# LEVEL_1200_MODE.sdc at 833.333 ps
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _1200_$(mode).sdc))
 
 .PHONY: handoff handoff-check-sdc
 
@@ -114,16 +116,16 @@ $(HANDOFF)/udine_lut/udine_lut_%.spef: $(HANDOFF_LOGS)/udine_lut/signoff.txt
 # resolved against its reference pin. A warning from the SPEF on would mean
 # parasitics of another layout or a constraint lost on the way, so it stops
 # the rule.
-# $(call handoff_write_sdc,LEVEL,MODE,OUT)
+# $(call handoff_write_sdc,LEVEL,MODE,OUT,PERIOD_PS)
 define handoff_write_sdc
-	$(call layout_script,flow/handoff/write_sdc.tcl,$(HANDOFF_LOGS)/$(1)/write_$(2).log, \
+	$(call layout_script,flow/handoff/write_sdc.tcl,$(basename $(3)).log, \
 	    HANDOFF_LIBERTY='$(HANDOFF_LIBERTY_$(1))' HANDOFF_DB=$(HANDOFF_RESULT_$(1))/6_final.odb \
 	    HANDOFF_RC=$(PLATFORM_DIR)/setRC.tcl HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_ss.spef \
-	    HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_MODE=$(2) HANDOFF_OUT=$(3))
-	@grep -q '^handoff: wrote $(2) ' $(HANDOFF_LOGS)/$(1)/write_$(2).log \
-	  || { echo "$(HANDOFF_LOGS)/$(1)/write_$(2).log: no SDC written"; exit 1; }
-	@if sed -n '/^handoff: reading /,$$p' $(HANDOFF_LOGS)/$(1)/write_$(2).log | grep -E 'WARNING|ERROR|Error'; then \
-	    echo "$(HANDOFF_SDC_$(1)): not clean in the $(2) mode (log $(HANDOFF_LOGS)/$(1)/write_$(2).log)"; exit 1; fi
+	    HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_MODE=$(2) HANDOFF_OUT=$(3) CLK_PERIOD_PS=$(4))
+	@grep -q '^handoff: wrote $(2) ' $(basename $(3)).log \
+	  || { echo "$(basename $(3)).log: no SDC written"; exit 1; }
+	@if sed -n '/^handoff: reading /,$$p' $(basename $(3)).log | grep -E 'WARNING|ERROR|Error'; then \
+	    echo "$(HANDOFF_SDC_$(1)): not clean in the $(2) mode (log $(basename $(3)).log)"; exit 1; fi
 endef
 
 # A hand-off SDC must name no file or variable of this machine, and must be
@@ -144,18 +146,30 @@ endef
 
 HANDOFF_SDC_SCRIPTS := flow/handoff/write_sdc.tcl flow/handoff/check_sdc.tcl
 
-$(HANDOFF)/lut_lane/lut_lane_%.sdc: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_SDC) $(HANDOFF_SDC_SCRIPTS) \
-                                    $(HANDOFF)/lut_lane/lut_lane_ss.spef $(HANDOFF)/lut_lane/lut_lane.v
-	$(call handoff_write_sdc,lut_lane,$*,$(HANDOFF_LOGS)/lut_lane/lut_lane_$*.sdc)
-	$(call handoff_check_sdc,lut_lane,$(HANDOFF_LOGS)/lut_lane/lut_lane_$*.sdc,$(HANDOFF_LOGS)/lut_lane/check_$*.log)
-	cp $(HANDOFF_LOGS)/lut_lane/lut_lane_$*.sdc $@
+HANDOFF_LANE_SDC_INPUTS := $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_SDC) $(HANDOFF_SDC_SCRIPTS) \
+                           $(HANDOFF)/lut_lane/lut_lane_ss.spef $(HANDOFF)/lut_lane/lut_lane.v
+HANDOFF_TOP_SDC_INPUTS  := $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP_SDC) $(HANDOFF_SDC_SCRIPTS) \
+                           $(HANDOFF)/udine_lut/udine_lut_ss.spef $(HANDOFF)/udine_lut/udine_lut.v \
+                           $(HANDOFF)/lut_lane/lut_lane_ss.lib
 
-$(HANDOFF)/udine_lut/udine_lut_%.sdc: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP_SDC) $(HANDOFF_SDC_SCRIPTS) \
-                                      $(HANDOFF)/udine_lut/udine_lut_ss.spef $(HANDOFF)/udine_lut/udine_lut.v \
-                                      $(HANDOFF)/lut_lane/lut_lane_ss.lib
-	$(call handoff_write_sdc,udine_lut,$*,$(HANDOFF_LOGS)/udine_lut/udine_lut_$*.sdc)
-	$(call handoff_check_sdc,udine_lut,$(HANDOFF_LOGS)/udine_lut/udine_lut_$*.sdc,$(HANDOFF_LOGS)/udine_lut/check_$*.log)
-	cp $(HANDOFF_LOGS)/udine_lut/udine_lut_$*.sdc $@
+# $(call handoff_sdc,LEVEL,MODE,NAME,PERIOD_PS)
+define handoff_sdc
+	$(call handoff_write_sdc,$(1),$(2),$(HANDOFF_LOGS)/$(1)/$(3).sdc,$(4))
+	$(call handoff_check_sdc,$(1),$(HANDOFF_LOGS)/$(1)/$(3).sdc,$(HANDOFF_LOGS)/$(1)/check_$(3).log)
+	cp $(HANDOFF_LOGS)/$(1)/$(3).sdc $@
+endef
+
+$(HANDOFF)/lut_lane/lut_lane_1200_%.sdc: $(HANDOFF_LANE_SDC_INPUTS)
+	$(call handoff_sdc,lut_lane,$*,lut_lane_1200_$*,833.333)
+
+$(HANDOFF)/lut_lane/lut_lane_%.sdc: $(HANDOFF_LANE_SDC_INPUTS)
+	$(call handoff_sdc,lut_lane,$*,lut_lane_$*,941.176)
+
+$(HANDOFF)/udine_lut/udine_lut_1200_%.sdc: $(HANDOFF_TOP_SDC_INPUTS)
+	$(call handoff_sdc,udine_lut,$*,udine_lut_1200_$*,833.333)
+
+$(HANDOFF)/udine_lut/udine_lut_%.sdc: $(HANDOFF_TOP_SDC_INPUTS)
+	$(call handoff_sdc,udine_lut,$*,udine_lut_$*,941.176)
 
 # The same check on any SDC, for example
 # make handoff-check-sdc HANDOFF_CHECK_LEVEL=lut_lane HANDOFF_CHECK_SDC=chip/lut_lane.sdc

@@ -30,8 +30,8 @@ top_def = $(call top_stage,run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
 top-synth: $(TOP)/synth/udine_lut.v
 
 # The lanes are timed by their slow view
-$(TOP)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) $(LANE)/abstract/lut_lane_ss.lib tools/synth.tcl tools/flow.mk)
+$(TOP)/synth/inputs.sha: $(GRADE_FILE) FORCE
+	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) $(GRADE_FILE) $(LANE)/abstract/lut_lane_ss.lib tools/synth.tcl tools/flow.mk)
 
 $(TOP)/synth/udine_lut.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,udine_lut,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,lut_lane,$(LANE)/abstract/lut_lane_ss.lib)

@@ -6,7 +6,6 @@
 
 module mbist_tb;
 
-  localparam real CLK_PERIOD     = 0.941176;
   localparam real REG_CLK_PERIOD = 5.0;
   localparam int  CYCLE_LIMIT    = 12000;
   localparam int  ACCESS_LIMIT   = 64;
@@ -47,9 +46,13 @@ module mbist_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  // clk period in ns of the grade under test, +period_ns (1.0625 GHz unless given)
+  real clk_period = 0.941176;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    forever #(clk_period / 2) clk = ~clk;
   end
 
   initial begin
@@ -135,7 +138,7 @@ module mbist_tb;
     cycles = 0;
     while (mbist_done !== 1'b1 && cycles < CYCLE_LIMIT) begin
       @(posedge clk);
-      #(CLK_PERIOD / 4);
+      #(clk_period / 4);
       cycles++;
     end
     $display("mbist: %0d cycles from the request to mbist_done (limit %0d)", cycles, CYCLE_LIMIT);
@@ -167,7 +170,7 @@ module mbist_tb;
     end
 
     if (errors == 0) begin
-      $display("mbist: PASS, %0d cycles, %s", cycles,
+      $display("mbist: PASS, %0d cycles at %.6f ns, %s", cycles, clk_period,
                (expect_flag >= 0) ? $sformatf("flag %0d alone raised", expect_flag) : "all 64 macros pass");
     end else begin
       $error("mbist: FAIL, %0d errors", errors);

@@ -6,7 +6,6 @@
 
 module xcheck_tb;
 
-  localparam real CLK_PERIOD     = 0.941176;
   localparam real REG_CLK_PERIOD = 5.0;
   localparam int  SETTLE_CYCLES  = 32;
   localparam int  IDLE_CYCLES    = 200;
@@ -45,9 +44,13 @@ module xcheck_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  // clk period in ns of the grade under test, +period_ns (1.0625 GHz unless given)
+  real clk_period = 0.941176;
+
   initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    forever #(clk_period / 2) clk = ~clk;
   end
 
   initial begin
@@ -68,7 +71,7 @@ module xcheck_tb;
 
   // Sampled on both clocks, since reg_ack belongs to reg_clk
   always @(posedge clk or posedge reg_clk) begin
-    #(CLK_PERIOD / 4);
+    #(clk_period / 4);
     if (checking) begin
       logic [5:0] controls;
       sampled_edges++;
