@@ -20,13 +20,21 @@ The constraints of both levels select their mode from the environment
 variable ``SDC_MODE``. Without it they give the implementation mode, which
 has the functional clocks and leaves ``test_mode`` and ``scan_en`` free, so
 that the layout flow repairs shift and capture paths together with the
-functional ones. The clocks of each mode are given in the next table.
+functional ones.
+
+The period ``T`` of ``clk`` in func and mbist is read in picoseconds from the
+environment variable ``CLK_PERIOD_PS``, which is 941.176 unless it is given.
+The flow builds both levels at 833.333 ps, the period of the 1.2 GHz speed
+grade. Every sign-off mode sets ``CLK_PERIOD_PS`` through its own variables,
+so the configurations of the 1.0625 GHz grade judge the same databases at
+941.176 ps (specification, section 6.2). The clocks of each mode are given
+in the next table.
 
 =======  ==========  ===================================  =========  =======
 Mode     ``clk``     Register port domain                 test_mode  scan_en
 =======  ==========  ===================================  =========  =======
-func     941.176 ps  ``reg_clk``, 5 ns, asynchronous      0          0
-mbist    941.176 ps  ``reg_clk``, 5 ns, asynchronous      0          0
+func     T           ``reg_clk``, 5 ns, asynchronous      0          0
+mbist    T           ``reg_clk``, 5 ns, asynchronous      0          0
 shift    10 ns       ``clk`` through the test clock mux   1          1
 capture  10 ns       ``clk`` through the test clock mux   1          0
 =======  ==========  ===================================  =========  =======
@@ -74,38 +82,58 @@ Ports                                    Edge    Clock    Input delay max  Outpu
 
 In shift and capture the register port is timed on ``clk``, with the same
 2.5 ns. The pixel budgets are those of the neighbours and stay the same in
-every mode.
+every mode and at both grades, because the neighbours do not become faster
+at the fast grade.
 
 The test and status pins get 30% of the period outside the die, so that a
-chain end in a lane meets the lane's pin budget of section 3. An input that
-arrives at 0.3 T leaves the top 0.3 T (282 ps) to reach a lane pin by
-0.6 T. An output that leaves a lane by 0.3 T leaves the top 0.4 T, less the
-uncertainty, before the outside 0.3 T starts. The chain paths exist in every
-mode, so these pins are timed at the functional period too, which covers
-shift.
+chain end in a lane meets the lane's pin budget. Section 3 gives both budgets
+in picoseconds at each grade. An input that arrives at 0.3 T leaves the top
+0.3 T to reach a lane pin by 0.6 T. An output that leaves a lane by 0.3 T
+leaves the top 0.4 T, less the uncertainty, before the outside 0.3 T starts.
+The chain paths exist in every mode, so these pins are timed at the
+functional period too, which covers shift.
 
 The asynchronous inputs ``rst_n``, ``reg_rst_n`` and ``mbist_mode`` reach
-only the first flops of their synchronizers. They carry no input delay, a
-maximum delay of one ``clk`` period (941.176 ps) without clock latency, and
-no hold check. Paths between ``clk`` and ``reg_clk`` are bounded in the same
-way in func and mbist. The request and acknowledge levels and the ``clk``
-domain's reset enter two-flop synchronizers, and the held address, write
-data and read data are stable while their level is high, so one ``clk``
-period keeps every word's skew against its level below one synchronizer
-stage.
+only the first flops of their synchronizers. They carry no input delay and
+no hold check, and a maximum delay of 941.176 ps without clock latency.
+Paths between ``clk`` and ``reg_clk`` carry the same maximum delay in func
+and mbist, and no hold check. The request and acknowledge levels and the
+``clk`` domain's reset enter two-flop synchronizers, and the held address,
+write data, write flag and read data are stable while their level is high.
+
+These bounds are not the period of a grade. Each path must only settle
+within the time that its synchronizer or handshake leaves before the data
+is used, and 941.176 ps lies inside every one of these times at both grades,
+as the next table gives. The bounds therefore stay at 941.176 ps at the fast
+grade.
+
+===========================================  ================================  ==========  ==========
+Path                                         Time available                    941.176 ps  833.333 ps
+===========================================  ================================  ==========  ==========
+Held address, write data and write flag      to the second ``clk`` edge after  1,804 ps    1,588 ps
+into the ``clk`` side                        the request level reaches its
+                                             first synchronizer flop, less
+                                             setup and uncertainty
+Read word into the ``reg_clk`` side          to the second ``reg_clk`` edge    10 ns       10 ns
+                                             after the acknowledge level
+                                             reaches its synchronizer
+``rst_n`` and ``reg_rst_n``                  asserted asynchronously for at    15 ns       15 ns
+                                             least three ``reg_clk`` periods
+``mbist_mode``                               static while a test runs          .           .
+===========================================  ================================  ==========  ==========
 
 2.3 What the clock tree and the chip must give
 ----------------------------------------------
 
 A budget counted from the mean holds for a port only if the port's register
 is clocked near the mean. Sign-off checks at every corner that the registers
-on port paths lie within 5% of the period (47 ps) or 30 ps of the mean. The
-clock trees of both levels are built to keep every port register within
-30 ps of the mean, which meets either reading. At the top these are the
-input register at the foot of the spine and the output register at its head,
-so the trunk must reach both ends of the spine with the same delay as the
-mean of the top's registers. In the lane they are the pin registers along the
-spine edge.
+on port paths lie within 5% of the period (47.1 ps at 941.176 ps, 41.7 ps at
+833.333 ps) or 30 ps of the mean. The clock trees of both levels are built to
+keep every port register within 30 ps of the mean, which meets either reading
+at both grades. At the top these are the input register at the foot of the
+spine and the output register at its head, so the trunk must reach both ends
+of the spine with the same delay as the mean of the top's registers. In the
+lane they are the pin registers along the spine edge.
 
 The neighbours' budgets of 376 ps and 470 ps assume that their own port
 registers are clocked at the same time as this die's mean. The chip must
@@ -119,36 +147,46 @@ must be handed to the chip with the top's views.
 
 Every lane input and output is registered at the pin, except ``test_mode``,
 ``scan_en`` and the scan chain ends. A lane input may therefore arrive late
-in the cycle and an output must leave early, as the next table gives. The
-delays count from the mean clock arrival at the lane's registers.
+in the cycle and an output must leave early. The budgets stay at 60% and
+70% of the period at both grades, and the delays count from the mean clock
+arrival at the lane's registers. Their values are given in the next table,
+with the top's tester pins of section 2.2, which follow the same period.
 
-==============  ========================  =========  ===========
-Pins            Rule                      func       shift
-==============  ========================  =========  ===========
-all inputs      input delay 0.6 T         564.7 ps   6000 ps
-all outputs     output delay 0.7 T        658.8 ps   7000 ps
-==============  ========================  =========  ===========
+=================================  ===========  ==========  ==========  ===========
+Budget                             Rule         941.176 ps  833.333 ps  shift
+=================================  ===========  ==========  ==========  ===========
+Lane input delay, all inputs       0.6 T        564.7 ps    500.0 ps    6000 ps
+Lane input pin to pin register     0.4 T        376.5 ps    333.3 ps    4000 ps
+Lane output delay, all outputs     0.7 T        658.8 ps    583.3 ps    7000 ps
+Lane pin register to output pin    0.3 T        282.4 ps    250.0 ps    3000 ps
+Top tester pins, outside the die   0.3 T        282.4 ps    250.0 ps    3000 ps
+=================================  ===========  ==========  ==========  ===========
 
 The lane has 0.4 T, less setup and uncertainty, from an input pin to its pin
-register, and 0.3 T from its pin register to an output pin. What remains for
-the top's spine wires and repeaters between its registers and the lane pins
-is derived in the next table. A top register may lie 63 ps from a lane's
-mean, which is the sum of the register spread in a lane, the lane clock pins
-and the top registers outside the lanes' envelope (section 4.2). The routed
-layout gives 29.6 ps at most. The register figures are from the kit's slow
-Liberty, for a DFFHQNx1 LVT flop timed alone in OpenSTA with a 5 fF load,
-its clock-to-output derated by 5%.
+register, and 0.3 T from its pin register to an output pin. The top keeps
+0.6 T from its pixel registers to a lane input pin and 0.7 T from a lane
+output pin to its own registers. What remains of that for the top's spine
+wires and repeaters is derived in the next table at both grades. A top
+register may lie 63 ps from a lane's mean, which is the sum of the register
+spread in a lane, the lane clock pins and the top registers outside the
+lanes' envelope (section 4.2). The routed layout gives 29.6 ps at most.
+The register figures are from the kit's slow Liberty, for a DFFHQNx1 LVT
+flop timed alone in OpenSTA with a 5 fF load, its clock-to-output derated
+by 5%.
 
-==============================  ================  ================
-Item                            Top to lane       Lane to top
-==============================  ================  ================
-Lane share of the period        0.4 T             0.3 T
-Top share of the period         564.7 ps          658.8 ps
-Register clock offset           63.0 ps           63.0 ps
-Clock-to-output or setup        47.9 ps           14.5 ps
-Uncertainty                     .                 28.0 ps
-Left for the spine wire         453.8 ps          553.3 ps
-==============================  ================  ================
+====================================  ================  ================
+Item                                  Top to lane       Lane to top
+====================================  ================  ================
+Lane share of the period              0.4 T             0.3 T
+Top share of the period               0.6 T             0.7 T
+Top share at 941.176 ps               564.7 ps          658.8 ps
+Top share at 833.333 ps               500.0 ps          583.3 ps
+Register clock offset                 63.0 ps           63.0 ps
+Clock-to-output or setup              47.9 ps           14.5 ps
+Uncertainty                           .                 28.0 ps
+Left for the spine wire, 941.176 ps   453.8 ps          553.3 ps
+Left for the spine wire, 833.333 ps   389.1 ps          477.8 ps
+====================================  ================  ================
 
 The shift period of 10 ns leaves several nanoseconds on every pin.
 
@@ -298,9 +336,9 @@ Flop ``CLK``                         5, 10, 20, 40, 80, 160, 320 ps  320 ps
 Every cell table has a point at 80 ps, so a clock pin within the limit is
 timed between points at most 40 ps apart, never across the wide step from 80
 to 160 ps. The limit is also about a third of the SRAM's range and under a
-tenth of the 941 ps period. At SS the worst pins of release 1.1 are an SRAM
-clock gate's clock input in the lane (67.9 ps) and an inner net of the top's
-tree (68.6 ps).
+tenth of the period at either grade. At SS the worst pins of release 1.1
+are an SRAM clock gate's clock input in the lane (67.9 ps) and an inner net
+of the top's tree (68.6 ps).
 
 The lane's flow sizes each SRAM clock gate, and the buffer that feeds it
 where there is one, so that every pin from the tree net to the macro's clock

@@ -188,3 +188,34 @@ cases in the next table.
      - low
      - The measured ``power_mw`` of the workload run is quoted with its mix. The targets stay at 96 mW a lane and 388 mW in all (specification, section 9)
      - Sign-off ``power`` at both levels against the power goals of the sign-off configurations; the table of the workload mix in the release 1.1 run record
+
+1.5 Release 1.2 findings
+------------------------
+
+The 1.2 GHz speed grade of release 1.2 (specification, section 6.2) raised
+the cases in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - The fast grade's bench period and lane power come from the wrong place. The sign-off command passes the design file's ``clk`` period to every bench run, and a fast top that named the 1.0625 GHz lane report would count the lanes' power and verdict at 941 ps
+     - high
+     - Design files of the fast grade with a ``clk`` period and target of 0.833333 ns; every sign-off mode passes its grade's period to the constraints in ``CLK_PERIOD_PS`` (budgets document, section 1); the fast top reads the report of the fast lane run (``build/signoff/lut_lane_1200/report.json``)
+     - The bench clock item and the levels check in the sign-off runs of ``lut_lane_1200`` and ``udine_lut_1200``; sign-off ``power`` against the power goals of both grades (specification, section 6.2)
+   * - H2
+     - The top was not budgeted at 833 ps, and the plan gave the split of the lane pin budgets backwards (the spine keeps 0.6 T, the lane 0.4 T). The top's worst path at 941 ps (+32.4 ps, ``scan_in[25]`` into the register port domain under the asynchronous bound) would read about -43 ps if the bound and the tester delay both scaled with the grade
+     - medium
+     - The bounds of the asynchronous inputs and of the crossings are derived from the synchronizers and the handshake, not from the grade, each with its reason in the constraints (budgets document, sections 2.2 and 3). The top of release 1.1 was timed at 833 ps and its paths under 108 ps of slack were listed before the first new layout (runs, release 1.1 layouts timed at 833 ps)
+     - Sign-off ``slack`` of ``udine_lut_1200`` in every mode; ``make check-flat`` at 833.333 ps, which ``make signoff`` runs at the fast grade
+   * - H3
+     - The locked testbench holds each reset for 16 cycles, which is 13.3 ns at 833.333 ps, below the minimum of three ``reg_clk`` periods (15 ns)
+     - medium
+     - The minimum is given in ns and in ``clk`` cycles at each grade, 16 at 1.0625 GHz and 18 at 1.2 GHz (interface, section 6.3); the project's own reset run holds each reset for 19 cycles at 833.333 ps (specification, section 5.5)
+     - ``make check-resets`` in ``make signoff``

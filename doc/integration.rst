@@ -32,13 +32,16 @@ File                        Made by              Source
 ``LEVEL_{ss,tt,ff}.lib``    ``lane-abstract``,   timing model, written in one session a corner
                             ``top-abstract``
 ``LEVEL_{ss,tt,ff}.spef``   ``signoff``          extraction of the level's whole sign-off run
-``LEVEL_MODE.sdc``          ``handoff``          SDC writer on the final database
+``LEVEL_MODE.sdc``          ``handoff``          SDC writer on the final database, 941.176 ps
+``LEVEL_1200_MODE.sdc``     ``handoff``          SDC writer on the final database, 833.333 ps
 ``MANIFEST.txt``            ``handoff``          size and SHA-256 of every file above
 ==========================  ===================  ===============================================
 
 Each Liberty view is written in a session with its own corner alone, in the
-``func`` mode, from the constraints without their ``set_driving_cell`` lines,
-on the flow's own extraction of the routed level. Section 3 gives the arcs
+``func`` mode at the 1.2 GHz grade (833.333 ps), from the constraints without
+their ``set_driving_cell`` lines, on the flow's own extraction of the routed
+level. The arcs do not depend on the period, and the view's minimum period
+of ``clk`` is 833.33 ps, so one view serves both grades. Section 3 gives the arcs
 that the top's views carry and the exceptions that they leave to the chip.
 
 The SPEF files are copies of the extraction that the level's last whole
@@ -55,8 +58,11 @@ handed off.
 
 Each SDC is written by a session of the router that reads the final database
 with the sign-off SPEF of the slow corner, marks the clock tree as built,
-selects the mode, reads the level's constraints (``constraints/LEVEL.sdc``)
-and writes them back. The written file sources no helper and reads no
+selects the mode and the grade's ``clk`` period (``CLK_PERIOD_PS``), reads the
+level's constraints (``constraints/LEVEL.sdc``) and writes them back. Each mode
+is written at both grades: ``LEVEL_MODE.sdc`` at 1.0625 GHz and
+``LEVEL_1200_MODE.sdc`` at 1.2 GHz. Shift and capture run at 100 MHz at
+either grade, so their two files are equal. The written file sources no helper and reads no
 environment variable. Clocks are propagated, and every port delay is a number
 counted from the clock pin of the register nearest the mean clock arrival,
 which ``-reference_pin`` names (budgets document, section 2.1). A reference
@@ -165,31 +171,33 @@ No.  Exception                                     Modes        Reason
 4    ``set_max_delay 941.176``                     every mode   ``rst_n`` and ``reg_rst_n`` reach only the
      ``-ignore_clock_latency`` from ``rst_n``,                  reset synchronizers and ``mbist_mode`` only the
      ``reg_rst_n`` and ``mbist_mode``                           first flop of its synchronizer, so each may
-                                                                change at any time, and one main clock period
-                                                                bounds the wire against the synchronizer's
-                                                                clock
+                                                                change at any time. The bound only keeps the
+                                                                wire short, far inside the 15 ns reset, and
+                                                                stays at 941.176 ps at both grades
 5    ``set_false_path -hold`` from the same        every mode   they have no edge to hold against
      three inputs
 6    ``set_max_delay 941.176``                     func, mbist  the bridge's request and acknowledge levels
      ``-ignore_clock_latency`` from ``reg_clk``                 and the clk domain's reset enter two-flop
      to ``clk`` and from ``clk`` to ``reg_clk``                 synchronizers, and the held address, write
                                                                 data and read data are stable while their
-                                                                level is high, so one ``clk`` period keeps
-                                                                each word's skew against its level below one
-                                                                synchronizer stage
+                                                                level is high. A word is used two edges of
+                                                                the receiving clock after its level reaches
+                                                                the first synchronizer flop, so 941.176 ps
+                                                                holds at both grades (budgets document,
+                                                                section 2.2)
 7    ``set_false_path -hold`` between ``reg_clk``  func, mbist  the clocks are asynchronous, so no hold
      and ``clk``, both ways                                     relation exists
 ===  ============================================  ===========  ===============================================
 
 Exceptions 1 to 3 are set on the chip's nets that drive ``test_mode`` and
 ``scan_en``. Exceptions 4 and 5 bound the chip's own path to each of the three
-asynchronous inputs by one ``clk`` period with no hold check, while the views
-give them a setup arc only. Exceptions 6 and 7 lie inside the block and are
-absent from its views. They matter when the chip times the block flat from its
-netlists, and the chip must then keep ``clk`` and ``reg_clk`` apart with these
-bounds, because a clock group or a full false path between them would remove
-the bounds. The implementation mode and its two false paths on the register
-port serve the flow only and are not handed off.
+asynchronous inputs by 941.176 ps at either grade with no hold check, while
+the views give them a setup arc only. Exceptions 6 and 7 lie inside the block
+and are absent from its views. They matter when the chip times the block flat
+from its netlists, and the chip must then keep ``clk`` and ``reg_clk`` apart
+with these bounds, because a clock group or a full false path between them
+would remove the bounds. The implementation mode and its two false paths on
+the register port serve the flow only and are not handed off.
 
 The lane's constraints hold no path exception. Their case analysis on
 ``test_mode`` and ``scan_en`` follows the top's in every mode. Both levels

@@ -31,7 +31,7 @@ table, and every output changes only after that edge.
 ================  =====  =====  =========  =========================================
 Port              Dir    Width  Clock      Function
 ================  =====  =====  =========  =========================================
-clk               in     1      .          main clock, 1.0625 GHz
+clk               in     1      .          main clock, 1.0625 or 1.2 GHz
 rst_n             in     1      async      clk domain reset, active low
 pix_in_valid      in     1      clk        input beat valid
 pix_in_sof        in     1      clk        first beat of a frame
@@ -58,6 +58,17 @@ mbist_mode        in     1      async      memory BIST request, static
 mbist_done        out    1      clk        memory BIST finished
 mbist_fail        out    1      clk        memory BIST found a fault
 ================  =====  =====  =========  =========================================
+
+The period of ``clk`` is that of the speed grade, given in the next table
+(specification, section 6.2). ``reg_clk`` runs at 200 MHz at both grades,
+and in shift and capture ``clk`` runs at 100 MHz.
+
+==========  ===============
+Grade       ``clk`` period
+==========  ===============
+1.0625 GHz  941.176 ps
+1.2 GHz     833.333 ps
+==========  ===============
 
 Each pixel holds red in bits [15:0], green in [31:16] and blue in [47:32].
 ``mbist_mode`` and ``test_mode`` are static inputs. ``mbist_mode`` passes a
@@ -127,7 +138,8 @@ writes, on MBIST or on register traffic. ``pix_out_data`` holds no meaning in
 a beat whose ``pix_out_valid`` is low. ``sof`` and ``eol`` have no effect
 inside the design, and are carried for the downstream blocks.
 
-The full rate is four pixels per cycle, 4.25 Gpixel/s.
+The full rate is four pixels per cycle, which is 4.25 Gpixel/s at 1.0625 GHz
+and 4.8 Gpixel/s at 1.2 GHz.
 
 3.2 Tables and beats
 --------------------
@@ -187,10 +199,10 @@ Address  Name              Access  Reset        Fields
 =======  ================  ======  ===========  =========================================
 
 The ID's low byte gives NODES, the number of nodes per axis, which is 16 in
-this release. The version field reads 1 in release 1.1 as well, because that
-release gates each SRAM's clock (section 7) and changes nothing at the
-ports. Fail flag bit n belongs to SRAM n mod 16 of lane n / 16
-(section 2.2).
+this release. The version field reads 1 in releases 1.1 and 1.2 as well.
+Release 1.1 gates each SRAM's clock (section 7) and release 1.2 adds a
+speed grade, and neither changes anything at the ports. Fail flag bit n
+belongs to SRAM n mod 16 of lane n / 16 (section 2.2).
 
 4.3 Table entries
 -----------------
@@ -323,12 +335,21 @@ while ``reg_rst_n`` is low and until that edge. An assertion of
 6.3 Minimum lengths
 -------------------
 
-Each reset must stay asserted for at least three ``reg_clk`` periods, which
-is 16 ``clk`` cycles, whether it is asserted alone or with the other. That is
-long enough for the other domain's two-flop synchronizer to see it, so the
-bridge abandons the access in flight on both sides. ``reg_ack`` never rises
-while either domain is in reset. In test mode the reg_clk domain runs from
+Each reset must stay asserted for at least three ``reg_clk`` periods
+(15 ns), whether it is asserted alone or with the other. That is long enough
+for the other domain's two-flop synchronizer to see it, so the bridge
+abandons the access in flight on both sides. ``reg_ack`` never rises while
+either domain is in reset. In test mode the reg_clk domain runs from
 ``clk``, and both resets follow ``clk``.
+
+The minimum in ``clk`` cycles depends on the grade, as the next table gives.
+
+==========  =======  =================
+Grade       Minimum  ``clk`` cycles
+==========  =======  =================
+1.0625 GHz  15 ns    16
+1.2 GHz     15 ns    18
+==========  =======  =================
 
 7 SRAM clock gates
 ==================

@@ -13,9 +13,10 @@ Udine-LUT design specification
 Udine-LUT is a four-lane 3D color lookup engine. It maps a stream of RGB
 pixels, 16 bits per channel, through a lattice of NODES nodes per axis placed
 at nonuniform breakpoints, with tetrahedral interpolation. Four identical lane
-partitions each map one pixel per cycle of ``clk`` at 1.0625 GHz (941.176 ps),
-so the block maps 4.25 Gpixel/s, enough for 8K video at 120 frames per
-second. The process is ASAP7.
+partitions each map one pixel per cycle of ``clk``. At the specification's
+1.0625 GHz (941.176 ps) the block maps 4.25 Gpixel/s, enough for 8K video at
+120 frames per second. The same layout is also signed off at a speed grade
+of 1.2 GHz (section 6.2). The process is ASAP7.
 
 The top level ``udine_lut`` holds the pixel split and merge on a vertical
 spine, the download engine that writes every lane alike, a 32-bit register
@@ -30,13 +31,14 @@ The main figures are given in the next table.
 ==========================  ==================  =====================================
 Item                        Value               Note
 ==========================  ==================  =====================================
+Main clock ``clk``          1.0625 GHz          1.2 GHz speed grade (section 6.2)
 Nodes per axis (NODES)      16                  13 to 16 keep 16 SRAMs per lane
 Lanes                       4                   one pixel per cycle each
 SRAMs                       64                  ``fakeram_256x64``, each clock-gated
 Latency L                   14 cycles           input register, 12 lane stages, output
 Lane cells                  21,279 planned      synthesized, section 10
 Top cells                   2,087 planned       synthesized, section 10
-Power at TT, workload       at most 96 mW       a lane, 388 mW in all (section 9)
+Power at TT, workload       at most 96 mW       a lane at 1.0625 GHz (section 6.2)
 ==========================  ==================  =====================================
 
 2 Data flow
@@ -351,16 +353,34 @@ reg_clk domain from ``clk``, so scan chains may mix both domains. The test
 enables of all clock gates, the SRAM clock gates included, are driven by
 ``test_mode``.
 
+Each reset must stay asserted for at least three ``reg_clk`` periods (15 ns),
+which is 16 ``clk`` cycles at 1.0625 GHz and 18 at 1.2 GHz. The testbench
+locked at release 1.0 holds each reset for 16 cycles. That is 15.06 ns at
+941.176 ps but only 13.3 ns at 833.333 ps, below the minimum, and such a
+pulse may span only two ``reg_clk`` edges. The project's own reset run
+(``make check-resets``, part of ``make signoff``) therefore holds each reset
+for 19 cycles at 833.333 ps, which is 15.8 ns. It takes one cycle more than
+the minimum because the bench's clock rounds to whole picoseconds (833 ps),
+at which 18 cycles fall just short of 15 ns. The run asserts each reset alone
+and both together, in the middle of pixel traffic and at every cycle offset
+of a register access, and issues an access in the first cycle after each
+reset ends.
+
 6 Clocks and modes
 ==================
 
-The clocks and the modes are given in the next table.
+6.1 Modes
+---------
+
+The clocks and the modes are given in the next table. ``T`` is the period of
+the speed grade (section 6.2). Shift and capture run at 100 MHz at either
+grade.
 
 =====  ==========  ==========================  =========  =======  ==========
 Mode   clk         reg_clk                     test_mode  scan_en  mbist_mode
 =====  ==========  ==========================  =========  =======  ==========
-func   941.176 ps  5 ns, asynchronous to clk   0          0        0
-mbist  941.176 ps  5 ns, asynchronous to clk   0          0        1
+func   T           5 ns, asynchronous to clk   0          0        0
+mbist  T           5 ns, asynchronous to clk   0          0        1
 shift  10 ns       from clk through the mux    1          1        0
 cap.   10 ns       from clk through the mux    1          0        0
 =====  ==========  ==========================  =========  =======  ==========
@@ -370,15 +390,53 @@ timed as a mode of its own because only there are the bridge's request flop
 and the first flop of its synchronizer clocked from one clock, over different
 trees, so that the path between them needs a hold check.
 
+6.2 Speed grades
+----------------
+
+One layout of both levels is signed off at two speed grades, the
+specification's 1.0625 GHz and a fast grade of 1.2 GHz. The layout is built
+at the fast grade's period, and each grade has sign-off configurations of its
+own that judge the same routed databases. A part that meets the fast grade
+can therefore be sold at either clock, as a speed bin of the same die. The
+grades are given in the next table, with the throughput at four pixels a
+cycle and the power goals at TT over the workload run.
+
+==========  ==========  =============  =============  ========  ====================================
+Grade       Period T    Throughput     Power, a lane  In all    Sign-off configurations
+==========  ==========  =============  =============  ========  ====================================
+1.0625 GHz  941.176 ps  4.25 Gpixel/s  96 mW          388 mW    ``lut_lane``, ``udine_lut``
+1.2 GHz     833.333 ps  4.8 Gpixel/s   101 mW         409 mW    ``lut_lane_1200``, ``udine_lut_1200``
+==========  ==========  =============  =============  ========  ====================================
+
+The goals of the 1.0625 GHz grade are those of release 1.1. At 1.2 GHz only
+the clocked part of each goal is scaled with the frequency, by 1.2 / 1.0625.
+The 3.5 mW that sign-off adds for each SRAM (56 mW a lane, 224 mW in all)
+does not depend on the clock. The remaining 40 mW a lane and 164 mW in all
+grow to 45.2 mW and 185.2 mW, which gives goals of 101 mW and 409 mW. Of the
+90.8 mW that a lane of release 1.1 took at 1.0625 GHz, about 35 mW scales
+with the clock.
+
+Only the period of ``clk`` differs between the grades. The function, the
+ports, the register map, the latency of 14 cycles and the outlines of both
+levels are the same, and every other requirement of this specification
+holds at both grades as stated. Budgets given in picoseconds stay in
+picoseconds. The pixel port delays in particular do not shrink at the fast
+grade, because the neighbours do not become faster. Budgets given as a share
+of the period follow ``T`` (budgets document, section 3). The bounds of the
+asynchronous inputs and of the paths between ``clk`` and ``reg_clk`` are
+derived from the synchronizers and the handshake, and stay at 941.176 ps at
+both grades (budgets document, section 2.2).
+
 7 Test
 ======
 
 7.1 Memory BIST
 ---------------
 
-March C- runs on all 64 SRAMs at once, 2,560 operations in about 2,600
-cycles, against the limit of 12,000. The kit's SRAM model writes the OR of the
-old and the new word, which would fail March C- at its first r0 after a w1.
+March C- runs on all 64 SRAMs at once at the grade's clock, 2,560
+operations in about 2,600 cycles, against the limit of 12,000. The kit's
+SRAM model writes the OR of the old and the new word, which would fail
+March C- at its first r0 after a w1.
 Every simulation of the project uses a behavioural ``fakeram_256x64`` of its
 own, with the kit model's pins, read timing and unknown-value behaviour, in
 which a write replaces the word. Sign-off is given the same model.
@@ -501,16 +559,16 @@ each as several points on the M9 straps under a 16 um pad. The static drop is
 shared as 0.7% in a lane and 2.3% at the top. Each SRAM counts with its
 Liberty power at the workload and 3.5 mW more.
 
-Power at TT on the workload run must be at most 96 mW a lane and 388 mW in
-all. Release 1.0 took 116.6 mW a lane, of which 47.9 mW was the SRAMs' own
-Liberty power. Almost all of that is the macro's clock pin, which the
-Liberty view charges 1.345 pJ at every rising and every falling edge
+Power at TT on the workload run must stay within the goals of each grade
+(section 6.2). Release 1.0 took 116.6 mW a lane, of which 47.9 mW was the
+SRAMs' own Liberty power. Almost all of that is the macro's clock pin, which
+the Liberty view charges 1.345 pJ at every rising and every falling edge
 whatever ``ce_in`` is, 2.86 mW for each SRAM at 1.0625 GHz. With each SRAM
 clock gated, a valid beat clocks 8 of a lane's 16 SRAMs and a bubble none,
-which saves about 22.9 mW a lane on a stream of valid beats. The workload
-run also holds about 2,600 MBIST cycles, in which every SRAM is clocked,
-and a table load, so the power that sign-off measures on it is judged
-against the targets, not the saving on valid beats alone.
+which saves about 22.9 mW a lane on a stream of valid beats. The workload run
+also holds about 2,600 MBIST cycles, in which every SRAM is clocked, and a
+table load, so the power that sign-off measures on it is judged against the
+targets, not the saving on valid beats alone.
 
 10 Size
 =======
