@@ -134,12 +134,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Hold margin of the pixel inputs' paths in the ECO on the routed top, at the
-# slow corner of the top alone. It was set when the flat run counted these
-# paths from the mean clock arrival over both levels, 20 ps before the top's
-# own mean, where the routed top met 22.7 ps alone and the flat run read
-# -9.4 ps. The flat run now counts from the top's own registers, as sign-off
-# does, and the margin is kept: it leaves the pixel inputs 10 to 30 ps of
-# hold at FF and SS in both runs.
+# slow corner of the top alone. The flat run counts these paths from the
+# top's own registers, as sign-off does. On the layout built at 833.333 ps
+# the round left its worst pixel path at 35.2 ps, which the flat run read as
+# 12.0 ps at FF, so the fast corner takes about 23 ps off this round's
+# figure. 45 ps keeps every path that reaches the margin above 20 ps at FF.
 export ECO_HOLD_MARGIN = 45
 
 # Hold margin of the register port in capture at FF, in the same ECO. On one
