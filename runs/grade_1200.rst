@@ -21,12 +21,12 @@ The runs are given in the next table. Slack is sign-off's, from ``--only
 timing`` runs (the whole runs are in the release record), at SS for setup and
 at FF for hold.
 
-=====================================  ==============  =============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============
 Layout                                 Lane at 833 ps  Lane at 941 ps  Top at 833 ps   Top at 941 ps
-=====================================  ==============  =============  ==============  ==============
-Release 1.1 (built at 941.176 ps)      -84.7 / +12.6   +23.2 / +12.6  +27.9 / +10.8   +32.4 / +10.8
-Release 1.2 (built at 833.333 ps)      +25.6 / +8.2    +79.4 / +8.2   +23.6 / +10.9   +34.2 / +10.9
-=====================================  ==============  =============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============
+Release 1.1 (built at 941.176 ps)      -84.7 / +12.6   +23.2 / +12.6   +27.9 / +10.8   +32.4 / +10.8
+Release 1.2 (built at 833.333 ps)      +25.6 / +8.2    +79.4 / +8.2    +23.6 / +10.9   +34.2 / +10.9
+=====================================  ==============  ==============  ==============  ==============
 
 Each cell gives setup / hold in ps. The top of release 1.1 at 833 ps also
 failed ``min_period`` on each lane's clock pin by 107.8 ps, because its lane
