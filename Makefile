@@ -373,6 +373,29 @@ check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR_DEF)
 	    --sram-extra-mw $(call limit,signoff/lut_lane.limits.toml,power.macro_mw.fakeram_256x64) \
 	    --report $(OWN)/ir/summary.txt
 
+# ----------------------------------------------------------------------------
+# Leakage at SS
+# ----------------------------------------------------------------------------
+
+# Leakage of the final netlists at the slow corner, which the sign-off power
+# at TT leaves out. The SRAM counts with its typical view.
+LEAKAGE_LIBS := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) $(SRAM_LIB)
+
+.PHONY: report-leakage
+
+report-leakage: $(LANE_FINAL)/lut_lane.gds $(TOP)/final/udine_lut.v
+	@mkdir -p $(BUILD)/owncheck/leakage
+	env LEAKAGE_LIBS='$(LEAKAGE_LIBS)' LEAKAGE_NETLIST=$(LANE_FINAL)/lut_lane.v LEAKAGE_TOP=lut_lane \
+	    $(PIN) sta -no_splash -exit checks/leakage.tcl > $(BUILD)/owncheck/leakage/lane.log 2>&1 \
+	  || { tail -5 $(BUILD)/owncheck/leakage/lane.log; exit 1; }
+	env LEAKAGE_LIBS='$(LEAKAGE_LIBS)' LEAKAGE_NETLIST='$(LANE_FINAL)/lut_lane.v $(TOP)/final/udine_lut.v' \
+	    LEAKAGE_TOP=udine_lut \
+	    $(PIN) sta -no_splash -exit checks/leakage.tcl > $(BUILD)/owncheck/leakage/block.log 2>&1 \
+	  || { tail -5 $(BUILD)/owncheck/leakage/block.log; exit 1; }
+	grep -h '^leakage:' $(BUILD)/owncheck/leakage/lane.log $(BUILD)/owncheck/leakage/block.log \
+	  | tee $(BUILD)/owncheck/leakage/summary.txt
+	@test $$(grep -c '^leakage:' $(BUILD)/owncheck/leakage/summary.txt) -eq 2
+
 # Every level from its sources to GDS, then the sign-off command on both
 # levels at both grades, one run at a time, and the project's own checks at
 # each grade. A failing step does not stop the later ones, and the target
@@ -388,6 +411,7 @@ signoff: lane top-final top-abstract
 	$(MAKE) -k check-own $(MISSION_GRADE) || status=1; \
 	$(MAKE) -k check-own $(FAST_GRADE) || status=1; \
 	$(MAKE) check-resets || status=1; \
+	$(MAKE) report-leakage || status=1; \
 	exit $$status
 
 FORCE:
