@@ -311,9 +311,9 @@ ci-floorplan: $(LANE)/lut_lane_global_place.def
 
 .PHONY: check-mix
 
-MIX_DIR       ?= $(BUILD)/owncheck/mix
+MIX_DIR       ?= $(OWN)/mix
 MIX_SIMULATOR ?= verilate
-MIX_PERIOD    ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/udine_lut.json)
+MIX_PERIOD    ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/udine_lut$(GRADE_SUFFIX).json)
 MIX_ARGS      ?=
 
 check-mix:
@@ -321,7 +321,7 @@ check-mix:
 	    +workload_mix=$(MIX_DIR)/workload_mix.txt,tb/monitors/workload_mix_monitor.sv)
 	@grep -q '^BENCH PASS' $(MIX_DIR)/run.log || { tail -20 $(MIX_DIR)/run.log; exit 1; }
 	python3 checks/workload_mix.py $(MIX_DIR)/workload_mix.txt --liberty $(SRAM_LIB) \
-	    --limits signoff/lut_lane.limits.toml --design designs/lut_lane.json $(MIX_ARGS) \
+	    --limits signoff/lut_lane$(GRADE_SUFFIX).limits.toml --design designs/lut_lane$(GRADE_SUFFIX).json $(MIX_ARGS) \
 	  | tee $(MIX_DIR)/summary.txt
 
 # ============================================================================
