@@ -218,18 +218,19 @@ The insertion is shared as given in the next table. The top trunk is counted
 to the latest of the four lane clock pins, and the lane from its clock pin to
 its latest register or SRAM clock pin.
 
-======================================  ==============  ===============  ===============
-Share                                   Insertion       Release 1.0      Release 1.1
-======================================  ==============  ===============  ===============
-Top trunk, corner pin to lane pin       at most 295 ps  218.9 ps (SS)    221.3 ps (SS)
-Lane, clock pin to register or SRAM     at most 225 ps  201.8 ps (SS)    209.2 ps (SS)
+======================================  ==============  ===============  ===============  ===============
+Share                                   Insertion       Release 1.0      Release 1.1      Release 1.2
+======================================  ==============  ===============  ===============  ===============
+Top trunk, corner pin to lane pin       at most 295 ps  218.9 ps (SS)    221.3 ps (SS)    218.6 ps (SS)
+Lane, clock pin to register or SRAM     at most 225 ps  201.8 ps (SS)    209.2 ps (SS)    204.0 ps (SS)
 Margin                                  75 ps
-Total                                   at most 595 ps  424.7 ps (SS)    430.5 ps (SS)
-======================================  ==============  ===============  ===============
+Total                                   at most 595 ps  424.7 ps (SS)    430.5 ps (SS)    426.4 ps (SS)
+======================================  ==============  ===============  ===============  ===============
 
 The lane's share grew by 5 ps because the buffers that feed some SRAM clock
 gates load the upper levels of its tree. The routed layout of release 1.1
-leaves 164.5 ps of the 595 ps unused.
+leaves 164.5 ps of the 595 ps unused, and that of release 1.2 leaves
+168.6 ps. Insertion does not depend on the grade.
 
 4.2 Skew
 --------
@@ -239,16 +240,16 @@ so that the lead covers most of the SRAM's hold time without a hold buffer
 on each of the 1,184 SRAM inputs of a lane. The skew over both levels is
 made up of four parts, which are shared as given in the next table.
 
-=============================================  ==============  ===============  ===============
-Share                                          Skew            Release 1.0      Release 1.1
-=============================================  ==============  ===============  ===============
-SRAM clock pins ahead of the lane's registers  at most 32 ps   20.0 ps (SS)     28.1 ps (SS)
-Register spread in a lane                      at most 40 ps   42.1 ps (SS)     36.8 ps (SS)
-Lane clock pins matched                        at most 5 ps    0.5 ps (SS)      0.9 ps (SS)
-Top registers outside the lanes' envelope      at most 10 ps   4.1 ps (SS)      0.0 ps (SS)
-Margin                                         13 ps
-Total                                          at most 100 ps  66.6 ps (SS)     65.9 ps (SS)
-=============================================  ==============  ===============  ===============
+=============================================  ==============  ===============  ===============  ===============
+Share                                          Skew            Release 1.0      Release 1.1      Release 1.2
+=============================================  ==============  ===============  ===============  ===============
+SRAM clock pins ahead of the lane's registers  at most 36 ps   20.0 ps (SS)     28.1 ps (SS)     32.8 ps (SS)
+Register spread in a lane                      at most 30 ps   42.1 ps (SS)     36.8 ps (SS)     22.6 ps (SS)
+Lane clock pins matched                        at most 5 ps    0.5 ps (SS)      0.9 ps (SS)      0.4 ps (SS)
+Top registers outside the lanes' envelope      at most 10 ps   4.1 ps (SS)      0.0 ps (SS)      3.7 ps (SS)
+Margin                                         19 ps
+Total                                          at most 100 ps  66.6 ps (SS)     65.9 ps (SS)     59.5 ps (SS)
+=============================================  ==============  ===============  ===============  ===============
 
 The rows are measured as follows:
 
@@ -260,17 +261,18 @@ The rows are measured as follows:
 - Top registers outside the lanes' envelope: how far the top's registers lie
   before the earliest or after the latest clock pin of the four lanes.
 
-Each share is the routed figure of release 1.1 rounded up, with a few
+Each share is the routed figure of release 1.2 rounded up, with a few
 picoseconds for later repairs. The SRAM clock pins lie further ahead of the
 lane's earliest register than in release 1.0, since each SRAM gate's own
-delay now counts inside its lead and the gates are placed for the lead at
-each SRAM, not for the spread. The register spread of about 37 ps is set by
-the lane's routed tree, in which the registers of the narrow bank channels
-arrive last (lane clock tree runs, section 6). The top's registers are
-aimed at the mean of the lane's registers, from the routed lane's own
-figures, and lie within the lanes' envelope. The 13 ps that the shares leave
-of the 100 ps are held as margin, and release 1.1 uses 65.9 ps, 34.1 ps
-under the limit.
+delay counts inside its lead and the gates are placed for the lead at each
+SRAM, not for the spread. The lane built at 833.333 ps puts its SRAM pins
+4.7 ps further ahead than release 1.1 did (32.8 ps, over release 1.1's share
+of 32 ps), and its registers 14.2 ps closer together (22.6 ps), so the first
+share was raised to 36 ps and the second lowered to 30 ps. The top's
+registers are aimed at the mean of the lane's registers, from the routed
+lane's own figures, and lie within 3.7 ps of the lanes' envelope. The 19 ps
+that the shares leave of the 100 ps are held as margin, and release 1.2 uses
+59.5 ps, 40.5 ps under the limit. Skew does not depend on the grade.
 
 4.3 SRAM clock lead
 -------------------
@@ -297,11 +299,11 @@ FF      18.8 ps     39.2 ps             44.5 ps       5.3 ps
 At FF the stage alone covers a lead of 13.5 ps, which is the share given in
 the next table.
 
-========================================  ================  ===============  ===============
-Share                                     Lead              Release 1.0      Release 1.1
-========================================  ================  ===============  ===============
-SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)     18.8 ps (FF)
-========================================  ================  ===============  ===============
+========================================  ================  ===============  ===============  ===============
+Share                                     Lead              Release 1.0      Release 1.1      Release 1.2
+========================================  ================  ===============  ===============  ===============
+SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)     18.8 ps (FF)     17.6 ps (FF)
+========================================  ================  ===============  ===============  ===============
 
 The margin at FF is 5.3 ps, so hold into every SRAM pin must still be closed
 at FF in sign-off and in the flat timing (``make check-sram-timing`` reads

@@ -594,6 +594,8 @@ Planned, synthesized (release 1.0)      21,279       2,087            87,203
 Planned, routed (release 1.0)           25,092       4,615            104,983
 Synthesized, release 1.1                21,048       2,090            86,282
 Routed, release 1.1                     25,027       4,452            104,560
+Synthesized, release 1.2                22,022       2,088            90,176
+Routed, release 1.2                     26,117       4,425            108,893
 ======================================  ===========  ===============  ============
 
 Release 1.1 adds exactly one clock gate per SRAM, 16 a lane and 64 in all.
@@ -602,6 +604,12 @@ datapath into 247 fewer gates, so the lane is 231 cells smaller in all. The
 top's own RTL is unchanged, and synthesis of the top on the new lane's view
 gives 3 cells more. The routed block of release 1.1 is 0.4% under the
 planned size, since the lane needs fewer repair buffers.
+
+Release 1.2 keeps the RTL of release 1.1 and builds it at the 1.2 GHz grade
+(section 6.2). Synthesis and repair at 833.333 ps make the lane 974 cells
+larger after synthesis and 1,090 larger after routing, with every register
+of the RTL kept. The routed block of release 1.2 is 3.7% over the planned
+size.
 
 NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the top,
 85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane, 16
@@ -625,3 +633,9 @@ of it taken at their clock pins whether or not they were enabled (section
 9). Release 1.1 gives each SRAM a clock gate of its own (sections 4.3 and
 4.6). The function, the ports, the latency of 14 cycles and the floorplan
 are unchanged.
+
+Release 1.2 adds the 1.2 GHz grade without an RTL change. The reports of
+the release 1.1 layouts timed at 833 ps showed the fraction's multiply and
+the interpolation's products and sum all within 6 ps of one another, where
+the flow had stopped repairing at 941 ps. Built at 833.333 ps, the same RTL
+met the fast grade, so no stage boundary was moved.
