@@ -22,7 +22,7 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
    * - Run
      - Stage reached
      - WNS (ps)
-     - TNS
+     - TNS (ps)
      - Hold (ps)
      - Overflow
      - DRC
@@ -217,6 +217,42 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 640.1
      - release_1_1
+   * - Lane 1.1 timed at 833.333 ps
+     - sign-off timing
+     - -84.7
+     - -10,280
+     - +12.6
+     - .
+     - .
+     - n/r
+     - grade_1200
+   * - Top 1.1 timed at 833.333 ps, lane view of 941.176 ps
+     - sign-off timing
+     - +27.9
+     - n/r
+     - +10.8
+     - .
+     - .
+     - n/r
+     - grade_1200
+   * - Lane 1.2, the same RTL built at 833.333 ps (at 833.333 / 941.176 ps)
+     - sign-off PASS at both grades
+     - +25.6 / +79.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,324.7
+     - grade_1200
+   * - Top 1.2 built at 833.333 ps on that lane (at 833.333 / 941.176 ps)
+     - sign-off timing at both grades
+     - +23.6 / +34.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - n/r
+     - grade_1200
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.
