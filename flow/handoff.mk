@@ -189,7 +189,7 @@ define handoff_manifest
 	  echo "# SPEF files: extraction of the sign-off run whose report.json has sha256 $$(sha256sum < $(BUILD)/signoff/$(1)/report.json | cut -d' ' -f1)"; \
 	  echo "# file bytes sha256"; \
 	  for file in $(notdir $(call handoff_files,$(1))); do \
-	    printf '%-24s %10d  %s\n' $$file $$(stat -c %s $(@D)/$$file) $$(sha256sum < $(@D)/$$file | cut -d' ' -f1); \
+	    printf '%-28s %10d  %s\n' $$file $$(stat -c %s $(@D)/$$file) $$(sha256sum < $(@D)/$$file | cut -d' ' -f1); \
 	  done; } > $@
 	@cat $@
 endef
