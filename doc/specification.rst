@@ -570,6 +570,25 @@ also holds about 2,600 MBIST cycles, in which every SRAM is clocked, and a
 table load, so the power that sign-off measures on it is judged against the
 targets, not the saving on valid beats alone.
 
+The power and drop of the release 1.2 layout at each grade are given in the
+next table, from the sign-off runs of ``make signoff``. The workload run is
+the same bench run at the grade's period, so it spans 13,427 cycles at
+941.176 ps and 14,421 at 833.333 ps, because the register port and the
+resets keep their times in nanoseconds. Leakage at SS (``make
+report-leakage``) is 2.35 mW a lane and 9.46 mW in all at either grade.
+
+==========  ===============  ==============  ==============  ==================
+Grade       Lane power (TT)  All power (TT)  Lane drop       Top drop VDD / VSS
+==========  ===============  ==============  ==============  ==================
+1.0625 GHz  91.4 mW          368.0 mW        0.62%           1.09% / 1.44%
+1.2 GHz     95.0 mW          382.9 mW        0.70% (0.696%)  1.14% / 1.50%
+==========  ===============  ==============  ==============  ==================
+
+The lane's drop at 1.2 GHz meets its 0.7% share with almost no margin. Its
+worst node lies beside the clock buffer ``clkbuf_1_0_0_clk`` in the bank
+channel at x = 65 um, y = 80 um, and every other node of the lane stays
+under 0.58%. The grid was not strengthened for this release.
+
 10 Size
 =======
 
