@@ -151,6 +151,11 @@ Stage  Registered at the end of the stage
 12     output register at the pins
 =====  =================================================================
 
+The table holds at both speed grades (section 6.2). The layout of release
+1.2 is built at 833.333 ps with these boundaries, and its longest stage is
+the interpolation's products (stage 9), with 25.6 ps of setup slack at SS at
+1.2 GHz and 133.5 ps at 1.0625 GHz.
+
 The download bus is registered at stage 1. A breakpoint or reciprocal write
 loads its table register at the end of stage 1. A lattice write goes on with
 its bubble to the SRAM input registers at stage 5.
