@@ -253,6 +253,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - n/r
      - grade_1200
+   * - Release 1.2, both levels from a clean clone, both grades (941.176 / 833.333 ps)
+     - release PASS
+     - +34.2 / +23.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 657.4
+     - release_1_2
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.
