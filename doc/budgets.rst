@@ -166,10 +166,11 @@ The lane has 0.4 T, less setup and uncertainty, from an input pin to its pin
 register, and 0.3 T from its pin register to an output pin. The top keeps
 0.6 T from its pixel registers to a lane input pin and 0.7 T from a lane
 output pin to its own registers. What remains of that for the top's spine
-wires and repeaters is derived in the next table at both grades. A top
-register may lie 63 ps from a lane's mean, which is the sum of the register
-spread in a lane, the lane clock pins and the top registers outside the
-lanes' envelope (section 4.2). The routed layout gives 29.6 ps at most.
+wires and repeaters is derived in the next table at both grades. It allows
+a top register 63 ps from a lane's mean, more than the 45 ps that the
+register spread in a lane, the lane clock pins and the top registers outside
+the lanes' envelope add up to in section 4.2. The routed layout of release
+1.2 gives 35.9 ps at most (FF, 14.2 ps at SS).
 The register figures are from the kit's slow Liberty, for a DFFHQNx1 LVT
 flop timed alone in OpenSTA with a 5 fF load, its clock-to-output derated
 by 5%.
