@@ -59,17 +59,18 @@ handed off.
 Each SDC is written by a session of the router that reads the final database
 with the sign-off SPEF of the slow corner, marks the clock tree as built,
 selects the mode and the grade's ``clk`` period (``CLK_PERIOD_PS``), reads the
-level's constraints (``constraints/LEVEL.sdc``) and writes them back. Each mode
-is written at both grades: ``LEVEL_MODE.sdc`` at 1.0625 GHz and
-``LEVEL_1200_MODE.sdc`` at 1.2 GHz. Shift and capture run at 100 MHz at
-either grade, so their two files are equal. The written file sources no helper and reads no
-environment variable. Clocks are propagated, and every port delay is a number
-counted from the clock pin of the register nearest the mean clock arrival,
-which ``-reference_pin`` names (budgets document, section 2.1). A reference
-pin is a leaf pin of the netlist, so an SDC holds only with the netlist of the
-same build. The ``func`` and ``mbist`` files are equal. The lane's SDC derates
-the SRAM by its library cell ``fakeram_256x64/fakeram_256x64``, so it must be
-read with the SRAM's Liberty loaded.
+level's constraints (``constraints/LEVEL.sdc``) and writes them back. Each
+mode is written at both grades: ``LEVEL_MODE.sdc`` at 1.0625 GHz and
+``LEVEL_1200_MODE.sdc`` at 1.2 GHz. Shift and capture run at 100 MHz at either
+grade, so their two files are equal. The written file sources no helper and
+reads no environment variable. Clocks are propagated, and every port delay is
+a number counted from the clock pin of the register nearest the mean clock
+arrival, which ``-reference_pin`` names (budgets document, section 2.1). A
+reference pin is a leaf pin of the netlist, so an SDC holds only with the
+netlist of the same build. The ``func`` and ``mbist`` files are equal. The
+lane's SDC derates the SRAM by its library cell
+``fakeram_256x64/fakeram_256x64``, so it must be read with the SRAM's Liberty
+loaded.
 
 Before it is copied, each SDC must name no path of the build machine
 (``/opt``, ``/work`` or ``/var``), hold no ``source`` line and no environment
