@@ -184,25 +184,36 @@ Addresses count 32-bit words. An address that the table does not list reads
 as zero, and a write to it is acknowledged and has no effect. Reserved bits
 read as zero.
 
-=======  ================  ======  ===========  =========================================
-Address  Name              Access  Reset        Fields
-=======  ================  ======  ===========  =========================================
-0x00     ID                RO      0x554C0110   [31:16] 0x554C, [15:8] version 1, [7:0] NODES
-0x01     CONTROL           RW      0x00000001   [0] auto_increment
-0x02     TABLE_POINTER     RW      0x00000000   [17:16] table, [11:0] entry (section 4.3)
-0x03     TABLE_DATA_LOW    RW      0x00000000   lattice node: [15:0] red, [31:16] green
-0x04     TABLE_DATA_HIGH   WO      .            write commits the entry (section 4.3); reads zero
-0x05     DOWNLOAD_STATUS   RO      0x00000000   [2:0] writes pending, [8] buffer full
-0x06     MBIST_STATUS      RO      0x00000000   [0] running, [1] done, [2] fail
-0x08     MBIST_FAIL_LOW    RO      0x00000000   fail flags of SRAMs 0 to 31
-0x09     MBIST_FAIL_HIGH   RO      0x00000000   fail flags of SRAMs 32 to 63
-=======  ================  ======  ===========  =========================================
+========  ================  ======  ===========  =========================================  =========
+Address   Name              Access  Reset        Fields                                     Since
+========  ================  ======  ===========  =========================================  =========
+0x00      ID                RO      0x554C0210   [31:16] 0x554C, [15:8] version, [7:0]      1.0
+                                                 NODES; reset value of release 1.3
+0x01      CONTROL           RW      0x00000001   [0] auto_increment                         1.0
+0x02      TABLE_POINTER     RW      0x00000000   [17:16] table, [11:0] entry (section 4.3)  1.0
+0x03      TABLE_DATA_LOW    RW      0x00000000   lattice node: [15:0] red, [31:16] green    1.0
+0x04      TABLE_DATA_HIGH   WO      .            write commits the entry (section 4.3);     1.0
+                                                 reads zero
+0x05      DOWNLOAD_STATUS   RO      0x00000000   [2:0] writes pending, [8] buffer full      1.0
+0x06      MBIST_STATUS      RO      0x00000000   [0] running, [1] done, [2] fail            1.0
+0x08      MBIST_FAIL_LOW    RO      0x00000000   fail flags of SRAMs 0 to 31                1.0
+0x09      MBIST_FAIL_HIGH   RO      0x00000000   fail flags of SRAMs 32 to 63               1.0
+0x0A      FRAME_COUNT       RO      0x00000000   [15:0] frames, [31:16] lines of the last   1.3
+                                                 complete frame (section 4.6)
+0x0B      LINE_LENGTH       RO      0x00000000   [11:0] beats of the last complete line     1.3
+                                                 (section 4.6)
+========  ================  ======  ===========  =========================================  =========
 
 The ID's low byte gives NODES, the number of nodes per axis, which is 16 in
-this release. The version field reads 1 in releases 1.1 and 1.2 as well.
-Release 1.1 gates each SRAM's clock (section 7) and release 1.2 adds a
-speed grade, and neither changes anything at the ports. Fail flag bit n
-belongs to SRAM n mod 16 of lane n / 16 (section 2.2).
+every release. The version field tells the parts apart by the register map:
+it reads 1 in releases 1.0, 1.1 and 1.2, whose map ends at 0x09, so that
+``FRAME_COUNT`` and ``LINE_LENGTH`` read zero there like any unlisted
+address; it reads 2 from release 1.3 on, which adds those two registers. The
+ID of a release 1.2 part is therefore 0x554C0110 and that of a release 1.3
+part 0x554C0210. Release 1.1 gates each SRAM's clock (section 7) and release
+1.2 adds a speed grade, and neither changes anything at the ports; release
+1.3 changes nothing at the ports either. Fail flag bit n belongs to SRAM
+n mod 16 of lane n / 16 (section 2.2).
 
 4.3 Table entries
 -----------------
@@ -271,6 +282,76 @@ Commit during MBIST                                     written to the SRAM inpu
 Read of ``DOWNLOAD_STATUS`` during a commit             counts the commit once it is acknowledged
 ``mbist_mode`` raised while writes are pending          the buffer drains as usual; nodes are lost
 ======================================================  ============================================
+
+4.6 Frame and line counts
+-------------------------
+
+From release 1.3, ``FRAME_COUNT`` and ``LINE_LENGTH`` tell the host whether
+frames arrive and in which format. They count the pixel stream of section
+3 as the design's input register samples it: a beat is a rising edge of
+``clk`` at which ``pix_in_valid`` is high, and its flags are the values of
+``pix_in_sof`` and ``pix_in_eol`` at that edge. An edge at which
+``pix_in_valid`` is low is no beat and is not counted, whatever the flags
+carry.
+
+- A frame runs from a beat with ``pix_in_sof`` high (a ``sof`` beat) up to
+  the next ``sof`` beat, which ends it and begins the next frame. The lines
+  of a frame are its beats with ``pix_in_eol`` high (``eol`` beats).
+- A line runs from a ``sof`` beat, or from the beat after an ``eol`` beat,
+  through the next ``eol`` beat. Its beats are all beats from its first to
+  its ``eol`` beat, both counted.
+- A ``sof`` beat that also carries ``eol`` begins a new frame whose first
+  line is this one beat long: the frame has one line so far, and the line
+  is complete at this beat.
+- A ``sof`` beat ends the line in progress without completing it: that line
+  is not reported, and the line that the ``sof`` beat begins counts from
+  one.
+
+The fields are the following.
+
+================  =======  =====================================================
+Field             Bits     Value
+================  =======  =====================================================
+frames            [15:0]   the number of ``sof`` beats since ``rst_n``, modulo
+                           65,536
+lines             [31:16]  the number of lines of the last complete frame,
+                           taken at the ``sof`` beat that ends it; a count
+                           above 65,535 reads 65,535
+beats             [11:0]   of ``LINE_LENGTH``: the number of beats of the last
+                           complete line, taken at its ``eol`` beat; a count
+                           above 4,095 reads 4,095
+================  =======  =====================================================
+
+Only a frame or a line that has both begun and ended after the last
+release of ``rst_n`` is reported. lines reads 0 until a ``sof`` beat has
+ended a frame that an earlier ``sof`` beat began after that release, and
+beats reads 0 until an ``eol`` beat has ended a line that began after it,
+at a ``sof`` beat, at the beat after an ``eol`` beat, or at this very beat
+if it is a ``sof`` beat. A reset in the middle of a frame or a line
+therefore never reports the part seen after the reset as complete. frames
+counts every ``sof`` beat from the release on, the first one included.
+
+For example, 4K UHD reads 2,160 lines and 960 beats (3,840 pixels, four a
+beat), DCI 4K 2,160 lines and 1,024 beats, and 8K UHD 4,320 lines and 1,920
+beats; a line of 2,048 beats, an 8K DCI line, reads 2,048.
+
+Every field clears when ``rst_n`` is asserted, and the counting starts
+again with the first beat taken after the clk domain has left reset
+(section 6.1). A ``reg_rst_n`` reset alone leaves every field as it is. Counting goes on
+while ``mbist_mode`` is high, since the counts follow the input whether
+or not the lanes are under test.
+
+A read is served at one rising edge of ``clk`` in the clk domain (section
+4.1), between ``reg_req`` rising and ``reg_ack`` rising. Its value counts
+every beat sampled at the pins up to and including the edge two cycles
+before the serving edge, and no later beat: the input register takes a
+beat at one edge, the counts take it at the next, and the read takes the
+counts at the edge after that. The fields of one read are taken at the same
+edge, so frames and lines of one ``FRAME_COUNT`` read belong together. The
+host cannot see which edge served a read, so a read taken during traffic
+equals the value that the register holds after some edge between the
+request and the acknowledge. Neither lines nor beats is monotonic, and
+frames wraps, so a read during traffic may be smaller than an earlier one.
 
 5 Memory BIST
 =============

@@ -371,6 +371,51 @@ and both together, in the middle of pixel traffic and at every cycle offset
 of a register access, and issues an access in the first cycle after each
 reset ends.
 
+5.6 Frame and line counts
+-------------------------
+
+Release 1.3 adds ``FRAME_COUNT`` at 0x0A and ``LINE_LENGTH`` at 0x0B, and
+the ID's version 2 (interface, sections 4.2 and 4.6). The counters sit in
+the module ``frame_stats`` of the top, in the clk domain, and take valid,
+``sof`` and ``eol`` from the top's input register (section 5.1), never
+from the ports: ``pix_in_valid`` into the download count is the top's
+least-slack path at 1.2 GHz. They are reset with the synchronized
+``rst_n`` like every other register of the clk domain (section 5.5), and
+``reg_rst_n`` does not reach them.
+
+==============  ====  =======================================================
+Register        Bits  Content
+==============  ====  =======================================================
+frames          16    ``sof`` beats since reset, wrapping
+frame_lines     16    ``eol`` beats of the frame in progress, saturating
+lines           16    frame_lines of the last complete frame
+line_beats      12    beats of the line in progress, saturating
+beats           12    line_beats of the last complete line
+frame_open      1     a ``sof`` beat has been taken since reset
+line_open       1     a ``sof`` or ``eol`` beat has been taken since reset
+==============  ====  =======================================================
+
+At a beat (valid high at the input register):
+
+- frames adds one if the beat is a ``sof`` beat. At a ``sof`` beat, lines
+  takes frame_lines if frame_open is set, and frame_lines restarts at the
+  beat's ``eol`` (0 or 1); at any other beat frame_lines adds its ``eol``,
+  holding at 65,535.
+- The beat's line count is one more than line_beats, or one at a ``sof``
+  beat, held at 4,095. At an ``eol`` beat, beats takes that count if
+  line_open is set or the beat is a ``sof`` beat, and line_beats restarts
+  at zero; at any other beat line_beats takes the count.
+- frame_open is set at a ``sof`` beat, line_open at a ``sof`` or ``eol``
+  beat.
+
+The flags therefore gate each capture until a frame or a line has begun
+and ended since reset. The read multiplexer gives ``{lines, frames}`` at
+0x0A and ``{20'd0, beats}`` at 0x0B, and the held read word of the bridge
+takes it at the serving edge like every other register.
+
+The change is made as an ECO on the routed top of release 1.2 (section
+12); the lanes are unchanged.
+
 6 Clocks and modes
 ==================
 
