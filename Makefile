@@ -330,6 +330,7 @@ check-mix:
 
 include flow/udine_lut/top.mk
 include flow/handoff.mk
+include flow/udine_lut_eco1/eco.mk
 
 # ============================================================================
 # Continuous integration
