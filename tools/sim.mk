@@ -307,9 +307,12 @@ check-sram-timing:
 # RTL under its own bench
 # ----------------------------------------------------------------------------
 
+# A design is named by its file under designs/, or by the path of a
+# generated description
+design_json = $(if $(filter %.json,$(1)),$(1),designs/$(1).json)
 bench_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
-                print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2))
-rtl_inputs  = $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODEL) $(call design_files,designs/$(1).json) \
+                print(" ".join(value) if isinstance(value, list) else value)' $(call design_json,$(1)) $(2))
+rtl_inputs  = $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODEL) $(call design_files,$(call design_json,$(1))) \
               $(call bench_field,$(1),files)
 
 # $(call simulate_rtl,DESIGN,DIR,PLUSARGS,MORE_FILES): standard scheduling
