@@ -1,5 +1,5 @@
 # ============================================================================
-# resets.mk : reset runs of the top at the fast grade
+# resets.mk : reset runs of the top at both grades
 # ============================================================================
 
 .PHONY: check-resets check-resets-negative
@@ -8,56 +8,70 @@
 # Settings
 # ----------------------------------------------------------------------------
 
-# Read before the Makefile sets BUILD, so the folders are spelled out
+# Read before the Makefile sets BUILD and includes the ECO's rules, so the
+# folders are spelled out
 RESETS_DIR       ?= build/owncheck/resets
 RESETS_SCRATCH   ?= build/resets_scratch
 RESETS_SIMULATOR ?= verilate
-RESETS_PERIOD    ?= 0.833333
 RESETS_PATCH     ?= tests/faults/bridge_ignores_core_reset.patch
 
-# Three reg_clk periods are 15 ns. The bench rounds its clk period to whole
-# picoseconds (833 ps), so 18 cycles give 14.994 ns and the copy holds 19.
+# Release 1.3 runs on the patched copy of the RTL and the locked testbench
+RESETS_SOURCE := build/udine_lut_eco1/src
+RESETS_DESIGN := designs/udine_lut_eco1.json
+
+# Three reg_clk periods are 15 ns. The benches round the clk period to whole
+# picoseconds, so at 833 ps 18 cycles give 14.994 ns and the runs hold 19.
+RESETS_GRADES        ?= 1062 1200
+RESETS_PERIOD_1062   := 0.941176
+RESETS_PERIOD_1200   := 0.833333
+RESETS_CYCLES_1062   ?= 16
+RESETS_CYCLES_1200   ?= 19
 RESETS_LOCKED_CYCLES := 16
-RESETS_CYCLES        ?= 19
 
-RESETS_LOCKED_RUNS ?= reset_clk reset_reg reset_both
-RESETS_OWN_RUNS    ?= release
-RESETS_MONITOR     := tests/benches/reset_monitor.sv
+RESETS_LOCKED_RUNS  ?= reset_clk reset_reg reset_both
+RESETS_OWN_RUNS     ?= alone together apart
+RESETS_LOCKED_SEEDS ?= 1 2
+RESETS_OWN_SEEDS    ?= 1 2 3
+RESETS_MONITOR      := tests/benches/reset_monitor.sv
 
-# RESET_FAULT=1 runs on a copy of the RTL with the fault patch applied, in
-# the scratch folder, and must fail
+# The runs read a copy of the patched sources, taken when they change, so
+# that a new make eco-src cannot swap files under a build. RESET_FAULT=1
+# applies the fault patch to that copy, in the scratch folder, and must fail.
 RESET_FAULT ?=
 RESETS_OUT  := $(if $(RESET_FAULT),$(RESETS_SCRATCH)/fault,$(RESETS_DIR))
-RESETS_RTL  := $(if $(RESET_FAULT),$(RESETS_OUT)/source)
+RESETS_COPY := $(RESETS_OUT)/source
 
-# The simulator macros read designs/NAME.json, so the generated descriptions
-# are named from that folder
-resets_design = ../$(RESETS_OUT)/$(1)
+resets_design = $(RESETS_OUT)/$(1).json
+
+# Every flop and memory word starts at random, from the simulator's seed.
+# Only the verilate macro's runs take a random start state.
+resets_start = $(if $(filter verilate,$(RESETS_SIMULATOR)),+verilator+rand+reset+2 +verilator+seed+$(1), \
+                 $(error RESETS_SIMULATOR=$(RESETS_SIMULATOR) gives no random start state))
 
 # ----------------------------------------------------------------------------
-# Generated bench and descriptions
+# Generated benches and descriptions
 # ----------------------------------------------------------------------------
 
-$(RESETS_OUT)/udine_lut_tb.sv: tb/udine_lut_tb.sv tests/reset_bench.py
-	@mkdir -p $(@D)
-	python3 tests/reset_bench.py bench $< -o $@ --expect $(RESETS_LOCKED_CYCLES) --cycles $(RESETS_CYCLES)
-
-$(RESETS_OUT)/source/patched: $(RESETS_PATCH) designs/udine_lut.json $(wildcard rtl/*/*.sv)
+$(RESETS_COPY)/patched: $(RESETS_SOURCE)/patched $(if $(RESET_FAULT),$(RESETS_PATCH))
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp --parents $(call design_files,designs/udine_lut.json) $(@D)
-	patch -d $(@D) -p1 --forward --batch < $(RESETS_PATCH)
+	cp -r $(RESETS_SOURCE)/rtl $(RESETS_SOURCE)/tb $(@D)
+	$(if $(RESET_FAULT),patch -d $(@D) -p1 --forward --batch < $(RESETS_PATCH))
 	touch $@
 
-$(RESETS_OUT)/locked.json: designs/udine_lut.json $(RESETS_OUT)/udine_lut_tb.sv tests/reset_bench.py \
-                           $(if $(RESET_FAULT),$(RESETS_OUT)/source/patched)
-	python3 tests/reset_bench.py design $< -o $@ --top udine_lut_tb --files $(RESETS_OUT)/udine_lut_tb.sv \
-	    $(if $(RESETS_RTL),--rtl-root $(RESETS_RTL))
-
-$(RESETS_OUT)/own.json: designs/udine_lut.json tests/benches/reset_release_tb.sv tests/reset_bench.py \
-                        $(if $(RESET_FAULT),$(RESETS_OUT)/source/patched)
+$(RESETS_OUT)/%/udine_lut_tb.sv: $(RESETS_COPY)/patched tests/reset_bench.py
 	@mkdir -p $(@D)
+	python3 tests/reset_bench.py bench $(RESETS_COPY)/tb/udine_lut_tb.sv -o $@ \
+	    --expect $(RESETS_LOCKED_CYCLES) --cycles $(RESETS_CYCLES_$*)
+
+.SECONDARY: $(foreach grade,$(RESETS_GRADES),$(RESETS_OUT)/$(grade)/udine_lut_tb.sv)
+
+$(RESETS_OUT)/%/locked.json: $(RESETS_DESIGN) $(RESETS_OUT)/%/udine_lut_tb.sv tests/reset_bench.py
+	python3 tests/reset_bench.py design $< -o $@ --top udine_lut_tb --files $(RESETS_OUT)/$*/udine_lut_tb.sv \
+	    --move $(RESETS_SOURCE) $(RESETS_COPY)
+
+$(RESETS_OUT)/own.json: $(RESETS_DESIGN) $(RESETS_COPY)/patched tests/benches/reset_release_tb.sv tests/reset_bench.py
 	python3 tests/reset_bench.py design $< -o $@ --top reset_release_tb --files tests/benches/reset_release_tb.sv \
-	    $(if $(RESETS_RTL),--rtl-root $(RESETS_RTL))
+	    --move $(RESETS_SOURCE) $(RESETS_COPY)
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -70,49 +84,56 @@ define resets_verdict
 	@echo "$(1): PASS"
 endef
 
-$(addprefix resets-,$(RESETS_LOCKED_RUNS)): resets-%: $(RESETS_OUT)/locked.json
-	@rm -f $(RESETS_OUT)/$*/run.log
-	$(call $(RESETS_SIMULATOR)_rtl,$(call resets_design,locked),$(RESETS_OUT)/$*, \
-	    +test=$* +period_ns=$(RESETS_PERIOD),$(RESETS_MONITOR))
-	$(call resets_verdict,$(RESETS_OUT)/$*)
+# $(call resets_run,GRADE,RUN,SEED,DESCRIPTION): one run in GRADE/RUN_seedSEED
+define resets_run
+resets-$(1)-$(2)-$(3): $(RESETS_OUT)/$(4).json
+	@rm -f $(RESETS_OUT)/$(1)/$(2)_seed$(3)/run.log
+	$$(call $(RESETS_SIMULATOR)_rtl,$$(call resets_design,$(4)),$(RESETS_OUT)/$(1)/$(2)_seed$(3), \
+	    +test=$(2) +seed=$(3) +period_ns=$(RESETS_PERIOD_$(1)) +reset_cycles=$(RESETS_CYCLES_$(1)) \
+	    $$(call resets_start,$(3)),$(RESETS_MONITOR))
+	$$(call resets_verdict,$(RESETS_OUT)/$(1)/$(2)_seed$(3))
 
-$(addprefix resets-,$(RESETS_OWN_RUNS)): resets-%: $(RESETS_OUT)/own.json
-	@rm -f $(RESETS_OUT)/$*/run.log
-	$(call $(RESETS_SIMULATOR)_rtl,$(call resets_design,own),$(RESETS_OUT)/$*, \
-	    +test=$* +period_ns=$(RESETS_PERIOD),$(RESETS_MONITOR))
-	$(call resets_verdict,$(RESETS_OUT)/$*)
+RESETS_TARGETS += resets-$(1)-$(2)-$(3)
+RESETS_FOLDERS += $(RESETS_OUT)/$(1)/$(2)_seed$(3)
+endef
 
-RESETS_RUNS := $(RESETS_LOCKED_RUNS) $(RESETS_OWN_RUNS)
+RESETS_TARGETS :=
+RESETS_FOLDERS :=
+$(foreach grade,$(RESETS_GRADES), \
+  $(foreach run,$(RESETS_LOCKED_RUNS),$(foreach seed,$(RESETS_LOCKED_SEEDS), \
+    $(eval $(call resets_run,$(grade),$(run),$(seed),$(grade)/locked)))) \
+  $(foreach run,$(RESETS_OWN_RUNS),$(foreach seed,$(RESETS_OWN_SEEDS), \
+    $(eval $(call resets_run,$(grade),$(run),$(seed),own)))))
 
-.PHONY: $(addprefix resets-,$(RESETS_RUNS))
+.PHONY: $(RESETS_TARGETS)
 
-check-resets: $(addprefix resets-,$(RESETS_RUNS))
-	@{ printf '%-12s %11s %7s %10s %9s %7s %13s  %s\n' Run 'clk cycles' rst_n reg_rst_n Together Apart \
-	     'Shortest, ns' Verdict; \
-	   for run in $(RESETS_RUNS); do \
-	     awk -v run=$$run '/^BENCH PASS/ { bench = 1 } \
-	       /^reset_monitor: [0-9]+ clk cycles/ { cycles = $$2; clk = $$5; reg = $$8; both = $$13; apart = $$15 } \
-	       /^reset_monitor: shortest/ { shortest = ($$4 < $$8) ? $$4 : $$8 } \
-	       /^reset_monitor: PASS/ { monitor = 1 } \
-	       END { printf "%-12s %11s %7s %10s %9s %7s %13s  %s\n", run, cycles, clk, reg, both, apart, \
-	             shortest, (bench && monitor && cycles != "") ? "PASS" : "FAIL" }' $(RESETS_OUT)/$$run/run.log; \
-	   done; \
-	 } | tee $(RESETS_OUT)/summary.txt
-	@test $$(grep -c 'PASS$$' $(RESETS_OUT)/summary.txt) -eq $(words $(RESETS_RUNS)) \
-	  || { echo "$@: $(words $(RESETS_RUNS)) runs, not all passed"; exit 1; }
+# Every run is made, failing or not, before the table is written
+check-resets:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(RESETS_TARGETS) || status=1; \
+	mkdir -p $(RESETS_OUT); \
+	python3 tests/reset_bench.py summary $(RESETS_FOLDERS) --expect $(words $(RESETS_TARGETS)) \
+	  | tee $(RESETS_OUT)/summary.txt || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Negative case
 # ----------------------------------------------------------------------------
 
-# Passes only when the patched RTL fails both the copied bench's reset_clk
-# run and the own bench, each with its own failure message rather than a
-# build error. A copy held 18 cycles (14.994 ns) must fail the reset monitor.
+# Passes only when the patched RTL fails the copied bench's reset_clk run and
+# the own bench's alone run, each with its own failure message rather than a
+# build error, and when resets held 18 cycles at 833 ps (14.994 ns) fail the
+# reset monitor in both benches.
+RESETS_NEGATIVE := RESETS_GRADES=1200 RESETS_LOCKED_SEEDS=1 RESETS_OWN_SEEDS=1
+
 check-resets-negative:
 	@rm -rf $(RESETS_SCRATCH)/fault $(RESETS_SCRATCH)/short
-	! $(MAKE) --no-print-directory -k check-resets RESET_FAULT=1 RESETS_LOCKED_RUNS=reset_clk
-	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/reset_clk/run.log
-	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/$(firstword $(RESETS_OWN_RUNS))/run.log
-	! $(MAKE) --no-print-directory resets-reset_both RESETS_CYCLES=18 RESETS_DIR=$(RESETS_SCRATCH)/short
-	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/reset_both/run.log
-	@echo "$@: PASS, the patched RTL fails both benches and a short reset fails the monitor"
+	! $(MAKE) --no-print-directory check-resets RESET_FAULT=1 $(RESETS_NEGATIVE) \
+	    RESETS_LOCKED_RUNS=reset_clk RESETS_OWN_RUNS=alone
+	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/reset_clk_seed1/run.log
+	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/alone_seed1/run.log
+	! $(MAKE) --no-print-directory check-resets RESETS_DIR=$(RESETS_SCRATCH)/short $(RESETS_NEGATIVE) \
+	    RESETS_CYCLES_1200=18 RESETS_LOCKED_RUNS=reset_both RESETS_OWN_RUNS=together
+	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/reset_both_seed1/run.log
+	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/together_seed1/run.log
+	@echo "$@: PASS, the patched RTL fails both benches and resets of 18 cycles fail the monitor"

@@ -1,29 +1,40 @@
 // ============================================================================
-// reset_release_tb.sv : resets released apart, access at the first cycle
+// reset_release_tb.sv : resets at every offset, alone and apart
 // ============================================================================
 
 `timescale 1ns/1ps
 
-// The locked testbench releases rst_n and reg_rst_n on the same edge, and
-// raises a new access only once the clk domain has left reset. This bench
-// covers both gaps: the two resets released up to 24 clk cycles apart in
-// either order, and an access raised at the first cycle the host may use.
-
 module reset_release_tb;
 
-  localparam int LATENCY       = 14;
-  localparam int HISTORY       = 64;
-  localparam int REG_PERIOD_PS = 5000;
-  localparam int ACCESS_LIMIT  = 400;
-  localparam int PRINTED       = 25;
+  localparam int LATENCY      = 14;
+  localparam int HISTORY      = 64;
+  localparam int SNAPSHOTS    = 1024;
+  localparam int ACCESS_LIMIT = 400;
+  localparam int PRINTED      = 25;
 
-  localparam logic [5:0] REG_CONTROL  = 6'h01;
-  localparam logic [5:0] REG_POINTER  = 6'h02;
-  localparam logic [5:0] REG_DATA_LOW = 6'h03;
+  localparam logic [5:0] REG_ID          = 6'h00;
+  localparam logic [5:0] REG_CONTROL     = 6'h01;
+  localparam logic [5:0] REG_POINTER     = 6'h02;
+  localparam logic [5:0] REG_DATA_LOW    = 6'h03;
+  localparam logic [5:0] REG_DATA_HIGH   = 6'h04;
+  localparam logic [5:0] REG_DOWNLOAD    = 6'h05;
+  localparam logic [5:0] REG_FRAME_COUNT = 6'h0A;
+  localparam logic [5:0] REG_LINE_LENGTH = 6'h0B;
 
-  // reg_rst_n is released this many clk cycles after rst_n
-  localparam int STAGGERS = 16;
-  localparam int STAGGER [STAGGERS] = '{-24, -18, -12, -8, -5, -3, -2, -1, 1, 2, 3, 5, 8, 12, 18, 24};
+  localparam logic [31:0] ID_VALUE = 32'h554C_0210;
+
+  // Register under test, by scenario
+  localparam int WRITTEN_COUNT = 3;
+  localparam logic [5:0] WRITTEN [WRITTEN_COUNT] = '{REG_DATA_LOW, REG_POINTER, REG_CONTROL};
+  localparam int READ_COUNT = 6;
+  localparam logic [5:0] READ [READ_COUNT] = '{REG_FRAME_COUNT, REG_DATA_LOW, REG_LINE_LENGTH, REG_POINTER,
+                                               REG_ID, REG_CONTROL};
+
+  // reg_rst_n falls ASSERT_DELAY clk cycles after rst_n and rises
+  // RELEASE_DELAY cycles after it; a negative delay puts reg_rst_n first
+  localparam int PAIRS = 16;
+  localparam int ASSERT_DELAY  [PAIRS] = '{0,   0,  0, 0, 0,  0, -1, 1, -5,  5, -9, 9, -2,   2, -17, 17};
+  localparam int RELEASE_DELAY [PAIRS] = '{-24, -5, -1, 1, 5, 24,  0, 0,  3, -3, -9, 9, 12, -12,   2, -2};
 
   // ==========================================================================
   // Design under test
@@ -87,6 +98,9 @@ module reset_release_tb;
   // Bench state
   // ==========================================================================
 
+  // Every variable has a start value, since the simulator may fill the rest
+  // at random
+  string       test_name       = "";
   int          errors          = 0;
   int          edge_count      = 0;
   int          release_edges   = 0;
@@ -94,35 +108,52 @@ module reset_release_tb;
   bit          clk_ready       = 1'b0;
   int          reg_release     = 0;
   bit          reg_ready       = 1'b0;
-  int          reset_cycles;
-  int          period_ps;
-  logic [31:0] random_state;
+  int          reset_cycles    = 0;
+  int          period_ps       = 0;
+  int unsigned seed            = 1;
+  logic [31:0] random_state    = 32'h1;
 
-  // Register model of the clk domain
-  logic [31:0] model_control;
-  logic [31:0] model_pointer;
-  logic [31:0] model_low;
+  // Register model of the clk domain. A write abandoned by reg_rst_n may or
+  // may not have taken effect, so its value is held as a second candidate
+  // until a read settles it.
+  logic [31:0] model_value     [3] = '{32'd0, 32'd0, 32'd0};
+  logic [31:0] candidate_value [3] = '{32'd0, 32'd0, 32'd0};
+  bit          candidate_set   [3] = '{1'b0, 1'b0, 1'b0};
+
+  // Lattice node (15, 15, 15), which every pixel maps to while the axis
+  // tables hold their reset value of zero
+  logic [47:0] node_value      = '0;
+  int          data_from_edge  = 0;
+  bit          data_judged     = 1'b0;
 
   // Access in flight
-  bit          host_go       = 1'b0;
-  bit          host_immediate;
-  bit          host_we;
-  logic [5:0]  host_addr;
-  logic [31:0] host_wdata;
-  logic [31:0] host_rdata;
-  bit          access_active = 1'b0;
-  bit          access_acked;
-  bit          access_abandoned;
-  int          access_wait;
+  bit          host_go          = 1'b0;
+  bit          host_immediate   = 1'b0;
+  bit          host_we          = 1'b0;
+  logic [5:0]  host_addr        = '0;
+  logic [31:0] host_wdata       = '0;
+  logic [31:0] host_rdata       = '0;
+  bit          access_active    = 1'b0;
+  bit          access_acked     = 1'b0;
+  bit          access_abandoned = 1'b0;
+  int          access_wait      = 0;
+  int          access_edge      = 0;
+  logic [31:0] access_before    = '0;
 
   // Figures
-  int          scenarios      = 0;
-  int          accesses       = 0;
-  int          reads_checked  = 0;
-  int          first_accesses = 0;
-  int          held_accesses  = 0;
-  int          beats_taken    = 0;
-  int          outputs_seen   = 0;
+  int          scenarios       = 0;
+  int          accesses        = 0;
+  int          reads_checked   = 0;
+  int          count_reads     = 0;
+  int          held_at_zero    = 0;
+  int          id_reads        = 0;
+  int          first_accesses  = 0;
+  int          held_accesses   = 0;
+  int          abandoned       = 0;
+  int          beats_taken     = 0;
+  int          beats_compared  = 0;
+  int          offsets_read    = 0;
+  int          offsets_written = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -152,10 +183,7 @@ module reset_release_tb;
     realtime high_time;
     if (!$value$plusargs("period_ns=%f", period))
       period = 0.941176;
-    period_ps    = $rtoi(period * 1000.0 + 0.5);
-    reset_cycles = (3 * REG_PERIOD_PS + period_ps - 1) / period_ps;
-    if (reset_cycles * period_ps == 3 * REG_PERIOD_PS)
-      reset_cycles++;
+    period_ps = $rtoi(period * 1000.0 + 0.5);
     low_time  = $rtoi(period * 500.0 + 0.5) / 1000.0;
     high_time = period_ps / 1000.0 - low_time;
     clk = 1'b0;
@@ -172,12 +200,82 @@ module reset_release_tb;
   end
 
   // ==========================================================================
+  // Frame and line counts as the pins give them
+  // ==========================================================================
+
+  logic [15:0] frames      = '0;
+  logic [15:0] frame_lines = '0;
+  logic [15:0] lines       = '0;
+  logic [11:0] line_beats  = '0;
+  logic [11:0] beats       = '0;
+  bit          frame_open  = 1'b0;
+  bit          line_open   = 1'b0;
+  bit          marks_seen  = 1'b0;
+
+  logic [31:0] frame_snapshot [SNAPSHOTS];
+  logic [31:0] line_snapshot  [SNAPSHOTS];
+  bit          held_snapshot  [SNAPSHOTS];
+
+  function automatic void count_beat(input bit sof, input bit eol);
+    logic [11:0] number;
+    number = sof ? 12'd1 : (line_beats == 12'hFFF ? 12'hFFF : line_beats + 12'd1);
+    if (sof) begin
+      frames = frames + 16'd1;
+      if (frame_open)
+        lines = frame_lines;
+      frame_lines = {15'd0, eol};
+      frame_open  = 1'b1;
+    end else if (eol && frame_lines != 16'hFFFF) begin
+      frame_lines = frame_lines + 16'd1;
+    end
+    if (eol) begin
+      if (line_open || sof)
+        beats = number;
+      line_beats = '0;
+    end else begin
+      line_beats = number;
+    end
+    if (sof || eol) begin
+      line_open  = 1'b1;
+      marks_seen = 1'b1;
+    end
+  endfunction
+
+  function automatic void clear_counts();
+    frames      = '0;
+    frame_lines = '0;
+    lines       = '0;
+    line_beats  = '0;
+    beats       = '0;
+    frame_open  = 1'b0;
+    line_open   = 1'b0;
+    marks_seen  = 1'b0;
+  endfunction
+
+  // ==========================================================================
   // Domain state at the pins
   // ==========================================================================
 
   bit          history_valid [HISTORY];
+  bit          history_sof   [HISTORY];
+  bit          history_eol   [HISTORY];
   bit          history_taken [HISTORY];
   int          history_edge  [HISTORY];
+
+  initial begin : clear_history
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      history_valid[slot] = 1'b0;
+      history_sof[slot]   = 1'b0;
+      history_eol[slot]   = 1'b0;
+      history_taken[slot] = 1'b0;
+      history_edge[slot]  = -1;
+    end
+    for (int slot = 0; slot < SNAPSHOTS; slot++) begin
+      frame_snapshot[slot] = '0;
+      line_snapshot[slot]  = '0;
+      held_snapshot[slot]  = 1'b0;
+    end
+  end
 
   always @(posedge clk) begin : clk_edge
     int slot;
@@ -186,17 +284,28 @@ module reset_release_tb;
       last_reset_edge = edge_count;
       release_edges   = 0;
       clk_ready       = 1'b0;
+      clear_counts();
     end else begin
       release_edges++;
       if (release_edges == 3)
         clk_ready = 1'b1;
     end
+
     slot = edge_count % HISTORY;
     history_edge[slot]  = edge_count;
     history_valid[slot] = pix_in_valid === 1'b1;
+    history_sof[slot]   = pix_in_sof === 1'b1;
+    history_eol[slot]   = pix_in_eol === 1'b1;
     history_taken[slot] = clk_ready;
-    if (clk_ready && pix_in_valid === 1'b1)
+    if (clk_ready && pix_in_valid === 1'b1) begin
       beats_taken++;
+      count_beat(pix_in_sof === 1'b1, pix_in_eol === 1'b1);
+    end
+
+    slot = edge_count % SNAPSHOTS;
+    frame_snapshot[slot] = {lines, frames};
+    line_snapshot[slot]  = {20'd0, beats};
+    held_snapshot[slot]  = marks_seen && (lines == 16'd0 || beats == 12'd0);
   end
 
   always @(posedge reg_clk) begin : reg_edge
@@ -211,31 +320,151 @@ module reset_release_tb;
   end
 
   // ==========================================================================
-  // Pixel traffic and valid check
+  // Pixel traffic and output check
   // ==========================================================================
 
   int traffic_per_mille = 0;
+  int line_length       = 4;
+  int frame_height      = 2;
+  int beat_in_line      = 0;
+  int line_in_frame     = 0;
+
+  // Frames of a few short lines, now and then cut short by an early sof,
+  // with random flags on the cycles whose valid is low
+  function automatic void drive_beat();
+    bit valid;
+    valid = pick(0, 999) < traffic_per_mille;
+    pix_in_data <= {6{next_random()}};
+    if (!valid) begin
+      pix_in_valid <= 1'b0;
+      pix_in_sof   <= next_random() % 4 == 0;
+      pix_in_eol   <= next_random() % 4 == 0;
+      return;
+    end
+    if (beat_in_line != 0 && pick(0, 199) == 0) begin
+      beat_in_line  = 0;
+      line_in_frame = 0;
+    end
+    if (beat_in_line == 0 && line_in_frame == 0) begin
+      line_length  = pick(1, 9);
+      frame_height = pick(1, 4);
+    end
+    pix_in_valid <= 1'b1;
+    pix_in_sof   <= beat_in_line == 0 && line_in_frame == 0;
+    pix_in_eol   <= beat_in_line == line_length - 1;
+    beat_in_line++;
+    if (beat_in_line == line_length) begin
+      beat_in_line = 0;
+      line_in_frame++;
+      if (line_in_frame == frame_height)
+        line_in_frame = 0;
+    end
+  endfunction
 
   // A beat taken at edge n leaves at edge n + LATENCY - 1, unless a reset
-  // came between. Only valid is judged; the data is the locked bench's.
+  // came between. With the axis tables at zero every pixel is the node.
   always @(negedge clk) begin : pixel_side
-    int  n;
-    int  slot;
-    bit  expect_valid;
+    int n;
+    int slot;
+    bit expect_valid;
     n    = edge_count - (LATENCY - 1);
     slot = (n + HISTORY) % HISTORY;
     expect_valid = n > 0 && history_edge[slot] == n && history_taken[slot] && history_valid[slot]
                 && last_reset_edge < n;
-    if (edge_count > LATENCY + 30 && pix_out_valid !== expect_valid)
-      fail($sformatf("pix_out_valid is %b, expected %b (beat of edge %0d)", pix_out_valid, expect_valid, n));
-    if (pix_out_valid === 1'b1)
-      outputs_seen++;
-
-    pix_in_valid <= pick(0, 999) < traffic_per_mille;
-    pix_in_sof   <= 1'b0;
-    pix_in_eol   <= 1'b0;
-    pix_in_data  <= {6{next_random()}};
+    if (edge_count > LATENCY + 30) begin
+      if (pix_out_valid !== expect_valid)
+        fail($sformatf("pix_out_valid is %b, expected %b (beat of edge %0d)", pix_out_valid, expect_valid, n));
+      else if (expect_valid && (pix_out_sof !== history_sof[slot] || pix_out_eol !== history_eol[slot]))
+        fail($sformatf("sof/eol %b%b, expected %b%b (beat of edge %0d)", pix_out_sof, pix_out_eol,
+                       history_sof[slot], history_eol[slot], n));
+      else if (expect_valid && data_judged && n > data_from_edge) begin
+        beats_compared++;
+        if (pix_out_data !== {4{node_value}})
+          fail($sformatf("pix_out_data is %h, expected node %h in each lane (beat of edge %0d)",
+                         pix_out_data, node_value, n));
+      end
+    end
+    drive_beat();
   end
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+
+  function automatic int written_index(input logic [5:0] addr);
+    for (int index = 0; index < WRITTEN_COUNT; index++)
+      if (WRITTEN[index] == addr)
+        return index;
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] stored(input logic [5:0] addr, input logic [31:0] data);
+    case (addr)
+      REG_CONTROL: return {31'd0, data[0]};
+      REG_POINTER: return {14'd0, data[17:16], 4'd0, data[11:0]};
+      default:     return data;
+    endcase
+  endfunction
+
+  // rst_n falling: every register takes its reset value at once, and no
+  // acknowledge can rise until the clk domain has left reset
+  function automatic void model_clk_reset();
+    model_value[0] = 32'd0;
+    model_value[1] = 32'd0;
+    model_value[2] = 32'd1;
+  endfunction
+
+  function automatic logic [31:0] model_read(input logic [5:0] addr);
+    int index;
+    index = written_index(addr);
+    if (index >= 0)
+      return model_value[index];
+    return addr == REG_ID ? ID_VALUE : 32'd0;
+  endfunction
+
+  // A count read is served at an edge between the request and the
+  // acknowledge, and gives the counts of two edges before it
+  function automatic void judge_counts(input logic [5:0] addr, input logic [31:0] data);
+    bit found;
+    bit held;
+    found = 1'b0;
+    held  = 1'b0;
+    for (int number = access_edge - 2; number <= edge_count && !found; number++) begin
+      int slot;
+      slot = (number + SNAPSHOTS) % SNAPSHOTS;
+      if ((addr == REG_FRAME_COUNT ? frame_snapshot[slot] : line_snapshot[slot]) === data) begin
+        found = 1'b1;
+        held  = held_snapshot[slot];
+      end
+    end
+    count_reads++;
+    if (held)
+      held_at_zero++;
+    if (!found)
+      fail($sformatf("register %h reads %h, no count between edges %0d and %0d gives it",
+                     addr, data, access_edge - 2, edge_count));
+  endfunction
+
+  function automatic void judge_read(input logic [5:0] addr, input logic [31:0] data);
+    int index;
+    reads_checked++;
+    if (addr == REG_FRAME_COUNT || addr == REG_LINE_LENGTH) begin
+      judge_counts(addr, data);
+      return;
+    end
+    if (addr == REG_ID)
+      id_reads++;
+    index = written_index(addr);
+    if (index >= 0 && candidate_set[index] && data === candidate_value[index]) begin
+      model_value[index]   = data;
+      candidate_set[index] = 1'b0;
+      return;
+    end
+    if (index >= 0)
+      candidate_set[index] = 1'b0;
+    if (data !== model_read(addr) && data !== access_before)
+      fail($sformatf("register %h reads %h, expected %h", addr, data, model_read(addr)));
+  endfunction
 
   // ==========================================================================
   // Register host
@@ -243,6 +472,7 @@ module reset_release_tb;
 
   // reg_ack may rise only while both domains are out of reset
   always @(posedge reg_ack) begin : ack_rise
+    int index;
     if (edge_count > 40) begin
       if (!clk_ready || rst_n !== 1'b1)
         fail("reg_ack rose while the clk domain was in reset");
@@ -252,22 +482,32 @@ module reset_release_tb;
         fail("reg_ack rose without a request");
       else begin
         access_acked = 1'b1;
-        if (host_we)
-          case (host_addr)
-            REG_CONTROL:  model_control = {31'd0, host_wdata[0]};
-            REG_POINTER:  model_pointer = {14'd0, host_wdata[17:16], 4'd0, host_wdata[11:0]};
-            REG_DATA_LOW: model_low     = host_wdata;
-            default: ;
-          endcase
+        index = written_index(host_addr);
+        if (host_we && index >= 0) begin
+          model_value[index]   = stored(host_addr, host_wdata);
+          candidate_set[index] = 1'b0;
+        end
+        if (!host_we)
+          judge_read(host_addr, reg_rdata);
       end
     end
   end
 
   // The host lowers reg_req with reg_rst_n, which abandons the access
   always @(negedge reg_rst_n) begin : abandon
+    int index;
     reg_req = 1'b0;
-    if (access_active)
+    if (access_active && !access_acked) begin
       access_abandoned = 1'b1;
+      abandoned++;
+      index = written_index(host_addr);
+      if (host_we && index >= 0) begin
+        candidate_value[index] = stored(host_addr, host_wdata);
+        candidate_set[index]   = 1'b1;
+      end
+    end else if (access_active) begin
+      access_abandoned = 1'b1;
+    end
   end
 
   always begin : register_host
@@ -278,6 +518,8 @@ module reset_release_tb;
     access_acked     = 1'b0;
     access_abandoned = 1'b0;
     access_wait      = 0;
+    access_edge      = edge_count;
+    access_before    = model_read(host_addr);
     reg_we    = host_we;
     reg_addr  = host_addr;
     reg_wdata = host_wdata;
@@ -319,71 +561,73 @@ module reset_release_tb;
     wait (!host_go);
   endtask
 
-  task automatic reg_write(input logic [5:0] addr, input logic [31:0] data);
-    start_access(1'b1, addr, data);
+  task automatic reg_write(input logic [5:0] addr, input logic [31:0] data, input bit immediate = 1'b0);
+    start_access(1'b1, addr, data, immediate);
     finish_access();
   endtask
 
-  // A read is judged against the model as it stood when reg_ack rose
-  task automatic judge_read(input logic [5:0] addr, input logic [31:0] expected);
-    reads_checked++;
-    if (host_rdata !== expected)
-      fail($sformatf("register %h reads %h, expected %h", addr, host_rdata, expected));
-  endtask
-
-  function automatic logic [31:0] model_value(input logic [5:0] addr);
-    case (addr)
-      REG_CONTROL:  return model_control;
-      REG_POINTER:  return model_pointer;
-      REG_DATA_LOW: return model_low;
-      default:      return 32'd0;
-    endcase
-  endfunction
-
-  task automatic reg_check(input logic [5:0] addr, input bit immediate = 1'b0);
-    logic [31:0] expected;
+  task automatic reg_read(input logic [5:0] addr, input bit immediate = 1'b0);
     start_access(1'b0, addr, 32'd0, immediate);
-    wait (access_acked || access_abandoned);
-    expected = model_value(addr);
     finish_access();
-    judge_read(addr, expected);
   endtask
+
+  function automatic logic [31:0] random_word(input logic [5:0] addr);
+    logic [31:0] word;
+    word = next_random();
+    if (addr == REG_POINTER)
+      word[17:16] = 2'(pick(0, 2));
+    return word;
+  endfunction
 
   // ==========================================================================
   // Resets
   // ==========================================================================
 
-  // The clk domain's registers take their reset values from rst_n falling;
-  // no acknowledge can rise until it has left reset
-  function automatic void model_clk_reset();
-    model_control = 32'd1;
-    model_pointer = 32'd0;
-    model_low     = 32'd0;
-  endfunction
-
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
 
-  task automatic wait_both_ready();
-    wait (clk_ready && reg_ready);
-  endtask
+  // Each reset held at least reset_cycles, the later of the two exactly so
+  // where the delays allow. Edges count falling edges of clk from the first.
+  task automatic pulse(input bit use_clk, input bit use_reg, input int assert_delay, input int release_delay);
+    int clk_fall;
+    int clk_rise;
+    int reg_fall;
+    int reg_rise;
+    int last;
+    clk_fall = assert_delay < 0 ? -assert_delay : 0;
+    reg_fall = clk_fall + assert_delay;
+    clk_rise = clk_fall + reset_cycles;
+    reg_rise = clk_rise + release_delay;
+    if (reg_rise - reg_fall < reset_cycles) begin
+      clk_rise += reset_cycles - (reg_rise - reg_fall);
+      reg_rise  = reg_fall + reset_cycles;
+    end
+    if (!use_clk) begin
+      reg_fall = 0;
+      reg_rise = reset_cycles;
+    end
+    if (!use_reg) begin
+      clk_fall = 0;
+      clk_rise = reset_cycles;
+    end
+    last = 0;
+    if (use_clk && clk_rise > last)
+      last = clk_rise;
+    if (use_reg && reg_rise > last)
+      last = reg_rise;
 
-  // Both asserted on one edge, reg_rst_n released stagger cycles after rst_n
-  task automatic pulse_apart(input int stagger);
-    int clk_length;
-    int reg_length;
-    clk_length = reset_cycles + (stagger < 0 ? -stagger : 0);
-    reg_length = reset_cycles + (stagger > 0 ? stagger : 0);
-    @(negedge clk);
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
-    model_clk_reset();
-    for (int cycle = 1; cycle <= (clk_length > reg_length ? clk_length : reg_length); cycle++) begin
+    for (int cycle = 0; cycle <= last; cycle++) begin
       @(negedge clk);
-      if (cycle == clk_length)
+      if (use_clk && cycle == clk_fall) begin
+        rst_n = 1'b0;
+        model_clk_reset();
+      end
+      if (use_reg && cycle == reg_fall)
+        reg_rst_n = 1'b0;
+      if (use_clk && cycle == clk_rise)
         rst_n = 1'b1;
-      if (cycle == reg_length)
+      if (use_reg && cycle == reg_rise)
         reg_rst_n = 1'b1;
     end
   endtask
@@ -392,73 +636,106 @@ module reset_release_tb;
   task automatic measure_access(output int cycles);
     int start;
     start = edge_count;
-    reg_write(REG_DATA_LOW, model_low);
+    reg_write(REG_DATA_LOW, model_value[0]);
     cycles = edge_count - start;
   endtask
 
-  // ==========================================================================
-  // Sweeps
-  // ==========================================================================
-
-  // Both resets in mid-access, released apart. The first access is raised at
-  // once after the third reg_clk edge, the earliest the host may, whichever
-  // domain leaves reset last.
-  task automatic sweep_apart(input int length);
-    for (int index = 0; index < STAGGERS; index++) begin
-      for (int offset = 0; offset <= length + 3; offset++) begin
-        traffic_per_mille = pick(500, 950);
-        wait_cycles(pick(0, 20));
-        start_access(1'b1, REG_DATA_LOW, next_random());
-        wait_cycles(offset);
-        traffic_per_mille = 1000;
-        pulse_apart(STAGGER[index]);
-        finish_access();
-        wait (reg_ready);
-        #0.1;
-        if (!clk_ready)
-          held_accesses++;
-        first_accesses++;
-        reg_check(REG_DATA_LOW, 1'b1);
-        reg_check(REG_CONTROL);
-        reg_write(REG_POINTER, {14'd0, 2'd0, 4'd0, 12'(next_random())});
-        reg_check(REG_POINTER);
-        scenarios++;
-      end
-    end
+  // Node (15, 15, 15), committed in a bubble, then every later beat maps to it
+  task automatic load_node();
+    node_value = {next_random(), next_random()};
+    reg_write(REG_POINTER, 32'h0000_0FFF);
+    reg_write(REG_DATA_LOW, node_value[31:0]);
+    reg_write(REG_DATA_HIGH, {16'd0, node_value[47:32]});
+    model_value[1] = 32'd0;
+    do
+      reg_read(REG_DOWNLOAD);
+    while (host_rdata[2:0] != 3'd0);
+    data_from_edge = edge_count;
+    data_judged    = 1'b1;
   endtask
 
-  // rst_n alone in mid-access. A new access is raised in the first clk cycle
-  // after rst_n rises, while the clk domain is still in reset; one that the
-  // reset interrupted is still pending then, and is served after it.
-  task automatic sweep_clk_alone(input int length);
-    for (int offset = 0; offset <= length + 3; offset++) begin
-      traffic_per_mille = pick(500, 950);
-      wait_cycles(pick(0, 20));
-      start_access(1'b1, REG_DATA_LOW, next_random());
-      wait_cycles(offset);
-      traffic_per_mille = 1000;
-      @(negedge clk);
-      rst_n = 1'b0;
-      model_clk_reset();
-      repeat (reset_cycles) @(negedge clk);
-      rst_n = 1'b1;
+  // ==========================================================================
+  // Scenario
+  // ==========================================================================
+
+  // One access at an offset from its request to the first reset edge, then
+  // the first access the host may raise after the resets, then the count
+  // registers, the ID and the registers that the access touched. Every
+  // fourth scenario stops the traffic at the reset, so the counts must read
+  // zero after rst_n.
+  task automatic scenario(input bit use_clk, input bit use_reg, input int assert_delay,
+                          input int release_delay, input bit we, input int offset, input logic [5:0] addr);
+    logic [5:0] first;
+    traffic_per_mille = pick(500, 950);
+    wait_cycles(pick(0, 20));
+    start_access(we, addr, random_word(addr));
+    if (we)
+      offsets_written++;
+    else
+      offsets_read++;
+    wait_cycles(offset);
+    traffic_per_mille = scenarios % 4 == 3 ? 0 : pick(800, 1000);
+    pulse(use_clk, use_reg, assert_delay, release_delay);
+    first = READ[scenarios % READ_COUNT];
+
+    if (use_reg) begin
+      finish_access();
+      wait (reg_ready);
+      #0.1;
+      if (!clk_ready)
+        held_accesses++;
+      first_accesses++;
+      reg_read(first, 1'b1);
+    end else begin
       @(negedge clk);
       first_accesses++;
       held_accesses++;
       if (!access_active) begin
-        reg_check(REG_DATA_LOW, 1'b1);
+        reg_read(first, 1'b1);
       end else begin
         finish_access();
-        reg_check(REG_DATA_LOW);
+        reg_read(first);
       end
-      reg_check(REG_CONTROL);
-      scenarios++;
     end
+
+    reg_read(REG_FRAME_COUNT);
+    reg_read(REG_LINE_LENGTH);
+    if (scenarios % 3 == 0)
+      reg_read(REG_ID);
+    if (we || written_index(first) < 0)
+      reg_read(written_index(addr) >= 0 ? addr : WRITTEN[scenarios % WRITTEN_COUNT]);
+    traffic_per_mille = pick(500, 950);
+    scenarios++;
   endtask
 
   // ==========================================================================
-  // Run
+  // Runs
   // ==========================================================================
+
+  // Each reset alone, at every offset of a write and of a read
+  task automatic run_alone(input int length);
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset <= length + 3; offset++)
+        for (int we = 0; we < 2; we++)
+          scenario(kind == 0, kind == 1, 0, 0, we[0], offset,
+                   we ? WRITTEN[offset % WRITTEN_COUNT] : READ[offset % READ_COUNT]);
+  endtask
+
+  // Both resets on one edge, at every offset of a write and of a read
+  task automatic run_together(input int length);
+    for (int offset = 0; offset <= length + 3; offset++)
+      for (int we = 0; we < 2; we++)
+        scenario(1'b1, 1'b1, 0, 0, we[0], offset,
+                 we ? WRITTEN[offset % WRITTEN_COUNT] : READ[offset % READ_COUNT]);
+  endtask
+
+  // Asserted and released on different edges, every fourth offset of each pair
+  task automatic run_apart(input int length);
+    for (int pair = 0; pair < PAIRS; pair++)
+      for (int offset = pair % 4; offset <= length + 3; offset += 4)
+        scenario(1'b1, 1'b1, ASSERT_DELAY[pair], RELEASE_DELAY[pair], offset[2], offset,
+                 offset[2] ? WRITTEN[pair % WRITTEN_COUNT] : READ[(offset + pair) % READ_COUNT]);
+  endtask
 
   initial begin : watchdog
     int limit;
@@ -472,9 +749,15 @@ module reset_release_tb;
 
   initial begin : run_sequence
     int length;
-    if (!$value$plusargs("seed=%d", random_state))
-      random_state = 1;
-    random_state = 32'h6a09_e667 ^ (random_state * 32'h85eb_ca6b);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "alone";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      $display("BENCH FAIL: no +reset_cycles given");
+      $finish;
+    end
+    random_state = 32'h6a09_e667 ^ (seed * 32'h85eb_ca6b);
     rst_n        = 1'b0;
     reg_rst_n    = 1'b0;
     reg_req      = 1'b0;
@@ -491,28 +774,42 @@ module reset_release_tb;
     mbist_mode   = 1'b0;
     model_clk_reset();
 
+    // The simulator's seed sets these before the first reset
+    #0.01;
+    $display("run %s: start state, frames %h, beats %h, input data %h", test_name,
+             dut.u_frame_stats.frames, dut.u_frame_stats.beats, dut.in_data[31:0]);
+
     #0.3;
     repeat (24) @(negedge clk);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
-    wait_both_ready();
+    wait (clk_ready && reg_ready);
     @(negedge reg_clk);
-    $display("run release, clk period %0.3f ns, each reset held at least %0d cycles (%0.3f ns)",
-             period_ps / 1000.0, reset_cycles, reset_cycles * period_ps / 1000.0);
+    $display("run %s, seed %0d, clk period %0.3f ns, each reset held at least %0d cycles (%0.3f ns)",
+             test_name, seed, period_ps / 1000.0, reset_cycles, reset_cycles * period_ps / 1000.0);
 
     traffic_per_mille = 750;
+    load_node();
     measure_access(length);
-    $display("run release: an access takes %0d cycles, sweep 0 to %0d", length, length + 3);
-    sweep_apart(length);
-    sweep_clk_alone(length);
+    $display("run %s: an access takes %0d cycles, offsets 0 to %0d", test_name, length, length + 3);
+    case (test_name)
+      "alone":    run_alone(length);
+      "together": run_together(length);
+      "apart":    run_apart(length);
+      default:    fail($sformatf("unknown run %s", test_name));
+    endcase
 
     traffic_per_mille = 0;
     wait_cycles(LATENCY + 4);
-    $display("run release: %0d scenarios, %0d accesses, %0d reads checked, %0d first accesses, %0d held in clk reset",
-             scenarios, accesses, reads_checked, first_accesses, held_accesses);
-    $display("run release: %0d beats taken, %0d left, %0d clk cycles", beats_taken, outputs_seen, edge_count);
-    if (outputs_seen == 0 || first_accesses == 0)
-      fail("no beat left the pipeline, or no access followed a reset");
+    $display("run %s: %0d scenarios, %0d reads and %0d writes at an offset, %0d abandoned by reg_rst_n",
+             test_name, scenarios, offsets_read, offsets_written, abandoned);
+    $display("run %s: %0d beats compared, %0d accesses, %0d reads checked, %0d first accesses, %0d held in clk reset",
+             test_name, beats_compared, accesses, reads_checked, first_accesses, held_accesses);
+    $display("run %s: %0d count reads, %0d of them with lines or beats held at zero, %0d ID reads",
+             test_name, count_reads, held_at_zero, id_reads);
+    $display("run %s: %0d beats taken, %0d clk cycles", test_name, beats_taken, edge_count);
+    if (beats_compared == 0 || first_accesses == 0 || count_reads == 0 || id_reads == 0 || held_at_zero == 0)
+      fail("no beat compared, first access, count read, ID read or count held at zero");
     if (errors == 0)
       $display("BENCH PASS");
     else
