@@ -22,9 +22,14 @@ CHECK_SIM_ARGS ?=
 GRADE_SUFFIX    ?=
 CHECK_PERIOD_NS ?= 0.941176
 
-OWN             ?= build/owncheck$(GRADE_SUFFIX)
+# The top under test: release 1.2's (udine_lut) or the ECO's (TOP_RUN=
+# udine_lut_eco1 with its folder and flow variant)
+TOP_RUN        ?= udine_lut
+TOP_FOLDER     ?= build/udine_lut
+OWN_TOP_RESULT ?= build/udine_lut/work/results/asap7/udine_lut/base
+
+OWN             ?= build/owncheck$(patsubst udine_lut%,%,$(TOP_RUN))$(GRADE_SUFFIX)
 OWN_LANE_RESULT := build/lut_lane/work/results/asap7/lut_lane/base
-OWN_TOP_RESULT  := build/udine_lut/work/results/asap7/udine_lut/base
 
 KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -39,11 +44,11 @@ latest_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 
 CHECK_LANE_DB      ?= $(call latest_stage,$(OWN_LANE_RESULT))
 CHECK_TOP_DB       ?= $(call latest_stage,$(OWN_TOP_RESULT))
 CHECK_LANE_NETLIST ?= $(firstword $(wildcard build/lut_lane/final/lut_lane.v $(OWN_LANE_RESULT)/6_final.v) $(OWN)/netlist/lut_lane.v)
-CHECK_TOP_NETLIST  ?= $(firstword $(wildcard build/udine_lut/final/udine_lut.v $(OWN_TOP_RESULT)/6_final.v) $(OWN)/netlist/udine_lut.v)
+CHECK_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP_FOLDER)/final/udine_lut.v $(OWN_TOP_RESULT)/6_final.v) $(OWN)/netlist/udine_lut.v)
 CHECK_LANE_SPEF    ?= $(firstword $(wildcard build/lut_lane/final/lut_lane.spef $(OWN_LANE_RESULT)/6_final.spef))
-CHECK_TOP_SPEF     ?= $(firstword $(wildcard build/udine_lut/final/udine_lut.spef $(OWN_TOP_RESULT)/6_final.spef))
+CHECK_TOP_SPEF     ?= $(firstword $(wildcard $(TOP_FOLDER)/final/udine_lut.spef $(OWN_TOP_RESULT)/6_final.spef))
 CHECK_LANE_CHAINS  ?= $(firstword $(wildcard $(OWN_LANE_RESULT)/scan_chains.txt))
-CHECK_TOP_CHAINS   ?= $(firstword $(wildcard build/udine_lut/scan_chains.txt $(OWN_TOP_RESULT)/scan_chains.txt))
+CHECK_TOP_CHAINS   ?= $(firstword $(wildcard $(TOP_FOLDER)/scan_chains.txt $(OWN_TOP_RESULT)/scan_chains.txt))
 
 # $(call require,VARIABLE) stops unless the variable names a readable file
 define require
@@ -195,7 +200,7 @@ timing_session = env $(FLAT_INPUTS) $(3) $(PIN) $(LAYOUT_EXE) -no_splash -thread
 # last sign-off run of each level, one extraction a corner, in place of the
 # flow's views that FLAT_INPUTS names. A missing file stops the check.
 FLAT_LANE_RUN ?= build/signoff/lut_lane$(GRADE_SUFFIX)
-FLAT_TOP_RUN  ?= build/signoff/udine_lut$(GRADE_SUFFIX)
+FLAT_TOP_RUN  ?= build/signoff/$(TOP_RUN)$(GRADE_SUFFIX)
 
 # Shell lines for the corner in $$corner: set the extraction, test the files
 signoff_views = case $$corner in \
