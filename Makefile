@@ -353,13 +353,13 @@ ci:
 # runs; the SRAM surcharge and the limit are the specification's. IR_DEF
 # judges another routed top, and IR_ARGS=--table prints the table alone.
 IR_LANE_REPORT := $(BUILD)/signoff/lut_lane$(GRADE_SUFFIX)/report.json
-IR_TOP_REPORT  := $(BUILD)/signoff/udine_lut$(GRADE_SUFFIX)/report.json
+IR_TOP_REPORT  := $(BUILD)/signoff/$(TOP_RUN)$(GRADE_SUFFIX)/report.json
 figure = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(1) $(2))
 limit  = $(shell python3 -c 'import sys, tomllib; value = tomllib.load(open(sys.argv[1], "rb")); [value := value[key] for key in sys.argv[2].split(".")]; print(value)' $(1) $(2))
 
-IR_DEF  ?= $(TOP)/final/udine_lut.def
+IR_DEF  ?= $(TOP_FOLDER)/final/udine_lut.def
 IR_ARGS ?=
-IR_REFERENCE ?= $(BUILD)/signoff/udine_lut$(GRADE_SUFFIX)/ir
+IR_REFERENCE ?= $(BUILD)/signoff/$(TOP_RUN)$(GRADE_SUFFIX)/ir
 
 check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR_DEF)
 	@mkdir -p $(OWN)/ir
@@ -384,35 +384,38 @@ LEAKAGE_LIBS := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_
 
 .PHONY: report-leakage
 
-report-leakage: $(LANE_FINAL)/lut_lane.gds $(TOP)/final/udine_lut.v
-	@mkdir -p $(BUILD)/owncheck/leakage
+report-leakage: $(LANE_FINAL)/lut_lane.gds $(TOP_FOLDER)/final/udine_lut.v
+	@mkdir -p $(OWN)/leakage
 	env LEAKAGE_LIBS='$(LEAKAGE_LIBS)' LEAKAGE_NETLIST=$(LANE_FINAL)/lut_lane.v LEAKAGE_TOP=lut_lane \
-	    $(PIN) sta -no_splash -exit checks/leakage.tcl > $(BUILD)/owncheck/leakage/lane.log 2>&1 \
-	  || { tail -5 $(BUILD)/owncheck/leakage/lane.log; exit 1; }
-	env LEAKAGE_LIBS='$(LEAKAGE_LIBS)' LEAKAGE_NETLIST='$(LANE_FINAL)/lut_lane.v $(TOP)/final/udine_lut.v' \
+	    $(PIN) sta -no_splash -exit checks/leakage.tcl > $(OWN)/leakage/lane.log 2>&1 \
+	  || { tail -5 $(OWN)/leakage/lane.log; exit 1; }
+	env LEAKAGE_LIBS='$(LEAKAGE_LIBS)' LEAKAGE_NETLIST='$(LANE_FINAL)/lut_lane.v $(TOP_FOLDER)/final/udine_lut.v' \
 	    LEAKAGE_TOP=udine_lut \
-	    $(PIN) sta -no_splash -exit checks/leakage.tcl > $(BUILD)/owncheck/leakage/block.log 2>&1 \
-	  || { tail -5 $(BUILD)/owncheck/leakage/block.log; exit 1; }
-	grep -h '^leakage:' $(BUILD)/owncheck/leakage/lane.log $(BUILD)/owncheck/leakage/block.log \
-	  | tee $(BUILD)/owncheck/leakage/summary.txt
-	@test $$(grep -c '^leakage:' $(BUILD)/owncheck/leakage/summary.txt) -eq 2
+	    $(PIN) sta -no_splash -exit checks/leakage.tcl > $(OWN)/leakage/block.log 2>&1 \
+	  || { tail -5 $(OWN)/leakage/block.log; exit 1; }
+	grep -h '^leakage:' $(OWN)/leakage/lane.log $(OWN)/leakage/block.log \
+	  | tee $(OWN)/leakage/summary.txt
+	@test $$(grep -c '^leakage:' $(OWN)/leakage/summary.txt) -eq 2
 
-# Every level from its sources to GDS, then the sign-off command on both
-# levels at both grades, one run at a time, and the project's own checks at
-# each grade. A failing step does not stop the later ones, and the target
-# fails if any step failed.
+# Every level from its sources to GDS, release 1.2's top and the ECO on it,
+# then the sign-off command on each configuration at both grades, one run at
+# a time, and the project's own checks on the ECO's top at each grade. A
+# failing step does not stop the later ones, and the target fails if any
+# step failed.
 MISSION_GRADE := CLK_PERIOD_PS=941.176 CHECK_PERIOD_NS=0.941176 GRADE_SUFFIX=
 FAST_GRADE    := CLK_PERIOD_PS=833.333 CHECK_PERIOD_NS=0.833333 GRADE_SUFFIX=_1200
+ECO_TOP        = TOP_RUN=udine_lut_eco1 TOP_FOLDER=$(ECO) OWN_TOP_RESULT=$(ECO_RESULT)
+CONFIGURATIONS := lut_lane lut_lane_1200 udine_lut udine_lut_1200 udine_lut_eco1 udine_lut_eco1_1200
 
-signoff: lane top-final top-abstract
+signoff: lane top-final top-abstract eco-final
 	status=0; \
-	for config in lut_lane lut_lane_1200 udine_lut udine_lut_1200; do \
+	for config in $(CONFIGURATIONS); do \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) -k check-own $(MISSION_GRADE) || status=1; \
-	$(MAKE) -k check-own $(FAST_GRADE) || status=1; \
+	$(MAKE) -k check-own $(MISSION_GRADE) $(ECO_TOP) || status=1; \
+	$(MAKE) -k check-own $(FAST_GRADE) $(ECO_TOP) || status=1; \
 	$(MAKE) check-resets || status=1; \
-	$(MAKE) report-leakage || status=1; \
+	$(MAKE) report-leakage $(ECO_TOP) || status=1; \
 	exit $$status
 
 FORCE:
