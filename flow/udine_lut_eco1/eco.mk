@@ -127,7 +127,7 @@ $(ECO)/route.sha: $(ECO_RESULT)/2_repair.odb FORCE
 
 $(ECO_RESULT)/3_route.odb: $(ECO)/route.sha
 	$(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_route.tcl) RUN_LOG_NAME_STEM=3_route \
-	    ECO_ROUND=3_route ECO_INPUT=2_repair.odb ECO_OUTPUT=3_route.odb)
+	    ECO_ROUND=3_route ECO_INPUT=2_repair.odb ECO_OUTPUT=3_route.odb ECO_CELL_LIST=$(abspath $(ECO)/cells_routed.txt))
 
 # The same rounds again on the routed patch, timed extracted, and a second
 # route of the nets they change
@@ -144,7 +144,7 @@ $(ECO_RESULT)/4_route.odb: $(ECO)/reroute.sha
 	$(call eco_repair,4_3_shift,4_2_hold.odb,4_3_shift.odb,shift,fast,0,1,extraction)
 	$(call eco_repair,4_4_capture,4_3_shift.odb,4_repair.odb,capture,fast,0,1,extraction)
 	$(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_route.tcl) RUN_LOG_NAME_STEM=4_route \
-	    ECO_ROUND=4_route ECO_INPUT=4_repair.odb ECO_OUTPUT=4_route.odb)
+	    ECO_ROUND=4_route ECO_INPUT=4_repair.odb ECO_OUTPUT=4_route.odb ECO_CELL_LIST=$(abspath $(ECO)/cells_final.txt))
 
 # ----------------------------------------------------------------------------
 # Timing of an ECO stage by mode and corner
@@ -198,3 +198,23 @@ $(ECO_FINAL) &: $(ECO)/final.sha
 	cp $(ECO_RESULT)/6_final.v $(ECO)/final/udine_lut.v
 	cp $(ECO_RESULT)/6_final.gds $(ECO)/final/udine_lut.gds
 	cp $(ECO_RESULT)/6_final.spef $(ECO)/final/udine_lut.spef
+
+# ----------------------------------------------------------------------------
+# Picture of the spine with the ECO's cells marked
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+eco-picture: doc/images/udine_lut_eco1.png
+
+doc/images/udine_lut_eco1.png: $(ECO)/final/udine_lut.def $(ECO_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_CELLS=$(ECO)/cells_final.txt \
+	    PICTURE_LEFS='$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE)/abstract/lut_lane.lef' \
+	    PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_IMAGE=$(abspath $(ECO)/picture.png) \
+	    $(PIN) openroad -gui -no_splash $(ECO_FLOW)/picture.tcl > $(ECO)/picture.log 2>&1 \
+	  || { tail -20 $(ECO)/picture.log; exit 1; }
+	magick $(ECO)/picture.png -colors 64 PNG8:$@
+
+# The spine from the register file down to below the window
+ECO_PICTURE_AREA ?= 160 140 220 205

@@ -48,4 +48,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Cells of the change, for the records and the picture
+set cell_list [open $::env(ECO_CELL_LIST) w]
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    puts $cell_list "[string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]"
+  }
+}
+close $cell_list
+
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
