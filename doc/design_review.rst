@@ -219,3 +219,44 @@ the cases in the next table.
      - medium
      - The minimum is given in ns and in ``clk`` cycles at each grade, 16 at 1.0625 GHz and 18 at 1.2 GHz (interface, section 6.3); the project's own reset run holds each reset for 19 cycles at 833.333 ps (specification, section 5.5)
      - ``make check-resets`` in ``make signoff``
+
+1.6 Release 1.3 findings
+------------------------
+
+The ECO of release 1.3 (specification, section 12) raised the cases in the
+next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - All 32 fan-in cones of the held read word change with the new registers and the ID's version. Copying them from the new synthesis would sweep the old read multiplexer and its repair buffers, a few hundred start cells, which the frozen placement forbids, and repair that upsizes a locked start cell would overlap or move a neighbour
+     - high
+     - The new read terms join the old multiplexer at the D pins of the held read word, and ID bits 8 and 9 are rewired there, so the old multiplexer stays. Only cells that the patch leaves dead may be removed, each listed with that reason, under a goal of at most 40 (none were). Repair holds every start cell in size and place and may only size new cells and add buffers on the nets of the change. At most 1,300 cells may be added
+     - Sign-off ``frozen`` (placement, clock tree, pins, outline, M8 and M9) and the goals ``cells_added``, ``cells_removed`` and ``cells_moved`` in ``udine_lut_eco1`` and ``udine_lut_eco1_1200``; ``equiv`` against the patched synthesis
+   * - E2
+     - A read takes about 12 ns from request to acknowledge, 14 or more beats. A bench that bounds a read during traffic by the values at the request and at the acknowledge rejects a correct read: lines of frames of 5, 1 and 3 lines read 1 at the serving edge, outside [3, 5], and frames at the wrap read 0 between 65,535 and 0
+     - medium
+     - The bench records every value that the registers take and accepts a read only if it equals a value held at some ``clk`` edge between the request and the acknowledge, frames modulo 65,536 (interface, section 4.6). The register run has a wrap case
+     - The patched bench's ``frame_counts`` run; mutants of the capture, which the run must kill
+   * - E3
+     - DCI 4K and UHD both read 2,160 lines, as do the two 8K formats (4,320), so a count of lines alone cannot tell the format
+     - medium
+     - ``LINE_LENGTH`` at 0x0B gives the beats of the last complete line in 12 bits, 1,024 against 960 at 4K and 2,048 at 8K, holding at 4,095
+     - The ``frame_counts`` run's lines of 960 and 1,024 beats and its saturation cases; the fault that lets beats wrap
+   * - E4
+     - A reset released at line 1,000 of a 2,160-line frame would report frames 1 and lines 1,160 at the next ``sof``, although no frame began and ended after the reset
+     - low
+     - Lines and beats read 0 until a frame or a line has begun and ended after ``rst_n``. A flag for each, set by the first ``sof`` (or ``sof`` or ``eol``) beat, gates the capture
+     - The ``frame_counts`` run's ``rst_n`` in mid-frame and mid-line; the reset runs on the ECO's design at both grades (``make check-resets``); the fault that captures without the flag
+   * - E5
+     - An ECO that writes over the release 1.2 top's final database makes the frozen check compare the result with itself, and ``udine_lut`` and ``udine_lut_1200`` would judge the patched database, whose equivalence with the release 1.2 synthesis fails on the new registers
+     - low
+     - The ECO writes its database, SPEF and GDS under the flow variant ``eco1`` and the folder ``build/udine_lut_eco1``. The release 1.2 files stay as they are and are the start of ``[frozen]``
+     - Sign-off ``frozen`` of both ECO configurations (start and final differ in the added cells) and the runs of ``udine_lut`` and ``udine_lut_1200`` on the unpatched databases in ``make signoff``
