@@ -708,3 +708,77 @@ the release 1.1 layouts timed at 833 ps showed the fraction's multiply and
 the interpolation's products and sum all within 6 ps of one another, where
 the flow had stopped repairing at 941 ps. Built at 833.333 ps, the same RTL
 met the fast grade, so no stage boundary was moved.
+
+12 Release 1.3 ECO
+==================
+
+Release 1.3 adds the frame and line counts of section 5.6 as an ECO on the
+routed top of release 1.2. The lanes, the ports, the pixel path with its
+latency of 14 cycles, the table download, MBIST, both outlines and every
+target of both grades are unchanged.
+
+12.1 Frozen design and patch
+----------------------------
+
+The frozen design is release 1.2. Its RTL, constraints and scripts stay as
+they are, and ``make`` still builds its databases. The RTL change is a patch
+that ``make eco-src`` applies to a copy of the release 1.2 files, and the
+copy is synthesized with the same script and constraints. The bench's change
+is a patch to a copy of the locked testbench, written from the interface
+document.
+
+12.2 ECO stages
+---------------
+
+The ECO starts from the final database of release 1.2's top and writes its
+own database, SPEF and GDS under a flow variant of its own, so that the
+release 1.2 files stay the start of the frozen comparison. Its stages are
+given in the next table.
+
+==========  ==================================================================
+Stage       Work
+==========  ==================================================================
+Cones       The registers that the patched synthesis adds, with every gate of
+            their fan-in cones back to start registers, matched by register
+            name
+Patch       The cones are instantiated, the new registers as scan flops. The
+            read terms join the old read multiplexer at the D pins of the
+            held read word, and ID bits 8 and 9 are rewired there. New cells
+            are placed in free sites below the register file with every
+            start cell locked, clocked from the nearest leaf buffers of the
+            ``clk`` tree, and stitched into the four top chains
+Repair      Setup at SS and hold at FF in func, shift and capture, at the
+            layout's grade. Start cells keep their size and place, and nets
+            that no new cell touches keep their pins, so only new cells are
+            sized and buffers are added on the nets of the change
+Route       The nets of the change are routed again; the other wires stay
+Repair 2    The same rounds timed on the extracted route, and a second route
+Final       Fill, the GDS merged with the lanes, and the final views
+==========  ==================================================================
+
+The read multiplexer of release 1.2 gives zero at 0x0A and 0x0B. Each bit of
+the held read word therefore takes the old multiplexer's output where the
+address is neither, and the new registers' value where it selects them.
+Bit 8 is forced low and bit 9 high at address 0x00, which turns the ID's
+version from 1 to 2.
+
+12.3 ECO limits
+---------------
+
+The configurations ``udine_lut_eco1`` (941.176 ps) and
+``udine_lut_eco1_1200`` (833.333 ps) hold the limits of the top at each
+grade. They read the lanes from the release 1.2 lane runs, compare the final
+layout with release 1.2's final top in a frozen table, prove the final
+netlist equal to the patched synthesis with scan as inserted, and plant
+faults of the new function that the patched bench must catch. The ECO's own
+goals are given in the next table.
+
+==================  ==========  ==============================================
+Figure              Goal        Reason
+==================  ==========  ==============================================
+Cells added         1,300       twice the upper estimate of 650
+Cells removed       40          only cells that the patch leaves dead
+Cells moved         0           every start cell keeps its place
+Power, whole block  388 / 409   release 1.2's goals at 1.0625 and 1.2 GHz (mW)
+==================  ==========  ==============================================
+
