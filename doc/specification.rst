@@ -362,59 +362,40 @@ Each reset must stay asserted for at least three ``reg_clk`` periods (15 ns),
 which is 16 ``clk`` cycles at 1.0625 GHz and 18 at 1.2 GHz. The testbench
 locked at release 1.0 holds each reset for 16 cycles. That is 15.06 ns at
 941.176 ps but only 13.3 ns at 833.333 ps, below the minimum, and such a
-pulse may span only two ``reg_clk`` edges. The project's own reset run
-(``make check-resets``, part of ``make signoff``) therefore holds each reset
-for 19 cycles at 833.333 ps, which is 15.8 ns. It takes one cycle more than
-the minimum because the bench's clock rounds to whole picoseconds (833 ps),
-at which 18 cycles fall just short of 15 ns. The run asserts each reset alone
-and both together, in the middle of pixel traffic and at every cycle offset
-of a register access, and issues an access in the first cycle after each
-reset ends.
+pulse may span only two ``reg_clk`` edges. The project's own reset runs
+(``make check-resets``, part of ``make signoff``) therefore hold each reset
+for 16 cycles at 941.176 ps and 19 cycles at 833.333 ps (15.8 ns). They take
+one cycle more than the minimum at the fast grade because the bench's clock
+rounds to whole picoseconds (833 ps), at which 18 cycles fall just short of
+15 ns.
 
-5.6 Frame and line counts
--------------------------
+From release 1.3 the runs judge the ECO's design at both grades. The next
+table gives what they cover.
 
-Release 1.3 adds ``FRAME_COUNT`` at 0x0A and ``LINE_LENGTH`` at 0x0B, and
-the ID's version 2 (interface, sections 4.2 and 4.6). The counters sit in
-the module ``frame_stats`` of the top, in the clk domain, and take valid,
-``sof`` and ``eol`` from the top's input register (section 5.1), never
-from the ports: ``pix_in_valid`` into the download count is the top's
-least-slack path at 1.2 GHz. They are reset with the synchronized
-``rst_n`` like every other register of the clk domain (section 5.5), and
-``reg_rst_n`` does not reach them.
+==============  ===============================================================
+Run             Cover
+==============  ===============================================================
+Locked copies   The locked bench's three reset runs (``rst_n`` alone,
+                ``reg_rst_n`` alone, both on one edge) at the grade's length,
+                each at every offset of a table commit, with pixel data
+                judged against the reference model, seeds 1 and 2
+alone           Each reset alone, at every offset of a read and of a write
+                between the clocks, seeds 1 to 3
+together        Both resets asserted and released on one edge, at every
+                offset of a read and of a write, seeds 1 to 3
+apart           Both resets asserted and released on different edges, 16
+                pairs of offsets up to 24 cycles apart, seeds 1 to 3
+==============  ===============================================================
 
-==============  ====  =======================================================
-Register        Bits  Content
-==============  ====  =======================================================
-frames          16    ``sof`` beats since reset, wrapping
-frame_lines     16    ``eol`` beats of the frame in progress, saturating
-lines           16    frame_lines of the last complete frame
-line_beats      12    beats of the line in progress, saturating
-beats           12    line_beats of the last complete line
-frame_open      1     a ``sof`` beat has been taken since reset
-line_open       1     a ``sof`` or ``eol`` beat has been taken since reset
-==============  ====  =======================================================
-
-At a beat (valid high at the input register):
-
-- frames adds one if the beat is a ``sof`` beat. At a ``sof`` beat, lines
-  takes frame_lines if frame_open is set, and frame_lines restarts at the
-  beat's ``eol`` (0 or 1); at any other beat frame_lines adds its ``eol``,
-  holding at 65,535.
-- The beat's line count is one more than line_beats, or one at a ``sof``
-  beat, held at 4,095. At an ``eol`` beat, beats takes that count if
-  line_open is set or the beat is a ``sof`` beat, and line_beats restarts
-  at zero; at any other beat line_beats takes the count.
-- frame_open is set at a ``sof`` beat, line_open at a ``sof`` or ``eol``
-  beat.
-
-The flags therefore gate each capture until a frame or a line has begun
-and ended since reset. The read multiplexer gives ``{lines, frames}`` at
-0x0A and ``{20'd0, beats}`` at 0x0B, and the held read word of the bridge
-takes it at the serving edge like every other register.
-
-The change is made as an ECO on the routed top of release 1.2 (section
-12); the lanes are unchanged.
+Every run starts from a random state of every flop and SRAM word, drawn
+from its seed, and issues an access in the first cycle after each reset
+ends. The own runs judge the pixel data after each reset, and read the ID,
+``FRAME_COUNT`` and ``LINE_LENGTH`` against the interface's rules (section
+4.6 there): every field reads 0 after ``rst_n`` until a frame or line has
+begun and ended, and keeps its value over ``reg_rst_n`` alone. A reset
+monitor rejects any reset shorter than 15 ns, and the runs are seen to fail
+on the bridge fault of review row R1 and at 18 cycles at 833.333 ps
+(``make check-resets-negative``).
 
 6 Clocks and modes
 ==================
