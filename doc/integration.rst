@@ -10,51 +10,74 @@ Udine-LUT integration notes
 1 Hand-off views
 ================
 
-The block is delivered as the routed top ``udine_lut`` with the routed lane
-``lut_lane`` inside it four times. ``make handoff`` gathers the views of both
-levels in ``build/handoff/LEVEL``, where LEVEL is ``lut_lane`` or
-``udine_lut``, and lists every file there in ``MANIFEST.txt`` with its size
-and SHA-256. Each view is rebuilt by make from the committed sources, and none
-is committed. The files of a level are given in the next table with the make
-target that builds each one's source and the step that produces it. MODE is
-``func``, ``mbist``, ``shift`` or ``capture``.
+1.1 Database and files
+----------------------
+
+Release 1.3 is delivered as the routed top ``udine_lut`` after its functional
+ECO, with the routed lane ``lut_lane`` of release 1.2 inside it four times.
+The top is the ECO's database (flow variant ``eco1``), which is built on the
+routed top of release 1.2: its final database ``6_final.odb``, its final views
+in ``build/udine_lut_eco1/final`` and the extraction of its sign-off run
+``udine_lut_eco1``. The lane's views are those of release 1.2. The ECO
+changes no port, so the level keeps the name ``udine_lut``, its LEF is equal
+to that of release 1.2 and its Liberty views carry the same arcs.
+
+``make handoff`` gathers the views of both levels in ``build/handoff/LEVEL``,
+where LEVEL is ``lut_lane`` or ``udine_lut``, and lists every file there in
+``MANIFEST.txt`` with its size and SHA-256. Each view is rebuilt by make from
+the committed sources, and none is committed. The files of a level are given
+in the next table with the make target that builds each one's source and the
+step that produces it. MODE is ``func``, ``mbist``, ``shift`` or
+``capture``.
 
 ==========================  ===================  ===============================================
 File                        Made by              Source
 ==========================  ===================  ===============================================
 ``lut_lane.gds``            ``lane-final``       final stage of the router, streamed by KLayout
-``udine_lut.gds``           ``top-final``        final stage of the router, merged with the
-                                                 lane's layout
+``udine_lut.gds``           ``eco-final``        final stage of the ECO, merged with the lane's
+                                                 layout
 ``LEVEL.v``                 ``lane-final``,      final netlist of the router
-                            ``top-final``
+                            ``eco-final``
 ``LEVEL.lef``               ``lane-abstract``,   abstract of the final database
-                            ``top-abstract``
+                            ``eco-abstract``
 ``LEVEL_{ss,tt,ff}.lib``    ``lane-abstract``,   timing model, written in one session a corner
-                            ``top-abstract``
-``LEVEL_{ss,tt,ff}.spef``   ``signoff``          extraction of the level's whole sign-off run
+                            ``eco-abstract``
+``LEVEL_{ss,tt,ff}.spef``   ``signoff``          extraction of the sign-off run ``lut_lane``
+                                                 or ``udine_lut_eco1``
 ``LEVEL_MODE.sdc``          ``handoff``          SDC writer on the final database, 941.176 ps
 ``LEVEL_1200_MODE.sdc``     ``handoff``          SDC writer on the final database, 833.333 ps
-``MANIFEST.txt``            ``handoff``          size and SHA-256 of every file above
+``MANIFEST.txt``            ``handoff``          layout, sign-off run, size and SHA-256 of every
+                                                 file above
 ==========================  ===================  ===============================================
+
+``eco-abstract`` is a step of ``make handoff``. It writes the top's LEF and
+Liberty views from the ECO's final database into
+``build/udine_lut_eco1/abstract``, in the same way as ``top-abstract`` writes
+those of release 1.2.
+
+1.2 Liberty, SPEF and SDC
+-------------------------
 
 Each Liberty view is written in a session with its own corner alone, in the
 ``func`` mode at the 1.2 GHz grade (833.333 ps), from the constraints without
 their ``set_driving_cell`` lines, on the flow's own extraction of the routed
-level. The arcs do not depend on the period, and the view's minimum period
-of ``clk`` is 833.33 ps, so one view serves both grades. Section 3 gives the arcs
-that the top's views carry and the exceptions that they leave to the chip.
+level. The arcs do not depend on the period. In the top's slow view that
+``eco-abstract`` wrote, the minimum period of ``clk`` is 768.2 ps (668.4 ps
+in that of release 1.2), below both grades, so one view serves both. Section 3 gives the arcs that the top's
+views carry and the exceptions that they leave to the chip.
 
 The SPEF files are copies of the extraction that the level's last whole
-sign-off run (``make signoff``, report in ``build/signoff/LEVEL/report.json``)
-made for each corner and judged its timing on. The manifest records the
-SHA-256 of that report. ``make handoff`` never starts a sign-off run. It stops
-and asks for ``make signoff`` when the report is missing, or when the report's
-list of inputs does not hold the hash of the level's final DEF, and it then
-copies nothing of that level. The run
-extracts the slow corner with maximum and the fast corner with minimum RC, but
-the kit has one set of extraction rules, so the three files hold the same
-values. The flow's own SPEF, on which the Liberty views were written, is not
-handed off.
+sign-off run (``make signoff``, report in ``build/signoff/lut_lane`` and
+``build/signoff/udine_lut_eco1``) made for each corner and judged its timing
+on. ``make handoff`` never starts a sign-off run. It stops and asks for
+``make signoff`` when the report is missing, when it is a run of another
+configuration, when its verdict is not SIGNOFF PASS, or when its list of
+inputs does not hold the hash of the level's final DEF, and it then copies
+nothing of that level. The manifest names the final DEF with its SHA-256, the
+run with its verdict, and the SHA-256 of the run's report. The run extracts
+the slow corner with maximum and the fast corner with minimum RC, but the kit
+has one set of extraction rules, so the three files hold the same values. The
+flow's own SPEF, on which the Liberty views were written, is not handed off.
 
 Each SDC is written by a session of the router that reads the final database
 with the sign-off SPEF of the slow corner, marks the clock tree as built,
@@ -67,10 +90,22 @@ reads no environment variable. Clocks are propagated, and every port delay is
 a number counted from the clock pin of the register nearest the mean clock
 arrival, which ``-reference_pin`` names (budgets document, section 2.1). A
 reference pin is a leaf pin of the netlist, so an SDC holds only with the
-netlist of the same build. The ``func`` and ``mbist`` files are equal. The
-lane's SDC derates the SRAM by its library cell
-``fakeram_256x64/fakeram_256x64``, so it must be read with the SRAM's Liberty
-loaded.
+netlist of the same build. The registers whose clock pins the top's port
+delays count from in the SDCs that ``make handoff`` wrote for each release
+are given in the next table. The ECO's 74 registers moved the mean arrival of
+``clk``, so an SDC of one release must not be used with the netlist of the
+other.
+
+===========  ==================================  ==================================
+Clock        Release 1.2                         Release 1.3
+===========  ==================================  ==================================
+``clk``      ``pix_out_data[149]``               ``u_mbist.bist_addr[5]``
+``reg_clk``  ``u_bridge_host.reg_rdata[14]``     ``u_bridge_host.reg_rdata[14]``
+===========  ==================================  ==================================
+
+The ``func`` and ``mbist`` files are equal. The lane's SDC derates the SRAM
+by its library cell ``fakeram_256x64/fakeram_256x64``, so it must be read
+with the SRAM's Liberty loaded.
 
 Before it is copied, each SDC must name no path of the build machine
 (``/opt``, ``/work`` or ``/var``), hold no ``source`` line and no environment
@@ -83,6 +118,43 @@ The SRAM ``fakeram_256x64`` has no layout in the kit, so it is an empty cell
 in the GDS, and its Liberty has a typical view only. Timing and power figures
 that involve it are estimates.
 
+1.3 Releases
+------------
+
+Each release is rebuilt from a clean clone at its own commit, as the next
+table gives. ``make handoff`` is run after ``make signoff`` in both.
+
+=======  ===========================================  ================================================
+Release  Top handed off                               Rebuilt by
+=======  ===========================================  ================================================
+1.2      routed top of release 1.2 (flow variant      ``git checkout e88fb6c``, then ``make signoff``
+         ``base``)
+1.3      ECO top (flow variant ``eco1``) on the       ``make signoff`` at the release commit, which
+         routed top of release 1.2                    builds release 1.2's top and applies the ECO
+                                                      with the ``eco-*`` targets
+=======  ===========================================  ================================================
+
+The top-level targets ``top-final`` and ``top-abstract`` of release 1.3 still
+build the top of release 1.2 unchanged, and ``make handoff HANDOFF_TOP=base``
+hands it off from its own sign-off run (``build/signoff/udine_lut``), file
+for file equal to the hand-off of release 1.2 except the manifest. The RTL
+and bench of release 1.3 are release 1.2's with the ECO's patches
+applied, under ``build/udine_lut_eco1/src``. Because the ECO changes no
+port, the two releases share their LEF and their lane views, and the
+manifest's layout line tells their files apart. The netlist of release 1.3
+also holds the 74 scan flops of ``u_frame_stats``, which release 1.2 lacks.
+
+A part of either release is told apart by its ID register (interface
+document, section 4.2), as the next table gives.
+
+============  ============  ==============================================
+Release       ID            ``FRAME_COUNT`` (0x0A), ``LINE_LENGTH`` (0x0B)
+============  ============  ==============================================
+1.0 to 1.2    0x554C0110    not listed, read as zero
+1.3           0x554C0210    frame and line counts (interface document,
+                            section 4.6)
+============  ============  ==============================================
+
 2 Clock, reset and supply
 =========================
 
@@ -90,16 +162,20 @@ that involve it are estimates.
 generator must give the abutting blocks the same insertion as the pixel port
 registers see, because the port budgets count from the mean clock arrival at
 the registers (budgets document, section 2). The mean clock arrival at the
-top's port registers, measured from the ``clk`` pin on the routed top by the
-top's whole sign-off run, is given in the next table.
+top's 402 ``clk`` port registers and the port register farthest from it,
+measured from the ``clk`` pin on the routed top by the sign-off command's
+``clocks`` check, are given in the next table. Release 1.3's figures come
+from a run of ``udine_lut_eco1`` limited to that check, and release 1.2's
+from the whole sign-off run of ``udine_lut``. The ECO's registers hang on
+leaf buffers of the same tree, which delays the mean by about 2 ps.
 
-======  ===============  ==============================
-Corner  Mean arrival     Farthest port register from it
-======  ===============  ==============================
-SS      406.7 ps         5.9 ps
-TT      304.7 ps         7.3 ps
-FF      248.3 ps         8.8 ps
-======  ===============  ==============================
+======  ==================  ==================  ==================  ==================
+Corner  Mean arrival, 1.3   Farthest, 1.3       Mean arrival, 1.2   Farthest, 1.2
+======  ==================  ==================  ==================  ==================
+SS      409.1 ps            13.1 ps             406.2 ps            10.6 ps
+TT      307.2 ps            15.3 ps             305.3 ps            13.6 ps
+FF      250.1 ps            16.8 ps             248.6 ps            15.6 ps
+======  ==================  ==================  ==================  ==================
 
 Both resets are asynchronous inputs with a minimum length of three
 ``reg_clk`` periods. Supply is taken from bumps on the M9 straps of the top's
@@ -116,8 +192,9 @@ The Liberty views model the ports of the whole block in the ``func`` mode.
 They keep every arc between a port and a register and the insertion of each
 clock pin, and leave out the exceptions given with ``-through`` or ``-to``, so
 they may be tighter than the constraints on those paths. The arcs of the slow
-view that ``make top-abstract`` wrote on the routed top (``udine_lut_ss.lib``,
-1,053 timing groups) are given in the next table. Every clock-to-output arc
+view that ``eco-abstract`` wrote on the ECO's routed top (``udine_lut_ss.lib``,
+1,053 timing groups) are given in the next table. The view that ``make
+top-abstract`` wrote on release 1.2's top has the same groups on the same pins. Every clock-to-output arc
 is given twice, once with late and once with early times, and the early group
 is the one with an ``sdf_cond``.
 
@@ -283,24 +360,26 @@ ports lie lowest. A chain runs away from its ports through its lower band and
 back through its upper band, each band in columns that alternate up and down,
 so both ends of the chain lie on the side of its ports. Chain lengths differ
 by at most one flop, and the stitch stops if a chain is more than 10% from
-the mean. The chains are given in the next table, with the lengths from the
-chain files of the routed layouts.
+the mean. The ECO of release 1.3 links its 74 new flops into the four top
+chains without moving the others. The chains are given in the next table,
+with the lengths from the chain files of release 1.3's routed layouts.
 
 =============  ======  ==========================  ==========================  ================
 Level          Chains  Pins of the top             Flops a chain               scan_out parity
 =============  ======  ==========================  ==========================  ================
 lut_lane (l)   6       ``scan_in/out[6l+5:6l]``    942 (chains 0 to 3)         even
                                                    941 (chains 4 and 5)        odd
-udine_lut      4       ``scan_in/out[27:24]``      225 (bits 24 to 26)         odd
-                                                   224 (bit 27)                even
+udine_lut      4       ``scan_in/out[27:24]``      244 (bits 24 to 26)         even
+                                                   241 (bit 27)                odd
 =============  ======  ==========================  ==========================  ================
 
-The chain files of the routed layouts hold 5,650 flops a lane and 899 at the
-top, 23,499 in all. The lane chains pass through the top with no flop between,
-so chain 6l + c of the top is chain c of lane l. Each build writes the chain
-file of a level (``scan_chains.txt`` in the lane's results, and
-``build/udine_lut/scan_chains.txt`` at the top), which lists every position
-of every chain with its inversion parity.
+The chain files hold 5,650 flops a lane and 973 at the top, 23,573 in all.
+Release 1.2's top held 899 (chains of 225 and 224 flops), 23,499 in all. The
+lane chains pass through the top with no flop between, so chain 6l + c of the
+top is chain c of lane l. Each build writes the chain file of a level
+(``scan_chains.txt`` in the lane's results, ``build/udine_lut/scan_chains.txt``
+at release 1.2's top and ``build/udine_lut_eco1/scan_chains.txt`` at the
+ECO's), which lists every position of every chain with its inversion parity.
 
 5.3 Inversion parity
 --------------------
@@ -321,10 +400,10 @@ kind nearest the end of the chain to its end, and stops with an error if a
 chain has no flop of the ``clk`` domain. ``scan_out`` then follows ``clk`` in
 every mode, no chain end crosses from the register port's domain, and
 ``scan_out`` is known after reset in functional mode. The lane's chains end
-on flops of its only clock. On the routed top the four chains end on
-``u_reg_file.data_low[13]``, ``u_reg_file.data_low[15]``,
-``u_mbist.mode_previous`` and ``pix_out_eol`` (stitch log of the build that
-gave the top's sign-off pass), each with a synchronous reset.
+on flops of its only clock. The ECO keeps the ends of the top's chains, which
+are ``u_download.count[1]``, ``u_bridge_core.request_previous``,
+``u_reg_file.data_low[27]`` and ``pix_out_eol`` in the chain files of both
+releases.
 
 5.5 Test clocking
 -----------------
@@ -346,6 +425,7 @@ Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, and capture at
 the same period with ``scan_en`` low. Both modes are timed at sign-off.
 ``make check-scan`` shifts a pattern that sets and clears every bit through
 all 28 chains of the top netlist with the lane netlists, with ``rst_n`` and
-``reg_rst_n`` held high. On the routed layouts every one of the 23,499 flops
-held 0 and 1 in its place, and the length and inversion of each chain matched
-its chain file.
+``reg_rst_n`` held high. On the routed layouts of release 1.3
+(``TOP_RUN=udine_lut_eco1``) every one of the 23,573 flops held 0 and 1 in
+its place, and the length and inversion of each chain matched its chain file.
+Release 1.2's layouts passed the same run with 23,499 flops.

@@ -2,11 +2,48 @@
 # handoff.mk : hand-off views of the lane and the top
 # ============================================================================
 
-HANDOFF         := $(BUILD)/handoff
+HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_LOGS    := $(HANDOFF)/logs
 HANDOFF_LEVELS  := lut_lane udine_lut
 HANDOFF_MODES   := func mbist shift capture
 HANDOFF_CORNERS := ss tt ff
+
+# ----------------------------------------------------------------------------
+# Top of the hand-off
+# ----------------------------------------------------------------------------
+
+# Release 1.3 hands off the ECO's top (eco1) with the lanes of release 1.2.
+# HANDOFF_TOP=base hands off the top of release 1.2 instead. The level is
+# udine_lut either way, since the ECO changes no port.
+HANDOFF_TOP ?= eco1
+
+HANDOFF_TOP_RUN_base      := udine_lut
+HANDOFF_TOP_FOLDER_base   := $(TOP)
+HANDOFF_TOP_RESULT_base   := $(TOP_RESULT)
+HANDOFF_TOP_ABSTRACT_base := $(TOP)/abstract
+
+# eco.mk is read after this file, so the ECO's folders are named here as
+# that file names them, and the sign-off rule of the top compares the two.
+HANDOFF_ECO_VARIANT  := eco1
+HANDOFF_ECO_ABSTRACT ?= $(BUILD)/udine_lut_eco1/abstract
+
+HANDOFF_TOP_RUN_eco1      := udine_lut_eco1
+HANDOFF_TOP_FOLDER_eco1   := $(BUILD)/udine_lut_eco1
+HANDOFF_TOP_RESULT_eco1   := $(TOP_WORK)/results/asap7/udine_lut/$(HANDOFF_ECO_VARIANT)
+HANDOFF_TOP_ABSTRACT_eco1 := $(HANDOFF_ECO_ABSTRACT)
+
+ifeq ($(HANDOFF_TOP_RUN_$(HANDOFF_TOP)),)
+$(error HANDOFF_TOP is '$(HANDOFF_TOP)': use eco1 for release 1.3 or base for release 1.2)
+endif
+
+# Sign-off run whose extraction the top's SPEF files copy, and the verdicts
+# that a run may have given. A run limited with --only gives PARTIAL.
+HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/$(HANDOFF_TOP_RUN_$(HANDOFF_TOP))
+HANDOFF_VERDICTS ?= PASS
+
+# ----------------------------------------------------------------------------
+# Sources of each level
+# ----------------------------------------------------------------------------
 
 # Slow corner of the kit, as the layouts were timed
 HANDOFF_KIT_LIBS := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
@@ -14,8 +51,17 @@ HANDOFF_KIT_LIBS := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt
 HANDOFF_LIBERTY_lut_lane  := $(HANDOFF_KIT_LIBS) $(SRAM_LIB)
 HANDOFF_LIBERTY_udine_lut := $(HANDOFF_KIT_LIBS) $(HANDOFF)/lut_lane/lut_lane_ss.lib
 
+HANDOFF_FINAL_lut_lane  := $(LANE_FINAL)
+HANDOFF_FINAL_udine_lut := $(HANDOFF_TOP_FOLDER_$(HANDOFF_TOP))/final
+
+HANDOFF_ABSTRACT_lut_lane  := $(LANE)/abstract
+HANDOFF_ABSTRACT_udine_lut := $(HANDOFF_TOP_ABSTRACT_$(HANDOFF_TOP))
+
 HANDOFF_RESULT_lut_lane  := $(LANE_RESULT)
-HANDOFF_RESULT_udine_lut := $(TOP_RESULT)
+HANDOFF_RESULT_udine_lut := $(HANDOFF_TOP_RESULT_$(HANDOFF_TOP))
+
+HANDOFF_SIGNOFF_lut_lane  := $(BUILD)/signoff/lut_lane
+HANDOFF_SIGNOFF_udine_lut := $(HANDOFF_SIGNOFF)
 
 HANDOFF_SDC_lut_lane  := $(LANE_SDC)
 HANDOFF_SDC_udine_lut := $(TOP_SDC)
@@ -26,16 +72,47 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _1200_$(mode).sdc))
 
-.PHONY: handoff handoff-check-sdc
+.PHONY: handoff handoff-check-sdc eco-abstract
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+
+# ----------------------------------------------------------------------------
+# Abstract of the ECO's top: LEF, and Liberty from one session a corner
+# ----------------------------------------------------------------------------
+
+# The views are written from the ECO's final database in its own flow
+# variant, as top-abstract writes those of release 1.2, at the layout's
+# grade. HANDOFF_ECO_LOGS moves the sessions' logs and reports out of the
+# top's work folder.
+HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO_ABSTRACT)/,udine_lut.lef udine_lut_ss.lib udine_lut_ff.lib udine_lut_tt.lib)
+HANDOFF_ECO_LOGS  ?=
+
+handoff_eco_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK), \
+                        TOP_BUILD=$(abspath $(HANDOFF_TOP_FOLDER_eco1)) FLOW_VARIANT=$(HANDOFF_ECO_VARIANT) \
+                        $(if $(HANDOFF_ECO_LOGS),LOG_DIR=$(abspath $(HANDOFF_ECO_LOGS))/logs \
+                          REPORTS_DIR=$(abspath $(HANDOFF_ECO_LOGS))/reports \
+                          OBJECTS_DIR=$(abspath $(HANDOFF_ECO_LOGS))/objects) $(1))
+
+eco-abstract: $(HANDOFF_ECO_FILES)
+
+$(HANDOFF_ECO_ABSTRACT)/udine_lut_%.lib: $(HANDOFF_TOP_FOLDER_eco1)/final/udine_lut.def flow/common/abstract.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(call handoff_eco_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=6_final.odb \
+	    VIEW_SPEF=$(abspath $(HANDOFF_TOP_FOLDER_eco1)/final/udine_lut.spef) VIEW_SDC=$(abspath $(TOP_SDC)) \
+	    VIEW_LIB=$(abspath $@))
+
+$(HANDOFF_ECO_ABSTRACT)/udine_lut.lef: $(HANDOFF_TOP_FOLDER_eco1)/final/udine_lut.def flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call handoff_eco_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=6_final.odb VIEW_LEF=$(abspath $@))
 
 # ----------------------------------------------------------------------------
 # Sign-off run of each level
 # ----------------------------------------------------------------------------
 
 # A missing report stops the hand-off, which never starts a sign-off run.
-$(BUILD)/signoff/lut_lane/report.json $(BUILD)/signoff/udine_lut/report.json:
+$(HANDOFF_SIGNOFF_lut_lane)/report.json $(HANDOFF_SIGNOFF_udine_lut)/report.json:
 	@echo "$@ is missing. Run make signoff first: the hand-off SPEFs are the extraction of the sign-off run."
 	@exit 1
 
@@ -44,23 +121,25 @@ $(BUILD)/signoff/lut_lane/report.json $(BUILD)/signoff/udine_lut/report.json:
 # inputs holds the hash of the level's final DEF. Every hand-off file of a
 # level waits for this check, so that a failed check leaves the level's
 # folder as it was.
-# $(call handoff_signoff,LEVEL)
+# $(call handoff_signoff,LEVEL,RUN)
 define handoff_signoff
 	@mkdir -p $(@D)
-	python3 flow/handoff/check_signoff.py --report $(BUILD)/signoff/$(1)/report.json \
-	    --layout $(BUILD)/$(1)/final/$(1).def --design $(1) \
-	    $(foreach corner,SS TT FF,--spef $(BUILD)/signoff/$(1)/parasitics/$(corner).spef) > $@.new \
+	python3 flow/handoff/check_signoff.py --report $(HANDOFF_SIGNOFF_$(1))/report.json \
+	    --run $(2) $(foreach verdict,$(HANDOFF_VERDICTS),--verdict $(verdict)) --layout $(HANDOFF_FINAL_$(1))/$(1).def --design $(1) \
+	    $(foreach corner,SS TT FF,--spef $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef) > $@.new \
 	  || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 endef
 
-$(HANDOFF_LOGS)/lut_lane/signoff.txt: $(BUILD)/signoff/lut_lane/report.json $(LANE_FINAL)/lut_lane.gds \
+$(HANDOFF_LOGS)/lut_lane/signoff.txt: $(HANDOFF_SIGNOFF_lut_lane)/report.json $(LANE_FINAL)/lut_lane.gds \
                                       flow/handoff/check_signoff.py
-	$(call handoff_signoff,lut_lane)
+	$(call handoff_signoff,lut_lane,lut_lane)
 
-$(HANDOFF_LOGS)/udine_lut/signoff.txt: $(BUILD)/signoff/udine_lut/report.json $(TOP)/final/udine_lut.def \
+$(HANDOFF_LOGS)/udine_lut/signoff.txt: $(HANDOFF_SIGNOFF_udine_lut)/report.json $(HANDOFF_FINAL_udine_lut)/udine_lut.def \
                                        flow/handoff/check_signoff.py
-	$(call handoff_signoff,udine_lut)
+	@test '$(HANDOFF_TOP)' = base -o '$(HANDOFF_TOP_FOLDER_eco1) $(HANDOFF_TOP_RESULT_eco1)' = '$(ECO) $(ECO_RESULT)' \
+	  || { echo "handoff.mk names the ECO's folders $(HANDOFF_TOP_FOLDER_eco1) $(HANDOFF_TOP_RESULT_eco1), eco.mk $(ECO) $(ECO_RESULT)"; exit 1; }
+	$(call handoff_signoff,udine_lut,$(HANDOFF_TOP_RUN_$(HANDOFF_TOP)))
 
 # ----------------------------------------------------------------------------
 # Layout, abstract and parasitics
@@ -81,30 +160,30 @@ $(HANDOFF)/lut_lane/lut_lane.gds: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FI
 $(HANDOFF)/lut_lane/lut_lane.v: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FINAL)/lut_lane.gds
 	$(call handoff_copy,$(LANE_FINAL)/lut_lane.v)
 
-$(HANDOFF)/lut_lane/lut_lane.lef: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE)/abstract/lut_lane.lef
-	$(call handoff_copy,$(LANE)/abstract/lut_lane.lef)
+$(HANDOFF)/lut_lane/lut_lane.lef: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(HANDOFF_ABSTRACT_lut_lane)/lut_lane.lef
+	$(call handoff_copy,$(HANDOFF_ABSTRACT_lut_lane)/lut_lane.lef)
 
-$(HANDOFF)/lut_lane/lut_lane_%.lib: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE)/abstract/lut_lane_%.lib
-	$(call handoff_copy,$(LANE)/abstract/lut_lane_$*.lib)
+$(HANDOFF)/lut_lane/lut_lane_%.lib: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(HANDOFF_ABSTRACT_lut_lane)/lut_lane_%.lib
+	$(call handoff_copy,$(HANDOFF_ABSTRACT_lut_lane)/lut_lane_$*.lib)
 
 $(HANDOFF)/lut_lane/lut_lane_%.spef: $(HANDOFF_LOGS)/lut_lane/signoff.txt
-	$(call handoff_copy,$(BUILD)/signoff/lut_lane/parasitics/$(call handoff_spef_corner,$*).spef)
+	$(call handoff_copy,$(HANDOFF_SIGNOFF_lut_lane)/parasitics/$(call handoff_spef_corner,$*).spef)
 
 # Top GDS, merged with the lanes
-$(HANDOFF)/udine_lut/udine_lut.gds: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/final/udine_lut.gds
-	$(call handoff_copy,$(TOP)/final/udine_lut.gds)
+$(HANDOFF)/udine_lut/udine_lut.gds: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HANDOFF_FINAL_udine_lut)/udine_lut.gds
+	$(call handoff_copy,$(HANDOFF_FINAL_udine_lut)/udine_lut.gds)
 
-$(HANDOFF)/udine_lut/udine_lut.v: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/final/udine_lut.v
-	$(call handoff_copy,$(TOP)/final/udine_lut.v)
+$(HANDOFF)/udine_lut/udine_lut.v: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HANDOFF_FINAL_udine_lut)/udine_lut.v
+	$(call handoff_copy,$(HANDOFF_FINAL_udine_lut)/udine_lut.v)
 
-$(HANDOFF)/udine_lut/udine_lut.lef: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/abstract/udine_lut.lef
-	$(call handoff_copy,$(TOP)/abstract/udine_lut.lef)
+$(HANDOFF)/udine_lut/udine_lut.lef: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HANDOFF_ABSTRACT_udine_lut)/udine_lut.lef
+	$(call handoff_copy,$(HANDOFF_ABSTRACT_udine_lut)/udine_lut.lef)
 
-$(HANDOFF)/udine_lut/udine_lut_%.lib: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(TOP)/abstract/udine_lut_%.lib
-	$(call handoff_copy,$(TOP)/abstract/udine_lut_$*.lib)
+$(HANDOFF)/udine_lut/udine_lut_%.lib: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HANDOFF_ABSTRACT_udine_lut)/udine_lut_%.lib
+	$(call handoff_copy,$(HANDOFF_ABSTRACT_udine_lut)/udine_lut_$*.lib)
 
 $(HANDOFF)/udine_lut/udine_lut_%.spef: $(HANDOFF_LOGS)/udine_lut/signoff.txt
-	$(call handoff_copy,$(BUILD)/signoff/udine_lut/parasitics/$(call handoff_spef_corner,$*).spef)
+	$(call handoff_copy,$(HANDOFF_SIGNOFF_udine_lut)/parasitics/$(call handoff_spef_corner,$*).spef)
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode
@@ -186,16 +265,18 @@ handoff-check-sdc:
 define handoff_manifest
 	{ echo "# MANIFEST.txt : hand-off files of $(1)"; \
 	  echo "# Generated by make handoff, rule $@ of flow/handoff.mk. Do not edit."; \
-	  echo "# SPEF files: extraction of the sign-off run whose report.json has sha256 $$(sha256sum < $(BUILD)/signoff/$(1)/report.json | cut -d' ' -f1)"; \
+	  sed -n 's/^layout: /# Layout: /p; s/^run: /# Sign-off run: /p' $(HANDOFF_LOGS)/$(1)/signoff.txt; \
+	  echo "# SPEF files: extraction of that run, whose report.json has sha256 $$(sha256sum < $(HANDOFF_SIGNOFF_$(1))/report.json | cut -d' ' -f1)"; \
 	  echo "# file bytes sha256"; \
 	  for file in $(notdir $(call handoff_files,$(1))); do \
 	    printf '%-28s %10d  %s\n' $$file $$(stat -c %s $(@D)/$$file) $$(sha256sum < $(@D)/$$file | cut -d' ' -f1); \
 	  done; } > $@
+	@test $$(grep -c '^# \(Layout\|Sign-off run\):' $@) -eq 2 || { echo "$@: no layout or run named"; rm -f $@; exit 1; }
 	@cat $@
 endef
 
-$(HANDOFF)/lut_lane/MANIFEST.txt: $(call handoff_files,lut_lane)
+$(HANDOFF)/lut_lane/MANIFEST.txt: $(call handoff_files,lut_lane) $(HANDOFF_LOGS)/lut_lane/signoff.txt
 	$(call handoff_manifest,lut_lane)
 
-$(HANDOFF)/udine_lut/MANIFEST.txt: $(call handoff_files,udine_lut)
+$(HANDOFF)/udine_lut/MANIFEST.txt: $(call handoff_files,udine_lut) $(HANDOFF_LOGS)/udine_lut/signoff.txt
 	$(call handoff_manifest,udine_lut)

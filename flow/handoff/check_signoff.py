@@ -27,18 +27,25 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--verdict", required=True, action="append")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--spef", required=True, action="append")
     args = parser.parse_args()
 
-    # Inputs of the run
+    # Configuration and inputs of the run
     try:
-        inputs = json.loads(Path(args.report).read_text())["inputs"]
+        report = json.loads(Path(args.report).read_text())
+        name, verdict, inputs = report["name"], report["verdict"], report["inputs"]
     except FileNotFoundError:
         fail(f"{args.report} is missing. Run make signoff first.")
     except (json.JSONDecodeError, KeyError, TypeError):
-        fail(f"{args.report} has no table of inputs")
+        fail(f"{args.report} has no name, verdict or table of inputs")
+    if name != args.run:
+        fail(f"{args.report} is a run of {name}, not of {args.run}")
+    if verdict not in args.verdict:
+        fail(f"{args.report} gave SIGNOFF {verdict}, and the hand-off takes {' or '.join(args.verdict)}")
 
     layout = Path(args.layout)
     if not layout.is_file():
@@ -50,8 +57,8 @@ def main():
         fail(f"{args.report} judged another {layout}. Run make signoff first.")
 
     # Extracted files
-    for name in args.spef:
-        spef = Path(name)
+    for path in args.spef:
+        spef = Path(path)
         if not spef.is_file() or spef.stat().st_size == 0:
             fail(f"{spef} is missing or empty")
         with open(spef, errors="replace") as stream:
@@ -61,9 +68,10 @@ def main():
         if design != args.design:
             fail(f"{spef} is of design '{design}', not '{args.design}'")
 
-    print(f"{args.report} judged {layout} (sha256 {judged})")
-    for name in args.spef:
-        print(f"{name} is its extraction")
+    print(f"layout: {layout}, sha256 {judged}")
+    print(f"run: {name}, verdict {verdict}, {args.report}")
+    for spef in args.spef:
+        print(f"spef: {spef}")
 
 
 if __name__ == "__main__":
