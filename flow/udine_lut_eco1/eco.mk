@@ -19,12 +19,18 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_RTL      = $(call design_files,designs/udine_lut_eco1.json)
 
 # New cells go into the spine below the register file, whose own rows are
-# the top's most crowded (x0 y0 x1 y1 in um). The nine leaf buffers of the
-# clk tree around the register file take the 74 new registers, at most
-# ECO_LEAF_LOADS each and none further than ECO_LEAF_REACH in um.
+# the top's most crowded (x0 y0 x1 y1 in um). The leaf buffers of the clk
+# tree within ECO_LEAF_REACH um take the 74 new registers, up to
+# ECO_LEAF_RATIO sinks per unit of drive. The nine leaves around the
+# register file drive 227 sinks with a drive of 46 in all (4 to 6 each), so
+# 6.6 gives room for 78, and the busiest, a BUFx4 with 30 sinks, gets none.
 ECO_WINDOW     ?= 172 158 208 178
-ECO_LEAF_LOADS ?= 9
+ECO_LEAF_RATIO ?= 6.6
 ECO_LEAF_REACH ?= 40
+
+# Weight of a new register's leaf buffer when the register is placed, in
+# pins: about half of a counter register's own pins
+ECO_LEAF_PULL ?= 4
 
 .PHONY: eco-src eco-synth
 
@@ -88,8 +94,8 @@ $(ECO_RESULT)/1_patch.odb: $(ECO)/patch.sha
 	$(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_patch.tcl) RUN_LOG_NAME_STEM=1_patch \
 	    ECO_START=$(abspath $(ECO_START)) ECO_CELLS=$(abspath $(ECO)/cones.txt) \
 	    ECO_CHAINS_IN=$(abspath $(TOP)/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO)/scan_chains.txt) \
-	    ECO_CELL_LIST=$(abspath $(ECO)/cells_added.txt) ECO_WINDOW='$(ECO_WINDOW)' ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) \
-	    ECO_LEAF_REACH=$(ECO_LEAF_REACH))
+	    ECO_CELL_LIST=$(abspath $(ECO)/cells_added.txt) ECO_WINDOW='$(ECO_WINDOW)' ECO_LEAF_RATIO=$(ECO_LEAF_RATIO) \
+	    ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_LEAF_PULL=$(ECO_LEAF_PULL))
 
 # ----------------------------------------------------------------------------
 # Repair rounds on the placed patch, and routing
@@ -97,17 +103,22 @@ $(ECO_RESULT)/1_patch.odb: $(ECO)/patch.sha
 
 # Setup is repaired at SS in func at the layout's grade, hold at FF in each
 # mode that times the new paths: func for the counters, shift for the new
-# links of the chains, capture for the test clock.
+# links of the chains, capture for the test clock. The last routed round
+# pads the pixel inputs' hold at FF back to the 11 ps that release 1.2's top
+# had (10.9 ps at sign-off), since the new registers load leaves that also
+# clock the pixel input registers, whose clock then comes a few ps later.
 ECO_SETUP_MARGIN ?= 30
 ECO_NEW_HOLD     ?= 20
+ECO_PIXEL_HOLD   ?= 11
+ECO_PAD_CELL     ?= BUFx2_ASAP7_75t_R
 
 .PHONY: eco-repair eco-route
 
-# $(call eco_repair,ROUND,INPUT,OUTPUT,MODE,CORNER,SETUP,HOLD,PARASITICS)
+# $(call eco_repair,ROUND,INPUT,OUTPUT,MODE,CORNER,SETUP,HOLD,PARASITICS[,PORTS,MARGIN])
 eco_repair = $(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_repair.tcl) RUN_LOG_NAME_STEM=$(1) \
                  ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_MODE=$(4) CORNERS=$(5) ECO_SETUP=$(6) \
                  ECO_HOLD=$(7) ECO_PARASITICS=$(8) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-                 ECO_HOLD_MARGIN_NEW=$(ECO_NEW_HOLD))
+                 ECO_HOLD_MARGIN_NEW=$(or $(10),$(ECO_NEW_HOLD)) ECO_PORTS='$(9)' ECO_PAD_CELL=$(ECO_PAD_CELL))
 
 eco-repair: $(ECO_RESULT)/2_repair.odb
 
@@ -142,7 +153,8 @@ $(ECO_RESULT)/4_route.odb: $(ECO)/reroute.sha
 	$(call eco_repair,4_1_setup,3_route.odb,4_1_setup.odb,func,slow,1,0,extraction)
 	$(call eco_repair,4_2_hold,4_1_setup.odb,4_2_hold.odb,func,fast,0,1,extraction)
 	$(call eco_repair,4_3_shift,4_2_hold.odb,4_3_shift.odb,shift,fast,0,1,extraction)
-	$(call eco_repair,4_4_capture,4_3_shift.odb,4_repair.odb,capture,fast,0,1,extraction)
+	$(call eco_repair,4_4_capture,4_3_shift.odb,4_4_capture.odb,capture,fast,0,1,extraction)
+	$(call eco_repair,4_5_pixel,4_4_capture.odb,4_repair.odb,func,fast,0,1,extraction,^pix_in_,$(ECO_PIXEL_HOLD))
 	$(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_route.tcl) RUN_LOG_NAME_STEM=4_route \
 	    ECO_ROUND=4_route ECO_INPUT=4_repair.odb ECO_OUTPUT=4_route.odb ECO_CELL_LIST=$(abspath $(ECO)/cells_final.txt))
 

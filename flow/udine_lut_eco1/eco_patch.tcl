@@ -245,38 +245,122 @@ foreach inst $new_cells {
   incr index
 }
 
-for {set round 0} {$round < 40} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set pins 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || $net eq $scan_en || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set others [$net getITerms]
-      if {[llength $others] > 24} {
-        continue
-      }
-      foreach other $others {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
+# Each round moves every cell to the mean of the cells it shares a net with,
+# and of its anchor if it has one, inside the window
+proc spread {cells rounds anchors} {
+  global scan_en window_x0 window_y0 window_x1 window_y1
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $cells {
+      set sum_x 0
+      set sum_y 0
+      set pins 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq $scan_en || [$net getSigType] ne "SIGNAL"} {
           continue
         }
-        lassign [center $other_inst] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr pins
+        set others [$net getITerms]
+        if {[llength $others] > 24} {
+          continue
+        }
+        foreach other $others {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          lassign [center $other_inst] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr pins
+        }
       }
-    }
-    if {$pins > 0} {
-      set x [expr {min(max($sum_x / $pins, $window_x0), $window_x1)}]
-      set y [expr {min(max($sum_y / $pins, $window_y0), $window_y1)}]
-      $inst setLocation $x $y
+      if {[dict exists $anchors $inst]} {
+        lassign [dict get $anchors $inst] x y weight
+        incr sum_x [expr {$x * $weight}]
+        incr sum_y [expr {$y * $weight}]
+        incr pins $weight
+      }
+      if {$pins > 0} {
+        set x [expr {min(max($sum_x / $pins, $window_x0), $window_x1)}]
+        set y [expr {min(max($sum_y / $pins, $window_y0), $window_y1)}]
+        $inst setLocation $x $y
+      }
     }
   }
 }
+
+spread $new_cells 40 {}
+
+# ----------------------------------------------------------------------------
+# Clocks from leaf buffers of the routed tree
+# ----------------------------------------------------------------------------
+
+# Each new register takes the nearest leaf net of the clk tree that has room
+# and lies within ECO_LEAF_REACH, since a far leaf's added wire delays its
+# own registers. A leaf has room while its sinks stay under ECO_LEAF_RATIO
+# per unit of its buffer's drive, so the new sinks go to the lightly loaded
+# leaves and the worst clock-pin slew stays that of the start. Only leaves
+# that drive registers alone qualify, not those of clock gates or the lanes.
+set room [dict create]
+foreach inst $start_list {
+  if {![string match "clkbuf_leaf_*_clk_root_net" [$inst getName]]} {
+    continue
+  }
+  if {![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive]} {
+    continue
+  }
+  set sinks 0
+  set registers_only 1
+  foreach iterm [[output_net $inst Y] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr sinks
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  set free [expr {int(floor($::env(ECO_LEAF_RATIO) * $drive)) - $sinks}]
+  if {$registers_only && $sinks > 0 && $free > 0} {
+    dict set room $inst $free
+  }
+}
+set added [dict create]
+set anchors [dict create]
+foreach inst $clocked {
+  lassign [center $inst] x y
+  set best ""
+  set best_distance 1e18
+  dict for {leaf free} $room {
+    if {$free <= 0} {
+      continue
+    }
+    lassign [center $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $::env(ECO_LEAF_REACH) * $dbu} {
+    utl::error FLW 609 "No leaf buffer within $::env(ECO_LEAF_REACH) um has room for [$inst getName]."
+  }
+  [$inst findITerm CLK] connect [output_net $best Y]
+  dict incr added $best
+  dict incr room $best -1
+  dict set anchors $inst [concat [center $best] $::env(ECO_LEAF_PULL)]
+}
+dict for {leaf loads} $added {
+  utl::info FLW 610 [format "Leaf %-30s %2d new registers" [$leaf getName] $loads]
+}
+
+# Each register is drawn toward its leaf buffer as if by ECO_LEAF_PULL more
+# pins, which keeps the added clock wire short, and the cells settle again
+spread $new_cells 20 $anchors
+
+# ----------------------------------------------------------------------------
+# Legal places for the new cells
+# ----------------------------------------------------------------------------
 
 detailed_placement -max_displacement {60 30}
 check_placement -verbose
@@ -303,61 +387,6 @@ foreach inst $new_cells {
 utl::info FLW 608 [format "New cells lie in (%.1f, %.1f) (%.1f, %.1f) um" \
   [expr {double($x_min) / $dbu}] [expr {double($y_min) / $dbu}] \
   [expr {double($x_max) / $dbu}] [expr {double($y_max) / $dbu}]]
-
-# ----------------------------------------------------------------------------
-# Clocks from leaf buffers of the routed tree
-# ----------------------------------------------------------------------------
-
-# Each new register takes the nearest leaf net of the clk tree that has room,
-# so no leaf gains more than ECO_LEAF_LOADS registers, and none further than
-# ECO_LEAF_REACH away: a far leaf's added wire delays its own registers. Only leaves that drive
-# registers alone qualify, not those of clock gates or the lanes.
-set leaves {}
-foreach inst $start_list {
-  if {![string match "clkbuf_leaf_*_clk_root_net" [$inst getName]]} {
-    continue
-  }
-  set sinks 0
-  set registers_only 1
-  foreach iterm [[output_net $inst Y] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    incr sinks
-    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      set registers_only 0
-    }
-  }
-  if {$registers_only && $sinks > 0} {
-    lappend leaves $inst
-  }
-}
-set added [dict create]
-set leaf_of [dict create]
-foreach inst $clocked {
-  lassign [center $inst] x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    if {[dict exists $added $leaf] && [dict get $added $leaf] >= $::env(ECO_LEAF_LOADS)} {
-      continue
-    }
-    lassign [center $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq "" || $best_distance > $::env(ECO_LEAF_REACH) * $dbu} {
-    utl::error FLW 609 "No leaf buffer within $::env(ECO_LEAF_REACH) um has room for [$inst getName]."
-  }
-  [$inst findITerm CLK] connect [output_net $best Y]
-  dict incr added $best
-}
-dict for {leaf loads} $added {
-  utl::info FLW 610 [format "Leaf %-30s %2d new registers" [$leaf getName] $loads]
-}
 
 # ----------------------------------------------------------------------------
 # Scan chains
