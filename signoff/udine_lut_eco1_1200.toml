@@ -189,3 +189,30 @@ reason = "release 1.3 is an ECO on the routed top of release 1.2, which keeps it
 top      = "sram_clock_gate_tb"
 files    = ["tests/benches/sram_clock_gate_tb.sv"]
 plusargs = ["+test=clock_gates"]
+
+# ============================================================================
+# Faults of the new function
+# ============================================================================
+
+# Each patches the release 1.3 RTL patch, and make eco-src builds the copy
+# that the configuration judges again. The register run of the patched
+# bench holds the frame and line counts.
+[[fault]]
+patch = "tests/faults/eco_count_invalid_beats.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco_id_version_1.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco_capture_ungated.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco_beats_wrap.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
