@@ -262,6 +262,33 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 657.4
      - release_1_2
+   * - ECO 1.3, first layout: six to nine registers a leaf, leaves anywhere (at 833.333 ps)
+     - sign-off timing
+     - -36.4
+     - -53.7
+     - -3.7
+     - 0
+     - 0
+     - 719.8
+     - eco_1_3
+   * - ECO 1.3, routed repair rounds, room per unit of drive (at 833.333 ps)
+     - sign-off timing
+     - +25.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 719.5
+     - eco_1_3
+   * - ECO 1.3, registers drawn to their leaves, pixel hold round (at 833.333 ps)
+     - sign-off timing, frozen and equivalence PASS
+     - +26.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 717.8
+     - eco_1_3
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.
