@@ -71,3 +71,41 @@ udine_lut_1200,synth_cells,2084
 udine_lut_1200,throughput_gpixel_s,4.8
 udine_lut_1200,timed_endpoints,10452
 udine_lut_1200,wire_length_um,126508
+udine_lut_eco1,bench_latency_cycles,14
+udine_lut_eco1,bench_mbist_cycles,2569
+udine_lut_eco1,bench_pixels_per_cycle,4
+udine_lut_eco1,bench_stream_end_ns,12584.9
+udine_lut_eco1,bench_stream_start_ns,9694.2
+udine_lut_eco1,cell_area_um2,717.788
+udine_lut_eco1,core_area_um2,144427
+udine_lut_eco1,die_area_um2,146074
+udine_lut_eco1,excepted_endpoints,1296
+udine_lut_eco1,exceptions,12
+udine_lut_eco1,hold_slack_ns,0.00934
+udine_lut_eco1,max_delays_ns,0.941176
+udine_lut_eco1,period_ns,0.941176
+udine_lut_eco1,power_mw,368.115
+udine_lut_eco1,setup_slack_ns,0.03169
+udine_lut_eco1,synth_cells,2423
+udine_lut_eco1,throughput_gpixel_s,4.25
+udine_lut_eco1,timed_endpoints,11044
+udine_lut_eco1,wire_length_um,130877
+udine_lut_eco1_1200,bench_latency_cycles,14
+udine_lut_eco1_1200,bench_mbist_cycles,2569
+udine_lut_eco1_1200,bench_pixels_per_cycle,4
+udine_lut_eco1_1200,bench_stream_end_ns,11966.9
+udine_lut_eco1_1200,bench_stream_start_ns,9407.9
+udine_lut_eco1_1200,cell_area_um2,717.788
+udine_lut_eco1_1200,core_area_um2,144427
+udine_lut_eco1_1200,die_area_um2,146074
+udine_lut_eco1_1200,excepted_endpoints,1296
+udine_lut_eco1_1200,exceptions,12
+udine_lut_eco1_1200,hold_slack_ns,0.00934
+udine_lut_eco1_1200,max_delays_ns,0.941176
+udine_lut_eco1_1200,period_ns,0.833333
+udine_lut_eco1_1200,power_mw,383.08
+udine_lut_eco1_1200,setup_slack_ns,0.02684
+udine_lut_eco1_1200,synth_cells,2423
+udine_lut_eco1_1200,throughput_gpixel_s,4.8
+udine_lut_eco1_1200,timed_endpoints,11044
+udine_lut_eco1_1200,wire_length_um,130877
