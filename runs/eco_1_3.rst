@@ -82,24 +82,47 @@ afterwards was (193.8, 173.3) um, 52% of what the detailed router can fill.
 4 Results
 =========
 
-The sign-off run ``--only frozen,slack,electrical,clocks,parasitics,equiv,
-structure,crossings,placement`` of ``udine_lut_eco1_1200`` on the final
-layout (folder ``build/so_eco_g``) passed every item. Its ECO figures and
-the timing against release 1.2 at 833.333 ps are given in the next table,
-with the own checks of the same layout (``make check-flat check-clock`` on
-that run).
+Whole sign-off runs of both ECO configurations on the final layout, in the
+project's folder with ``--record`` (``build/signoff/udine_lut_eco1`` and
+``build/signoff/udine_lut_eco1_1200``), gave SIGNOFF PASS with 31 checks
+passed each, ``frozen``, ``equiv`` and the four faults of the new function
+included. The ECO's figures from those runs are given in the next table.
 
-===========================================  ================  ================
-Figure                                       Release 1.2       Release 1.3
-===========================================  ================  ================
-Cells added / removed / resized / moved      .                 439 / 0 / 0 / 0
-Nets rerouted                                .                 508
-Setup at SS, top (ps)                        +23.6             +26.8
-Hold, top (ps)                               +10.9             +9.3
-Flat setup at SS / hold at FF (ps)           +23.5 / +11.0     +25.6 / +9.5
-Top clock-pin slew at SS (ps)                68.4              68.4
-Top registers outside the lanes' envelope    3.7 ps            4.4 ps
-===========================================  ================  ================
+==========================  =======  =====
+Figure                      Goal     ECO
+==========================  =======  =====
+Cells added                 1,300    439
+Cells removed               40       0
+Cells resized (start)       .        0
+Cells moved                 0        0
+Nets rerouted               .        508
+==========================  =======  =====
+
+Timing, power and clock against release 1.2's sign-off runs are given in the
+next table, each as 1.0625 GHz / 1.2 GHz where the grade matters. The flat
+figures and the clock figures come from ``make check-own`` on those runs
+(own checks of the ECO top in ``build/owncheck_eco1`` and
+``build/owncheck_eco1_1200``).
+
+=============================================  ==================  ==================
+Figure                                         Release 1.2         Release 1.3
+=============================================  ==================  ==================
+Setup at SS, top (ps)                          +34.2 / +23.6       +31.7 / +26.8
+Hold, top (ps)                                 +10.9               +9.3
+Flat setup at SS (ps)                          +34.2 / +23.5       +30.6 / +25.6
+Flat hold at FF (ps)                           +11.0               +9.5
+Power at TT, whole block (mW)                  368.0 / 382.9       368.1 / 383.1
+Clock insertion at SS (ps)                     426.4               427.2
+Skew over both levels at SS (ps)               59.5                60.3
+Top registers outside the lanes' envelope      3.7 ps              4.4 ps
+Top clock-pin slew at SS (ps)                  68.4                68.4
+=============================================  ==================  ==================
+
+The worst setup path at 1.0625 GHz runs from ``scan_in[26]`` into the
+register port's domain under the asynchronous bound. Its 2.5 ps loss comes
+from the mean clock arrival at the port registers, which the tester delay
+counts from and which the added clock loads moved. At 1.2 GHz the worst path
+is still ``pix_in_valid`` into the download count.
 
 5 Runs that decided something
 =============================
