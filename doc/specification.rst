@@ -615,6 +615,11 @@ Grade       Lane power (TT)  All power (TT)  Lane drop       Top drop VDD / VSS
 1.2 GHz     95.0 mW          382.9 mW        0.70% (0.696%)  1.14% / 1.50%
 ==========  ===============  ==============  ==============  ==================
 
+Release 1.3 changes only the top (section 12). Its sign-off runs measured
+368.1 mW in all at 1.0625 GHz and 383.1 mW at 1.2 GHz, against the goals of
+388 and 409 mW, and a top drop of 1.09% / 1.44% and 1.14% / 1.50%, equal to
+release 1.2's to the second decimal.
+
 The lane's drop at 1.2 GHz meets its 0.7% share with almost no margin. Its
 worst node lies beside the clock buffer ``clkbuf_1_0_0_clk`` in the bank
 channel at x = 65 um, y = 80 um, and every other node of the lane stays
@@ -646,6 +651,8 @@ Synthesized, release 1.1                21,048       2,090            86,282
 Routed, release 1.1                     25,027       4,452            104,560
 Synthesized, release 1.2                22,022       2,088            90,176
 Routed, release 1.2                     26,117       4,425            108,893
+Synthesized, release 1.3                22,022       2,427            90,515
+Routed, release 1.3 (ECO)               26,117       4,864            109,332
 ======================================  ===========  ===============  ============
 
 Release 1.1 adds exactly one clock gate per SRAM, 16 a lane and 64 in all.
@@ -660,6 +667,12 @@ Release 1.2 keeps the RTL of release 1.1 and builds it at the 1.2 GHz grade
 larger after synthesis and 1,090 larger after routing, with every register
 of the RTL kept. The routed block of release 1.2 is 3.7% over the planned
 size.
+
+Release 1.3 synthesizes the patched top to 2,427 cells, with 74 registers
+more, and its ECO adds 439 cells to release 1.2's routed top: the 74
+registers, 238 gates of their cones, 87 cells of the read terms and 40
+buffers of the repair (section 12). The routed block of release 1.3 is 4.1%
+over the planned size.
 
 NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the top,
 85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane, 16
