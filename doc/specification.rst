@@ -776,3 +776,17 @@ Cells moved         0           every start cell keeps its place
 Power, whole block  388 / 409   release 1.2's goals at 1.0625 and 1.2 GHz (mW)
 ==================  ==========  ==============================================
 
+The ECO's measured figures are given in the next table, from the whole
+sign-off runs of both ECO configurations on the final layout.
+
+====================================  ==============  ===============
+Figure                                Goal            Release 1.3
+====================================  ==============  ===============
+Cells added / removed / moved         1,300 / 40 / 0  439 / 0 / 0
+Start cells resized                   .               0
+Nets routed again                     .               508
+Setup at SS, 1.0625 / 1.2 GHz (ps)    0               +31.7 / +26.8
+Hold (ps)                             0               +9.3
+Power, 1.0625 / 1.2 GHz (mW)          388 / 409       368.1 / 383.1
+Top chains (flops)                    within 10%      244, 244, 244, 241
+====================================  ==============  ===============
