@@ -275,6 +275,12 @@ lane's own figures, and lie within 3.7 ps of the lanes' envelope. The 19 ps
 that the shares leave of the 100 ps are held as margin, and release 1.2 uses
 59.5 ps, 40.5 ps under the limit. Skew does not depend on the grade.
 
+Release 1.3 hangs its 74 new registers on seven leaf buffers of the top's
+tree and leaves the lanes as they are. Its top registers lie within 4.4 ps
+of the lanes' envelope, the skew over both levels is 60.3 ps and the
+insertion 427.2 ps at SS, and every lane figure is release 1.2's (ECO
+record, section 4).
+
 4.3 SRAM clock lead
 -------------------
 
