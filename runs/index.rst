@@ -289,6 +289,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 717.8
      - eco_1_3
+   * - Release 1.3, six configurations from a clean clone (941.176 / 833.333 ps)
+     - release PASS
+     - +31.7 / +26.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 717.8
+     - release_1_3
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.

@@ -30,8 +30,8 @@ configurations one at a time and then every own check at each grade on the
 ECO's top, the reset runs and the leakage report, in 100 minutes. The
 sign-off command gave SIGNOFF PASS for `lut_lane` (29 passed),
 `lut_lane_1200` (28), `udine_lut` (30), `udine_lut_1200` (29),
-`udine_lut_eco1` (31) and `udine_lut_eco1_1200` (31), and every own check passed. The release runs (`signoff run --release` on each configuration, each in a
-folder of its own) follow in the release record. The clone has no locked limits beside it, so its `lock` check
+`udine_lut_eco1` (31) and `udine_lut_eco1_1200` (31), and every own check passed. Then `signoff run --release` on each configuration, each in a folder of its
+own, gave SIGNOFF PASS on all six. The clone has no locked limits beside it, so its `lock` check
 reads not applicable; in the project's folder every configuration passes
 `lock`. The release record (`runs/release_1_3.rst`) gives the runs, the
 frozen figures and what was not run.
