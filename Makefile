@@ -330,7 +330,6 @@ check-mix:
 
 include flow/udine_lut/top.mk
 include flow/handoff.mk
-include flow/udine_lut_eco1/eco.mk
 
 # ============================================================================
 # Continuous integration
@@ -397,25 +396,23 @@ report-leakage: $(LANE_FINAL)/lut_lane.gds $(TOP_FOLDER)/final/udine_lut.v
 	  | tee $(OWN)/leakage/summary.txt
 	@test $$(grep -c '^leakage:' $(OWN)/leakage/summary.txt) -eq 2
 
-# Every level from its sources to GDS, release 1.2's top and the ECO on it,
-# then the sign-off command on each configuration at both grades, one run at
-# a time, and the project's own checks on the ECO's top at each grade. A
-# failing step does not stop the later ones, and the target fails if any
-# step failed.
-MISSION_GRADE := CLK_PERIOD_PS=941.176 CHECK_PERIOD_NS=0.941176 GRADE_SUFFIX=
-FAST_GRADE    := CLK_PERIOD_PS=833.333 CHECK_PERIOD_NS=0.833333 GRADE_SUFFIX=_1200
-ECO_TOP        = TOP_RUN=udine_lut_eco1 TOP_FOLDER=$(ECO) OWN_TOP_RESULT=$(ECO_RESULT)
-CONFIGURATIONS := lut_lane lut_lane_1200 udine_lut udine_lut_1200 udine_lut_eco1 udine_lut_eco1_1200
+# Every level from its sources to GDS, then the sign-off command on both
+# levels at both grades, one run at a time, and the project's own checks at
+# each grade. A failing step does not stop the later ones, and the target
+# fails if any step failed.
+MISSION_GRADE  := CLK_PERIOD_PS=941.176 CHECK_PERIOD_NS=0.941176 GRADE_SUFFIX=
+FAST_GRADE     := CLK_PERIOD_PS=833.333 CHECK_PERIOD_NS=0.833333 GRADE_SUFFIX=_1200
+CONFIGURATIONS := lut_lane lut_lane_1200 udine_lut udine_lut_1200
 
-signoff: lane top-final top-abstract eco-final
+signoff: lane top-final top-abstract
 	status=0; \
 	for config in $(CONFIGURATIONS); do \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) -k check-own $(MISSION_GRADE) $(ECO_TOP) || status=1; \
-	$(MAKE) -k check-own $(FAST_GRADE) $(ECO_TOP) || status=1; \
+	$(MAKE) -k check-own $(MISSION_GRADE) || status=1; \
+	$(MAKE) -k check-own $(FAST_GRADE) || status=1; \
 	$(MAKE) check-resets || status=1; \
-	$(MAKE) report-leakage $(ECO_TOP) || status=1; \
+	$(MAKE) report-leakage || status=1; \
 	exit $$status
 
 FORCE:

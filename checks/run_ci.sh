@@ -32,11 +32,6 @@ step() {
 step grades     python3 checks/grade_designs.py designs/lut_lane.json designs/lut_lane_1200.json --period-ns 0.833333
 step grades_top python3 checks/grade_designs.py designs/udine_lut.json designs/udine_lut_1200.json --period-ns 0.833333
 step grades_bad bash -c '! python3 checks/grade_designs.py designs/udine_lut.json designs/udine_lut.json --period-ns 0.833333'
-step grades_eco python3 checks/grade_designs.py designs/udine_lut_eco1.json designs/udine_lut_eco1_1200.json --period-ns 0.833333
-
-# Release 1.3: the RTL and bench patches applied to a clean copy of release
-# 1.2's files
-step eco_src    make eco-src
 
 # Function: lock and design description at both grades, testbench at the
 # 1.2 GHz grade
@@ -44,12 +39,9 @@ step lane_lock  signoff run signoff/lut_lane.toml --only lock,design --out "$OUT
 step top_lock   signoff run signoff/udine_lut.toml --only lock,design --out "$OUT/top_lock"
 step lane_bench signoff run signoff/lut_lane_1200.toml --only lock,design,bench,coverage,mutants --out "$OUT/lane_bench"
 step top_bench  signoff run signoff/udine_lut_1200.toml --only lock,design,bench,coverage,mutants --out "$OUT/top_bench"
-step eco_lock   signoff run signoff/udine_lut_eco1.toml --only lock,design --out "$OUT/eco_lock"
-step eco_bench  signoff run signoff/udine_lut_eco1_1200.toml --only lock,design,bench,coverage,mutants --out "$OUT/eco_bench"
 step model      python3 model/lut_model.py --self-test
 
-# Resets at their minimum at both grades on release 1.3's design, and the
-# bad cases that must fail
+# Resets at their minimum at both grades, and the bad cases that must fail
 step resets     make check-resets
 step resets_bad make check-resets-negative
 
@@ -63,9 +55,6 @@ step lane_early_941  signoff run signoff/lut_lane.toml --early build/lut_lane/lu
 step top_synth       make lane-abstract top-synth GRADE_PERIOD_PS=833.333
 step top_early       signoff run signoff/udine_lut_1200.toml --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early"
 step top_early_941   signoff run signoff/udine_lut.toml --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early_941"
-step eco_synth       make eco-synth GRADE_PERIOD_PS=833.333
-step eco_early       signoff run signoff/udine_lut_eco1_1200.toml --early build/udine_lut_eco1/synth/udine_lut.v --out "$OUT/eco_early"
-step eco_early_941   signoff run signoff/udine_lut_eco1.toml --early build/udine_lut_eco1/synth/udine_lut.v --out "$OUT/eco_early_941"
 
 # Floorplan, scan and threshold targets of the placed lane
 step floorplan  make ci-floorplan

@@ -20,6 +20,7 @@
     "rtl/top/reg_file.sv",
     "rtl/top/download_engine.sv",
     "rtl/top/mbist_controller.sv",
+    "rtl/top/frame_stats.sv",
     "rtl/top/udine_lut.sv"
   ],
   "inc": [],

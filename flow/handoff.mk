@@ -9,36 +9,12 @@ HANDOFF_MODES   := func mbist shift capture
 HANDOFF_CORNERS := ss tt ff
 
 # ----------------------------------------------------------------------------
-# Top of the hand-off
+# Sign-off runs
 # ----------------------------------------------------------------------------
-
-# Release 1.3 hands off the ECO's top (eco1) with the lanes of release 1.2.
-# HANDOFF_TOP=base hands off the top of release 1.2 instead. The level is
-# udine_lut either way, since the ECO changes no port.
-HANDOFF_TOP ?= eco1
-
-HANDOFF_TOP_RUN_base      := udine_lut
-HANDOFF_TOP_FOLDER_base   := $(TOP)
-HANDOFF_TOP_RESULT_base   := $(TOP_RESULT)
-HANDOFF_TOP_ABSTRACT_base := $(TOP)/abstract
-
-# eco.mk is read after this file, so the ECO's folders are named here as
-# that file names them, and the sign-off rule of the top compares the two.
-HANDOFF_ECO_VARIANT  := eco1
-HANDOFF_ECO_ABSTRACT ?= $(BUILD)/udine_lut_eco1/abstract
-
-HANDOFF_TOP_RUN_eco1      := udine_lut_eco1
-HANDOFF_TOP_FOLDER_eco1   := $(BUILD)/udine_lut_eco1
-HANDOFF_TOP_RESULT_eco1   := $(TOP_WORK)/results/asap7/udine_lut/$(HANDOFF_ECO_VARIANT)
-HANDOFF_TOP_ABSTRACT_eco1 := $(HANDOFF_ECO_ABSTRACT)
-
-ifeq ($(HANDOFF_TOP_RUN_$(HANDOFF_TOP)),)
-$(error HANDOFF_TOP is '$(HANDOFF_TOP)': use eco1 for release 1.3 or base for release 1.2)
-endif
 
 # Sign-off run whose extraction the top's SPEF files copy, and the verdicts
 # that a run may have given. A run limited with --only gives PARTIAL.
-HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/$(HANDOFF_TOP_RUN_$(HANDOFF_TOP))
+HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/udine_lut
 HANDOFF_VERDICTS ?= PASS
 
 # ----------------------------------------------------------------------------
@@ -52,13 +28,13 @@ HANDOFF_LIBERTY_lut_lane  := $(HANDOFF_KIT_LIBS) $(SRAM_LIB)
 HANDOFF_LIBERTY_udine_lut := $(HANDOFF_KIT_LIBS) $(HANDOFF)/lut_lane/lut_lane_ss.lib
 
 HANDOFF_FINAL_lut_lane  := $(LANE_FINAL)
-HANDOFF_FINAL_udine_lut := $(HANDOFF_TOP_FOLDER_$(HANDOFF_TOP))/final
+HANDOFF_FINAL_udine_lut := $(TOP)/final
 
 HANDOFF_ABSTRACT_lut_lane  := $(LANE)/abstract
-HANDOFF_ABSTRACT_udine_lut := $(HANDOFF_TOP_ABSTRACT_$(HANDOFF_TOP))
+HANDOFF_ABSTRACT_udine_lut := $(TOP)/abstract
 
 HANDOFF_RESULT_lut_lane  := $(LANE_RESULT)
-HANDOFF_RESULT_udine_lut := $(HANDOFF_TOP_RESULT_$(HANDOFF_TOP))
+HANDOFF_RESULT_udine_lut := $(TOP_RESULT)
 
 HANDOFF_SIGNOFF_lut_lane  := $(BUILD)/signoff/lut_lane
 HANDOFF_SIGNOFF_udine_lut := $(HANDOFF_SIGNOFF)
@@ -72,40 +48,9 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _1200_$(mode).sdc))
 
-.PHONY: handoff handoff-check-sdc eco-abstract
+.PHONY: handoff handoff-check-sdc
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
-
-# ----------------------------------------------------------------------------
-# Abstract of the ECO's top: LEF, and Liberty from one session a corner
-# ----------------------------------------------------------------------------
-
-# The views are written from the ECO's final database in its own flow
-# variant, as top-abstract writes those of release 1.2, at the layout's
-# grade. HANDOFF_ECO_LOGS moves the sessions' logs and reports out of the
-# top's work folder.
-HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO_ABSTRACT)/,udine_lut.lef udine_lut_ss.lib udine_lut_ff.lib udine_lut_tt.lib)
-HANDOFF_ECO_LOGS  ?=
-
-handoff_eco_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK), \
-                        TOP_BUILD=$(abspath $(HANDOFF_TOP_FOLDER_eco1)) FLOW_VARIANT=$(HANDOFF_ECO_VARIANT) \
-                        $(if $(HANDOFF_ECO_LOGS),LOG_DIR=$(abspath $(HANDOFF_ECO_LOGS))/logs \
-                          REPORTS_DIR=$(abspath $(HANDOFF_ECO_LOGS))/reports \
-                          OBJECTS_DIR=$(abspath $(HANDOFF_ECO_LOGS))/objects) $(1))
-
-eco-abstract: $(HANDOFF_ECO_FILES)
-
-$(HANDOFF_ECO_ABSTRACT)/udine_lut_%.lib: $(HANDOFF_TOP_FOLDER_eco1)/final/udine_lut.def flow/common/abstract.tcl $(TOP_SDC)
-	@mkdir -p $(@D)
-	$(call handoff_eco_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
-	    RUN_LOG_NAME_STEM=abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=6_final.odb \
-	    VIEW_SPEF=$(abspath $(HANDOFF_TOP_FOLDER_eco1)/final/udine_lut.spef) VIEW_SDC=$(abspath $(TOP_SDC)) \
-	    VIEW_LIB=$(abspath $@))
-
-$(HANDOFF_ECO_ABSTRACT)/udine_lut.lef: $(HANDOFF_TOP_FOLDER_eco1)/final/udine_lut.def flow/common/abstract.tcl
-	@mkdir -p $(@D)
-	$(call handoff_eco_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
-	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=6_final.odb VIEW_LEF=$(abspath $@))
 
 # ----------------------------------------------------------------------------
 # Sign-off run of each level
@@ -137,9 +82,7 @@ $(HANDOFF_LOGS)/lut_lane/signoff.txt: $(HANDOFF_SIGNOFF_lut_lane)/report.json $(
 
 $(HANDOFF_LOGS)/udine_lut/signoff.txt: $(HANDOFF_SIGNOFF_udine_lut)/report.json $(HANDOFF_FINAL_udine_lut)/udine_lut.def \
                                        flow/handoff/check_signoff.py
-	@test '$(HANDOFF_TOP)' = base -o '$(HANDOFF_TOP_FOLDER_eco1) $(HANDOFF_TOP_RESULT_eco1)' = '$(ECO) $(ECO_RESULT)' \
-	  || { echo "handoff.mk names the ECO's folders $(HANDOFF_TOP_FOLDER_eco1) $(HANDOFF_TOP_RESULT_eco1), eco.mk $(ECO) $(ECO_RESULT)"; exit 1; }
-	$(call handoff_signoff,udine_lut,$(HANDOFF_TOP_RUN_$(HANDOFF_TOP)))
+	$(call handoff_signoff,udine_lut,udine_lut)
 
 # ----------------------------------------------------------------------------
 # Layout, abstract and parasitics

@@ -199,6 +199,24 @@ fails = "bench:run/test=reset_clk"
 patch = "tests/faults/write_buffer_on_register_reset.patch"
 fails = "bench:run/test=reset_clk"
 
+# Frame and line counts, interface section 4.6. The register run of the
+# bench holds them.
+[[fault]]
+patch = "tests/faults/counts_invalid_beats.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/counts_id_version_1.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/counts_capture_ungated.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/counts_beats_wrap.patch"
+fails = "bench:run/test=registers"
+
 # The netlist faults damage the copied views in place. Make would rebuild the
 # top's final views from layout stages that the copy does not hold, so each
 # command keeps the file it reads as it is with -o.

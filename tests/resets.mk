@@ -8,16 +8,14 @@
 # Settings
 # ----------------------------------------------------------------------------
 
-# Read before the Makefile sets BUILD and includes the ECO's rules, so the
-# folders are spelled out
+# Read before the Makefile sets BUILD, so the folders are spelled out
 RESETS_DIR       ?= build/owncheck/resets
 RESETS_SCRATCH   ?= build/resets_scratch
 RESETS_SIMULATOR ?= verilate
 RESETS_PATCH     ?= tests/faults/bridge_ignores_core_reset.patch
 
-# Release 1.3 runs on the patched copy of the RTL and the locked testbench
-RESETS_SOURCE := build/udine_lut_eco1/src
-RESETS_DESIGN := designs/udine_lut_eco1.json
+RESETS_SOURCES := $(wildcard rtl/*/*.sv) tb/udine_lut_tb.sv
+RESETS_DESIGN  := designs/udine_lut.json
 
 # Three reg_clk periods are 15 ns. The benches round the clk period to whole
 # picoseconds, so at 833 ps 18 cycles give 14.994 ns and the runs hold 19.
@@ -34,8 +32,8 @@ RESETS_LOCKED_SEEDS ?= 1 2
 RESETS_OWN_SEEDS    ?= 1 2 3
 RESETS_MONITOR      := tests/benches/reset_monitor.sv
 
-# The runs read a copy of the patched sources, taken when they change, so
-# that a new make eco-src cannot swap files under a build. RESET_FAULT=1
+# The runs read a copy of the sources, taken when they change, so that an
+# edit cannot swap files under a build. RESET_FAULT=1
 # applies the fault patch to that copy, in the scratch folder, and must fail.
 RESET_FAULT ?=
 RESETS_OUT  := $(if $(RESET_FAULT),$(RESETS_SCRATCH)/fault,$(RESETS_DIR))
@@ -52,13 +50,13 @@ resets_start = $(if $(filter verilate,$(RESETS_SIMULATOR)),+verilator+rand+reset
 # Generated benches and descriptions
 # ----------------------------------------------------------------------------
 
-$(RESETS_COPY)/patched: $(RESETS_SOURCE)/patched $(if $(RESET_FAULT),$(RESETS_PATCH))
+$(RESETS_COPY)/copied: $(RESETS_SOURCES) $(if $(RESET_FAULT),$(RESETS_PATCH))
 	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r $(RESETS_SOURCE)/rtl $(RESETS_SOURCE)/tb $(@D)
+	cp -r rtl tb $(@D)
 	$(if $(RESET_FAULT),patch -d $(@D) -p1 --forward --batch < $(RESETS_PATCH))
 	touch $@
 
-$(RESETS_OUT)/%/udine_lut_tb.sv: $(RESETS_COPY)/patched tests/reset_bench.py
+$(RESETS_OUT)/%/udine_lut_tb.sv: $(RESETS_COPY)/copied tests/reset_bench.py
 	@mkdir -p $(@D)
 	python3 tests/reset_bench.py bench $(RESETS_COPY)/tb/udine_lut_tb.sv -o $@ \
 	    --expect $(RESETS_LOCKED_CYCLES) --cycles $(RESETS_CYCLES_$*)
@@ -67,11 +65,11 @@ $(RESETS_OUT)/%/udine_lut_tb.sv: $(RESETS_COPY)/patched tests/reset_bench.py
 
 $(RESETS_OUT)/%/locked.json: $(RESETS_DESIGN) $(RESETS_OUT)/%/udine_lut_tb.sv tests/reset_bench.py
 	python3 tests/reset_bench.py design $< -o $@ --top udine_lut_tb --files $(RESETS_OUT)/$*/udine_lut_tb.sv \
-	    --move $(RESETS_SOURCE) $(RESETS_COPY)
+	    --move rtl $(RESETS_COPY)/rtl
 
-$(RESETS_OUT)/own.json: $(RESETS_DESIGN) $(RESETS_COPY)/patched tests/benches/reset_release_tb.sv tests/reset_bench.py
+$(RESETS_OUT)/own.json: $(RESETS_DESIGN) $(RESETS_COPY)/copied tests/benches/reset_release_tb.sv tests/reset_bench.py
 	python3 tests/reset_bench.py design $< -o $@ --top reset_release_tb --files tests/benches/reset_release_tb.sv \
-	    --move $(RESETS_SOURCE) $(RESETS_COPY)
+	    --move rtl $(RESETS_COPY)/rtl
 
 # ----------------------------------------------------------------------------
 # Runs

@@ -26,7 +26,10 @@ module reg_file
   input  logic                    mbist_running,
   input  logic                    mbist_done,
   input  logic                    mbist_fail,
-  input  logic [63:0]             bist_flags
+  input  logic [63:0]             bist_flags,
+
+  input  logic [31:0]             frame_count,
+  input  logic [11:0]             line_length
 );
 
   // Register map
@@ -39,8 +42,10 @@ module reg_file
   localparam logic [5:0]  ADDR_MBIST_STATUS    = 6'h06;
   localparam logic [5:0]  ADDR_MBIST_FAIL_LOW  = 6'h08;
   localparam logic [5:0]  ADDR_MBIST_FAIL_HIGH = 6'h09;
+  localparam logic [5:0]  ADDR_FRAME_COUNT     = 6'h0A;
+  localparam logic [5:0]  ADDR_LINE_LENGTH     = 6'h0B;
 
-  localparam logic [31:0] ID_VALUE      = {16'h554C, 8'h01, 8'(NODES)};
+  localparam logic [31:0] ID_VALUE      = {16'h554C, 8'h02, 8'(NODES)};
   localparam logic [3:0]  LAST_NODE     = 4'(NODES - 1);
   localparam logic [3:0]  LAST_INTERVAL = 4'(NODES - 2);
   localparam logic [1:0]  LAST_CHANNEL  = 2'd2;
@@ -172,6 +177,8 @@ module reg_file
       ADDR_MBIST_STATUS:    read_data = {29'd0, mbist_fail, mbist_done, mbist_running};
       ADDR_MBIST_FAIL_LOW:  read_data = bist_flags[31:0];
       ADDR_MBIST_FAIL_HIGH: read_data = bist_flags[63:32];
+      ADDR_FRAME_COUNT:     read_data = frame_count;
+      ADDR_LINE_LENGTH:     read_data = {20'd0, line_length};
       default:              read_data = '0;
     endcase
   end

@@ -50,6 +50,8 @@ module udine_lut
   logic                             access;
   logic                             access_ready;
   logic [31:0]                      read_data;
+  logic [31:0]                      frame_count;
+  logic [11:0]                      line_length;
 
   // Download
   logic                             commit;
@@ -161,7 +163,9 @@ module udine_lut
     .mbist_running  (mbist_running),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
-    .bist_flags     (bist_flags)
+    .bist_flags     (bist_flags),
+    .frame_count    (frame_count),
+    .line_length    (line_length)
   );
 
   // ==========================================================================
@@ -224,6 +228,17 @@ module udine_lut
   always_ff @(posedge clk) begin
     in_data <= pix_in_data;
   end
+
+  // Frame and line counts, from the input register (release 1.3)
+  frame_stats u_frame_stats (
+    .clk         (clk),
+    .rst_n       (rst_sync_n),
+    .valid       (in_valid),
+    .sof         (in_sof),
+    .eol         (in_eol),
+    .frame_count (frame_count),
+    .line_length (line_length)
+  );
 
   // Lanes
   // Valid and flags are taken from lane 0 alone, so the copies of the other
