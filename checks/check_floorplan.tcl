@@ -6,7 +6,8 @@
 #   CHECK_CONFIG=flow/lut_lane/config.mk CHECK_LAYOUT=PLACED.odb|PLACED.def \
 #     LAYOUT_TOOL -exit checks/check_floorplan.tcl
 # CHECK_STAGE=floorplan checks a layout whose chains are not stitched yet,
-# and CHECK_CHAINS names the chain file where the settings do not.
+# CHECK_CHAINS names the chain file where the settings do not, and
+# CHECK_SPARES names the spare list of a layout that holds spare cells.
 
 # ============================================================================
 # Targets
@@ -470,12 +471,43 @@ set first_bit   [dict get $level first_bit]
 result scan-setting "SCAN_CHAIN_COUNT [dict get $settings SCAN_CHAIN_COUNT] (plan $chain_count)" \
   [expr {[dict get $settings SCAN_CHAIN_COUNT] eq $chain_count}]
 
+# Spare flops stay off the chains by design, so those on the spare list are left out
+set spare_flops [dict create]
+set spare_problem ""
+if {[info exists ::env(CHECK_SPARES)]} {
+  if {[catch {open $::env(CHECK_SPARES)} stream]} {
+    set spare_problem "cannot read $::env(CHECK_SPARES)"
+  } else {
+    set number 0
+    while {[gets $stream line] >= 0} {
+      incr number
+      if {[string match #* $line]} {
+        continue
+      }
+      if {[llength $line] != 10} {
+        set spare_problem "unparsed line $number of [file tail $::env(CHECK_SPARES)]"
+        break
+      }
+      if {[lindex $line 3] eq "flop"} {
+        dict set spare_flops [lindex $line 0] 1
+      }
+    }
+    close $stream
+    if {$number < 3 && $spare_problem eq ""} {
+      set spare_problem "[file tail $::env(CHECK_SPARES)] lists no cell"
+    }
+  }
+}
+
 # Every flop is a scan flop but for the reset synchronizers
 set scan_flops {}
 set plain_flops {}
+set spares_left_out 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[scan_cell $inst]} {
+  if {[scan_cell $inst] && [dict exists $spare_flops [plain_name $inst]]} {
+    incr spares_left_out
+  } elseif {[scan_cell $inst]} {
     lappend scan_flops $inst
   } elseif {[$master isSequential] && [$master getType] eq "CORE"
             && ![string match DFFASRHQN* [$master getName]]
@@ -485,6 +517,14 @@ foreach inst [$block getInsts] {
 }
 result scan-flops "[llength $scan_flops] scan, [llength $plain_flops] plain (reset synchronizers aside)" \
   [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}]
+if {![info exists ::env(CHECK_SPARES)]} {
+  result spare-flops "no spare list, none left out" 1
+} elseif {$spare_problem ne ""} {
+  result spare-flops $spare_problem 0
+} else {
+  result spare-flops "$spares_left_out of [dict size $spare_flops] listed spare flops left out, off the chains" \
+    [expr {$spares_left_out == [dict size $spare_flops]}]
+}
 
 if {$stage eq "floorplan"} {
   # Before stitching, each SI is tied to its own flop's QN
@@ -524,6 +564,9 @@ if {$stage eq "floorplan"} {
           lappend problems "chain $chain: reaches [$object getName]"
         }
         break
+      }
+      if {[dict exists $spare_flops [plain_name $object]]} {
+        lappend problems "chain $chain: holds spare flop [plain_name $object]"
       }
       if {[dict exists $visited $object]} {
         lappend problems "chain $chain: loops at [plain_name $object]"

@@ -58,6 +58,7 @@ step top_early_941   signoff run signoff/udine_lut.toml --early build/udine_lut/
 
 # Floorplan, scan and threshold targets of the placed lane
 step floorplan  make ci-floorplan
+step spares     make ci-spares OWN=$OUT/owncheck
 step slvt       python3 checks/slvt_share.py build/lut_lane/synth/lut_lane.v
 
 # SRAM input muxes and read capture of the globally placed lane

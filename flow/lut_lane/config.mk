@@ -80,9 +80,15 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-# Six chains, stitched by location after global placement
+# Six chains, stitched by location after global placement, then the spare
+# groups (specification, section 8.3), which stay off the chains and are
+# clocked by clk
 export SCAN_CHAIN_COUNT      = 6
-export POST_GLOBAL_PLACE_TCL = $(SCAN_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/global_place_done.tcl
+export SPARE_PLAN            = $(LANE_FLOW)/spare_plan.tcl
+export SPARE_LIST            = $(BUILD_DIR)/lut_lane/spare_cells.txt
+export SPARE_CLOCK_PORT      = clk
+export SPARE_LAYERS          = M1-M6,V1-V5
 
 # Placement times the functional period with the test inputs low, and the
 # placed block gets a setup repair of its own

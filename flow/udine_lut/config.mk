@@ -82,7 +82,7 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # The top's own four chains use scan_in and scan_out bits 24 to 27; bits 0 to
 # 23 pass through the lanes as the RTL connects them
 export POST_FLOORPLAN_TCL    = $(SCAN_FLOW)/swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(SCAN_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_done.tcl
 export SCAN_CHAIN_COUNT      = 4
 export SCAN_CHAIN_FIRST_BIT  = 24
 export SCAN_CHAIN_FILE       = $(TOP_BUILD)/scan_chains.txt
@@ -90,6 +90,16 @@ export SCAN_CHAIN_FILE       = $(TOP_BUILD)/scan_chains.txt
 # Every chain ends on a clk flop, so that scan_out follows clk in every mode
 # and no chain end crosses from the register domain
 export SCAN_END_CLOCK = clk
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups go in after the stitch (specification, section 8.3), clocked by clk
+export SPARE_PLAN       = $(TOP_FLOW)/spare_plan.tcl
+export SPARE_LIST       = $(TOP_BUILD)/spare_cells.txt
+export SPARE_CLOCK_PORT = clk
+export SPARE_LAYERS     = M1-M7,V1-V6
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -43,8 +43,9 @@ $(TOP)/synth/udine_lut.v: $(TOP)/synth/inputs.sha
 # ----------------------------------------------------------------------------
 
 TOP_PLACE_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,outline.tcl pins.tcl lanes.tcl pdn.tcl) \
+                    $(addprefix $(TOP_FLOW)/,global_place_done.tcl spare_plan.tcl) \
                     $(wildcard flow/scan/*.tcl) flow/common/test_inputs_low.tcl \
-                    flow/common/place_repair.tcl tools/flow.mk
+                    flow/common/place_repair.tcl flow/common/spares.tcl flow/common/spare_list.tcl tools/flow.mk
 
 top-place: $(TOP)/udine_lut_place.def
 
@@ -126,7 +127,7 @@ $(TOP)/udine_lut_eco.def: $(TOP)/eco.sha
 # Final database, netlist and GDS merged with the lanes
 # ----------------------------------------------------------------------------
 
-TOP_FINAL := $(addprefix $(TOP)/final/udine_lut,.def .v .gds .spef)
+TOP_FINAL := $(addprefix $(TOP)/final/udine_lut,.def .v .gds .spef _spares.txt)
 
 top-final: $(TOP_FINAL)
 
@@ -136,7 +137,7 @@ LANE_SHELL := $(TOP)/lane_shell/lut_lane.gds
 
 $(TOP)/final.sha: $(TOP)/udine_lut_eco.def FORCE
 	$(call hash_inputs,$< $(LANE_GDS) $(LANE)/abstract/lut_lane.lef $(TOP_FLOW)/layer_rc.tcl \
-	    $(TOP_FLOW)/lane_gds_shell.py $(TOP_CONFIG))
+	    $(TOP_FLOW)/lane_gds_shell.py $(TOP_CONFIG) flow/common/spare_list.tcl)
 
 $(TOP_FINAL) &: $(TOP)/final.sha
 	rm -f $(TOP_RESULT)/6_final.* $(TOP_RESULT)/6_1_merged.gds $(LANE_SHELL)
@@ -150,6 +151,8 @@ $(TOP_FINAL) &: $(TOP)/final.sha
 	cp $(TOP_RESULT)/6_final.v $(TOP)/final/udine_lut.v
 	cp $(TOP_RESULT)/6_final.gds $(TOP)/final/udine_lut.gds
 	cp $(TOP_RESULT)/6_final.spef $(TOP)/final/udine_lut.spef
+	$(call layout_script,flow/common/spare_list.tcl,$(TOP)/final/spare_list.log, \
+	    SPARE_LIST_DB=$(TOP_RESULT)/6_final.odb SPARE_LIST=$(TOP)/final/udine_lut_spares.txt SPARE_LAYERS=M1-M7$(comma)V1-V6)
 
 # ----------------------------------------------------------------------------
 # Hand-off views: LEF, and Liberty from one session a corner
