@@ -9,6 +9,7 @@ SHELL         := /bin/bash
 
 include tools/flow.mk
 -include tools/sim.mk
+-include checks/spares.mk
 -include tests/resets.mk
 
 BUILD := build
@@ -101,7 +102,9 @@ $(LANE)/lut_lane_floorplan.def: $(LANE)/floorplan.sha
 # Global placement, with the scan chains stitched by location
 # ----------------------------------------------------------------------------
 
-LANE_GLOBAL_PLACE_INPUTS := $(LANE_CONFIG) $(wildcard flow/scan/stitch.tcl) flow/common/test_inputs_low.tcl
+LANE_GLOBAL_PLACE_INPUTS := $(LANE_CONFIG) $(wildcard flow/scan/stitch.tcl) flow/common/test_inputs_low.tcl \
+                            $(addprefix flow/lut_lane/,global_place_done.tcl spare_plan.tcl) \
+                            flow/common/spares.tcl flow/common/spare_list.tcl
 
 lane-global-place: $(LANE)/lut_lane_global_place.def
 
@@ -184,7 +187,7 @@ LANE_FINAL := $(LANE)/final
 lane-final: $(LANE_FINAL)/lut_lane.gds
 
 $(LANE)/final.sha: $(LANE)/lut_lane_route.def FORCE
-	$(call hash_inputs,$< $(LANE_ROUTE_INPUTS))
+	$(call hash_inputs,$< $(LANE_ROUTE_INPUTS) flow/common/spare_list.tcl)
 
 $(LANE_FINAL)/lut_lane.gds: $(LANE)/final.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
@@ -194,6 +197,8 @@ $(LANE_FINAL)/lut_lane.gds: $(LANE)/final.sha
 	cp $(LANE_RESULT)/6_final.v $(@D)/lut_lane.v
 	cp $(LANE_RESULT)/6_final.spef $(@D)/lut_lane.spef
 	cp $(LANE_RESULT)/6_final.sdc $(@D)/lut_lane.sdc
+	$(call layout_script,flow/common/spare_list.tcl,$(LANE_FINAL)/spare_list.log, \
+	    SPARE_LIST_DB=$(LANE_RESULT)/6_final.odb SPARE_LIST=$(LANE_FINAL)/lut_lane_spares.txt SPARE_LAYERS=M1-M6$(comma)V1-V5)
 	cp $(LANE_RESULT)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
@@ -268,6 +273,27 @@ doc/images/lut_lane.png: $(LANE_FINAL)/lut_lane.gds flow/common/picture.tcl
 	    > $(LANE)/picture.log 2>&1 || { tail -20 $(LANE)/picture.log; exit 1; }
 	magick $(LANE)/picture.png -colors 32 PNG8:$@
 
+# The spare groups of both levels, highlighted on the final layouts
+.PHONY: spare-pictures
+
+spare-pictures: doc/images/lut_lane_spares.png doc/images/udine_lut_spares.png
+
+doc/images/lut_lane_spares.png: $(LANE_FINAL)/lut_lane.gds flow/common/spare_picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE_FINAL)/lut_lane.def PICTURE_IMAGE=$(abspath $(LANE)/spare_picture.png) \
+	    PICTURE_WIDTH=800 PICTURE_LEFS='$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef' \
+	    $(PIN) openroad -gui -no_splash flow/common/spare_picture.tcl > $(LANE)/spare_picture.log 2>&1 \
+	  || { tail -20 $(LANE)/spare_picture.log; exit 1; }
+	magick $(LANE)/spare_picture.png -colors 32 PNG8:$@
+
+doc/images/udine_lut_spares.png: $(TOP)/final/udine_lut.def flow/common/spare_picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final/udine_lut.def PICTURE_IMAGE=$(abspath $(TOP)/spare_picture.png) \
+	    PICTURE_WIDTH=900 PICTURE_LEFS='$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE)/abstract/lut_lane.lef' \
+	    $(PIN) openroad -gui -no_splash flow/common/spare_picture.tcl > $(TOP)/spare_picture.log 2>&1 \
+	  || { tail -20 $(TOP)/spare_picture.log; exit 1; }
+	magick $(TOP)/spare_picture.png -colors 32 PNG8:$@
+
 # ----------------------------------------------------------------------------
 # Continuous integration: flow to global placement, checks and proof
 # ----------------------------------------------------------------------------
@@ -296,7 +322,7 @@ ci-proof: $(LANE)/lut_lane_global_place.def
 ci-floorplan: $(LANE)/lut_lane_global_place.def
 	$(call layout_script,checks/check_floorplan.tcl,$(BUILD)/ci/floorplan_lane.log, \
 	    FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=$(LANE_CONFIG) CHECK_LAYOUT=$< \
-	    CHECK_CHAINS=$(LANE_RESULT)/scan_chains.txt)
+	    CHECK_CHAINS=$(LANE_RESULT)/scan_chains.txt CHECK_SPARES=$(LANE)/spare_cells.txt)
 	@cat $(BUILD)/ci/floorplan_lane.log
 	$(call layout_script,checks/sram_gates.tcl,$(BUILD)/ci/sram_gates_lane.log, \
 	    FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=$(LANE_CONFIG) CHECK_LAYOUT=$<)
@@ -372,6 +398,29 @@ check-ir: $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR_DEF)
 	    --lane-def $(LANE_FINAL)/lut_lane.def --lane-power $(BUILD)/signoff/lut_lane$(GRADE_SUFFIX)/power/instances.tsv \
 	    --sram-extra-mw $(call limit,signoff/lut_lane.limits.toml,power.macro_mw.fakeram_256x64) \
 	    --report $(OWN)/ir/summary.txt
+
+# ----------------------------------------------------------------------------
+# Resistance of the lane's supply grid
+# ----------------------------------------------------------------------------
+
+# The grid from the M6 pins to the rails under a uniform load of 15 mW in
+# the standard cells, on both rails. The limits are 6% below release 1.3's
+# grid, whose routed lane read 0.0698 ohm at its worst VDD node, 0.0731 ohm
+# at its worst VSS node and 0.0136 ohm on the mean of each (specification,
+# section 9). GRID_DB judges another routed lane.
+GRID_DB          ?= $(LANE_RESULT)/6_final.odb
+GRID_LIMIT_WORST ?= 0.0656
+GRID_LIMIT_MEAN  ?= 0.0128
+
+.PHONY: check-grid
+
+check-grid: $(LANE_FINAL)/lut_lane.gds checks/grid_resistance.tcl
+	@mkdir -p $(OWN)/grid
+	$(call layout_script,checks/grid_resistance.tcl,$(OWN)/grid/grid.log, \
+	    GRID_LIBERTY='$(SYNTH_LIBS)' GRID_DB=$(GRID_DB) GRID_LOAD_W=0.015 GRID_OUT=$(OWN)/grid \
+	    GRID_LIMIT_WORST_OHM=$(GRID_LIMIT_WORST) GRID_LIMIT_MEAN_OHM=$(GRID_LIMIT_MEAN))
+	@grep '^grid_resistance:' $(OWN)/grid/grid.log | tee $(OWN)/grid/summary.txt
+	@grep -q '^grid_resistance: PASS' $(OWN)/grid/summary.txt
 
 # ----------------------------------------------------------------------------
 # Leakage at SS

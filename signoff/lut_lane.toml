@@ -82,6 +82,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 figure = "power_mw"
 max    = 96
 
+# Static drop a tenth below the lane's share of the supply (budgets document,
+# section 5), so that the lane's drop does not grow with its power past the
+# share
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.63
+
 # ============================================================================
 # Faults
 # ============================================================================

@@ -18,8 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails follow the rows on M1 and M2. Straps on M5 and M6 run over the
 # whole lane, macros included, and the M6 straps are the block's supply pins
-# for the top's M7 grid.
-set m5_width   0.12
+# for the top's M7 grid. M5 takes the width table's 0.216 um step, which
+# halves the strap and cut resistance between the M6 pins and the rail vias.
+set m5_width   0.216
 set m5_spacing 0.072
 set m5_pitch   5.4
 set m5_offset  0.3
@@ -33,6 +34,41 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# The SRAM clock buffers and input drivers gather at the ends of the bank
+# channel rows, where the macro pins face the channel, and the nearest
+# regular strap can lie 2 to 4 um along the rail. Each channel gets a strap
+# pair just inside each end of its rows.
+set block      [ord::get_db_block]
+set core_left  [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set halo       $::env(MACRO_ROWS_HALO_X)
+set edge_inset 0.1
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+set spans [lsort -real -index 0 [lsort -unique $spans]]
+set reach [lindex $spans 0 1]
+set channel_count 0
+foreach span [lrange $spans 1 end] {
+  lassign $span low high
+  if {$low - $reach > 1.0} {
+    set pair [expr {2 * $m5_width + $m5_spacing}]
+    foreach x [list [expr {$reach + $halo + $edge_inset}] [expr {$low - $halo - $edge_inset - $pair}]] {
+      add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+        -pitch $m5_pitch -offset [expr {$x - $core_left}] -number_of_straps 1
+    }
+    incr channel_count
+  }
+  set reach [expr {max($reach, $high)}]
+}
+if {$channel_count != 2} {
+  utl::error FLW 731 "Found $channel_count bank channels, not 2."
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
