@@ -3,10 +3,10 @@
 # ============================================================================
 
 .PHONY: check-own check-scan check-mbist check-xprop check-sram-rule check-sram-gates check-sram-timing \
-        check-clock check-flat check-ir check-slvt
+        check-clock check-flat check-ir check-slvt check-spares
 
 check-own: check-scan check-mbist check-xprop check-sram-rule check-sram-gates check-sram-timing \
-           check-clock check-flat check-ir check-slvt
+           check-clock check-flat check-ir check-slvt check-spares
 
 # ----------------------------------------------------------------------------
 # Tools and folders
@@ -22,8 +22,7 @@ CHECK_SIM_ARGS ?=
 GRADE_SUFFIX    ?=
 CHECK_PERIOD_NS ?= 0.941176
 
-# The top under test: release 1.2's (udine_lut) or the ECO's (TOP_RUN=
-# udine_lut_eco1 with its folder and flow variant)
+# The top under test, its sign-off run and its folders
 TOP_RUN        ?= udine_lut
 TOP_FOLDER     ?= build/udine_lut
 OWN_TOP_RESULT ?= build/udine_lut/work/results/asap7/udine_lut/base
