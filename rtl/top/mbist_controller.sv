@@ -106,6 +106,9 @@ module mbist_controller
   end
 
   // Lane pins
+  // The strobes fall with bist_sel when mbist_mode falls mid-test. The
+  // sequencer stops one edge later, and a compare issued on that edge would
+  // judge pixel-mode read data and set false fail flags.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_sel   <= 1'b0;
@@ -116,9 +119,9 @@ module mbist_controller
     end else begin
       bist_sel   <= mode_sync;
       bist_clear <= start;
-      bist_ce    <= operate;
-      bist_we    <= operate & ~read;
-      bist_cmp   <= operate & read;
+      bist_ce    <= operate & mode_sync;
+      bist_we    <= operate & mode_sync & ~read;
+      bist_cmp   <= operate & mode_sync & read;
     end
   end
 
