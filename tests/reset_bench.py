@@ -94,8 +94,16 @@ NUMBERS = {
     "shortest_reg": r"^reset_monitor: .*?shortest reg_rst_n ([0-9.]+) ns",
 }
 
+# Figures of the runs that cut a memory test or a commit, required of the
+# runs whose name starts with the key
+CUT_NUMBERS = {
+    "mbist": ("mbist_runs", r"^run \S+: (\d+) MBIST runs judged"),
+    "commit": ("commits_cut", r"^run \S+: (\d+) commits cut"),
+}
+
 COLUMNS = ("Grade", "Run", "Seed", "Held, cycles", "Shortest, ns", "rst_n alone", "reg_rst_n alone",
-           "Together", "Asserted apart", "Released apart", "Beats compared", "Reads checked", "Verdict")
+           "Together", "Asserted apart", "Released apart", "Beats compared", "Reads checked",
+           "MBIST runs", "Commits cut", "Verdict")
 
 
 def summarize(folder):
@@ -114,7 +122,12 @@ def summarize(folder):
         match = re.search(pattern, text, re.MULTILINE)
         if match:
             found[key] = float(match.group(1))
+    for prefix, (key, pattern) in CUT_NUMBERS.items():
+        match = re.search(pattern, text, re.MULTILINE)
+        if match:
+            found[key] = float(match.group(1))
     missing = [key for key in NUMBERS if key not in found]
+    missing += [key for prefix, (key, _) in CUT_NUMBERS.items() if run.startswith(prefix) and not found.get(key)]
     bench = re.search(r"^BENCH PASS$", text, re.MULTILINE) and not re.search(r"^BENCH FAIL", text, re.MULTILINE)
     monitor = re.search(r"^reset_monitor: PASS$", text, re.MULTILINE)
     if missing:
@@ -138,6 +151,8 @@ def summarize(folder):
         "Released apart": f"{found.get('released', 0):.0f}",
         "Beats compared": f"{found.get('compared', 0):.0f}",
         "Reads checked": f"{found.get('reads', 0):.0f}",
+        "MBIST runs": f"{found.get('mbist_runs', 0):.0f}" if run.startswith("mbist") else ".",
+        "Commits cut": f"{found.get('commits_cut', 0):.0f}" if run.startswith("commit") else ".",
         "Verdict": verdict,
     })
     return row

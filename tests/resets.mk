@@ -28,8 +28,10 @@ RESETS_LOCKED_CYCLES := 16
 
 RESETS_LOCKED_RUNS  ?= reset_clk reset_reg reset_both
 RESETS_OWN_RUNS     ?= alone together apart
+RESETS_CUT_RUNS     ?= mbist_clk mbist_reg mbist_both commit_clk_first commit_reg_first
 RESETS_LOCKED_SEEDS ?= 1 2
 RESETS_OWN_SEEDS    ?= 1 2 3
+RESETS_CUT_SEEDS    ?= 1 2
 RESETS_MONITOR      := tests/benches/reset_monitor.sv
 
 # The runs read a copy of the sources, taken when they change, so that an
@@ -101,6 +103,8 @@ $(foreach grade,$(RESETS_GRADES), \
   $(foreach run,$(RESETS_LOCKED_RUNS),$(foreach seed,$(RESETS_LOCKED_SEEDS), \
     $(eval $(call resets_run,$(grade),$(run),$(seed),$(grade)/locked)))) \
   $(foreach run,$(RESETS_OWN_RUNS),$(foreach seed,$(RESETS_OWN_SEEDS), \
+    $(eval $(call resets_run,$(grade),$(run),$(seed),own)))) \
+  $(foreach run,$(RESETS_CUT_RUNS),$(foreach seed,$(RESETS_CUT_SEEDS), \
     $(eval $(call resets_run,$(grade),$(run),$(seed),own)))))
 
 .PHONY: $(RESETS_TARGETS)
@@ -119,19 +123,20 @@ check-resets:
 # ----------------------------------------------------------------------------
 
 # Passes only when the patched RTL fails the copied bench's reset_clk run and
-# the own bench's alone run, each with its own failure message rather than a
-# build error, and when resets held 18 cycles at 833 ps (14.994 ns) fail the
-# reset monitor in both benches.
-RESETS_NEGATIVE := RESETS_GRADES=1200 RESETS_LOCKED_SEEDS=1 RESETS_OWN_SEEDS=1
+# the own bench's alone and commit_clk_first runs, each with its own failure
+# message rather than a build error, and when resets held 18 cycles at 833 ps
+# (14.994 ns) fail the reset monitor in both benches.
+RESETS_NEGATIVE := RESETS_GRADES=1200 RESETS_LOCKED_SEEDS=1 RESETS_OWN_SEEDS=1 RESETS_CUT_SEEDS=1
 
 check-resets-negative:
 	@rm -rf $(RESETS_SCRATCH)/fault $(RESETS_SCRATCH)/short
 	! $(MAKE) --no-print-directory check-resets RESET_FAULT=1 $(RESETS_NEGATIVE) \
-	    RESETS_LOCKED_RUNS=reset_clk RESETS_OWN_RUNS=alone
+	    RESETS_LOCKED_RUNS=reset_clk RESETS_OWN_RUNS=alone RESETS_CUT_RUNS=commit_clk_first
 	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/reset_clk_seed1/run.log
 	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/alone_seed1/run.log
+	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/commit_clk_first_seed1/run.log
 	! $(MAKE) --no-print-directory check-resets RESETS_DIR=$(RESETS_SCRATCH)/short $(RESETS_NEGATIVE) \
-	    RESETS_CYCLES_1200=18 RESETS_LOCKED_RUNS=reset_both RESETS_OWN_RUNS=together
+	    RESETS_CYCLES_1200=18 RESETS_LOCKED_RUNS=reset_both RESETS_OWN_RUNS=together RESETS_CUT_RUNS=
 	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/reset_both_seed1/run.log
 	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/together_seed1/run.log
 	@echo "$@: PASS, the patched RTL fails both benches and resets of 18 cycles fail the monitor"

@@ -18,10 +18,33 @@ module reset_release_tb;
   localparam logic [5:0] REG_DATA_LOW    = 6'h03;
   localparam logic [5:0] REG_DATA_HIGH   = 6'h04;
   localparam logic [5:0] REG_DOWNLOAD    = 6'h05;
+  localparam logic [5:0] REG_MBIST       = 6'h06;
+  localparam logic [5:0] REG_FAIL_LOW    = 6'h08;
+  localparam logic [5:0] REG_FAIL_HIGH   = 6'h09;
   localparam logic [5:0] REG_FRAME_COUNT = 6'h0A;
   localparam logic [5:0] REG_LINE_LENGTH = 6'h0B;
 
   localparam logic [31:0] ID_VALUE = 32'h554C_0210;
+
+  localparam logic [1:0] TABLE_LATTICE    = 2'd0;
+  localparam logic [1:0] TABLE_BREAKPOINT = 2'd1;
+  localparam logic [1:0] TABLE_RECIPROCAL = 2'd2;
+
+  // Memory BIST bounds of the interface, and the planted fault: bit 55 of
+  // word 77 of SRAM 11 in lane 2, fail flag 43. March C- first reads that
+  // word at operation 410, so its flag is set by about cycle 420.
+  localparam int          MBIST_OPERATIONS  = 2560;
+  localparam int          MBIST_LIMIT       = 2600;
+  localparam logic [31:0] FAULT_FLAG_HIGH   = 32'h0000_0800;
+  localparam int          FAULT_CLEAR_UNTIL = 380;
+  localparam int          FAULT_SET_FROM    = 480;
+
+  // rst_n first by a positive delay, reg_rst_n first by a negative one, in
+  // clk cycles, the same at assertion and release. The two longest put the
+  // second reset after the first has ended, the last one late enough for
+  // the bridge to serve a cut commit again after rst_n.
+  localparam int CUT_PAIRS            = 5;
+  localparam int CUT_DELAY [CUT_PAIRS] = '{1, 6, 14, 24, 40};
 
   // Register under test, by scenario
   localparam int WRITTEN_COUNT = 3;
@@ -120,9 +143,16 @@ module reset_release_tb;
   logic [31:0] candidate_value [3] = '{32'd0, 32'd0, 32'd0};
   bit          candidate_set   [3] = '{1'b0, 1'b0, 1'b0};
 
-  // Lattice node (15, 15, 15), which every pixel maps to while the axis
-  // tables hold their reset value of zero
-  logic [47:0] node_value      = '0;
+  // Nodes (14 + q[0], 14 + q[1], 14 + q[2]) of the last cell, and the last
+  // breakpoint of each channel, all other axis entries being zero. A pixel
+  // then maps exactly onto node q, where bit c of q is set if channel c is
+  // at or above its last breakpoint (full scale), which every pixel is
+  // while the axis tables hold their reset value of zero. A node whose
+  // commit was cut by a reset holds either value until a beat settles it.
+  logic [47:0] cell_value [8];
+  logic [47:0] cell_other [8];
+  bit          cell_open  [8];
+  logic [15:0] last_breakpoint [3] = '{16'd0, 16'd0, 16'd0};
   int          data_from_edge  = 0;
   bit          data_judged     = 1'b0;
 
@@ -136,6 +166,7 @@ module reset_release_tb;
   bit          access_active    = 1'b0;
   bit          access_acked     = 1'b0;
   bit          access_abandoned = 1'b0;
+  bit          reserve_possible = 1'b0;
   int          access_wait      = 0;
   int          access_edge      = 0;
   logic [31:0] access_before    = '0;
@@ -154,6 +185,15 @@ module reset_release_tb;
   int          beats_compared  = 0;
   int          offsets_read    = 0;
   int          offsets_written = 0;
+  int          commits_cut     = 0;
+  int          cut_nodes_new   = 0;
+  int          cut_nodes_old   = 0;
+  int          reserved_commits = 0;
+  int          mbist_runs      = 0;
+  int          mbist_passed    = 0;
+  int          mbist_failed    = 0;
+  int          mbist_cut       = 0;
+  int          mbist_reads     = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -261,6 +301,7 @@ module reset_release_tb;
   bit          history_eol   [HISTORY];
   bit          history_taken [HISTORY];
   int          history_edge  [HISTORY];
+  logic [191:0] history_data [HISTORY];
 
   initial begin : clear_history
     for (int slot = 0; slot < HISTORY; slot++) begin
@@ -269,6 +310,12 @@ module reset_release_tb;
       history_eol[slot]   = 1'b0;
       history_taken[slot] = 1'b0;
       history_edge[slot]  = -1;
+      history_data[slot]  = '0;
+    end
+    for (int node = 0; node < 8; node++) begin
+      cell_value[node] = '0;
+      cell_other[node] = '0;
+      cell_open[node]  = 1'b0;
     end
     for (int slot = 0; slot < SNAPSHOTS; slot++) begin
       frame_snapshot[slot] = '0;
@@ -287,8 +334,12 @@ module reset_release_tb;
       clear_counts();
     end else begin
       release_edges++;
-      if (release_edges == 3)
+      if (release_edges == 3) begin
         clk_ready = 1'b1;
+        clk_domain_left();
+        if (access_active && !access_acked && !access_abandoned && reg_rst_n === 1'b1)
+          reserve_possible = 1'b1;
+      end
     end
 
     slot = edge_count % HISTORY;
@@ -297,6 +348,7 @@ module reset_release_tb;
     history_sof[slot]   = pix_in_sof === 1'b1;
     history_eol[slot]   = pix_in_eol === 1'b1;
     history_taken[slot] = clk_ready;
+    history_data[slot]  = pix_in_data;
     if (clk_ready && pix_in_valid === 1'b1) begin
       beats_taken++;
       count_beat(pix_in_sof === 1'b1, pix_in_eol === 1'b1);
@@ -361,6 +413,34 @@ module reset_release_tb;
     end
   endfunction
 
+  function automatic int cell_node(input logic [47:0] pixel);
+    int node;
+    node = 0;
+    for (int channel = 0; channel < 3; channel++)
+      if (pixel[16 * channel +: 16] >= last_breakpoint[channel])
+        node |= 1 << channel;
+    return node;
+  endfunction
+
+  function automatic void judge_pixel(input int lane, input logic [47:0] pixel, input logic [47:0] result,
+                                      input int n);
+    int node;
+    node = cell_node(pixel);
+    if (result === cell_value[node]) begin
+      if (cell_open[node])
+        cut_nodes_old++;
+      cell_open[node] = 1'b0;
+    end else if (cell_open[node] && result === cell_other[node]) begin
+      cell_value[node] = cell_other[node];
+      cell_open[node]  = 1'b0;
+      cut_nodes_new++;
+    end else begin
+      fail($sformatf("lane %0d gives %h for pixel %h, expected node %0d, %h%s (beat of edge %0d)", lane,
+                     result, pixel, node, cell_value[node],
+                     cell_open[node] ? $sformatf(" or %h", cell_other[node]) : "", n));
+    end
+  endfunction
+
   // A beat taken at edge n leaves at edge n + LATENCY - 1, unless a reset
   // came between. With the axis tables at zero every pixel is the node.
   always @(negedge clk) begin : pixel_side
@@ -379,12 +459,110 @@ module reset_release_tb;
                        history_sof[slot], history_eol[slot], n));
       else if (expect_valid && data_judged && n > data_from_edge) begin
         beats_compared++;
-        if (pix_out_data !== {4{node_value}})
-          fail($sformatf("pix_out_data is %h, expected node %h in each lane (beat of edge %0d)",
-                         pix_out_data, node_value, n));
+        for (int lane = 0; lane < 4; lane++)
+          judge_pixel(lane, history_data[slot][48 * lane +: 48], pix_out_data[48 * lane +: 48], n);
       end
     end
     drive_beat();
+  end
+
+  // ==========================================================================
+  // Memory BIST at the pins
+  // ==========================================================================
+
+  bit mbist_active   = 1'b0;
+  bit done_seen      = 1'b0;
+  bit late_reported  = 1'b0;
+  bit expect_fail    = 1'b0;
+  bit fault_on       = 1'b0;
+  int run_start      = 0;
+  int run_stop       = 0;
+  int mode_low_edge  = 0;
+
+  // The stuck bit stands for a fault that the next test must not see again,
+  // so every rst_n and every scenario's end removes it
+  function automatic void plant_fault(input bit on);
+    fault_on = on;
+    dut.u_lane2.g_bank[5].u_bank.g_half[1].u_sram.u_macro.stuck_word  = 77;
+    dut.u_lane2.g_bank[5].u_bank.g_half[1].u_sram.u_macro.stuck_bit   = 55;
+    dut.u_lane2.g_bank[5].u_bank.g_half[1].u_sram.u_macro.stuck_value = 1'b1;
+    dut.u_lane2.g_bank[5].u_bank.g_half[1].u_sram.u_macro.stuck       = on;
+  endfunction
+
+  function automatic void start_run(input int edge_number);
+    mbist_active  = 1'b1;
+    done_seen     = 1'b0;
+    late_reported = 1'b0;
+    expect_fail   = fault_on;
+    run_start     = edge_number;
+  endfunction
+
+  function automatic void stop_run();
+    if (mbist_active && !done_seen)
+      mbist_cut++;
+    mbist_active = 1'b0;
+    run_stop     = edge_count;
+  endfunction
+
+  // Changed on a falling edge of clk, so the next rising edge is the first
+  // to sample the new value. The test takes the SRAMs and overwrites the
+  // lattice, so pixel data is judged again only once node 7 is reloaded.
+  task automatic set_mode(input bit value);
+    @(negedge clk);
+    mbist_mode = value;
+    if (value)
+      data_judged = 1'b0;
+    if (value && clk_ready)
+      start_run(edge_count + 1);
+    if (!value) begin
+      stop_run();
+      mode_low_edge = edge_count + 1;
+    end
+  endtask
+
+  // With mbist_mode high the test starts again at the edge at which the clk
+  // domain leaves reset
+  function automatic void clk_domain_left();
+    if (mbist_mode === 1'b1)
+      start_run(edge_count);
+  endfunction
+
+  // Done and fail are low in reset and once mbist_mode has been low for four
+  // edges. A test raises done between its last operation and the limit, with
+  // fail telling whether the planted fault was in place, and holds both.
+  always @(negedge clk) begin : mbist_side
+    int elapsed;
+    if (last_reset_edge > 0) begin
+      elapsed = edge_count - run_start;
+      if ($isunknown({mbist_done, mbist_fail}))
+        fail("mbist_done or mbist_fail unknown");
+      else if (mbist_fail && !mbist_done)
+        fail("mbist_fail is high while mbist_done is low");
+      else if (!clk_ready && mbist_done)
+        fail("mbist_done is high while the clk domain is in reset");
+      else if (!mbist_active && mbist_mode === 1'b0 && edge_count >= mode_low_edge + 4 && mbist_done)
+        fail("mbist_done is high while mbist_mode is low");
+      else if (mbist_active && clk_ready) begin
+        if (mbist_done && !done_seen) begin
+          done_seen = 1'b1;
+          mbist_runs++;
+          if (mbist_fail)
+            mbist_failed++;
+          else
+            mbist_passed++;
+          if (elapsed < MBIST_OPERATIONS || elapsed > MBIST_LIMIT)
+            fail($sformatf("mbist_done rose %0d cycles after the test started, outside %0d to %0d",
+                           elapsed, MBIST_OPERATIONS, MBIST_LIMIT));
+        end else if (!mbist_done && done_seen) begin
+          fail("mbist_done fell while mbist_mode was high");
+        end else if (!mbist_done && elapsed > MBIST_LIMIT && !late_reported) begin
+          late_reported = 1'b1;
+          fail($sformatf("mbist_done still low %0d cycles after the test started", elapsed));
+        end
+        if (mbist_done && mbist_fail !== expect_fail)
+          fail($sformatf("mbist_fail is %b, expected %b", mbist_fail, expect_fail));
+      end
+    end
   end
 
   // ==========================================================================
@@ -412,6 +590,10 @@ module reset_release_tb;
     model_value[0] = 32'd0;
     model_value[1] = 32'd0;
     model_value[2] = 32'd1;
+    for (int channel = 0; channel < 3; channel++)
+      last_breakpoint[channel] = '0;
+    stop_run();
+    plant_fault(1'b0);
   endfunction
 
   function automatic logic [31:0] model_read(input logic [5:0] addr);
@@ -445,9 +627,31 @@ module reset_release_tb;
                      addr, data, access_edge - 2, edge_count));
   endfunction
 
+  // The MBIST registers are judged against the value set before the read,
+  // or a second one where the read may fall on either side of a change
+  bit          status_expected = 1'b0;
+  logic [31:0] status_value    = '0;
+  logic [31:0] status_other    = '0;
+  bit          draining        = 1'b0;
+
   function automatic void judge_read(input logic [5:0] addr, input logic [31:0] data);
     int index;
     reads_checked++;
+    if (addr == REG_MBIST || addr == REG_FAIL_LOW || addr == REG_FAIL_HIGH) begin
+      mbist_reads++;
+      if (!status_expected)
+        fail($sformatf("register %h read with no expected value", addr));
+      else if (data !== status_value && data !== status_other)
+        fail($sformatf("register %h reads %h, expected %h%s", addr, data, status_value,
+                       status_other !== status_value ? $sformatf(" or %h", status_other) : ""));
+      status_expected = 1'b0;
+      return;
+    end
+    if (addr == REG_DOWNLOAD && draining) begin
+      if (data[2:0] > 3'd4 || (data & ~32'h107) != 0 || data[8] !== (data[2:0] == 3'd4))
+        fail($sformatf("register %h reads %h, not a pending count with its full flag", addr, data));
+      return;
+    end
     if (addr == REG_FRAME_COUNT || addr == REG_LINE_LENGTH) begin
       judge_counts(addr, data);
       return;
@@ -640,18 +844,50 @@ module reset_release_tb;
     cycles = edge_count - start;
   endtask
 
-  // Node (15, 15, 15), committed in a bubble, then every later beat maps to it
-  task automatic load_node();
-    node_value = {next_random(), next_random()};
-    reg_write(REG_POINTER, 32'h0000_0FFF);
-    reg_write(REG_DATA_LOW, node_value[31:0]);
-    reg_write(REG_DATA_HIGH, {16'd0, node_value[47:32]});
-    model_value[1] = 32'd0;
+  // Entries still buffered may read while the buffer drains
+  task automatic drain_commits();
+    draining = 1'b1;
     do
       reg_read(REG_DOWNLOAD);
     while (host_rdata[2:0] != 3'd0);
+    draining = 1'b0;
+  endtask
+
+  // Node (15, 15, 15), committed in a bubble, then every later beat maps to it
+  task automatic load_node();
+    data_judged   = 1'b0;
+    cell_value[7] = {next_random(), next_random()};
+    cell_open[7]  = 1'b0;
+    reg_write(REG_POINTER, 32'h0000_0FFF);
+    reg_write(REG_DATA_LOW, cell_value[7][31:0]);
+    reg_write(REG_DATA_HIGH, {16'd0, cell_value[7][47:32]});
+    model_value[1] = 32'd0;
+    drain_commits();
     data_from_edge = edge_count;
     data_judged    = 1'b1;
+  endtask
+
+  // The first access that the host may raise once the resets have ended
+  task automatic first_read(input bit use_reg, input logic [5:0] addr);
+    if (use_reg) begin
+      finish_access();
+      wait (reg_ready);
+      #0.1;
+      if (!clk_ready)
+        held_accesses++;
+      first_accesses++;
+      reg_read(addr, 1'b1);
+    end else begin
+      @(negedge clk);
+      first_accesses++;
+      held_accesses++;
+      if (!access_active) begin
+        reg_read(addr, 1'b1);
+      end else begin
+        finish_access();
+        reg_read(addr);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -677,26 +913,7 @@ module reset_release_tb;
     traffic_per_mille = scenarios % 4 == 3 ? 0 : pick(800, 1000);
     pulse(use_clk, use_reg, assert_delay, release_delay);
     first = READ[scenarios % READ_COUNT];
-
-    if (use_reg) begin
-      finish_access();
-      wait (reg_ready);
-      #0.1;
-      if (!clk_ready)
-        held_accesses++;
-      first_accesses++;
-      reg_read(first, 1'b1);
-    end else begin
-      @(negedge clk);
-      first_accesses++;
-      held_accesses++;
-      if (!access_active) begin
-        reg_read(first, 1'b1);
-      end else begin
-        finish_access();
-        reg_read(first);
-      end
-    end
+    first_read(use_reg, first);
 
     reg_read(REG_FRAME_COUNT);
     reg_read(REG_LINE_LENGTH);
@@ -705,6 +922,286 @@ module reset_release_tb;
     if (we || written_index(first) < 0)
       reg_read(written_index(addr) >= 0 ? addr : WRITTEN[scenarios % WRITTEN_COUNT]);
     traffic_per_mille = pick(500, 950);
+    scenarios++;
+  endtask
+
+  // ==========================================================================
+  // Memory BIST scenario
+  // ==========================================================================
+
+  // Status and flags as a read would find them
+  task automatic read_expected(input logic [5:0] addr, input logic [31:0] value, input logic [31:0] other);
+    status_value    = value;
+    status_other    = other;
+    status_expected = 1'b1;
+    reg_read(addr);
+  endtask
+
+  // Fail flags of a test that carries the fault, read while it has run
+  // between first and last cycles: clear, set, or either
+  task automatic expect_fault_flags(input int first, input int last);
+    logic [31:0] value;
+    logic [31:0] other;
+    value = first > FAULT_SET_FROM ? FAULT_FLAG_HIGH : 32'd0;
+    other = last < FAULT_CLEAR_UNTIL ? 32'd0 : FAULT_FLAG_HIGH;
+    read_expected(REG_FAIL_HIGH, value, other);
+  endtask
+
+  task automatic wait_done();
+    int limit;
+    limit = MBIST_LIMIT + 50;
+    while (mbist_done !== 1'b1 && limit > 0) begin
+      @(negedge clk);
+      limit--;
+    end
+  endtask
+
+  // A whole test without the fault: done, status and flags, then mode low
+  task automatic clean_run();
+    plant_fault(1'b0);
+    set_mode(1'b1);
+    wait_cycles(30);
+    read_expected(REG_MBIST, 32'h1, 32'h1);
+    read_expected(REG_FAIL_HIGH, 32'd0, 32'd0);
+    wait_done();
+    read_expected(REG_MBIST, 32'h2, 32'h2);
+    read_expected(REG_FAIL_LOW, 32'd0, 32'd0);
+    read_expected(REG_FAIL_HIGH, 32'd0, 32'd0);
+    set_mode(1'b0);
+  endtask
+
+  // A test with the fault planted, cut by the resets at a point counted from
+  // mbist_mode rising. With keep, mbist_mode stays high through the resets,
+  // else it falls half-way through them. A new test must then run clean.
+  task automatic mbist_scenario(input bit use_clk, input bit use_reg, input int point, input bit keep);
+    traffic_per_mille = pick(500, 950);
+    reg_write(REG_CONTROL, random_word(REG_CONTROL));
+    reg_write(REG_POINTER, random_word(REG_POINTER));
+    reg_write(REG_DATA_LOW, random_word(REG_DATA_LOW));
+
+    plant_fault(1'b1);
+    set_mode(1'b1);
+    wait_cycles(point);
+    traffic_per_mille = scenarios % 4 == 3 ? 0 : pick(800, 1000);
+    fork
+      pulse(use_clk, use_reg, 0, 0);
+      if (!keep) begin
+        repeat (reset_cycles / 2) @(negedge clk);
+        set_mode(1'b0);
+      end
+    join
+
+    // Status right after the resets
+    status_expected = 1'b1;
+    if (use_clk) begin
+      status_value = keep ? 32'h1 : 32'h0;
+    end else if (!keep) begin
+      status_value = 32'h0;
+    end else if (mbist_done === 1'b1) begin
+      status_value = 32'h6;
+    end else begin
+      status_value = 32'h1;
+    end
+    status_other = status_value;
+    if (!use_clk && keep && mbist_done !== 1'b1 && edge_count - run_start + 50 >= MBIST_OPERATIONS)
+      status_other = 32'h6;
+    first_read(use_reg, REG_MBIST);
+    if (status_expected) begin
+      fail("first read after the resets abandoned");
+      status_expected = 1'b0;
+    end
+
+    // Flags: cleared by rst_n, kept by reg_rst_n alone. A read is served
+    // within 50 cycles of its request, and a stopped test within four
+    // cycles of mbist_mode falling.
+    read_expected(REG_FAIL_LOW, 32'd0, 32'd0);
+    if (use_clk)
+      read_expected(REG_FAIL_HIGH, 32'd0, 32'd0);
+    else if (keep)
+      expect_fault_flags(edge_count - run_start, edge_count - run_start + 50);
+    else
+      expect_fault_flags(run_stop - run_start, run_stop - run_start + 4);
+    reg_read(REG_FRAME_COUNT);
+    reg_read(REG_LINE_LENGTH);
+    if (scenarios % 3 == 0)
+      reg_read(REG_ID);
+    for (int index = 0; index < WRITTEN_COUNT; index++)
+      reg_read(WRITTEN[index]);
+    traffic_per_mille = pick(500, 950);
+
+    // The test that runs on, or its restart, to the end
+    if (keep) begin
+      wait_done();
+      if (use_clk) begin
+        read_expected(REG_MBIST, 32'h2, 32'h2);
+        read_expected(REG_FAIL_HIGH, 32'd0, 32'd0);
+      end else begin
+        read_expected(REG_MBIST, 32'h6, 32'h6);
+        read_expected(REG_FAIL_HIGH, FAULT_FLAG_HIGH, FAULT_FLAG_HIGH);
+      end
+      set_mode(1'b0);
+      wait_cycles(8);
+      read_expected(REG_MBIST, 32'h0, 32'h0);
+      read_expected(REG_FAIL_HIGH, use_clk ? 32'd0 : FAULT_FLAG_HIGH, use_clk ? 32'd0 : FAULT_FLAG_HIGH);
+    end
+
+    // Unless the restart was one, a new test clears the flags and passes
+    if (!(keep && use_clk)) begin
+      wait_cycles(pick(10, 60));
+      clean_run();
+      wait_cycles(8);
+      read_expected(REG_MBIST, 32'h0, 32'h0);
+      read_expected(REG_FAIL_HIGH, 32'd0, 32'd0);
+    end
+    load_node();
+    scenarios++;
+  endtask
+
+  // ==========================================================================
+  // Commit scenario
+  // ==========================================================================
+
+  function automatic logic [31:0] node_pointer(input int node);
+    return {20'd0, 4'(14 + node[2]), 4'(14 + node[1]), 4'(14 + node[0])};
+  endfunction
+
+  // Pointer after a commit with auto_increment set (interface, section 4.3)
+  function automatic logic [31:0] moved_pointer(input logic [31:0] pointer);
+    logic [3:0] i;
+    logic [3:0] j;
+    logic [3:0] k;
+    logic [1:0] channel;
+    i = pointer[3:0];
+    j = pointer[7:4];
+    k = pointer[11:8];
+    channel = pointer[5:4];
+    if (pointer[17:16] == TABLE_LATTICE) begin
+      if (i != 4'd15)
+        return {pointer[31:12], k, j, i + 4'd1};
+      if (j != 4'd15)
+        return {pointer[31:12], k, j + 4'd1, 4'd0};
+      return {pointer[31:12], k == 4'd15 ? 4'd0 : k + 4'd1, 8'd0};
+    end
+    if (i != (pointer[17:16] == TABLE_BREAKPOINT ? 4'd15 : 4'd14))
+      return {pointer[31:6], channel, i + 4'd1};
+    return {pointer[31:6], channel == 2'd2 ? 2'd0 : channel + 2'd1, 4'd0};
+  endfunction
+
+  task automatic commit(input logic [31:0] pointer, input logic [31:0] high);
+    reg_write(REG_POINTER, pointer);
+    reg_write(REG_DATA_HIGH, high);
+    model_value[1] = moved_pointer(pointer);
+  endtask
+
+  // One commit (a lattice node of the last cell, the last breakpoint or the
+  // last reciprocal of a channel) with the first reset at an offset from its
+  // request and the second a delay later. After the resets every pixel must
+  // give node 7, or either value of a cut node. New breakpoints that reach the
+  // cut node or the cut reciprocal and a rewritten node must then hold.
+  task automatic commit_scenario(input int delay, input int offset);
+    int          kind;
+    int          channel;
+    int          node;
+    int          rewrite;
+    bit          needed [3];
+    logic [31:0] pointer;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [15:0] breakpoint;
+    kind    = scenarios % 3;
+    channel = pick(0, 2);
+    node    = pick(0, 7);
+    if (kind == 0 && cell_open[node])
+      kind = 1;
+    traffic_per_mille = pick(300, 900);
+    low  = next_random();
+    high = next_random();
+    case (kind)
+      0:       pointer = node_pointer(node);
+      1:       pointer = {14'd0, TABLE_BREAKPOINT, 10'd0, 2'(channel), 4'd15};
+      default: pointer = {14'd0, TABLE_RECIPROCAL, 10'd0, 2'(channel), 4'd14};
+    endcase
+    reg_write(REG_POINTER, pointer);
+    if (kind == 0)
+      reg_write(REG_DATA_LOW, low);
+    wait_cycles(pick(0, 20));
+
+    // The tables may change from the request on
+    data_judged = 1'b0;
+    if (kind == 0) begin
+      cell_other[node] = {high[15:0], low};
+      cell_open[node]  = cell_other[node] !== cell_value[node];
+    end
+    // Every fourth scenario stops the traffic at the resets. Another runs
+    // it without bubbles from the request until rst_n ends, so that the
+    // commit stays buffered through rst_n.
+    reserve_possible = 1'b0;
+    if (scenarios % 4 == 1) begin
+      traffic_per_mille = 1000;
+      fork
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          traffic_per_mille = pick(300, 900);
+        end
+      join_none
+    end
+    start_access(1'b1, REG_DATA_HIGH, high);
+    commits_cut++;
+    wait_cycles(offset);
+    if (scenarios % 4 != 1)
+      traffic_per_mille = scenarios % 4 == 3 ? 0 : pick(300, 900);
+    pulse(1'b1, 1'b1, delay, delay);
+
+    // A commit served again after rst_n goes to entry 0 with the reset
+    // pointer, moving it to entry 1, unless reg_rst_n abandoned it first
+    finish_access();
+    if (reserve_possible && access_acked) begin
+      model_value[1] = 32'h1;
+    end else if (reserve_possible) begin
+      candidate_value[1] = 32'h1;
+      candidate_set[1]   = 1'b1;
+    end
+
+    // Zero axis tables: every pixel gives node 7
+    data_from_edge = last_reset_edge;
+    data_judged    = 1'b1;
+    first_read(1'b1, REG_POINTER);
+    if (reserve_possible && host_rdata === 32'h1)
+      reserved_commits++;
+    reg_read(REG_FRAME_COUNT);
+    reg_read(REG_LINE_LENGTH);
+    case (scenarios % 4)
+      0:       reg_read(REG_ID);
+      1:       reg_read(REG_DATA_LOW);
+      2:       reg_read(REG_CONTROL);
+      default: reg_read(REG_DOWNLOAD);
+    endcase
+
+    // New breakpoints, at least on the channels that reach the cut entry
+    traffic_per_mille = pick(300, 900);
+    data_judged = 1'b0;
+    for (int axis = 0; axis < 3; axis++)
+      needed[axis] = kind == 0 ? !node[axis] : (kind == 2 && axis == channel);
+    for (int axis = 0; axis < 3; axis++) begin
+      breakpoint = needed[axis] || pick(0, 2) == 0 ? 16'(pick(16'h2000, 16'hE000)) : 16'd0;
+      last_breakpoint[axis] = breakpoint;
+      if (breakpoint != 0)
+        commit({14'd0, TABLE_BREAKPOINT, 10'd0, 2'(axis), 4'd15}, {16'd0, breakpoint});
+    end
+
+    // One other node of the cell written anew
+    rewrite = (node + pick(1, 7)) % 8;
+    cell_value[rewrite] = {next_random(), next_random()};
+    cell_open[rewrite]  = 1'b0;
+    reg_write(REG_POINTER, node_pointer(rewrite));
+    reg_write(REG_DATA_LOW, cell_value[rewrite][31:0]);
+    reg_write(REG_DATA_HIGH, {16'd0, cell_value[rewrite][47:32]});
+    model_value[1] = moved_pointer(node_pointer(rewrite));
+    drain_commits();
+    data_from_edge = edge_count;
+    data_judged    = 1'b1;
+    wait_cycles(LATENCY + pick(10, 30));
     scenarios++;
   endtask
 
@@ -735,6 +1232,46 @@ module reset_release_tb;
       for (int offset = pair % 4; offset <= length + 3; offset += 4)
         scenario(1'b1, 1'b1, ASSERT_DELAY[pair], RELEASE_DELAY[pair], offset[2], offset,
                  offset[2] ? WRITTEN[pair % WRITTEN_COUNT] : READ[(offset + pair) % READ_COUNT]);
+  endtask
+
+  // Each reset kind in the synchronizer, in the second element, half-way,
+  // in the drain after the last operation and after the end, with
+  // mbist_mode held through the resets and dropped in them. A whole test
+  // first gives the length.
+  task automatic run_mbist(input bit use_clk, input bit use_reg);
+    int length;
+    int points [5];
+    plant_fault(1'b0);
+    set_mode(1'b1);
+    wait_done();
+    length = edge_count - run_start;
+    set_mode(1'b0);
+    wait_cycles(8);
+    load_node();
+    $display("run %s: a whole test takes %0d cycles", test_name, length);
+    points = '{2, 300, length / 2, length - 8, length + 20};
+    for (int point = 0; point < 5; point++)
+      for (int keep = 1; keep >= 0; keep--)
+        mbist_scenario(use_clk, use_reg, points[point], keep[0]);
+  endtask
+
+  // Both resets apart at every offset of a commit, each delay in turn, from
+  // a last cell of known nodes
+  task automatic run_commit(input bit clk_first, input int length);
+    data_judged = 1'b0;
+    for (int node = 0; node < 8; node++) begin
+      cell_value[node] = {next_random(), next_random()};
+      reg_write(REG_POINTER, node_pointer(node));
+      reg_write(REG_DATA_LOW, cell_value[node][31:0]);
+      reg_write(REG_DATA_HIGH, {16'd0, cell_value[node][47:32]});
+    end
+    model_value[1] = moved_pointer(node_pointer(7));
+    drain_commits();
+    data_from_edge = edge_count;
+    data_judged    = 1'b1;
+    for (int offset = 0; offset <= length + 3; offset++)
+      for (int pair = 0; pair < CUT_PAIRS; pair++)
+        commit_scenario(clk_first ? CUT_DELAY[pair] : -CUT_DELAY[pair], offset);
   endtask
 
   initial begin : watchdog
@@ -793,10 +1330,15 @@ module reset_release_tb;
     measure_access(length);
     $display("run %s: an access takes %0d cycles, offsets 0 to %0d", test_name, length, length + 3);
     case (test_name)
-      "alone":    run_alone(length);
-      "together": run_together(length);
-      "apart":    run_apart(length);
-      default:    fail($sformatf("unknown run %s", test_name));
+      "alone":            run_alone(length);
+      "together":         run_together(length);
+      "apart":            run_apart(length);
+      "mbist_clk":        run_mbist(1'b1, 1'b0);
+      "mbist_reg":        run_mbist(1'b0, 1'b1);
+      "mbist_both":       run_mbist(1'b1, 1'b1);
+      "commit_clk_first": run_commit(1'b1, length);
+      "commit_reg_first": run_commit(1'b0, length);
+      default:            fail($sformatf("unknown run %s", test_name));
     endcase
 
     traffic_per_mille = 0;
@@ -808,8 +1350,18 @@ module reset_release_tb;
     $display("run %s: %0d count reads, %0d of them with lines or beats held at zero, %0d ID reads",
              test_name, count_reads, held_at_zero, id_reads);
     $display("run %s: %0d beats taken, %0d clk cycles", test_name, beats_taken, edge_count);
-    if (beats_compared == 0 || first_accesses == 0 || count_reads == 0 || id_reads == 0 || held_at_zero == 0)
-      fail("no beat compared, first access, count read, ID read or count held at zero");
+    $display("run %s: %0d commits cut, %0d cut nodes read back new and %0d old, %0d served again after rst_n",
+             test_name, commits_cut, cut_nodes_new, cut_nodes_old, reserved_commits);
+    $display("run %s: %0d MBIST runs judged, %0d passed, %0d failed, %0d cut, %0d status reads",
+             test_name, mbist_runs, mbist_passed, mbist_failed, mbist_cut, mbist_reads);
+    if (beats_compared == 0 || first_accesses == 0 || count_reads == 0 || id_reads == 0)
+      fail("no beat compared, first access, count read or ID read");
+    if (test_name.substr(0, 4) != "mbist" && held_at_zero == 0)
+      fail("no count read held at zero");
+    if (test_name.substr(0, 4) == "mbist" && (mbist_cut == 0 || mbist_passed == 0 || mbist_failed == 0))
+      fail("no MBIST test cut, passed or failed");
+    if (test_name.substr(0, 5) == "commit" && (commits_cut == 0 || cut_nodes_new + cut_nodes_old == 0))
+      fail("no commit cut or cut node read back");
     if (errors == 0)
       $display("BENCH PASS");
     else
