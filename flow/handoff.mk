@@ -44,7 +44,7 @@ HANDOFF_SDC_udine_lut := $(TOP_SDC)
 
 # Constraints of each mode at each grade: LEVEL_MODE.sdc at 941.176 ps and
 # LEVEL_1200_MODE.sdc at 833.333 ps
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _spares.txt \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _1200_$(mode).sdc))
 
@@ -102,6 +102,13 @@ $(HANDOFF)/lut_lane/lut_lane.gds: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FI
 
 $(HANDOFF)/lut_lane/lut_lane.v: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FINAL)/lut_lane.gds
 	$(call handoff_copy,$(LANE_FINAL)/lut_lane.v)
+
+# Spare list of each level (specification, section 8.3)
+$(HANDOFF)/lut_lane/lut_lane_spares.txt: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FINAL)/lut_lane.gds
+	$(call handoff_copy,$(LANE_FINAL)/lut_lane_spares.txt)
+
+$(HANDOFF)/udine_lut/udine_lut_spares.txt: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HANDOFF_FINAL_udine_lut)/udine_lut.def
+	$(call handoff_copy,$(HANDOFF_FINAL_udine_lut)/udine_lut_spares.txt)
 
 $(HANDOFF)/lut_lane/lut_lane.lef: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(HANDOFF_ABSTRACT_lut_lane)/lut_lane.lef
 	$(call handoff_copy,$(HANDOFF_ABSTRACT_lut_lane)/lut_lane.lef)
