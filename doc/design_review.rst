@@ -10,10 +10,11 @@ Udine-LUT design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it,
-and once more later from the plan and the requirements alone. Each finding
-below gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it.
+The plan was reviewed before design work, and once more later from the plan
+and the requirements alone. The plan of the release 2.0 respin was reviewed
+in turn (section 1.7). Each finding below gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it.
 
 1.1 First review
 ----------------
@@ -260,3 +261,63 @@ next table.
      - low
      - The ECO writes its database, SPEF and GDS under the flow variant ``eco1`` and the folder ``build/udine_lut_eco1``. The release 1.2 files stay as they are and are the start of ``[frozen]``
      - Sign-off ``frozen`` of both ECO configurations (start and final differ in the added cells) and the runs of ``udine_lut`` and ``udine_lut_1200`` on the unpatched databases in ``make signoff``
+
+1.7 Release 2.0 findings
+------------------------
+
+The plan of the release 2.0 respin was reviewed against the requirements and
+worked through the flow, the checks and a later metal-only ECO. The review
+gave the five findings in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - Mending the lane's weak drop node alone leaves the drop at its goal. Drop scales with lane power at about 0.0066% a milliwatt, so with the node mended the lane reads about 0.63% at 95 mW and 0.667% at the 101 mW goal
+     - medium
+     - The grid is strengthened across the lane, with the resistance from the M6 pins to the rails lowered by at least 6%, as well as the weak node mended (specification, section 9, and budgets document, section 5)
+     - Sign-off ``ir`` of ``lut_lane`` and ``lut_lane_1200`` against a goal of 0.63% in each, and ``make check-grid``
+   * - P2
+     - Metal-only layers at the top that leave out V1 make every spare output unusable, since an open spare output is an M1 pin with no V1 cut
+     - medium
+     - The metal-only sets are M1 to M6 with V1 to V5 in a lane and M1 to M7 with V1 to V6 at the top. Cell layers, V0, M8 and M9 stay
+     - Specification, section 8.3, and the spare lists of the hand-off, which carry the sets
+   * - P3
+     - Spare flops with a tied clock have no arrival and leave unconstrained pins, about 96 in a lane in the flow's check through global placement, and 32 registers with no clock arrival in the skew check
+     - low
+     - Spare flops are ordinary sinks of the level's tree, with data, scan input and enable tied and off the chains. An own check that meets a spare pin leaves out exactly the pins on the spare list, with the reason written
+     - CI's flow checks through global placement (``make ci-flow``, ``ci-floorplan`` and the early sign-off runs), ``make check-clock`` and ``make check-spares``
+   * - P4
+     - The lane's placement rules, four bank channel halves and two beside each of four units, add up to 12 groups, not 16
+     - low
+     - Two more groups by the pixel input register and two by the output register, 16 in all (specification, section 8.3)
+     - ``make check-spares`` (count and region of each group) and ``make ci-spares``
+   * - P5
+     - The fold-in breaks the ECO stage if the stage stays one landing longer. The stage would apply its patch to RTL that already holds it, and both ECO configurations would fail design and bench
+     - low
+     - The fold-in of the RTL and bench and the removal of the ECO stage and its configurations land together (specification, section 12)
+     - CI on that landing (``lock``, ``design`` and bench of the four configurations)
+
+The reset runs raised one more case while release 2.0 was closed. It is
+given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P6
+     - The MBIST controller raised ``bist_cmp`` at the same edge that ``bist_sel`` fell, because the sequencer stops one edge after the synchronized ``mbist_mode`` falls. That last compare judged read data of pixel mode and set false fail flags. After ``mbist_mode`` fell during a reset of ``reg_rst_n`` alone, ``MBIST_FAIL_LOW`` and ``MBIST_FAIL_HIGH`` read 0xAAAAAAAA, with every SRAM of h = 1 flagged. It shows only at 833.333 ps, because the drop lands on a read cycle for one parity of the reset length, 19 cycles there and 16 at 941.176 ps
+     - medium
+     - ``bist_ce``, ``bist_we`` and ``bist_cmp`` are gated with the synchronized ``mbist_mode``, so every strobe falls with ``bist_sel``. The flags of a test stopped by ``mbist_mode`` falling hold only the mismatches found before the stop (specification, section 5.4)
+     - Reset runs ``mbist_reg`` at 833.333 ps, seeds 1 and 2, which failed before the fix, in ``make check-resets`` at both grades

@@ -13,14 +13,12 @@ Udine-LUT integration notes
 1.1 Database and files
 ----------------------
 
-Release 1.3 is delivered as the routed top ``udine_lut`` after its functional
-ECO, with the routed lane ``lut_lane`` of release 1.2 inside it four times.
-The top is the ECO's database (flow variant ``eco1``), which is built on the
-routed top of release 1.2: its final database ``6_final.odb``, its final views
-in ``build/udine_lut_eco1/final`` and the extraction of its sign-off run
-``udine_lut_eco1``. The lane's views are those of release 1.2. The ECO
-changes no port, so the level keeps the name ``udine_lut``, its LEF is equal
-to that of release 1.2 and its Liberty views carry the same arcs.
+Release 2.0 is delivered as the routed top ``udine_lut`` with the routed lane
+``lut_lane`` inside it four times. Both levels are built again from the RTL
+of release 2.0. The lane's views are taken from its final layout
+(``build/lut_lane/final``) and its sign-off run ``lut_lane``, and the top's
+from ``build/udine_lut/final`` and the sign-off run ``udine_lut``. Release 2.0 changes no port, so the LEF of each level keeps
+the pins of release 1.3.
 
 ``make handoff`` gathers the views of both levels in ``build/handoff/LEVEL``,
 where LEVEL is ``lut_lane`` or ``udine_lut``, and lists every file there in
@@ -34,26 +32,44 @@ step that produces it. MODE is ``func``, ``mbist``, ``shift`` or
 File                        Made by              Source
 ==========================  ===================  ===============================================
 ``lut_lane.gds``            ``lane-final``       final stage of the router, streamed by KLayout
-``udine_lut.gds``           ``eco-final``        final stage of the ECO, merged with the lane's
-                                                 layout
+``udine_lut.gds``           ``top-final``        final stage of the router, merged with the
+                                                 lane's layout
 ``LEVEL.v``                 ``lane-final``,      final netlist of the router
-                            ``eco-final``
+                            ``top-final``
 ``LEVEL.lef``               ``lane-abstract``,   abstract of the final database
-                            ``eco-abstract``
+                            ``top-abstract``
 ``LEVEL_{ss,tt,ff}.lib``    ``lane-abstract``,   timing model, written in one session a corner
-                            ``eco-abstract``
+                            ``top-abstract``
 ``LEVEL_{ss,tt,ff}.spef``   ``signoff``          extraction of the sign-off run ``lut_lane``
-                                                 or ``udine_lut_eco1``
+                                                 or ``udine_lut``
 ``LEVEL_MODE.sdc``          ``handoff``          SDC writer on the final database, 941.176 ps
 ``LEVEL_1200_MODE.sdc``     ``handoff``          SDC writer on the final database, 833.333 ps
+``LEVEL_spares.txt``        ``lane-final``,      spare list, written by
+                            ``top-final``        ``flow/common/spare_list.tcl`` from the final
+                                                 database
 ``MANIFEST.txt``            ``handoff``          layout, sign-off run, size and SHA-256 of every
                                                  file above
 ==========================  ===================  ===============================================
 
-``eco-abstract`` is a step of ``make handoff``. It writes the top's LEF and
-Liberty views from the ECO's final database into
-``build/udine_lut_eco1/abstract``, in the same way as ``top-abstract`` writes
-those of release 1.2.
+The spare list (``lut_lane_spares.txt`` or ``udine_lut_spares.txt``) holds
+one line for each spare cell of the level, with the columns in the next
+table. Section 6 gives their use.
+
+==============  ==============================================================
+Column          Content
+==============  ==============================================================
+instance        instance name, ``spare_GROUP_ROLE``
+group           spare group (specification, section 8.3)
+region          ``channel`` for a bank channel, ``spine`` for the top's spine,
+                or the unit that the group lies beside
+function        ``flop``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``ao21``,
+                ``oa21``, ``xor2`` or ``tie``
+master          library cell
+x_um, y_um      lower-left corner of the cell in um
+orient          orientation of the cell
+dont_touch      1 for the gates and the tie cell, 0 for the flops
+layers          the layers a metal-only fix may use at the level
+==============  ==============================================================
 
 1.2 Liberty, SPEF and SDC
 -------------------------
@@ -61,14 +77,15 @@ those of release 1.2.
 Each Liberty view is written in a session with its own corner alone, in the
 ``func`` mode at the 1.2 GHz grade (833.333 ps), from the constraints without
 their ``set_driving_cell`` lines, on the flow's own extraction of the routed
-level. The arcs do not depend on the period. In the top's slow view that
-``eco-abstract`` wrote, the minimum period of ``clk`` is 768.2 ps (668.4 ps
-in that of release 1.2), below both grades, so one view serves both. Section 3 gives the arcs that the top's
-views carry and the exceptions that they leave to the chip.
+level. The arcs do not depend on the period. One view serves both grades as
+long as the minimum period of ``clk`` in the top's slow view lies below
+833.333 ps. It was 668.4 ps in the view of release 1.2 and 768.2 ps in that
+of release 1.3. Section 3 gives the arcs that the top's views carry and the
+exceptions that they leave to the chip.
 
 The SPEF files are copies of the extraction that the level's last whole
 sign-off run (``make signoff``, report in ``build/signoff/lut_lane`` and
-``build/signoff/udine_lut_eco1``) made for each corner and judged its timing
+``build/signoff/udine_lut``) made for each corner and judged its timing
 on. ``make handoff`` never starts a sign-off run. It stops and asks for
 ``make signoff`` when the report is missing, when it is a run of another
 configuration, when its verdict is not SIGNOFF PASS, or when its list of
@@ -94,7 +111,8 @@ netlist of the same build. The registers whose clock pins the top's port
 delays count from in the SDCs that ``make handoff`` wrote for each release
 are given in the next table. The ECO's 74 registers moved the mean arrival of
 ``clk``, so an SDC of one release must not be used with the netlist of the
-other.
+other. Release 2.0 builds both levels again, so its SDCs hold only with its
+own netlists, and each names its own reference pins.
 
 ===========  ==================================  ==================================
 Clock        Release 1.2                         Release 1.3
@@ -121,31 +139,37 @@ that involve it are estimates.
 1.3 Releases
 ------------
 
-Each release is rebuilt from a clean clone at its own commit, as the next
-table gives. ``make handoff`` is run after ``make signoff`` in both.
+Release 2.0 is the current release, and its hand-off is the lane and the top
+of release 2.0. Each earlier release is rebuilt from a clean clone at its own
+commit, as the next table gives, and ``make handoff`` is run after ``make
+signoff`` in each.
 
 =======  ===========================================  ================================================
 Release  Top handed off                               Rebuilt by
 =======  ===========================================  ================================================
-1.2      routed top of release 1.2 (flow variant      ``git checkout e88fb6c``, then ``make signoff``
+2.0      routed top of release 2.0 with the routed    ``make signoff`` at the release commit
+         lane of release 2.0
+1.3      ECO top (flow variant ``eco1``) on the       clean clone at 14cd300, then ``make signoff``,
+         routed top of release 1.2, with the lane     which builds release 1.2's top and applies the
+         of release 1.2                               ECO
+1.2      routed top of release 1.2 (flow variant      clean clone at e88fb6c, then ``make signoff``
          ``base``)
-1.3      ECO top (flow variant ``eco1``) on the       ``make signoff`` at the release commit, which
-         routed top of release 1.2                    builds release 1.2's top and applies the ECO
-                                                      with the ``eco-*`` targets
+1.1      routed top of release 1.1                    clean clone at 156fd77, then ``make signoff``
+1.0      routed top of release 1.0                    clean clone at d0817d4, then ``make signoff``
 =======  ===========================================  ================================================
 
-The top-level targets ``top-final`` and ``top-abstract`` of release 1.3 still
-build the top of release 1.2 unchanged, and ``make handoff HANDOFF_TOP=base``
-hands it off from its own sign-off run (``build/signoff/udine_lut``), file
-for file equal to the hand-off of release 1.2 except the manifest. The RTL
-and bench of release 1.3 are release 1.2's with the ECO's patches
-applied, under ``build/udine_lut_eco1/src``. Because the ECO changes no
-port, the two releases share their LEF and their lane views, and the
-manifest's layout line tells their files apart. The netlist of release 1.3
-also holds the 74 scan flops of ``u_frame_stats``, which release 1.2 lacks.
+At commit 14cd300 the targets ``top-final`` and ``top-abstract`` build the
+top of release 1.2 unchanged, and the ECO's targets build the top of release
+1.3 under ``build/udine_lut_eco1`` from copies of the RTL and bench with the
+ECO's patches applied. ``make handoff`` there hands off the ECO's top, and
+``make handoff HANDOFF_TOP=base`` hands off release 1.2's top. Release 2.0
+has no ECO stage and no flow variant other than ``base``. Its netlist holds
+the 74 flops of ``u_frame_stats`` as ordinary flops of the top, placed,
+clocked and stitched by the flow, and the spare cells of both levels.
 
-A part of either release is told apart by its ID register (interface
-document, section 4.2), as the next table gives.
+A part is told apart by its ID register (interface document, section 4.2),
+as the next table gives. Releases 1.3 and 2.0 read the same ID, so a part of
+either is told apart only by the chip's own revision.
 
 ============  ============  ==============================================
 Release       ID            ``FRAME_COUNT`` (0x0A), ``LINE_LENGTH`` (0x0B)
@@ -153,6 +177,7 @@ Release       ID            ``FRAME_COUNT`` (0x0A), ``LINE_LENGTH`` (0x0B)
 1.0 to 1.2    0x554C0110    not listed, read as zero
 1.3           0x554C0210    frame and line counts (interface document,
                             section 4.6)
+2.0           0x554C0210    as release 1.3
 ============  ============  ==============================================
 
 2 Clock, reset and supply
@@ -167,7 +192,9 @@ measured from the ``clk`` pin on the routed top by the sign-off command's
 ``clocks`` check, are given in the next table. Release 1.3's figures come
 from a run of ``udine_lut_eco1`` limited to that check, and release 1.2's
 from the whole sign-off run of ``udine_lut``. The ECO's registers hang on
-leaf buffers of the same tree, which delays the mean by about 2 ps.
+leaf buffers of the same tree, which delays the mean by about 2 ps. Release
+2.0 builds the top again, so its figures are those of the ``clocks`` check in
+its own sign-off runs of ``udine_lut`` and ``udine_lut_1200``.
 
 ======  ==================  ==================  ==================  ==================
 Corner  Mean arrival, 1.3   Farthest, 1.3       Mean arrival, 1.2   Farthest, 1.2
@@ -192,9 +219,9 @@ The Liberty views model the ports of the whole block in the ``func`` mode.
 They keep every arc between a port and a register and the insertion of each
 clock pin, and leave out the exceptions given with ``-through`` or ``-to``, so
 they may be tighter than the constraints on those paths. The arcs of the slow
-view that ``eco-abstract`` wrote on the ECO's routed top (``udine_lut_ss.lib``,
-1,053 timing groups) are given in the next table. The view that ``make
-top-abstract`` wrote on release 1.2's top has the same groups on the same pins. Every clock-to-output arc
+view of release 1.3, written on the ECO's routed top (``udine_lut_ss.lib``,
+1,053 timing groups), are given in the next table. The view of release 1.2's
+top has the same groups on the same pins. Every clock-to-output arc
 is given twice, once with late and once with early times, and the early group
 is the one with an ``sdf_cond``.
 
@@ -331,9 +358,19 @@ Once the last comparison has reached the flags, the controller raises
 ``mbist_done`` and registers the OR of the 64 flags into ``mbist_fail`` on the
 same edge. Both hold until ``mbist_mode`` falls. The tester raises
 ``mbist_mode`` and waits for ``mbist_done``. In ``make check-mbist``, on the
-top netlist with the lane netlists, ``mbist_done`` rose 2,569 cycles after the
-request with all 64 SRAMs passing, and a stuck bit in SRAM 11 of lane 2 raised
-flag 43 alone.
+top netlist of release 1.3 with the lane netlists, ``mbist_done`` rose 2,569
+cycles after the request with all 64 SRAMs passing, and a stuck bit in SRAM
+11 of lane 2 raised flag 43 alone.
+
+If ``mbist_mode`` falls before ``mbist_done`` rises, the test stops. From
+release 2.0 the controller gates ``bist_ce``, ``bist_we`` and ``bist_cmp``
+with the synchronized ``mbist_mode``, so every strobe at the lane pins falls
+at the same edge as ``bist_sel``. A compare strobe that outlasts ``bist_sel``
+would judge read data of pixel mode and set false flags, so a lane placed in
+another top must be driven in the same way. The flags of a stopped test hold
+only the mismatches found before the stop, and the next rise of
+``mbist_mode`` clears them and starts a new test (specification, section
+5.4).
 
 5 Scan
 ======
@@ -360,9 +397,11 @@ ports lie lowest. A chain runs away from its ports through its lower band and
 back through its upper band, each band in columns that alternate up and down,
 so both ends of the chain lie on the side of its ports. Chain lengths differ
 by at most one flop, and the stitch stops if a chain is more than 10% from
-the mean. The ECO of release 1.3 links its 74 new flops into the four top
-chains without moving the others. The chains are given in the next table,
-with the lengths from the chain files of release 1.3's routed layouts.
+the mean. From release 2.0 the 74 flops of ``u_frame_stats`` are stitched
+with every other flop of the top, and the spare flops of both levels stay
+off the chains (specification, section 8.3). The chains are given in the
+next table, with the lengths from the chain files of release 1.3's routed
+layouts.
 
 =============  ======  ==========================  ==========================  ================
 Level          Chains  Pins of the top             Flops a chain               scan_out parity
@@ -377,9 +416,9 @@ The chain files hold 5,650 flops a lane and 973 at the top, 23,573 in all.
 Release 1.2's top held 899 (chains of 225 and 224 flops), 23,499 in all. The
 lane chains pass through the top with no flop between, so chain 6l + c of the
 top is chain c of lane l. Each build writes the chain file of a level
-(``scan_chains.txt`` in the lane's results, ``build/udine_lut/scan_chains.txt``
-at release 1.2's top and ``build/udine_lut_eco1/scan_chains.txt`` at the
-ECO's), which lists every position of every chain with its inversion parity.
+(``scan_chains.txt`` in the lane's results and
+``build/udine_lut/scan_chains.txt`` at the top), which lists every position
+of every chain with its inversion parity.
 
 5.3 Inversion parity
 --------------------
@@ -400,10 +439,10 @@ kind nearest the end of the chain to its end, and stops with an error if a
 chain has no flop of the ``clk`` domain. ``scan_out`` then follows ``clk`` in
 every mode, no chain end crosses from the register port's domain, and
 ``scan_out`` is known after reset in functional mode. The lane's chains end
-on flops of its only clock. The ECO keeps the ends of the top's chains, which
-are ``u_download.count[1]``, ``u_bridge_core.request_previous``,
-``u_reg_file.data_low[27]`` and ``pix_out_eol`` in the chain files of both
-releases.
+on flops of its only clock. In the chain files of releases 1.2 and 1.3 the
+top's chains end on ``u_download.count[1]``,
+``u_bridge_core.request_previous``, ``u_reg_file.data_low[27]`` and
+``pix_out_eol``, since the ECO kept the ends.
 
 5.5 Test clocking
 -----------------
@@ -425,7 +464,32 @@ Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, and capture at
 the same period with ``scan_en`` low. Both modes are timed at sign-off.
 ``make check-scan`` shifts a pattern that sets and clears every bit through
 all 28 chains of the top netlist with the lane netlists, with ``rst_n`` and
-``reg_rst_n`` held high. On the routed layouts of release 1.3
-(``TOP_RUN=udine_lut_eco1``) every one of the 23,573 flops held 0 and 1 in
-its place, and the length and inversion of each chain matched its chain file.
-Release 1.2's layouts passed the same run with 23,499 flops.
+``reg_rst_n`` held high. On the routed layouts of release 1.3 every one of
+the 23,573 flops held 0 and 1 in its place, and the length and inversion of
+each chain matched its chain file. Release 1.2's layouts passed the same run
+with 23,499 flops.
+
+6 Metal-only ECOs
+=================
+
+From release 2.0 both levels carry groups of spare cells, so that a later fix
+can be made in the metal layers alone. The specification, section 8.3, gives
+the cells of a group, the groups of each level and their places. The spare
+list of each level (section 1.1) gives every spare cell with its group,
+place, orientation and the layers that a fix may use.
+
+A fix keeps the base layers of its level. Every cell stays in its place,
+fill included, and the cell layers and V0 are never changed. A fix in a lane
+may change M1 to M6 and V1 to V5. A fix at the top may change M1 to M7 and
+V1 to V6, and M8 and M9, which carry the supply mesh, stay as well. The lane
+is one layout placed four times, so a fix in the lane changes all four
+lanes.
+
+Every input of a spare gate, and the D, SI and SE pins of each spare flop,
+are tied to the group's tie net (``spare_GROUP_zero``), and every output is
+open. A spare gate is used by cutting its inputs from the tie net and
+joining its pins to the new nets. Its output is an M1 pin with no V1 cut
+until then, which is why V1 is among the layers that a fix may change. A spare flop is already a sink of the
+level's clock tree, so only its D input is cut from the tie net and joined,
+and its clock needs no change. Its scan input and scan enable stay tied, so
+a flop taken into use stays off the scan chains.

@@ -188,7 +188,7 @@ read as zero.
 Address   Name              Access  Reset        Fields                                     Since
 ========  ================  ======  ===========  =========================================  =========
 0x00      ID                RO      0x554C0210   [31:16] 0x554C, [15:8] version, [7:0]      1.0
-                                                 NODES; reset value of release 1.3
+                                                 NODES; value from release 1.3 on
 0x01      CONTROL           RW      0x00000001   [0] auto_increment                         1.0
 0x02      TABLE_POINTER     RW      0x00000000   [17:16] table, [11:0] entry (section 4.3)  1.0
 0x03      TABLE_DATA_LOW    RW      0x00000000   lattice node: [15:0] red, [31:16] green    1.0
@@ -214,6 +214,10 @@ part 0x554C0210. Release 1.1 gates each SRAM's clock (section 7) and release
 1.2 adds a speed grade, and neither changes anything at the ports; release
 1.3 changes nothing at the ports either. Fail flag bit n belongs to SRAM
 n mod 16 of lane n / 16 (section 2.2).
+
+Release 2.0 has the register map and the ID of release 1.3 and changes
+nothing at the ports. Its ID also reads 0x554C0210, so a part of release 2.0
+is told from a part of release 1.3 only by the chip's own revision.
 
 4.3 Table entries
 -----------------
@@ -369,6 +373,13 @@ when the clk domain leaves reset, the test starts again. The test makes 2,560
 operations and
 takes at most 2,600 cycles from the first rising edge of ``clk`` at which
 ``mbist_mode`` is high to the rise of ``mbist_done``.
+
+If ``mbist_mode`` falls before ``mbist_done`` rises, the test stops, and
+``mbist_done`` and ``mbist_fail`` stay low. From release 2.0 the fail flags
+of a stopped test hold only the mismatches found before the stop, and they
+stay readable as above. The next rise of ``mbist_mode`` clears them and
+starts a new test. In releases 1.0 to 1.3 a stopped test could also set
+false flags.
 
 6 Resets
 ========

@@ -20,11 +20,18 @@ of 1.2 GHz (section 6.2). The process is ASAP7.
 
 The top level ``udine_lut`` holds the pixel split and merge on a vertical
 spine, the download engine that writes every lane alike, a 32-bit register
-port on its own 200 MHz clock ``reg_clk``, and the memory BIST controller that
-tests all 64 SRAMs at once. The lane ``lut_lane`` is hardened once and placed
-four times as ``u_lane0`` to ``u_lane3``. Ports, registers, ordering and
-resets are specified in the interface document. This document gives the
-arithmetic, the structure, the floorplan and the clocking.
+port on its own 200 MHz clock ``reg_clk``, the frame and line counts, and the
+memory BIST controller that tests all 64 SRAMs at once. The lane
+``lut_lane`` is hardened once and placed four times as ``u_lane0`` to
+``u_lane3``. Ports, registers, ordering and resets are specified in the
+interface document. This document gives the arithmetic, the structure, the
+floorplan and the clocking.
+
+This document describes release 2.0, a new layout of both levels. Its
+function is that of release 1.3 (section 12), with the frame and line counts
+in the RTL of the top (section 5.6) and one fix in the MBIST controller
+(section 5.4). Both levels carry spare cells (section 8.3), and the lane has
+a stronger supply grid (section 9).
 
 The main figures are given in the next table.
 
@@ -154,7 +161,7 @@ Stage  Registered at the end of the stage
 The table holds at both speed grades (section 6.2). The layout of release
 1.2 is built at 833.333 ps with these boundaries, and its longest stage is
 the interpolation's products (stage 9), with 25.6 ps of setup slack at SS at
-1.2 GHz and 133.5 ps at 1.0625 GHz.
+1.2 GHz and 133.5 ps at 1.0625 GHz. Release 2.0 keeps the same boundaries.
 
 The download bus is registered at stage 1. A breakpoint or reciprocal write
 loads its table register at the end of stage 1. A lattice write goes on with
@@ -266,8 +273,8 @@ gate passes the next edge according to the enable as it has settled at the
 end of the low phase, and the gate's setup and hold checks time exactly
 that. The first edge after a change of ``bist_sel`` therefore follows the
 newly selected source. When ``mbist_mode`` falls in the middle of a test,
-``bist_ce`` stays high for one more cycle after ``bist_sel`` has fallen, but
-``ce_s5`` already governs the gate at that edge.
+``bist_ce`` falls at the same edge as ``bist_sel`` (section 5.4), and
+``ce_s5`` governs the gate from then on.
 
 On a reset of the clk domain, ``ce_s5`` is cleared by the lane's registered
 reset, at the second edge of ``clk`` after the top's synchronized reset
@@ -346,6 +353,17 @@ for the last comparison before it raises ``mbist_done``. ``bist_sel`` is the
 synchronized ``mbist_mode``. ``mbist_fail`` takes the OR of the 64 flags in
 the cycle that ``mbist_done`` rises, and both hold until ``mbist_mode`` falls.
 
+A test ends early when ``mbist_mode`` falls before ``mbist_done`` rises.
+``bist_ce``, ``bist_we`` and ``bist_cmp`` are gated with the synchronized
+``mbist_mode``, so each strobe falls at the same edge as ``bist_sel``. The
+gate is needed because the sequencer stops one edge after the synchronized
+``mbist_mode`` falls. Without it the pin registers would issue one more
+operation at that edge, and its compare would judge read data of pixel mode
+and set false fail flags (design review, row P6). The flags of a stopped test
+therefore hold only the mismatches found before the stop, and
+``mbist_done`` and ``mbist_fail`` stay low. The next rise of ``mbist_mode``
+pulses ``bist_clear`` and starts a test with clear flags.
+
 5.5 Resets and test clock
 -------------------------
 
@@ -359,43 +377,121 @@ enables of all clock gates, the SRAM clock gates included, are driven by
 ``test_mode``.
 
 Each reset must stay asserted for at least three ``reg_clk`` periods (15 ns),
-which is 16 ``clk`` cycles at 1.0625 GHz and 18 at 1.2 GHz. The testbench
-locked at release 1.0 holds each reset for 16 cycles. That is 15.06 ns at
-941.176 ps but only 13.3 ns at 833.333 ps, below the minimum, and such a
-pulse may span only two ``reg_clk`` edges. The project's own reset runs
-(``make check-resets``, part of ``make signoff``) therefore hold each reset
-for 16 cycles at 941.176 ps and 19 cycles at 833.333 ps (15.8 ns). They take
-one cycle more than the minimum at the fast grade because the bench's clock
-rounds to whole picoseconds (833 ps), at which 18 cycles fall just short of
-15 ns.
+which is 16 ``clk`` cycles at 1.0625 GHz and 18 at 1.2 GHz. The locked
+testbench holds each reset for 16 cycles. That is 15.06 ns at 941.176 ps but
+only 13.3 ns at 833.333 ps, below the minimum, and such a pulse may span only
+two ``reg_clk`` edges. The project's own reset runs (``make check-resets``,
+part of ``make signoff``) therefore hold each reset for 16 cycles at
+941.176 ps and 19 cycles at 833.333 ps (15.8 ns). They take one cycle more
+than the minimum at the fast grade because the bench's clock rounds to whole
+picoseconds (833 ps), at which 18 cycles fall just short of 15 ns.
 
-From release 1.3 the runs judge the ECO's design at both grades. The next
-table gives what they cover.
+From release 2.0 the runs judge the RTL at both grades. The next table gives
+what they cover.
 
-==============  ===============================================================
-Run             Cover
-==============  ===============================================================
-Locked copies   The locked bench's three reset runs (``rst_n`` alone,
-                ``reg_rst_n`` alone, both on one edge) at the grade's length,
-                each at every offset of a table commit, with pixel data
-                judged against the reference model, seeds 1 and 2
-alone           Each reset alone, at every offset of a read and of a write
-                between the clocks, seeds 1 to 3
-together        Both resets asserted and released on one edge, at every
-                offset of a read and of a write, seeds 1 to 3
-apart           Both resets asserted and released on different edges, 16
-                pairs of offsets up to 24 cycles apart, seeds 1 to 3
-==============  ===============================================================
+==================================  ============================================
+Run                                 Cover
+==================================  ============================================
+Locked copies                       The locked bench's three reset runs
+                                    (``rst_n`` alone, ``reg_rst_n`` alone, both
+                                    on one edge) at the grade's length, each at
+                                    every offset of a table commit, with pixel
+                                    data judged against the reference model,
+                                    seeds 1 and 2
+alone                               Each reset alone, at every offset of a read
+                                    and of a write between the clocks, seeds 1
+                                    to 3
+together                            Both resets asserted and released on one
+                                    edge, at every offset of a read and of a
+                                    write, seeds 1 to 3
+apart                               Both resets asserted and released on
+                                    different edges, 16 pairs of offsets up to
+                                    24 cycles apart, seeds 1 to 3
+mbist_clk, mbist_reg, mbist_both    ``rst_n`` alone, ``reg_rst_n`` alone and
+                                    both on one edge during a memory test that
+                                    carries a stuck bit. The reset comes in the
+                                    synchronizer, in the second element,
+                                    half-way, in the drain and after the end,
+                                    with ``mbist_mode`` held and dropped. A new
+                                    test must start with clear flags and pass,
+                                    seeds 1 and 2
+commit_clk_first, commit_reg_first  Both resets apart, ``rst_n`` first or
+                                    ``reg_rst_n`` first by 1, 6, 14, 24 and 40
+                                    cycles, at every offset of a commit to a
+                                    lattice node, a breakpoint or a reciprocal.
+                                    The tables are judged after the resets and
+                                    again with new entries, seeds 1 and 2
+==================================  ============================================
 
 Every run starts from a random state of every flop and SRAM word, drawn
 from its seed, and issues an access in the first cycle after each reset
 ends. The own runs judge the pixel data after each reset, and read the ID,
-``FRAME_COUNT`` and ``LINE_LENGTH`` against the interface's rules (section
-4.6 there): every field reads 0 after ``rst_n`` until a frame or line has
-begun and ended, and keeps its value over ``reg_rst_n`` alone. A reset
-monitor rejects any reset shorter than 15 ns, and the runs are seen to fail
-on the bridge fault of review row R1 and at 18 cycles at 833.333 ps
+``FRAME_COUNT`` and ``LINE_LENGTH`` against the rules of the interface
+document, section 4.6. Every field reads 0 after ``rst_n`` until a frame or
+line has begun and ended, and keeps its value over ``reg_rst_n`` alone.
+
+The memory test runs check that ``mbist_done`` and ``mbist_fail`` are low in
+reset and once ``mbist_mode`` has been low for four cycles. ``mbist_done``
+must rise between 2,560 and 2,600 cycles after the test starts, or after the
+clk domain leaves reset with ``mbist_mode`` high. The fail flags must clear
+on ``rst_n`` and survive ``reg_rst_n`` alone.
+
+The commit runs check that the axis tables read zero after ``rst_n``. A cut
+lattice node must hold its old or its new value. A commit that the bridge
+serves again after ``rst_n`` goes to entry 0 of the lattice.
+
+A reset monitor rejects any reset shorter than 15 ns. The runs are seen to
+fail on the bridge fault of review row R1 and at 18 cycles at 833.333 ps
 (``make check-resets-negative``).
+
+5.6 Frame and line counts
+-------------------------
+
+``FRAME_COUNT`` at 0x0A and ``LINE_LENGTH`` at 0x0B, with the ID's version
+2, were added in release 1.3 (interface document, sections 4.2 and 4.6).
+From release 2.0 they are ordinary RTL of the top. The counters sit in the
+module ``frame_stats``, in the clk domain, and the read multiplexer of the
+register file holds their read terms. Both are synthesized and placed with
+the rest of the top, clocked by its tree and stitched into its four scan
+chains by the flow. The counters take valid, ``sof`` and ``eol`` from the
+top's input register (section 5.1), never from the ports, because
+``pix_in_valid`` into the download count was the top's least-slack path at
+1.2 GHz when the counts were added. They are reset with the synchronized
+``rst_n`` like every other register of the clk domain (section 5.5), and
+``reg_rst_n`` does not reach them.
+
+The registers of ``frame_stats`` are given in the next table.
+
+==============  ====  =======================================================
+Register        Bits  Content
+==============  ====  =======================================================
+frames          16    ``sof`` beats since reset, wrapping
+frame_lines     16    ``eol`` beats of the frame in progress, saturating
+lines           16    frame_lines of the last complete frame
+line_beats      12    beats of the line in progress, saturating
+beats           12    line_beats of the last complete line
+frame_open      1     a ``sof`` beat has been taken since reset
+line_open       1     a ``sof`` or ``eol`` beat has been taken since reset
+==============  ====  =======================================================
+
+A beat is a cycle with valid high at the input register, and a cycle with
+valid low changes nothing. At a beat the registers change as follows.
+
+- frames adds one if the beat is a ``sof`` beat. At a ``sof`` beat, lines
+  takes frame_lines if frame_open is set, and frame_lines restarts at the
+  beat's ``eol`` (0 or 1). At any other beat frame_lines adds its ``eol``,
+  holding at 65,535.
+- The beat's line count is one more than line_beats, or one at a ``sof``
+  beat, held at 4,095. At an ``eol`` beat, beats takes that count if
+  line_open is set or the beat is a ``sof`` beat, and line_beats restarts
+  at zero. At any other beat line_beats takes the count.
+- frame_open is set at a ``sof`` beat, and line_open at a ``sof`` or ``eol``
+  beat.
+
+The flags therefore gate each capture until a frame or a line has begun
+and ended since reset. The read multiplexer gives ``{lines, frames}`` at
+0x0A and ``{20'd0, beats}`` at 0x0B, and the held read word of the bridge
+takes it at the serving edge like every other register.
 
 6 Clocks and modes
 ==================
@@ -558,6 +654,80 @@ Pins                                                      Edge
 The right edge carries no pins. Lanes route on M1 to M6 and the top on M1 to
 M7, and M8 and M9 carry power.
 
+8.3 Spare cells
+---------------
+
+From release 2.0 both levels carry groups of spare cells, so that a later
+fix can be made in the metal layers alone. A group is placed after global
+placement, by a script that finds its place from the placed netlist, and is
+legalized with the other cells. Each group holds the cells in the next
+table, all RVT, which is the flavour that the layout's repair uses most.
+
+=============  ========================  =====  ====================================
+Function       Cell                      Count  Connection
+=============  ========================  =====  ====================================
+Scan flop      ``SDFHx1_ASAP7_75t_R``    2      CLK on ``clk``, D, SI and SE tied
+Inverter       ``INVx1_ASAP7_75t_R``     2      inputs tied, output open
+Buffer         ``BUFx2_ASAP7_75t_R``     1      inputs tied, output open
+NAND2          ``NAND2x1_ASAP7_75t_R``   2      inputs tied, output open
+NOR2           ``NOR2x1_ASAP7_75t_R``    2      inputs tied, output open
+AND-OR         ``AO21x1_ASAP7_75t_R``    1      inputs tied, output open
+OR-AND         ``OA21x2_ASAP7_75t_R``    1      inputs tied, output open
+XOR2           ``XOR2x1_ASAP7_75t_R``    1      inputs tied, output open
+Tie low        ``TIELOx1_ASAP7_75t_R``   1      drives every tied input of its group
+=============  ========================  =====  ====================================
+
+Cells are named ``spare_GROUP_ROLE`` (``spare_search_0_nand2_1``), and the
+tie net ``spare_GROUP_zero``. The gates, the tie cell and its net are
+``dont_touch``, so that repair neither sizes nor removes them. The flops are
+not, because a ``dont_touch`` flop stops the tree builder. They are sinks of
+the level's clock tree like any register, so a fix that uses one needs no
+change to the tree, and they stay out of the scan chains, whose lengths are
+unchanged. Repair may size a spare flop.
+
+Groups are placed where the data flow makes a fix likely. The places are
+given in the next table.
+
+=======  ======  =========================================================
+Level    Groups  Places
+=======  ======  =========================================================
+Lane     16      one in each half of each bank channel (4), two beside
+                 each of search, fraction, corner and interpolator (8),
+                 two by the pixel input register and two by the output
+                 register (4)
+Top      8       beside the register file and bridge, the download
+                 engine, the MBIST controller, the input register and
+                 frame counts, and the output register (5), and at a
+                 quarter, half and three quarters of the spine (3)
+=======  ======  =========================================================
+
+A group beside a unit is placed at the mean point of that unit's registers,
+and a unit with two groups is split at the median of its wider spread. The
+bank channels hold the SRAM input registers and clock gates of their eight
+banks, and the spine holds the pipeline between the input and output
+registers. Spares and their tie cells stay within 3% of each level's cells,
+and sit in rows already counted in each outline, so both die areas are
+unchanged.
+
+A metal-only fix keeps the base layers: every cell in its place, fill
+included. It may change the layers in the next table. V1 is included
+because a spare output is an M1 pin with no cut until a fix uses it.
+
+=======  ============================  =================================
+Level    May change                    Stay
+=======  ============================  =================================
+Lane     M1 to M6, V1 to V5            cell layers, V0
+Top      M1 to M7, V1 to V6            cell layers, V0, M8, M9
+=======  ============================  =================================
+
+The flow writes a spare list for each final layout (instance, group,
+region, function, master, place, ``dont_touch`` and the layers a fix may
+use), which the hand-off carries. ``make check-spares`` holds each list to
+these rules on the final DEF: the groups and their regions, the recipe,
+every input on its own group's tie net, every output open, each flop's
+clock from the tree and off the chains, ``dont_touch`` on every gate, and
+the share of the level's cells.
+
 9 Clock and power
 =================
 
@@ -703,90 +873,40 @@ the interpolation's products and sum all within 6 ps of one another, where
 the flow had stopped repairing at 941 ps. Built at 833.333 ps, the same RTL
 met the fast grade, so no stage boundary was moved.
 
+Release 1.3 changes the top's RTL for the camera's firmware, which must see
+that each instance receives frames and in which format. The change was made
+as a patch on a copy of release 1.2's files, with release 1.2 frozen as the
+start of the ECO (section 12).
+
+Release 2.0 takes that change into the RTL of the top (section 5.6) and
+changes the RTL once more, in the MBIST controller, for a failing test. The
+reset run ``mbist_reg`` at 833.333 ps, seeds 1 and 2, read false fail flags
+after a test was stopped during a reset of ``reg_rst_n`` alone (section 5.4).
+The lane's RTL is that of release 1.1. The function, the ports, the register
+map, the latency of 14 cycles and the floorplan are unchanged.
+
 12 Release 1.3 ECO
 ==================
 
-Release 1.3 adds the frame and line counts of section 5.6 as an ECO on the
-routed top of release 1.2. The lanes, the ports, the pixel path with its
-latency of 14 cycles, the table download, MBIST, both outlines and every
-target of both grades are unchanged.
+Release 1.3 added the frame and line counts of section 5.6 and the ID's
+version 2 as an ECO on the routed top of release 1.2. The RTL and bench
+changes were patches applied to copies of release 1.2's files. The ECO stage
+started from release 1.2's final top, added the cells of the change in free
+sites, clocked them from the existing tree, stitched them into the four top
+chains and repaired and routed only the nets of the change, with every start
+cell held in size and place. The configurations ``udine_lut_eco1`` and
+``udine_lut_eco1_1200`` judged the result at each grade, against the top's
+limits and against release 1.2's final top in a frozen comparison. The
+lanes, the ports, the pixel path with its latency of 14 cycles, the table
+download, MBIST, both outlines and every target of both grades were
+unchanged. The ECO's stages, goals and measured figures are given in the
+release 1.3 ECO record and the release 1.3 record.
 
-12.1 Frozen design and patch
-----------------------------
+Release 2.0 holds the change in the RTL of the top and builds both levels
+again. The ECO stage, its patches and both ECO configurations are removed,
+because the stage would apply its patch to RTL that already holds it.
 
-The frozen design is release 1.2. Its RTL, constraints and scripts stay as
-they are, and ``make`` still builds its databases. The RTL change is a patch
-that ``make eco-src`` applies to a copy of the release 1.2 files, and the
-copy is synthesized with the same script and constraints. The bench's change
-is a patch to a copy of the locked testbench, written from the interface
-document.
-
-12.2 ECO stages
----------------
-
-The ECO starts from the final database of release 1.2's top and writes its
-own database, SPEF and GDS under a flow variant of its own, so that the
-release 1.2 files stay the start of the frozen comparison. Its stages are
-given in the next table.
-
-==========  ==================================================================
-Stage       Work
-==========  ==================================================================
-Cones       The registers that the patched synthesis adds, with every gate of
-            their fan-in cones back to start registers, matched by register
-            name
-Patch       The cones are instantiated, the new registers as scan flops. The
-            read terms join the old read multiplexer at the D pins of the
-            held read word, and ID bits 8 and 9 are rewired there. New cells
-            are placed in free sites below the register file with every
-            start cell locked, clocked from the nearest leaf buffers of the
-            ``clk`` tree, and stitched into the four top chains
-Repair      Setup at SS and hold at FF in func, shift and capture, at the
-            layout's grade. Start cells keep their size and place, and nets
-            that no new cell touches keep their pins, so only new cells are
-            sized and buffers are added on the nets of the change
-Route       The nets of the change are routed again; the other wires stay
-Repair 2    The same rounds timed on the extracted route, and a second route
-Final       Fill, the GDS merged with the lanes, and the final views
-==========  ==================================================================
-
-The read multiplexer of release 1.2 gives zero at 0x0A and 0x0B. Each bit of
-the held read word therefore takes the old multiplexer's output where the
-address is neither, and the new registers' value where it selects them.
-Bit 8 is forced low and bit 9 high at address 0x00, which turns the ID's
-version from 1 to 2.
-
-12.3 ECO limits
----------------
-
-The configurations ``udine_lut_eco1`` (941.176 ps) and
-``udine_lut_eco1_1200`` (833.333 ps) hold the limits of the top at each
-grade. They read the lanes from the release 1.2 lane runs, compare the final
-layout with release 1.2's final top in a frozen table, prove the final
-netlist equal to the patched synthesis with scan as inserted, and plant
-faults of the new function that the patched bench must catch. The ECO's own
-goals are given in the next table.
-
-==================  ==========  ==============================================
-Figure              Goal        Reason
-==================  ==========  ==============================================
-Cells added         1,300       twice the upper estimate of 650
-Cells removed       40          only cells that the patch leaves dead
-Cells moved         0           every start cell keeps its place
-Power, whole block  388 / 409   release 1.2's goals at 1.0625 and 1.2 GHz (mW)
-==================  ==========  ==============================================
-
-The ECO's measured figures are given in the next table, from the whole
-sign-off runs of both ECO configurations on the final layout.
-
-====================================  ==============  ===============
-Figure                                Goal            Release 1.3
-====================================  ==============  ===============
-Cells added / removed / moved         1,300 / 40 / 0  439 / 0 / 0
-Start cells resized                   .               0
-Nets routed again                     .               508
-Setup at SS, 1.0625 / 1.2 GHz (ps)    0               +31.7 / +26.8
-Hold (ps)                             0               +9.3
-Power, 1.0625 / 1.2 GHz (mW)          388 / 409       368.1 / 383.1
-Top chains (flops)                    within 10%      244, 244, 244, 241
-====================================  ==============  ===============
+Release 1.3 is rebuilt from a clean clone at commit 14cd300 with ``make
+signoff``, which builds the lane and release 1.2's top and then applies the
+ECO. The earlier releases are rebuilt in the same way at their own commits,
+release 1.2 at e88fb6c, release 1.1 at 156fd77 and release 1.0 at d0817d4.
