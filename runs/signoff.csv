@@ -4,35 +4,35 @@ lut_lane,bench_mbist_cycles,2569
 lut_lane,bench_pixels_per_cycle,4
 lut_lane,bench_stream_end_ns,12584.9
 lut_lane,bench_stream_start_ns,9694.2
-lut_lane,cell_area_um2,4324.73
+lut_lane,cell_area_um2,4310.21
 lut_lane,core_area_um2,29859.8
 lut_lane,die_area_um2,30611
 lut_lane,excepted_endpoints,0
 lut_lane,exceptions,6
-lut_lane,hold_slack_ns,0.008159
+lut_lane,hold_slack_ns,0.01201
 lut_lane,period_ns,0.941176
-lut_lane,power_mw,91.3828
-lut_lane,setup_slack_ns,0.07943
+lut_lane,power_mw,91.5655
+lut_lane,setup_slack_ns,0.115134
 lut_lane,synth_cells,22006
 lut_lane,timed_endpoints,50728
-lut_lane,wire_length_um,270452
+lut_lane,wire_length_um,252404
 lut_lane_1200,bench_latency_cycles,14
 lut_lane_1200,bench_mbist_cycles,2569
 lut_lane_1200,bench_pixels_per_cycle,4
 lut_lane_1200,bench_stream_end_ns,11966.9
 lut_lane_1200,bench_stream_start_ns,9407.9
-lut_lane_1200,cell_area_um2,4324.73
+lut_lane_1200,cell_area_um2,4310.21
 lut_lane_1200,core_area_um2,29859.8
 lut_lane_1200,die_area_um2,30611
 lut_lane_1200,excepted_endpoints,0
 lut_lane_1200,exceptions,6
-lut_lane_1200,hold_slack_ns,0.008159
+lut_lane_1200,hold_slack_ns,0.01201
 lut_lane_1200,period_ns,0.833333
-lut_lane_1200,power_mw,95.0426
-lut_lane_1200,setup_slack_ns,0.025646
+lut_lane_1200,power_mw,95.2479
+lut_lane_1200,setup_slack_ns,0.021283
 lut_lane_1200,synth_cells,22006
 lut_lane_1200,timed_endpoints,50728
-lut_lane_1200,wire_length_um,270452
+lut_lane_1200,wire_length_um,252404
 udine_lut,bench_latency_cycles,14
 udine_lut,bench_mbist_cycles,2569
 udine_lut,bench_pixels_per_cycle,4
