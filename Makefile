@@ -36,7 +36,7 @@ $(GRADE_FILE): FORCE
 
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
-.PHONY: check-ir all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route \
+.PHONY: check-ir all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-eco \
         lane-final lane-timing lane-abstract lane-picture top-synth top-place ci-flow ci-proof FORCE
 
 all: lane top-final top-abstract
@@ -179,6 +179,30 @@ $(LANE)/lut_lane_route.def: $(LANE)/route.sha
 	    RUN_LOG_NAME_STEM=5_def STAGE_DB=5_route.odb STAGE_DEF=$(abspath $@))
 
 # ----------------------------------------------------------------------------
+# Hold round of the input port paths on the routed lane
+# ----------------------------------------------------------------------------
+
+# The round pads the lane's input paths at FF and routes the changed nets
+# again (flow/lut_lane/config.mk, LANE_PORT_HOLD_MARGIN)
+LANE_ECO_INPUTS := flow/udine_lut/eco_hold.tcl $(LANE_SDC) $(LANE_CONFIG)
+
+lane-eco: $(LANE)/lut_lane_eco.def
+
+$(LANE)/eco.sha: $(LANE)/lut_lane_route.def FORCE
+	$(call hash_inputs,$< $(LANE_ECO_INPUTS))
+
+$(LANE)/lut_lane_eco.def: $(LANE)/eco.sha
+	rm -f $(LANE_RESULT)/5_4_eco.odb $(LANE_RESULT)/6_1_fill.*
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/udine_lut/eco_hold.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_eco ECO_ROUND=5_4 ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
+	    ECO_MODE=func CORNERS=fast ECO_PORTS='^(rst_n|pix_in|dl_|bist_|test_mode|scan_)' \
+	    ECO_MARGIN_VARIABLE=LANE_PORT_HOLD_MARGIN \
+	    ECO_SDC=$(abspath $(LANE_SDC)))
+	cp $(LANE_RESULT)/5_4_eco.odb $(LANE_RESULT)/6_1_fill.odb
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
+	    RUN_LOG_NAME_STEM=5_4_def STAGE_DB=5_4_eco.odb STAGE_DEF=$(abspath $@))
+
+# ----------------------------------------------------------------------------
 # Final database, extraction, netlist and GDS
 # ----------------------------------------------------------------------------
 
@@ -186,11 +210,12 @@ LANE_FINAL := $(LANE)/final
 
 lane-final: $(LANE_FINAL)/lut_lane.gds
 
-$(LANE)/final.sha: $(LANE)/lut_lane_route.def FORCE
+$(LANE)/final.sha: $(LANE)/lut_lane_eco.def FORCE
 	$(call hash_inputs,$< $(LANE_ROUTE_INPUTS) flow/common/spare_list.tcl)
 
+# The hold round leaves 6_1_fill.odb, since the kit draws no metal fill
 $(LANE_FINAL)/lut_lane.gds: $(LANE)/final.sha
-	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-gds)
 	@mkdir -p $(@D)
 	cp $(LANE_RESULT)/6_final.def $(@D)/lut_lane.def

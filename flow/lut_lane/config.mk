@@ -114,3 +114,10 @@ export MAX_ROUTING_LAYER = M6
 
 include $(LANE_FLOW)/cts.mk
 include $(LANE_FLOW)/route.mk
+
+# Hold margin of the input port paths at FF in a round on the routed lane.
+# The repair after routing keeps 15 ps on estimated wires, and one routed
+# lane still ended at 4.0 ps at FF on bist_addr[5], where the top's wires
+# and drivers take a few picoseconds more. The round repairs on estimated
+# wires too, and a margin of 12 ps left 4.0 ps on extracted ones.
+export LANE_PORT_HOLD_MARGIN = 25

@@ -78,7 +78,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # The SRAM supply is a set of M4 stripes across the macro, which the M5
-# straps above it cross and join
+# straps above it cross and join. Under a 0.216 um strap the generated via
+# takes an M4 plate as high as the stripe, 0.096 um, an even multiple of the
+# M4 width that the deck flags (M4.W.3) wherever the macro is a black box.
+# The kit's own VIA45 in one row keeps the plate one M4 width high.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -fixed_vias {VIA45} -max_rows 1

@@ -135,11 +135,6 @@ export LANE_CLOCK_FIGURES     = $(LANE_ABSTRACT)/lut_lane_clock.txt
 # Hold margin of the register port in test mode, which no later repair sees
 export TEST_HOLD_MARGIN = 20
 
-# Hold margin of the repairs after the tree and after global routing. With
-# none, the respun top read 9.3 ps at FF on a shift path of the download
-# buffer, under the 10.9 ps that release 1.2 signed off.
-export HOLD_SLACK_MARGIN = 15
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl : hold padding of port paths on the routed top
+# eco_hold.tcl : hold padding of port paths on a routed level
 # ============================================================================
 
 # One round pads the hold of the paths from one group of input ports, in one
@@ -9,7 +9,8 @@
 # so the pixel input registers meet hold by less than the top alone shows.
 # The test round runs in capture at FF on the register port and the scan
 # inputs, whose registers are clocked through the test clock mux and which
-# the repair after the tree saw only with estimated wires.
+# the repair after the tree saw only with estimated wires. The lane's round
+# runs in func at FF on all its inputs.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,7 +21,7 @@ set margin $::env($::env(ECO_MARGIN_VARIABLE))
 
 set ::env(SDC_MODE) $::env(ECO_MODE)
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 

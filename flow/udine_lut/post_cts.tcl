@@ -233,6 +233,12 @@ set_disable_inferred_clock_gating [get_cells [$mux getName]]
 # that domain runs on clk, so the bound is dropped here.
 set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
 
+# The scan inputs get their hold in a round of their own on the routed top
+# (eco_hold.tcl), on extracted wires. Padded here on estimated wires as well,
+# scan_in[26] took four buffers, 170 ps at SS, and kept 2.2 ps of its
+# 941.176 ps bound in func.
+set_false_path -hold -from [get_ports scan_in*]
+
 report_clock_arrivals {slow fast} functional
 set_case_analysis 1 [get_ports test_mode]
 report_clock_arrivals {slow fast} test

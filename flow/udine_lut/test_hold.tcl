@@ -15,11 +15,13 @@ set ::env(SDC_MODE) capture
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# Only the register port's and the scan inputs' paths are repaired here. A
-# chain may start on a register of the reg_clk side, which shift clocks
-# through the mux. All other paths are the implementation mode's, and
-# padding them again would cost setup slack.
-set repaired_ports {^(reg_(req|we|addr|wdata|ack|rdata)|scan_in)}
+# Only the register port's paths are repaired here. All other paths are the
+# implementation mode's, and padding them again would cost setup slack. The
+# scan inputs, whose chains may start on a register of the reg_clk side, are
+# left to their own round on the routed top (eco_hold.tcl, 15 ps on extracted
+# wires). Padded here to 20 ps on estimated wires, scan_in[25] took six
+# buffers and missed its 941.176 ps bound in func by 7.8 ps at SS.
+set repaired_ports {^reg_(req|we|addr|wdata|ack|rdata)}
 set other_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]

@@ -107,7 +107,7 @@ $(TOP)/eco.sha: $(TOP)/udine_lut_route.def FORCE
 
 # $(call eco_round,ROUND,INPUT,OUTPUT,MODE,CORNER,PORTS,MARGIN_VARIABLE), the
 # margin being a setting of the top's configuration
-eco_round = $(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_hold.tcl) RUN_LOG_NAME_STEM=$(1)_eco \
+eco_round = $(call top_stage,run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_hold.tcl) RUN_LOG_NAME_STEM=$(1)_eco ECO_SDC=$(abspath $(TOP_SDC)) \
                 ECO_ROUND=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_MODE=$(4) CORNERS=$(5) \
                 ECO_PORTS='$(6)' ECO_MARGIN_VARIABLE=$(7))
 
