@@ -424,6 +424,26 @@ the top grid, which spreads each SRAM's power over its footprint and the
 rest over the lane's pins, gives 1.04% on VDD and 0.97% on VSS with the
 lane's own drop included (``make check-ir``).
 
+From release 2.0 the lane's drop must stay a tenth below its share, at most
+0.63%, at both grades, since a lane's drop grows with its power by about
+0.0066% a milliwatt and release 1.2 read 0.696% at 1.2 GHz with no margin
+left. The grid of release 2.0 (specification, section 9) gives the lane's
+drop in the next table, from the whole sign-off runs of each lane
+configuration.
+
+==========  ==========  ===============  ==========  ===========  ================
+Grade       Lane power  Drop             Goal        Share        Margin to share
+==========  ==========  ===============  ==========  ===========  ================
+1.0625 GHz  91.4 mW     0.49% (3.46 mV)  0.63%       0.7%         0.21% (1.44 mV)
+1.2 GHz     95.0 mW     0.56% (3.90 mV)  0.63%       0.7%         0.14% (1.00 mV)
+==========  ==========  ===============  ==========  ===========  ================
+
+At 0.0066% a milliwatt the lane could take about 11 mW more at 1.2 GHz
+before it reached its goal. The worst node still lies under a clock tree
+buffer at the west end of an east bank channel row (``clkbuf_2_0__f_clk``,
+VSS, x = 64.9 um, y = 86.4 um), now beside the channel's new strap pair.
+The first layout of release 2.0 read 0.47% at 1.2 GHz at the same place.
+
 6 Pin placement
 ===============
 

@@ -298,6 +298,60 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 717.8
      - release_1_3
+   * - Lane 2.0, first layout: M5 straps 0.216 um, channel-end straps, 16 spare groups (at 833.333 ps)
+     - sign-off PASS, drop 0.465%
+     - +21.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,310.2
+     - respin_2_0
+   * - Top 2.0 on the first lane, hold margin 15 ps in the repairs (at 833.333 ps)
+     - sign-off drc FAIL (M4.W.3 in the lanes)
+     - +18.1
+     - 0
+     - +10.8
+     - 0
+     - 7,101
+     - 715.8
+     - respin_2_0
+   * - Top 2.0 on the second lane (at 941.176 ps)
+     - sign-off slack FAIL (scan_in[25])
+     - -4.8
+     - -8.8
+     - n/r
+     - 0
+     - 7,101
+     - n/r
+     - respin_2_0
+   * - Lane 2.0, second layout: SRAM vias of one row (at 833.333 ps)
+     - sign-off slack
+     - +31.7
+     - 0
+     - +4.0
+     - 0
+     - n/r
+     - n/r
+     - respin_2_0
+   * - Lane 2.0, final layout: kit VIA45 on the SRAM stripes, hold round on the input paths (at 833.333 ps)
+     - sign-off slack
+     - +33.2
+     - 0
+     - +9.6
+     - 0
+     - n/r
+     - n/r
+     - respin_2_0
+   * - Top 2.0, final: scan inputs left to their routed round (941.176 / 833.333 ps)
+     - sign-off slack
+     - +5.7 / +32.3
+     - 0
+     - +9.7
+     - 0
+     - n/r
+     - 706.8
+     - respin_2_0
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.

@@ -1,0 +1,199 @@
+..
+   ===========================================================================
+   respin_2_0.rst : record of the release 2.0 respin of both levels
+   ===========================================================================
+
+==============================
+Release 2.0 respin of the block
+==============================
+
+1 Fold-in of the counts
+=======================
+
+Release 2.0 starts from the RTL of release 1.2 with the release 1.3 patch
+applied unchanged, and the locked testbench of release 1.3. The ECO stage,
+its patches and its two configurations were removed in the same commit
+(fa13c0f), since the stage would patch RTL that already holds the change.
+On that commit both levels passed ``lock`` and ``design``, and the top's
+bench, coverage and mutants passed at 833.333 ps
+(``signoff run signoff/udine_lut_1200.toml --only lock,design,bench,coverage,mutants``).
+The 30 reset runs of release 1.3 passed on the folded RTL.
+
+2 Lane supply grid
+==================
+
+The lane of release 1.3 dropped 0.696% at 1.2 GHz against its share of
+0.7%. Its worst node lay on the VDD rail at x = 65.0 um, y = 80.2 um, at the
+west end of a row of the east bank channel, under ``clkbuf_1_0_0_clk`` and
+three SRAM clock buffers beside it::
+
+   _25323_,VDD,M1,64.9620,80.1900,0.695125
+   clkbuf_1_0_0_clk,VDD,M1,64.9620,80.1900,0.695125
+   clkbuf_sram_5,VDD,M1,65.5560,80.1900,0.696017
+   clkbuf_sram_8,VDD,M1,65.7720,80.1900,0.696311
+
+The channel's rows run from x = 64.26 um to 74.20 um, and the nearest M5
+strap stood at 66.37 um. The rails are 18 nm wide on M1 and M2, about
+28 ohm/um in parallel, and the SRAM pins of both columns face the channel,
+so the clock buffers and input drivers of the SRAMs gather at both ends of
+its rows, far from a strap. Across the whole lane, the current from the M6
+pins to a rail passes a V5 pair and up to 2.7 um of an M5 strap 0.12 um
+wide before the via stack to M2, and those two make over half of the path's
+resistance.
+
+The grid script now draws the M5 straps 0.216 um wide, the width table's
+next step, and adds an M5 strap pair just inside each end of the bank
+channel rows (three pairs, since a regular pair already stands at the east
+end of the west channel). The M6 straps, and so the lane's supply pins, are
+unchanged. ``make check-grid`` measures the grid alone: every standard cell
+draws current in proportion to its area, 15 mW in all, the SRAMs none, and
+the drop is solved from the M6 pins. Its figures are given in the next table.
+
+===================  ==============  ==============  =========
+Figure               Release 1.3     Release 2.0     Change
+===================  ==============  ==============  =========
+VDD, worst node      0.0698 ohm      0.0507 ohm      -27%
+VSS, worst node      0.0731 ohm      0.0526 ohm      -28%
+VDD, mean            0.0136 ohm      0.0084 ohm      -38%
+VSS, mean            0.0136 ohm      0.0078 ohm      -43%
+===================  ==============  ==============  =========
+
+The check's limits are 6% below release 1.3's better rail (0.0656 ohm worst,
+0.0128 ohm mean). Run on release 1.3's routed lane, it fails on all four
+figures, as it must.
+
+The sign-off drop of the lane at 1.2 GHz fell from 0.696% (4.875 mV) to
+0.465% (3.255 mV) at 95.2 mW, in a run of ``power`` and ``ir`` alone on the
+first layout with the new grid, and reads 0.558% (3.904 mV) at 95.0 mW on
+the final layout (``signoff run signoff/lut_lane_1200.toml --only
+size,placement,routing,slack,power,ir,goals``). Its worst node is now on
+VSS at the same end of the east channel, under ``clkbuf_2_0__f_clk``,
+beside the new strap pair. The maps below give the worse of both rails in
+each square micron for release 1.3 and the final layout, on one scale, red
+at 4.875 mV. They are drawn by ``runs/drop_map.py`` from the analyses'
+voltage files.
+
+.. image:: images/lut_lane_drop_1_3.png
+   :width: 45%
+.. image:: images/lut_lane_drop_2_0.png
+   :width: 45%
+
+The whole sign-off run of ``udine_lut_1200`` on that layout failed one rule
+of ``drc``, in every lane::
+
+   fail rule/M4.W.3: 7101 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (357.07, 34.22) in udine_lut, (357.29, 34.22) in udine_lut, (356.78, 36.91) in udine_lut and 7098 more; stock blocks have none
+
+Each marker was an M4 plate 0.216 um wide and 0.096 um high, where an M5
+strap crosses an SRAM's M4 supply stripe. Under the wider strap the grid
+took a via of two cut rows (``via4_5_216_96_2_1_250_58``), whose plate is
+four M4 widths high. Inside the lane's own run the plate lies on the
+macro's M4 pin, which that run draws from the LEF, so it passed there. In
+the top's GDS the SRAM is a black box with nothing under the plate. A via of
+one cut row was tried first, but the generator stretched its plate over the
+whole stripe again (``via4_5_216_96_1_1_250_58``, 7,101 markers in the same
+places). The grid now joins M5 to the SRAM stripes with the kit's own VIA45
+in one row of three cuts (``VIA45_1_3_58_58``), whose plate is one M4 width
+high, as release 1.3's 0.12 um straps did. Each grid change placed and
+clocked the lane differently, since the grid's shapes steer the
+routability-driven placement, so the figures from section 4 on are those
+of the third layout.
+
+3 Spare cells
+=============
+
+The groups go in after the stitch at global placement and are legalized by
+the detailed placer with the other cells (specification, section 8.3). The
+pictures below mark them on the final layouts, drawn by ``make
+spare-pictures``.
+
+.. image:: ../doc/images/lut_lane_spares.png
+   :width: 45%
+.. image:: ../doc/images/udine_lut_spares.png
+   :width: 45%
+
+Three layouts failed on the way:
+
+- The first named each tie net like its tie cell (``spare_GROUP_tie``). The
+  sign-off command's netlist reader stopped on the net and cell of one name
+  in the power and drop checks, so the net is now ``spare_GROUP_zero``.
+- Spare flops were first taken in LVT, the level's flop flavour. The repair
+  after placement resized all 32 of the lane's to RVT, since no path times
+  them, and ``make check-spares`` failed its recipe. Every spare cell is now
+  RVT from the start.
+- The top's ``input`` group was first placed at the mean point of the input
+  register and the frame counts. The input register spreads 189 um up the
+  spine and the counts sit by the register file, so the point fell 35.8 um
+  from both and the region rule failed. Each top group beside a unit now
+  stands at the unit register nearest that unit's mean point.
+
+On the final layouts every group lies within 5 um of its unit, and
+``make check-spares`` passed on both levels: 208 spares of 26,453 cells in
+a lane (0.79%) and 104 of 4,895 at the top (2.12%), each flop on the clock
+tree and off the chains, whose lengths stay within 0.3% of their mean.
+``make ci-spares`` fails the check on an open input and on a missing group.
+
+4 Lane port hold
+================
+
+On the second layout the lane's sign-off ``slack`` read hold +4.0 ps at FF
+(setup +31.7 ps at SS, 833.333 ps), under release 1.3's +8.2 ps. The
+worst path ran from the input ``bist_addr[5]`` into its pin register::
+
+   Startpoint: bist_addr[5] (input port clocked by clk)
+   Endpoint: bist_addr_s1[5]$_DFF_P_
+                                4.2   slack (MET)
+
+The repair after routing keeps a hold margin of 15 ps, but on estimated
+wires, and the top's own wires and drivers take a few picoseconds more
+from such a path in flat timing. The lane now gets a hold round on its
+routed database, as the top has had since release 1.0: in func at FF, on
+the paths from every input port, with extracted wires before and after.
+On that layout a margin of 12 ps added 8 buffers and left 4.0 ps, since
+the round repairs on estimated wires, and 25 ps added 137 buffers and left
+every port path at 16.4 ps or more. On the final layout the round at 25 ps
+added 124 buffers, routed the 248 changed nets again with no violation, and
+the lane's sign-off hold at FF rose to +9.6 ps, set by an inner path::
+
+   ECO 5_4 before: 260 port paths in func, worst hold 11.7 ps, 125 below 25 ps
+   ECO 5_4: 124 cells added, 248 nets changed
+   ECO 5_4 after: 260 port paths in func, worst hold 22.3 ps, 3 below 25 ps
+
+5 Top hold and the scan inputs
+==============================
+
+The first respun top read hold 9.3 ps at FF in the flow's own report, on
+the shift path between two words of the download buffer
+(``u_download.g_entry[3].word[40]`` to ``g_entry[1].word[40]``), under the
+10.9 ps of release 1.2. A hold margin of 15 ps in the top's repairs after
+the tree and after global routing raised that report to 15.7 ps, but the
+sign-off run of the next layout still read +9.5 ps at FF, and the sign-off
+run of ``udine_lut`` failed setup in func at SS::
+
+   fail setup/func/SS: -0.004761 ns (at least 0), scan_in[25] to u_bridge_host.request_wdata[9]$_DFF_P_/SI
+
+A scan input that starts a chain on the reg_clk side is timed in func under
+the 941.176 ps crossing bound from an input delay of 282.4 ps, and in shift
+and capture for hold against that domain's registers behind the test clock
+mux. The repairs had padded ``scan_in[25]`` with six hold buffers, about
+200 ps at SS, on estimated wires. Without the 15 ps margin it still missed
+by 7.8 ps, and with the test-mode repair after the tree no longer padding
+the scan inputs it kept 2.2 ps. The scan inputs are now left to their own
+round on the routed top, 15 ps at FF in capture on extracted wires, by a
+false path for hold from them in the tree's repair. The top then read
+setup +5.7 ps at 941.176 ps and +32.3 ps at 833.333 ps, hold +9.7 ps at FF,
+in ``slack`` runs of both top configurations.
+
+6 MBIST strobes
+===============
+
+The new reset run ``mbist_reg`` failed at 833.333 ps with seeds 1 and 2::
+
+   BENCH FAIL at 23949.167 ns, edge 28751: register 08 reads aaaaaaaa, expected 00000000
+   BENCH FAIL at 23979.167 ns, edge 28787: register 09 reads aaaaaaaa, expected 00000800
+
+After ``mbist_mode`` fell during a reset of ``reg_rst_n`` alone, every SRAM
+of h = 1 was flagged. The controller raised ``bist_cmp`` on the edge that
+``bist_sel`` fell, because its sequencer stops one edge later, and that
+compare judged pixel-mode read data. The strobes are now gated with the
+synchronized ``mbist_mode`` (design review, row P6), and all 50 reset runs
+pass at both grades.
