@@ -139,16 +139,18 @@ that involve it are estimates.
 1.3 Releases
 ------------
 
-Release 2.0 is the current release, and its hand-off is the lane and the top
-of release 2.0. Each earlier release is rebuilt from a clean clone at its own
+Release 1.3 is the signed-off release, and its hand-off stands until release
+2.0 signs off. The views of release 2.0, the lane and the top of this tree,
+are handed off only once its own sign-off has passed (its lane clock shares
+are still open). Each release is rebuilt from a clean clone at its own
 commit, as the next table gives, and ``make handoff`` is run after ``make
 signoff`` in each.
 
 =======  ===========================================  ================================================
 Release  Top handed off                               Rebuilt by
 =======  ===========================================  ================================================
-2.0      routed top of release 2.0 with the routed    ``make signoff`` at the release commit
-         lane of release 2.0
+2.0      routed top of release 2.0 with the routed    ``make signoff`` at the release commit, once
+         lane of release 2.0, once signed off         there is one
 1.3      ECO top (flow variant ``eco1``) on the       clean clone at 14cd300, then ``make signoff``,
          routed top of release 1.2, with the lane     which builds release 1.2's top and applies the
          of release 1.2                               ECO

@@ -3,9 +3,9 @@
    respin_2_0.rst : record of the release 2.0 respin of both levels
    ===========================================================================
 
-==============================
+===============================
 Release 2.0 respin of the block
-==============================
+===============================
 
 1 Fold-in of the counts
 =======================
@@ -197,3 +197,35 @@ of h = 1 was flagged. The controller raised ``bist_cmp`` on the edge that
 compare judged pixel-mode read data. The strobes are now gated with the
 synchronized ``mbist_mode`` (design review, row P6), and all 50 reset runs
 pass at both grades.
+
+7 Lane clock shares
+===================
+
+On the final layouts every sign-off run passes, and every own check at
+1.0625 GHz passes but the clock check, which holds the lane's tree to its
+shares of the skew budget (budgets document, section 4)::
+
+   slow   func     share Skew: Register spread in a lane          49.1 ps, at most 30 ps, margin -19.1 ps   FAIL
+   slow   func     share Lead: SRAM clock lead over its input registers -11.0 ps, at least 13.5 ps, margin -24.5 ps   FAIL
+   slow   func     SRAM clock lead, earliest register             -18.2 ps at u_lane3/g_bank[1].u_bank.g_half[1].u_sram.u_macro from u_lane3/g_bank[1].u_bank.g_half[1].ce_s5$_SDFF_PP0_/CLK
+
+The lane's own sign-off run reads a clock skew of 47.0 ps, against 20.9 ps
+on release 1.3's lane and 28.1 ps on the first layout of release 2.0. The
+SRAM of bank 1, half 1 lies in the top-left corner of the lane, farthest
+from the clock pin on the east edge. The tree of the final layout reaches
+its input registers at about 246 ps at SS, 57 ps after the lane's mean,
+and the flow that hangs each SRAM clock gate on the tree found no net near
+that gate early enough::
+
+   [INFO FLW-0066] SRAM g_bank\[1\].u_bank.g_half\[1\].u_sram.u_macro clocked at 231.5 ps, -14.8 ps before its input registers, through ICGx5_ASAP7_75t_SL (slew 59.7 ps at the gate).
+
+The timing that the shares protect still holds on this layout: SRAM input
+hold is +15.3 ps at FF, the sign-off ``clocks`` checks pass and the skew
+over both levels is 77.5 ps against 100 ps. The three grid layouts of
+release 2.0 differ only in the grid's shapes, which steer the
+routability-driven placement, and the tree of the bank channels came out
+differently each time. The cause in the tree is not yet found, and no
+change to the tree has been tried. Release 2.0 is therefore not
+signed off: the lane must be laid out again with its tree held to its
+shares, and then both levels judged again, from a clean clone, with the
+release runs.
