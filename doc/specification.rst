@@ -752,8 +752,11 @@ has split from its macro's ``ce_in`` is moved onto the ``ce_in`` net. A flow
 check fails unless each macro clock pin is driven by a clock gate of its
 own, enabled by that macro's ``ce_in`` net.
 
-Each lane has M1 rails and M5 and M6 straps that cross the SRAMs' M4 supply
-stripes, with its supply pins on M6. The top has an M8 and M9 mesh over the
+Each lane has M1 and M2 rails and M5 and M6 straps that cross the SRAMs' M4
+supply stripes, with its supply pins on M6. From release 2.0 the M5 straps
+are 0.216 um wide, one pair every 5.4 um, and each bank channel has one more
+M5 pair just inside each end of its rows, where the SRAM clock buffers and
+input drivers gather. The top has an M8 and M9 mesh over the
 whole die, joined to the lanes' M6 pins through M7 straps 0.544 um wide, one
 of each rail every 2 um. The top is fed at bump sites 50 um apart on each rail,
 each as several points on the M9 straps under a 16 um pad. The static drop is
@@ -790,10 +793,37 @@ Release 1.3 changes only the top (section 12). Its sign-off runs measured
 388 and 409 mW, and a top drop of 1.09% / 1.44% and 1.14% / 1.50%, equal to
 release 1.2's to the second decimal.
 
-The lane's drop at 1.2 GHz meets its 0.7% share with almost no margin. Its
-worst node lies beside the clock buffer ``clkbuf_1_0_0_clk`` in the bank
-channel at x = 65 um, y = 80 um, and every other node of the lane stays
-under 0.58%. The grid was not strengthened for this release.
+The lane's drop at 1.2 GHz met its 0.7% share of release 1.2 with almost no
+margin (0.696%). Its worst node lay at the west end of a row of the east
+bank channel, under ``clkbuf_1_0_0_clk`` and three SRAM clock buffers, 1.9 um
+along an 18 nm rail from the nearest M5 strap. Drop grows with lane power
+by about 0.0066% a milliwatt, so mending that node alone would leave about
+0.63% at 95 mW. Release 2.0 therefore lowers the resistance of the whole
+grid from the M6 pins to the rails as well as adding the channel straps.
+``make check-grid`` measures it under a uniform load of 15 mW in the
+standard cells, and must read at least 6% below release 1.3's grid. Its
+figures are given in the next table.
+
+===================  ============  ============  ==========
+Figure               Release 1.3   Release 2.0   Limit
+===================  ============  ============  ==========
+VDD, worst node      0.0698 ohm    0.0507 ohm    0.0656 ohm
+VSS, worst node      0.0731 ohm    0.0526 ohm    0.0656 ohm
+VDD, mean            0.0136 ohm    0.0084 ohm    0.0128 ohm
+VSS, mean            0.0136 ohm    0.0078 ohm    0.0128 ohm
+===================  ============  ============  ==========
+
+The lane's drop must stay at most 0.63%, a tenth below its share, at both
+grades. The power and drop of release 2.0 at each grade are given in the
+next table, from the whole sign-off runs of each configuration on the final
+layouts in the project's folder.
+
+==========  ===============  ==============  ==========  ==================
+Grade       Lane power (TT)  All power (TT)  Lane drop   Top drop VDD / VSS
+==========  ===============  ==============  ==========  ==================
+1.0625 GHz  91.4 mW          368.0 mW        0.49%       1.09% / 1.44%
+1.2 GHz     95.0 mW          382.9 mW        0.56%       1.14% / 1.50%
+==========  ===============  ==============  ==========  ==================
 
 10 Size
 =======
@@ -823,6 +853,9 @@ Synthesized, release 1.2                22,022       2,088            90,176
 Routed, release 1.2                     26,117       4,425            108,893
 Synthesized, release 1.3                22,022       2,427            90,515
 Routed, release 1.3 (ECO)               26,117       4,864            109,332
+Synthesized, release 2.0                22,022       2,419            90,507
+Routed, release 2.0, spares included    26,453       4,895            110,707
+Routed, release 2.0, spares left out    26,245       4,791            109,771
 ======================================  ===========  ===============  ============
 
 Release 1.1 adds exactly one clock gate per SRAM, 16 a lane and 64 in all.
@@ -843,6 +876,17 @@ more, and its ECO adds 439 cells to release 1.2's routed top: the 74
 registers, 238 gates of their cones, 87 cells of the read terms and 40
 buffers of the repair (section 12). The routed block of release 1.3 is 4.1%
 over the planned size.
+
+Release 2.0 synthesizes the top with the counts in its RTL to 2,419 cells,
+979 of them registers, and lays out both levels again with their spare
+groups (section 8.3), 208 cells a lane and 104 at the top. Spares left out,
+the routed lane has 128 cells more than release 1.2's, most of them the
+124 buffers of its new hold round on the input paths, and the routed top
+366 more, of which the counts and their read terms take most. Spares are
+0.79% of the lane's routed cells and 2.12% of the top's. They sit in rows
+counted in each outline, so utilization rises by their area, 52.4% without
+them and 52.5% with them in the lane. The routed block of release 2.0 is
+4.6% over the planned size without spares and 5.5% with them.
 
 NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the top,
 85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane, 16
