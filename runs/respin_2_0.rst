@@ -202,7 +202,7 @@ pass at both grades.
 ===================
 
 On the final layouts every sign-off run passes, and every own check at
-1.0625 GHz passes but the clock check, which holds the lane's tree to its
+both grades passes but the clock check, which holds the lane's tree to its
 shares of the skew budget (budgets document, section 4)::
 
    slow   func     share Skew: Register spread in a lane          49.1 ps, at most 30 ps, margin -19.1 ps   FAIL

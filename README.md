@@ -26,7 +26,7 @@ Release 2.0 is **not signed off**. Its layouts of both levels are built by
 `make signoff` from this tree, and in the project's folder the sign-off
 command gives SIGNOFF PASS on `lut_lane` (29 passed), `lut_lane_1200` (28),
 `udine_lut` (30) and `udine_lut_1200` (29), each run whole and one at
-a time. Every own check at 1.0625 GHz passes but one: the clock check
+a time. Every own check at both grades passes but one: the clock check
 (`make check-clock`) finds the lane's register spread at 49.1 ps at SS
 against its share of 30 ps, and the clock of one SRAM (bank 1, half 1)
 11.0 ps after its input registers where its share asks for a lead of
@@ -105,15 +105,14 @@ fill and decap cells aside (specification, section 10).
 ## Targets and results
 
 Figures come from the final layouts of release 2.0 in the project's folder:
-the whole sign-off runs of the four configurations and the own checks at
-1.0625 GHz (`make check-own`), with the 1.2 GHz own checks where the table
-says so. Where a figure depends on the grade it is given as 1.0625 GHz /
+the whole sign-off runs of the four configurations and the own checks
+(`make check-own`) at each grade. Where a figure depends on the grade it is given as 1.0625 GHz /
 1.2 GHz. SRAM timing and power rest on the macro's typical-only view, so
 every figure that involves an SRAM is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps / 833.333 ps | lane +95.4 / +33.2 ps, top +5.7 / +32.3 ps at sign-off (top at 941.176 ps on `scan_in[26]` under its crossing bound); flat +5.7 ps at 941.176 ps | sign-off runs (`slack`), `make check-flat` | closed, thin at the top |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps / 833.333 ps | lane +95.4 / +33.2 ps, top +5.7 / +32.3 ps at sign-off (top at 941.176 ps on `scan_in[26]` under its crossing bound); flat +5.7 / +25.9 ps | sign-off runs (`slack`), `make check-flat` | closed, thin at the top |
 | Hold at SS and FF | 0 ps | lane +9.6 ps, top +9.7 ps at sign-off; flat +18.0 ps at SS, +9.6 ps at FF | sign-off runs (`slack`), `make check-flat` | closed; top under release 1.2's 10.9 ps |
 | Modes func, mbist, shift and capture | all closed | setup and hold met in all four at SS, TT and FF | sign-off runs, `make check-flat` | closed |
 | Port-to-port latency | at most 17 cycles | 14 cycles | top runs, bench `workload` | closed |
