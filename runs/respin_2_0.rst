@@ -219,6 +219,15 @@ that gate early enough::
 
    [INFO FLW-0066] SRAM g_bank\[1\].u_bank.g_half\[1\].u_sram.u_macro clocked at 231.5 ps, -14.8 ps before its input registers, through ICGx5_ASAP7_75t_SL (slew 59.7 ps at the gate).
 
+In the lane alone at SS the registers span 183.2 ps (``u_tables`` entries)
+to 234.2 ps, and the latest 32 are the capture registers of bank 1, half 1,
+behind their capture clock gate. That gate hangs two leaf buffers deep
+(``clkbuf_leaf_2_clk``, then ``clkbuf_leaf_10_clk``) and adds its own leaf
+buffer, so its branch is the tree's longest. The spare flops lie between
+184.4 and 221.5 ps and set neither end. Hanging the capture gates on an
+earlier tree net after the tree is built, as the flow already does for the
+SRAM clock gates, is the fix to try first.
+
 The timing that the shares protect still holds on this layout: SRAM input
 hold is +15.3 ps at FF, the sign-off ``clocks`` checks pass and the skew
 over both levels is 77.5 ps against 100 ps. The three grid layouts of
