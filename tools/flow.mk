@@ -50,6 +50,10 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
+# The tree builder spends skew on data paths up to its own limit on skew,
+# which this flag sets; the flow's settings give the value
+export CTS_SKEW_LIMIT_FLAG := -max_skew
+
 # $(call layout,CONFIG,WORK_HOME,STEPS)
 define layout
 	$(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
