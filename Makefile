@@ -36,7 +36,7 @@ $(GRADE_FILE): FORCE
 
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
-.PHONY: check-ir all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-eco \
+.PHONY: check-ir check-lane-shares lane-tree-paths all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-eco \
         lane-final lane-timing lane-abstract lane-picture top-synth top-place ci-flow ci-proof FORCE
 
 all: lane top-final top-abstract
@@ -136,15 +136,41 @@ $(LANE)/lut_lane_place.def: $(LANE)/place.sha
 # ----------------------------------------------------------------------------
 
 LANE_CTS_INPUTS := flow/lut_lane/cts.mk $(addprefix flow/lut_lane/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl sram_enable.tcl) \
-                   flow/common/cts_repair.tcl flow/common/test_inputs_low.tcl
+                   flow/lut_lane/clock_shares.tcl flow/common/cts_repair.tcl flow/common/test_inputs_low.tcl
+
+# $(call lane_shares,DB,CORNER,REPORT,VARIABLES): the lane's clock shares of
+# a built tree at one corner, which stop the stage where one is missed
+define lane_shares
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/lut_lane/clock_shares.tcl) \
+	    RUN_LOG_NAME_STEM=clock_shares_$(2) CORNERS=$(2) STAGE_DB=$(1) \
+	    SHARES_SDC=$(abspath $(LANE_SDC)) SHARES_REPORT=$(abspath $(3)) $(4))
+endef
 
 lane-cts: $(LANE)/lut_lane_cts.def
+
+SHARES_DB ?= 4_cts.odb
+
+# Clock paths of the lane's tree to the registers and SRAM of bank 1, half 1
+# and to a table entry, with every gated branch and clock buffer
+lane-tree-paths:
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath runs/lane_tree_paths.tcl) \
+	    RUN_LOG_NAME_STEM=tree_paths CORNERS=slow STAGE_DB=$(SHARES_DB) \
+	    PATHS_SDC=$(abspath $(LANE_SDC)) PATHS_REPORT=$(abspath $(OWN)/lane_tree_paths.txt) \
+	    PATHS_SINKS='g_bank[1].u_bank.g_half[1].capture[31]$$$$_DFF_P_/CLK g_bank[1].u_bank.g_half[1].u_sram.u_macro/clk \
+	                 g_bank[1].u_bank.g_half[1].address_s5[1]$$$$_DFF_P_/CLK u_tables.g_channel[2].g_reciprocal[14].entry[19]$$$$_SDFF_PP0_/CLK')
+
+# The same shares on any database of the lane's work folder
+check-lane-shares:
+	$(call lane_shares,$(SHARES_DB),slow,$(OWN)/lane_shares/$(basename $(SHARES_DB))_slow.txt)
+	$(call lane_shares,$(SHARES_DB),fast,$(OWN)/lane_shares/$(basename $(SHARES_DB))_fast.txt)
 
 $(LANE)/cts.sha: $(LANE)/lut_lane_place.def FORCE
 	$(call hash_inputs,$< $(LANE_CTS_INPUTS))
 
 $(LANE)/lut_lane_cts.def: $(LANE)/cts.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-4_1_cts do-4_cts)
+	$(call lane_shares,4_cts.odb,slow,$(LANE)/clock_shares_slow.txt)
+	$(call lane_shares,4_cts.odb,fast,$(LANE)/clock_shares_fast.txt)
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
 	    RUN_LOG_NAME_STEM=4_def STAGE_DB=4_cts.odb STAGE_DEF=$(abspath $@))
 

@@ -278,6 +278,141 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Chains for SRAMs beyond the reach of the tree
+# ----------------------------------------------------------------------------
+
+# An SRAM in a far corner of the lane sees no tree net early enough within a
+# repeater's reach. Its gate then takes its clock from an early tree net
+# through a chain of repeaters, one every SRAM_CLOCK_CHAIN_STEP along the
+# way to the gate, all of one size. The chain that comes closest to the
+# target within the slew limit stands.
+proc place_chain {names driver_x driver_y gate_x gate_y} {
+  set count [llength $names]
+  set span  [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]
+  set index 0
+  foreach name $names {
+    set step [expr {$span * $index / double($count)}]
+    set along_x [expr {min($step, abs($gate_x - $driver_x))}]
+    set along_y [expr {$step - $along_x}]
+    set x [expr {round($driver_x + ($gate_x >= $driver_x ? 1 : -1) * $along_x)}]
+    set y [expr {round($driver_y + ($gate_y >= $driver_y ? 1 : -1) * $along_y)}]
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# The clock port's own net is a candidate too, ahead of the root buffer
+set port       [$block findBTerm clk]
+set chain_nets [linsert $tree_nets 0 [list [$port getNet] 0.0 [[$port getBBox] xCenter] [[$port getBBox] yCenter] 1]]
+
+set index 0
+foreach inst $srams {
+  set name   [$inst getName]
+  set target [expr {[input_arrival $name] - $lead}]
+  set gate   [lindex $gates $index]
+  set at     [clock_arrival [get_pins $name/clk]]
+  if {$at - $target < $::env(SRAM_CLOCK_TOLERANCE)} {
+    incr index
+    continue
+  }
+  lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+  set old_net  [[$gate findITerm CLK] getNet]
+  set old_size [[$gate getMaster] getName]
+  set repeater [$block findInst "clkbuf_sram_$index"]
+
+  # Nets whose chain could come near the target, nearest estimate first
+  set candidates {}
+  foreach tree_net $chain_nets {
+    lassign $tree_net net time x y inner
+    if {$time < $target - $::env(SRAM_CLOCK_GATE_DELAY_MIN)} {
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      set estimate [expr {$time + [ord::dbu_to_microns $distance] * 0.45 + 45.0}]
+      lappend candidates [list [expr {abs($estimate - $target)}] $net $x $y $distance]
+    }
+  }
+  set best_error [expr {$at - $target}]
+  set best {}
+  set trials {}
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    foreach step $::env(SRAM_CLOCK_CHAIN_STEPS) {
+      lappend trials [list {*}$candidate [ord::microns_to_dbu $step]]
+    }
+  }
+  foreach trial $trials {
+    lassign $trial rank net x y distance chain_step
+    set count [expr {max(1, int(ceil($distance / double($chain_step))))}]
+    set names [lmap k [lsearch -all [lrepeat $count 0] 0] {format "clkbuf_sram_%d_chain_%d" $index $k}]
+    set driver_net $net
+    set pins {}
+    foreach chain_name $names {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $repeaters end]] $chain_name]
+      set output [odb::dbNet_create $block "clknet_[string range $chain_name 7 end]"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $output
+      lappend pins "$chain_name/A" "$chain_name/Y"
+      set driver_net $output
+    }
+    place_chain $names $x $y $gate_x $gate_y
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $driver_net
+    estimate_parasitics -placement
+    lappend pins "[$gate getName]/CLK" "[$gate getName]/GCLK" "$name/clk"
+    foreach size $sizes {
+      $gate swapMaster [[ord::get_db] findMaster $size]
+      foreach buffer $repeaters {
+        foreach chain_name $names {
+          [$block findInst $chain_name] swapMaster [[ord::get_db] findMaster $buffer]
+        }
+        set error [expr {abs([clock_arrival [get_pins $name/clk]] - $target)}]
+        if {$error < $best_error && [path_slew $pins] <= $::slew_limit} {
+          set best_error $error
+          set best [list $net $x $y $count $size $buffer]
+        }
+      }
+    }
+    [$gate findITerm CLK] disconnect
+    foreach chain_name $names {
+      set buffer [$block findInst $chain_name]
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    [$gate findITerm CLK] connect $old_net
+    estimate_parasitics -placement
+  }
+
+  if {$best ne {}} {
+    lassign $best net x y count size buffer
+    set names [lmap k [lsearch -all [lrepeat $count 0] 0] {format "clkbuf_sram_%d_chain_%d" $index $k}]
+    set driver_net $net
+    foreach chain_name $names {
+      set chain_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $chain_name]
+      set output [odb::dbNet_create $block "clknet_[string range $chain_name 7 end]"]
+      $output setSigType CLOCK
+      [$chain_buffer findITerm A] connect $driver_net
+      [$chain_buffer findITerm Y] connect $output
+      set driver_net $output
+    }
+    place_chain $names $x $y $gate_x $gate_y
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $driver_net
+    [$repeater findITerm A] disconnect
+    estimate_parasitics -placement
+    utl::info FLW 69 [format "SRAM %s on %s through %d x %s and %s, %.1f ps from its target." \
+      $name [$net getName] $count $buffer $size $best_error]
+  } else {
+    $gate swapMaster [[ord::get_db] findMaster $old_size]
+    estimate_parasitics -placement
+    utl::info FLW 70 [format "SRAM %s: no chain comes closer than %.1f ps to its target." $name $best_error]
+  }
+  incr index
+}
+
 # Repeaters left unused
 set index 0
 foreach inst $srams {

@@ -22,6 +22,12 @@ set trunk_layers  M6-M7
 set trunk_rule    clock_trunk
 set leaf_max_skew 20.0
 
+# The builder's skew limit goes by the flag of the tool in use, if it has one
+set leaf_skew_args {}
+if {[info exists ::env(CTS_SKEW_LIMIT_FLAG)] && $::env(CTS_SKEW_LIMIT_FLAG) ne ""} {
+  set leaf_skew_args [list $::env(CTS_SKEW_LIMIT_FLAG) $leaf_max_skew]
+}
+
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -283,10 +289,10 @@ foreach entry [trunk_gated_nets $root_net] {
 set leaf_count 1
 foreach depth [lsort -integer -decreasing [dict keys $levels]] {
   set names [lsort -unique [dict get $levels $depth]]
-  clock_tree_synthesis -clk_nets $names -max_skew $leaf_max_skew
+  clock_tree_synthesis -clk_nets $names {*}$leaf_skew_args
   incr leaf_count [llength $names]
 }
 utl::info FLW 436 [format "Trunk of %d buffers, hub at (%.2f, %.2f), taps at %s um; leaf trees on %d nets." \
   $trunk_count $spine_x $hub_y $pair_heights $leaf_count]
 
-set ::env(CTS_ARGS) [list -clk_nets [list [$root_net getName]] -max_skew $leaf_max_skew]
+set ::env(CTS_ARGS) [list -clk_nets [list [$root_net getName]] {*}$leaf_skew_args]
