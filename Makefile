@@ -136,7 +136,7 @@ $(LANE)/lut_lane_place.def: $(LANE)/place.sha
 # ----------------------------------------------------------------------------
 
 LANE_CTS_INPUTS := flow/lut_lane/cts.mk $(addprefix flow/lut_lane/,sram_clock_detach.tcl sram_clock_attach.tcl post_cts.tcl sram_enable.tcl) \
-                   flow/lut_lane/clock_shares.tcl flow/common/cts_repair.tcl flow/common/test_inputs_low.tcl
+                   flow/common/cts_repair.tcl flow/common/test_inputs_low.tcl
 
 # $(call lane_shares,DB,CORNER,REPORT,VARIABLES): the lane's clock shares of
 # a built tree at one corner, which stop the stage where one is missed
@@ -169,10 +169,14 @@ $(LANE)/cts.sha: $(LANE)/lut_lane_place.def FORCE
 
 $(LANE)/lut_lane_cts.def: $(LANE)/cts.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-4_1_cts do-4_cts)
-	$(call lane_shares,4_cts.odb,slow,$(LANE)/clock_shares_slow.txt)
-	$(call lane_shares,4_cts.odb,fast,$(LANE)/clock_shares_fast.txt)
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) \
 	    RUN_LOG_NAME_STEM=4_def STAGE_DB=4_cts.odb STAGE_DEF=$(abspath $@))
+
+# The tree's shares at SS and FF, which routing waits for
+$(LANE)/clock_shares.txt: $(LANE)/lut_lane_cts.def flow/lut_lane/clock_shares.tcl flow/lut_lane/cts.mk
+	$(call lane_shares,4_cts.odb,slow,$(LANE)/clock_shares_slow.txt)
+	$(call lane_shares,4_cts.odb,fast,$(LANE)/clock_shares_fast.txt)
+	cat $(LANE)/clock_shares_slow.txt $(LANE)/clock_shares_fast.txt > $@
 
 # ----------------------------------------------------------------------------
 # Global routing and its repair
@@ -182,7 +186,7 @@ LANE_ROUTE_INPUTS := flow/lut_lane/route.mk flow/common/grt_repair.tcl flow/lut_
 
 lane-grt: $(LANE)/lut_lane_grt.def
 
-$(LANE)/grt.sha: $(LANE)/lut_lane_cts.def FORCE
+$(LANE)/grt.sha: $(LANE)/lut_lane_cts.def $(LANE)/clock_shares.txt FORCE
 	$(call hash_inputs,$< $(LANE_ROUTE_INPUTS))
 
 $(LANE)/lut_lane_grt.def: $(LANE)/grt.sha

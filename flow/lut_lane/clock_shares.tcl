@@ -44,7 +44,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival > 1e20} {
-    utl::error FLW 80 "No clk arrival at [get_full_name $pin]."
+    utl::error FLW 91 "No clk arrival at [get_full_name $pin]."
   }
   set name [get_full_name $pin]
   dict set arrivals $name $arrival
@@ -55,7 +55,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 if {[llength $registers] == 0 || [llength $macros] == 0} {
-  utl::error FLW 81 "clk reaches [llength $registers] registers and [llength $macros] SRAMs."
+  utl::error FLW 92 "clk reaches [llength $registers] registers and [llength $macros] SRAMs."
 }
 set registers [lsort -real -index 0 $registers]
 set macros    [lsort -real -index 0 $macros]
@@ -129,7 +129,7 @@ foreach macro $macros {
     }
   }
   if {[llength $starts] == 0} {
-    utl::error FLW 82 "No clk register feeds $cell."
+    utl::error FLW 93 "No clk register feeds $cell."
   }
   set input_mean [expr {[tcl::mathop::+ {*}$starts] / double([llength $starts])}]
   lappend leads [list [expr {$input_mean - $at}] $cell $at $input_mean [llength $starts]]
@@ -201,5 +201,5 @@ close $out
 set text [exec cat $::env(SHARES_REPORT)]
 puts $text
 if {$failures > 0} {
-  utl::error FLW 83 "$failures lane clock shares missed at $corner ($::env(SHARES_REPORT))."
+  utl::error FLW 94 "$failures lane clock shares missed at $corner ($::env(SHARES_REPORT))."
 }
