@@ -41,8 +41,9 @@ step lane_bench signoff run signoff/lut_lane_1200.toml --only lock,design,bench,
 step top_bench  signoff run signoff/udine_lut_1200.toml --only lock,design,bench,coverage,mutants --out "$OUT/top_bench"
 step model      python3 model/lut_model.py --self-test
 
-# Resets at their minimum at both grades, and the bad cases that must fail
-step resets     make check-resets
+# One reset run of each kind at 1.2 GHz, and the bad cases that must fail;
+# make signoff runs the whole set at both grades
+step resets     make check-resets-ci
 step resets_bad make check-resets-negative
 
 # Lane flow through global placement at 833.333 ps, its checks and the

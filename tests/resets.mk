@@ -2,7 +2,7 @@
 # resets.mk : reset runs of the top at both grades
 # ============================================================================
 
-.PHONY: check-resets check-resets-negative
+.PHONY: check-resets check-resets-ci check-resets-negative
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -119,6 +119,17 @@ check-resets:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Runs of CI
+# ----------------------------------------------------------------------------
+
+# One run of each kind at the tighter grade, from seed 1. Each run is a
+# simulation on one thread, so the sub-make runs THREADS of them at once.
+RESETS_ONE := RESETS_GRADES=1200 RESETS_LOCKED_SEEDS=1 RESETS_OWN_SEEDS=1 RESETS_CUT_SEEDS=1
+
+check-resets-ci:
+	$(MAKE) --no-print-directory -j$(THREADS) check-resets $(RESETS_ONE) THREADS=1
+
+# ----------------------------------------------------------------------------
 # Negative case
 # ----------------------------------------------------------------------------
 
@@ -126,16 +137,14 @@ check-resets:
 # the own bench's alone and commit_clk_first runs, each with its own failure
 # message rather than a build error, and when resets held 18 cycles at 833 ps
 # (14.994 ns) fail the reset monitor in both benches.
-RESETS_NEGATIVE := RESETS_GRADES=1200 RESETS_LOCKED_SEEDS=1 RESETS_OWN_SEEDS=1 RESETS_CUT_SEEDS=1
-
 check-resets-negative:
 	@rm -rf $(RESETS_SCRATCH)/fault $(RESETS_SCRATCH)/short
-	! $(MAKE) --no-print-directory check-resets RESET_FAULT=1 $(RESETS_NEGATIVE) \
+	! $(MAKE) --no-print-directory check-resets RESET_FAULT=1 $(RESETS_ONE) \
 	    RESETS_LOCKED_RUNS=reset_clk RESETS_OWN_RUNS=alone RESETS_CUT_RUNS=commit_clk_first
 	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/reset_clk_seed1/run.log
 	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/alone_seed1/run.log
 	grep -H -m 3 '^BENCH FAIL' $(RESETS_SCRATCH)/fault/1200/commit_clk_first_seed1/run.log
-	! $(MAKE) --no-print-directory check-resets RESETS_DIR=$(RESETS_SCRATCH)/short $(RESETS_NEGATIVE) \
+	! $(MAKE) --no-print-directory check-resets RESETS_DIR=$(RESETS_SCRATCH)/short $(RESETS_ONE) \
 	    RESETS_CYCLES_1200=18 RESETS_LOCKED_RUNS=reset_both RESETS_OWN_RUNS=together RESETS_CUT_RUNS=
 	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/reset_both_seed1/run.log
 	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/together_seed1/run.log
