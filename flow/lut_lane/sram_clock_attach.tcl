@@ -283,16 +283,17 @@ for {set round 1} {$round <= 2} {incr round} {
 # ----------------------------------------------------------------------------
 
 # An SRAM in a far corner of the lane sees no tree net early enough within a
-# repeater's reach. Its gate then takes its clock from an early tree net
-# through a chain of repeaters, one every SRAM_CLOCK_CHAIN_STEP along the
-# way to the gate, all of one size. The chain that comes closest to the
-# target within the slew limit stands.
+# repeater's reach. Its gate then takes its clock from the clock port or an
+# early tree net through a chain of repeaters, all of one size, spread evenly
+# along the way to the gate with half a step at each end, so that none
+# stands on the driver. The chain that comes closest to the target within
+# the slew limit stands.
 proc place_chain {names driver_x driver_y gate_x gate_y} {
   set count [llength $names]
   set span  [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]
   set index 0
   foreach name $names {
-    set step [expr {$span * $index / double($count)}]
+    set step [expr {$span * ($index + 0.5) / double($count)}]
     set along_x [expr {min($step, abs($gate_x - $driver_x))}]
     set along_y [expr {$step - $along_x}]
     set x [expr {round($driver_x + ($gate_x >= $driver_x ? 1 : -1) * $along_x)}]
@@ -405,6 +406,15 @@ foreach inst $srams {
     estimate_parasitics -placement
     utl::info FLW 69 [format "SRAM %s on %s through %d x %s and %s, %.1f ps from its target." \
       $name [$net getName] $count $buffer $size $best_error]
+
+    # Later chains may branch from this one, so that few repeaters gather at
+    # the clock port, where their current would add to the root buffer's
+    foreach chain_name $names {
+      set chain_buffer [$block findInst $chain_name]
+      lassign [[$chain_buffer findITerm Y] getAvgXY] found chain_x chain_y
+      lappend chain_nets [list [[$chain_buffer findITerm Y] getNet] \
+        [clock_arrival [get_pins $chain_name/Y]] $chain_x $chain_y 1]
+    }
   } else {
     $gate swapMaster [[ord::get_db] findMaster $old_size]
     estimate_parasitics -placement
