@@ -11,10 +11,12 @@ patience = 3
 # Views
 # ============================================================================
 
-# The top's build folder; another layout of the same RTL is judged with
-# -D layout=FOLDER
+# The top's build folder and the lane's views. Another layout of the same
+# RTL is judged with -D layout=FOLDER, and the top against other views of
+# the lane with -D lane_views=FOLDER.
 [vars]
-layout = "build/udine_lut"
+layout     = "build/udine_lut"
+lane_views = "build/lut_lane/abstract"
 
 [files]
 synth = "$layout/synth/udine_lut.v"
@@ -28,9 +30,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name   = "lut_lane"
 report = "build/signoff/lut_lane_1200/report.json"
-lef    = "build/lut_lane/abstract/lut_lane.lef"
+lef    = "$lane_views/lut_lane.lef"
 gds    = "build/lut_lane/final/lut_lane.gds"
-lib    = { slow = "build/lut_lane/abstract/lut_lane_ss.lib", typical = "build/lut_lane/abstract/lut_lane_tt.lib", fast = "build/lut_lane/abstract/lut_lane_ff.lib" }
+lib    = { slow = "$lane_views/lut_lane_ss.lib", typical = "$lane_views/lut_lane_tt.lib", fast = "$lane_views/lut_lane_ff.lib" }
 
 # ============================================================================
 # Clocks and ports
