@@ -367,6 +367,52 @@ ci-proof: $(LANE)/lut_lane_global_place.def
 	$(call prove,lut_lane,$(LANE_RTL),$(LANE)/proof_netlist.v,$(LANE)/synth/stages,$(LANE)/proof)
 
 # ----------------------------------------------------------------------------
+# Lane views and top synthesis for CI, from the globally placed lane
+# ----------------------------------------------------------------------------
+
+# CI times the top against views of the globally placed lane, with estimated
+# wires and ideal clocks, so that it never routes the lane. The views and the
+# top's netlist stay under CI_VIEWS, which no sign-off or release step reads.
+# The rules never build the placed database that they read, and stop where it
+# is missing.
+CI_VIEWS     := $(BUILD)/ci_views
+CI_LANE_DB   := $(LANE_RESULT)/3_3_place_gp.odb
+CI_LANE_LIBS := $(addprefix $(CI_VIEWS)/lut_lane/abstract/,lut_lane_ss.lib lut_lane_ff.lib lut_lane_tt.lib)
+CI_LANE_LEF  := $(CI_VIEWS)/lut_lane/abstract/lut_lane.lef
+
+.PHONY: ci-lane-views ci-top-synth
+
+# These rules are left out of the second make of ci-top-synth, whose LANE
+# points here and whose own lane view rules name the same files
+ifneq ($(LANE),$(CI_VIEWS)/lut_lane)
+
+$(CI_LANE_LIBS): $(CI_VIEWS)/lut_lane/abstract/lut_lane_%.lib: $(CI_LANE_DB) flow/common/abstract.tcl $(LANE_SDC)
+	@mkdir -p $(@D)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=ci_abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=$(notdir $(CI_LANE_DB)) \
+	    VIEW_SDC=$(abspath $(LANE_SDC)) VIEW_LIB=$(abspath $@))
+
+$(CI_LANE_LEF): $(CI_LANE_DB) flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=ci_abstract_lef CORNERS=slow STAGE_DB=$(notdir $(CI_LANE_DB)) VIEW_LEF=$(abspath $@))
+
+endif
+
+# An early run of the top that finds no lane view judges no arcs of the lane
+# and still passes. Every view must therefore hold the lane before those runs
+# start.
+ci-lane-views: $(CI_LANE_LEF) $(CI_LANE_LIBS)
+	@for view in $(CI_LANE_LIBS); do \
+	  grep -q '^ *cell *( *"lut_lane" *)' $$view || { echo "$$view holds no lut_lane cell"; exit 1; }; \
+	done
+	@grep -q '^MACRO lut_lane$$' $(CI_LANE_LEF) || { echo "$(CI_LANE_LEF) holds no lut_lane macro"; exit 1; }
+
+# The top's own synthesis rule, with the lane and top folders moved
+ci-top-synth: ci-lane-views
+	$(MAKE) --no-print-directory top-synth LANE=$(CI_VIEWS)/lut_lane TOP=$(CI_VIEWS)/udine_lut
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets of the globally placed lane
 # ----------------------------------------------------------------------------
 
