@@ -54,12 +54,16 @@ step() {
 # equivalence proof
 step lane_flow 4 "" make ci-flow GRADE_PERIOD_PS=833.333
 
-# The top's synthesis on the timing views of the routed lane
-step top_synth 3 lane_flow make lane-abstract top-synth GRADE_PERIOD_PS=833.333
+# The top's synthesis on views of the globally placed lane, which CI never
+# routes
+step top_synth 3 lane_flow make ci-top-synth GRADE_PERIOD_PS=833.333
 
-# Constraints of the synthesized top, at both grades
-step top_early      2 top_synth signoff run signoff/udine_lut_1200.toml -j 2 --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early"
-step top_early_941  2 top_synth signoff run signoff/udine_lut.toml -j 2 --early build/udine_lut/synth/udine_lut.v --out "$OUT/top_early_941"
+# Constraints of the synthesized top at both grades, on the same views
+views=build/ci_views
+step top_early      2 top_synth signoff run signoff/udine_lut_1200.toml -j 2 --early $views/udine_lut/synth/udine_lut.v \
+                                -D lane_views=$views/lut_lane/abstract --out "$OUT/top_early"
+step top_early_941  2 top_synth signoff run signoff/udine_lut.toml -j 2 --early $views/udine_lut/synth/udine_lut.v \
+                                -D lane_views=$views/lut_lane/abstract --out "$OUT/top_early_941"
 
 # Testbenches with coverage and mutants at the 1.2 GHz grade
 step top_bench  3 "" signoff run signoff/udine_lut_1200.toml -j 3 --only lock,design,bench,coverage,mutants --out "$OUT/top_bench"
@@ -85,8 +89,8 @@ step grades_top 1 "" python3 checks/grade_designs.py designs/udine_lut.json desi
 step grades_bad 1 "" bash -c '! python3 checks/grade_designs.py designs/udine_lut.json designs/udine_lut.json --period-ns 0.833333'
 
 # Floorplan, scan and threshold targets of the placed lane. The floorplan
-# check waits for the top's synthesis, because both make the lane's stage
-# hashes, which two make calls must not rewrite at once.
+# check waits for the top's synthesis, because both make the grade file,
+# which two make calls must not rewrite at once.
 step floorplan 1 top_synth make ci-floorplan
 step spares    1 lane_flow make ci-spares OWN=$OUT/owncheck
 step slvt      1 lane_flow python3 checks/slvt_share.py build/lut_lane/synth/lut_lane.v
