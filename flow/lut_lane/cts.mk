@@ -25,7 +25,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
 # its input registers with the gate's own delay inside the lead (20 to 180 ps
 # at the slow corner, a repeater at the tap included). A gate in a far corner
 # of the lane, which no tree net reaches early enough, takes its clock from
-# the clock port or an early tree net through a chain of repeaters. The lead
+# the clock port or an early tree net through a chain of repeaters, with the
+# fewest and weakest repeaters that come within 10 ps of the target. Chains
+# of BUFx12f within 5 ps put a drop of 0.85% at 1.2 GHz on one bank channel
+# row, over the lane's limit of 0.7%. The lead
 # keeps at least 23 ps at FF where it is 35 ps at SS, and leaves the
 # earliest SRAM pin within the 36 ps share ahead of the registers (40 ps gave
 # 40.0 ps). No choice may come within 10 ps of the constraints' clock-path
@@ -40,6 +43,7 @@ export SRAM_CLOCK_GATES           = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5_
 export SRAM_CLOCK_REPEATERS       = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                     BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_CHAIN_STEPS     = 35 45 60
+export SRAM_CLOCK_CHAIN_TOLERANCE = 10
 export SRAM_CLOCK_GATE_DELAY_MIN  = 20
 export SRAM_CLOCK_GATE_DELAY_MAX  = 180
 export CLOCK_PATH_SLEW            = 80
@@ -68,12 +72,12 @@ export HOLD_SLACK_MARGIN  = 15
 # The lane's shares of the budgets document, section 4, checked on estimated
 # wires right after the tree stage at SS and FF. Each margin is the largest
 # loss from the tree stage to the extracted lane seen on the routed lanes of
-# releases 1.3 and 2.0 (spread 1.1 ps, least lead 6.9 ps at SS and 4.0 ps at
+# releases 1.3 and 2.0 (spread 1.1 ps, least lead 9.7 ps at SS and 4.0 ps at
 # FF), rounded up. The SRAM pins ahead of the registers gained 2 to 5 ps on
 # those lanes and are held to their share with no margin.
 export CLOCK_SPREAD_SHARE       = 30
 export CLOCK_AHEAD_SHARE        = 36
 export CLOCK_LEAD_SHARE         = 13.5
 export CLOCK_SPREAD_MARGIN      = 2
-export CLOCK_LEAD_MARGIN_SLOW   = 7
+export CLOCK_LEAD_MARGIN_SLOW   = 10
 export CLOCK_LEAD_MARGIN_FAST   = 4

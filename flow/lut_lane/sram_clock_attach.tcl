@@ -282,12 +282,27 @@ for {set round 1} {$round <= 2} {incr round} {
 # Chains for SRAMs beyond the reach of the tree
 # ----------------------------------------------------------------------------
 
+# Lists of numbers, compared element by element
+proc compare_scores {first second} {
+  foreach a $first b $second {
+    if {$a eq "" || $b eq ""} {
+      return 0
+    }
+    if {$a < $b} {
+      return -1
+    }
+    if {$a > $b} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # An SRAM in a far corner of the lane sees no tree net early enough within a
 # repeater's reach. Its gate then takes its clock from the clock port or an
 # early tree net through a chain of repeaters, all of one size, spread evenly
 # along the way to the gate with half a step at each end, so that none
-# stands on the driver. The chain that comes closest to the target within
-# the slew limit stands.
+# stands on the driver.
 proc place_chain {names driver_x driver_y gate_x gate_y} {
   set count [llength $names]
   set span  [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]
@@ -334,17 +349,23 @@ foreach inst $srams {
       lappend candidates [list [expr {abs($estimate - $target)}] $net $x $y $distance]
     }
   }
+  # A chain within SRAM_CLOCK_CHAIN_TOLERANCE of the target stands with the
+  # fewest and weakest repeaters, since every repeater toggles each cycle and
+  # adds to the drop of the channel it stands in. A gate may also hang
+  # directly on the net of an earlier chain.
   set best_error [expr {$at - $target}]
+  set best_score [list 1 $best_error]
   set best {}
   set trials {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    lappend trials [list {*}$candidate 0]
     foreach step $::env(SRAM_CLOCK_CHAIN_STEPS) {
       lappend trials [list {*}$candidate [ord::microns_to_dbu $step]]
     }
   }
   foreach trial $trials {
     lassign $trial rank net x y distance chain_step
-    set count [expr {max(1, int(ceil($distance / double($chain_step))))}]
+    set count [expr {$chain_step == 0 ? 0 : max(1, int(ceil($distance / double($chain_step))))}]
     set names [lmap k [lsearch -all [lrepeat $count 0] 0] {format "clkbuf_sram_%d_chain_%d" $index $k}]
     set driver_net $net
     set pins {}
@@ -364,13 +385,19 @@ foreach inst $srams {
     lappend pins "[$gate getName]/CLK" "[$gate getName]/GCLK" "$name/clk"
     foreach size $sizes {
       $gate swapMaster [[ord::get_db] findMaster $size]
-      foreach buffer $repeaters {
+      foreach buffer [expr {$count == 0 ? [lrange $repeaters 0 0] : $repeaters}] {
         foreach chain_name $names {
           [$block findInst $chain_name] swapMaster [[ord::get_db] findMaster $buffer]
         }
         set error [expr {abs([clock_arrival [get_pins $name/clk]] - $target)}]
-        if {$error < $best_error && [path_slew $pins] <= $::slew_limit} {
+        if {$error <= $::env(SRAM_CLOCK_CHAIN_TOLERANCE)} {
+          set score [list 0 $count [lsearch $repeaters $buffer] $error]
+        } else {
+          set score [list 1 $error]
+        }
+        if {[compare_scores $score $best_score] < 0 && [path_slew $pins] <= $::slew_limit} {
           set best_error $error
+          set best_score $score
           set best [list $net $x $y $count $size $buffer]
         }
       }
@@ -404,8 +431,8 @@ foreach inst $srams {
     [$gate findITerm CLK] connect $driver_net
     [$repeater findITerm A] disconnect
     estimate_parasitics -placement
-    utl::info FLW 69 [format "SRAM %s on %s through %d x %s and %s, %.1f ps from its target." \
-      $name [$net getName] $count $buffer $size $best_error]
+    utl::info FLW 69 [format "SRAM %s on %s through %s and %s, %.1f ps from its target." \
+      $name [$net getName] [expr {$count ? "$count x $buffer" : "no repeater"}] $size $best_error]
 
     # Later chains may branch from this one, so that few repeaters gather at
     # the clock port, where their current would add to the root buffer's
