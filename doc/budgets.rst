@@ -219,14 +219,14 @@ The insertion is shared as given in the next table. The top trunk is counted
 to the latest of the four lane clock pins, and the lane from its clock pin to
 its latest register or SRAM clock pin.
 
-======================================  ==============  ===============  ===============  ===============
-Share                                   Insertion       Release 1.0      Release 1.1      Release 1.2
-======================================  ==============  ===============  ===============  ===============
-Top trunk, corner pin to lane pin       at most 295 ps  218.9 ps (SS)    221.3 ps (SS)    218.6 ps (SS)
-Lane, clock pin to register or SRAM     at most 225 ps  201.8 ps (SS)    209.2 ps (SS)    204.0 ps (SS)
+======================================  ==============  ===============  ===============  ===============  ===============
+Share                                   Insertion       Release 1.0      Release 1.1      Release 1.2      Release 2.0
+======================================  ==============  ===============  ===============  ===============  ===============
+Top trunk, corner pin to lane pin       at most 295 ps  218.9 ps (SS)    221.3 ps (SS)    218.6 ps (SS)    225.1 ps (SS)
+Lane, clock pin to register or SRAM     at most 225 ps  201.8 ps (SS)    209.2 ps (SS)    204.0 ps (SS)    189.5 ps (SS)
 Margin                                  75 ps
-Total                                   at most 595 ps  424.7 ps (SS)    430.5 ps (SS)    426.4 ps (SS)
-======================================  ==============  ===============  ===============  ===============
+Total                                   at most 595 ps  424.7 ps (SS)    430.5 ps (SS)    426.4 ps (SS)    419.0 ps (SS)
+======================================  ==============  ===============  ===============  ===============  ===============
 
 The lane's share grew by 5 ps because the buffers that feed some SRAM clock
 gates load the upper levels of its tree. The routed layout of release 1.1
@@ -241,16 +241,16 @@ so that the lead covers most of the SRAM's hold time without a hold buffer
 on each of the 1,184 SRAM inputs of a lane. The skew over both levels is
 made up of four parts, which are shared as given in the next table.
 
-=============================================  ==============  ===============  ===============  ===============
-Share                                          Skew            Release 1.0      Release 1.1      Release 1.2
-=============================================  ==============  ===============  ===============  ===============
-SRAM clock pins ahead of the lane's registers  at most 36 ps   20.0 ps (SS)     28.1 ps (SS)     32.8 ps (SS)
-Register spread in a lane                      at most 30 ps   42.1 ps (SS)     36.8 ps (SS)     22.6 ps (SS)
-Lane clock pins matched                        at most 5 ps    0.5 ps (SS)      0.9 ps (SS)      0.4 ps (SS)
-Top registers outside the lanes' envelope      at most 10 ps   4.1 ps (SS)      0.0 ps (SS)      3.7 ps (SS)
+=============================================  ==============  ===============  ===============  ===============  ===============
+Share                                          Skew            Release 1.0      Release 1.1      Release 1.2      Release 2.0
+=============================================  ==============  ===============  ===============  ===============  ===============
+SRAM clock pins ahead of the lane's registers  at most 36 ps   20.0 ps (SS)     28.1 ps (SS)     32.8 ps (SS)     31.0 ps (SS)
+Register spread in a lane                      at most 30 ps   42.1 ps (SS)     36.8 ps (SS)     22.6 ps (SS)     17.1 ps (SS)
+Lane clock pins matched                        at most 5 ps    0.5 ps (SS)      0.9 ps (SS)      0.4 ps (SS)      0.5 ps (SS)
+Top registers outside the lanes' envelope      at most 10 ps   4.1 ps (SS)      0.0 ps (SS)      3.7 ps (SS)      4.4 ps (SS)
 Margin                                         19 ps
-Total                                          at most 100 ps  66.6 ps (SS)     65.9 ps (SS)     59.5 ps (SS)
-=============================================  ==============  ===============  ===============  ===============
+Total                                          at most 100 ps  66.6 ps (SS)     65.9 ps (SS)     59.5 ps (SS)     53.0 ps (SS)
+=============================================  ==============  ===============  ===============  ===============  ===============
 
 The rows are measured as follows:
 
@@ -281,14 +281,24 @@ of the lanes' envelope, the skew over both levels is 60.3 ps and the
 insertion 427.2 ps at SS, and every lane figure is release 1.2's (ECO
 record, section 4).
 
+Release 2.0 lays out both levels again. Its lane tree is built with at
+most 15 ps of skew spent on data paths, and the SRAMs in the far corners
+of the lane take their clock through chains of clock buffers from the
+lane's clock pin, so the registers spread 17.1 ps and the least lead is
+17.5 ps at FF. The lane's flow checks the spread, the SRAM pins ahead and
+every lead right after the tree is built, on estimated wires, against
+these shares less a margin for extraction (specification, section 9). The
+release 2.0 column gives the ``make check-clock`` figures of the project
+folder's sign-off runs of its final layouts.
+
 4.3 SRAM clock lead
 -------------------
 
 The lead of an SRAM is the mean clock arrival of its input registers (about
 70 registers that feed its pins through the single mux before each input)
 less the arrival at its own clock pin. The lane's flow hangs each SRAM's
-clock gate on its tree for a lead of 40 ps at SS, the gate's own delay
-included. The lead shrinks with the corner, and the SRAM's hold time of
+clock gate on its tree for a lead of 35 ps at SS, the gate's own delay
+included (40 ps up to release 1.3). The lead shrinks with the corner, and the SRAM's hold time of
 50 ps (kit Liberty, typical view) does not. The input register's
 clock-to-output and the SRAM mux must make up the rest, with the 8 ps hold
 uncertainty on top (58 ps less the lead). The next table compares the need
@@ -306,11 +316,11 @@ FF      18.8 ps     39.2 ps             44.5 ps       5.3 ps
 At FF the stage alone covers a lead of 13.5 ps, which is the share given in
 the next table.
 
-========================================  ================  ===============  ===============  ===============
-Share                                     Lead              Release 1.0      Release 1.1      Release 1.2
-========================================  ================  ===============  ===============  ===============
-SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)     18.8 ps (FF)     17.6 ps (FF)
-========================================  ================  ===============  ===============  ===============
+========================================  ================  ===============  ===============  ===============  ===============
+Share                                     Lead              Release 1.0      Release 1.1      Release 1.2      Release 2.0
+========================================  ================  ===============  ===============  ===============  ===============
+SRAM clock lead over its input registers  at least 13.5 ps  14.2 ps (FF)     18.8 ps (FF)     17.6 ps (FF)     17.5 ps (FF)
+========================================  ================  ===============  ===============  ===============  ===============
 
 The margin at FF is 5.3 ps, so hold into every SRAM pin must still be closed
 at FF in sign-off and in the flat timing (``make check-sram-timing`` reads

@@ -321,3 +321,21 @@ given in the next table.
      - medium
      - ``bist_ce``, ``bist_we`` and ``bist_cmp`` are gated with the synchronized ``mbist_mode``, so every strobe falls with ``bist_sel``. The flags of a test stopped by ``mbist_mode`` falling hold only the mismatches found before the stop (specification, section 5.4)
      - Reset runs ``mbist_reg`` at 833.333 ps, seeds 1 and 2, which failed before the fix, in ``make check-resets`` at both grades
+
+The lane's clock tree raised one more case on the respun layouts. It is
+given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P7
+     - The tree builder may spend skew on data paths up to its own skew limit, which was 30 ps, the whole of the lane's register spread share. On the respun placement it spent 30.2 ps, and with the SRAM gates' loads on the bank side the lane's registers spread 49.1 ps at SS. The SRAM in the far corner from the clock pin found no tree net early enough and was clocked 11.0 ps after its input registers
+     - high
+     - The builder's skew limit is 15 ps. A gate that no tree net reaches early enough takes its clock through a chain of clock buffers from the lane's clock pin or an earlier chain, with the fewest and weakest buffers within 10 ps of its target. The lead target is 35 ps at SS. Right after the tree is built, the flow stops where the register spread, the SRAM pins ahead of the registers or any SRAM lead misses its share less a margin for extraction (specification, section 9)
+     - The flow's stage check at SS and FF on every lane layout, ``make check-clock`` on the routed layouts of both grades, and the sign-off ``ir`` of both lane configurations for the chains' drop

@@ -737,17 +737,24 @@ clock pins. Insertion is at most 595 ps from the corner pin to any register or
 SRAM clock pin, and skew at most 100 ps over both levels. The budgets
 document gives the split between the levels.
 
-Each SRAM clock pin must arrive about 40 ps at SS ahead of the mean of its
+Each SRAM clock pin must arrive about 35 ps at SS ahead of the mean of its
 input registers, and it is driven through its own clock gate. Before the
 clock tree is built, the flow takes each gate's clock input off the clock
 net, with the macro's pin left on the gate's output, so that the tree
 builder does not balance the gate with the registers. Once the tree is
 built, the flow hangs each gate's clock input on the tree net that gives the
-SRAM clock pin its lead of 40 ps at SS, with the gate's own delay inside the
+SRAM clock pin its lead of 35 ps at SS, with the gate's own delay inside the
 lead, and sizes the gate from the list of section 4.3. A gate far from any
 suitable tree net takes its clock through a clock buffer placed at the net's
 driver, so that no clock pin on the way comes within 10 ps of the 80 ps
-clock-path limit. After each hold repair, a gate enable that a hold buffer
+clock-path limit. A gate in a far corner of the lane, which no tree net
+reaches early enough, takes its clock from the lane's clock pin or an early
+tree net through a chain of clock buffers, one every 35 to 60 um. The tree
+builder may spend at most 15 ps of skew on data paths. Right after the tree
+is built, the flow measures the register spread, the SRAM pins ahead of the
+registers and every SRAM lead at SS and FF on estimated wires, and stops
+where one misses its share of the budgets document (section 4) less a
+margin for extraction. After each hold repair, a gate enable that a hold buffer
 has split from its macro's ``ce_in`` is moved onto the ``ce_in`` net. A flow
 check fails unless each macro clock pin is driven by a clock gate of its
 own, enabled by that macro's ``ce_in`` net.

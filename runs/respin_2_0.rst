@@ -233,8 +233,162 @@ hold is +15.3 ps at FF, the sign-off ``clocks`` checks pass and the skew
 over both levels is 77.5 ps against 100 ps. The three grid layouts of
 release 2.0 differ only in the grid's shapes, which steer the
 routability-driven placement, and the tree of the bank channels came out
-differently each time. The cause in the tree is not yet found, and no
-change to the tree has been tried. Release 2.0 is therefore not
-signed off: the lane must be laid out again with its tree held to its
-shares, and then both levels judged again, from a clean clone, with the
-release runs.
+differently each time. The layouts of this section were not signed off,
+and section 8 gives the cause in the tree and the fix.
+
+8 Lane clock tree
+=================
+
+8.1 Cause
+---------
+
+The lane's tree was compared branch by branch on the tree-stage databases
+of release 1.3 (14cd300) and of the last layout of section 7, with the
+same constraints and estimated wires at SS (``make lane-tree-paths`` and
+``make check-lane-shares``, derates off, as the clock check measures).
+The path to the capture registers of bank 1, half 1 reads as follows in
+the two trees, arrival at each input pin first::
+
+   release 1.3
+     17.4 ps  clkbuf_0_clk/A        (172.8, 87.2)
+     57.2 ps  clkbuf_1_0_0_clk/A    (64.5, 79.9)
+    103.3 ps  clkbuf_2_1__f_clk/A   (27.7, 113.4)
+    150.0 ps  clkbuf_leaf_6_clk/A   (19.6, 149.3)
+    171.3 ps  u_capture_gate/CLK    (19.7, 149.6)
+    236.4 ps  capture[31]/CLK       (21.6, 140.9), two buffers below the gate
+
+   release 2.0, section 7
+     17.4 ps  clkbuf_0_clk/A        (172.8, 87.2)
+     45.5 ps  clkbuf_1_0_0_clk/A    (112.3, 85.9)
+     76.8 ps  clkbuf_2_0__f_clk/A   (64.4, 86.1)
+    123.4 ps  clkbuf_leaf_2_clk/A   (64.4, 129.3)
+    167.2 ps  clkbuf_leaf_10_clk/A  (22.2, 154.2)
+    192.4 ps  u_capture_gate/CLK    (19.0, 153.9)
+    235.6 ps  capture[31]/CLK       (23.1, 150.4), one buffer below the gate
+
+The branch itself did not move: its registers are clocked at 236.4 ps and
+235.6 ps. What moved is the rest of the lane. The first split of the 2.0
+tree stands in the middle of the lane instead of beside the bank columns,
+and the leaves over the logic came 21 ps ahead of those in the bank
+columns, against 9 ps in release 1.3. The next table gives the register
+arrivals at the tree stage.
+
+==============================================  ==================  ==================
+Figure at the tree stage, SS                    Release 1.3         Release 2.0, sec. 7
+==============================================  ==================  ==================
+Builder's own latency and skew                  194.6 to 208.9 ps   166.7 to 196.8 ps
+                                                (14.4 ps)           (30.2 ps)
+Leaf outputs, mean: bank columns / logic        227.9 / 219.1 ps    215.2 / 194.1 ps
+Registers on the tree alone                     218.6 to 241.1 ps   192.4 to 231.9 ps
+Capture registers (16 gates)                    225.0 to 239.4 ps   208.0 to 235.6 ps
+Table registers (93 gates)                      218.0 to 232.9 ps   188.1 to 218.3 ps
+Register spread                                 23.1 ps             47.5 ps
+Least SRAM lead                                 21.5 ps             -13.4 ps
+==============================================  ==================  ==================
+
+Two changes account for the spread, each found by building the tree again
+on the placed database of section 7 with one setting changed
+(``clock_tree_synthesis`` alone, SRAM gates hung on the nearest leaf):
+
+- The builder's skew limit. The builder spends skew on data paths up to
+  that limit (30 ps), and its log says so (tools/log_excerpts.rst,
+  section 5). On release 1.3's placement it spent 14.4 ps, on release
+  2.0's 30.2 ps. With the limit at 10, 15 or 20 ps the same placement gave
+  one tree, 12.3 ps of skew at 177.3 to 189.6 ps, with the registers at
+  193.6 to 205.8 ps and every gated branch inside that span. Building
+  without regard to timing gave 17.5 ps, but about 50 ps later, over the
+  lane's insertion share.
+
+- The SRAM clock gates. Round 2 of the gate placement hung seven of them
+  on ``clknet_2_0__f_clk``, five through a BUFx12f repeater, which drives
+  the whole bank side of the tree. With the 30 ps limit and the gates on
+  the nearest leaf the registers spanned 31.5 ps; with the flow's own
+  placement of the gates and its repair, 47.5 ps. The extra loads put the
+  bank side 16 ps later, and with it the input registers of the SRAMs in
+  the top row, so the gates of those SRAMs aimed at a moving target.
+
+The M5 strap pairs at the ends of the channel rows do not enter the tree
+directly: the tree stage places its buffers by the cells' rows, and the
+strap pairs change only the placement that the routability-driven placer
+finds. The spare flops lie inside the span in both trees (184.4 to 221.5
+ps in section 7). Neither was changed.
+
+8.2 Fix
+-------
+
+The tree scripts were changed at both causes, and a stage check was
+added:
+
+- The builder's skew limit is 15 ps (``LANE_TREE_SKEW`` in
+  ``flow/lut_lane/cts.mk``), which leaves the register spread share room
+  for the SRAM gates and extraction. The limit's flag stands with the
+  tool's other command lines (tools/README.rst).
+- An SRAM whose gate no tree net reaches early enough now takes its clock
+  through a chain of repeaters from the clock port or an early tree net,
+  one repeater every 35, 45 or 60 um, sized together with the gate for the
+  target (``sram_clock_attach.tcl``). With the balanced tree, the SRAMs of
+  bank 1, half 1 and bank 3, half 1 (top row) and bank 0, half 0 (bottom
+  left) were 30 to 39 ps off their target without chains, with leads of
+  4.0 to 10.8 ps at SS. Chains from the nearest early tree nets brought
+  one of them in; chains from the clock port brought all three within
+  2.5 ps of the target. Three chains that each began at the clock port
+  put four BUFx12f on the root buffer's spot, and the lane's sign-off
+  drop rose to 0.637% at 1.0625 GHz, over the goal of 0.63%, and 0.720%
+  at 1.2 GHz, over the limit of 0.7%, both at ``clkbuf_0_clk``. Later
+  chains now branch from earlier ones, and every repeater stands half a
+  step off each end of its way, so that one chain begins at the port. Two
+  chains of BUFx12f held to 5 ps of their targets then ran side by side
+  up bank channel 1, and one of their repeaters beside a capture gate put
+  0.846% on that row at 1.2 GHz. Within 10 ps of the target the fewest and
+  weakest repeaters now win, and a gate may hang on an earlier chain's
+  net. The lane's drop at 1.2 GHz then read 0.563%, at the root of the
+  tree, in a run of ``power`` and ``ir`` alone.
+- The lead target is 35 ps instead of 40 ps, because with the balanced
+  tree a 40 ps lead put the earliest SRAM pin 40.0 ps ahead of the
+  earliest register, over the 36 ps share.
+- Right after the tree stage, ``flow/lut_lane/clock_shares.tcl`` measures
+  the register spread, the SRAM pins ahead of the registers and every SRAM
+  lead at SS and FF on estimated wires, and stops the stage where one
+  misses its share less the margin for extraction (2 ps on the spread,
+  10 ps on the lead at SS and 4 ps at FF, the largest losses seen from
+  the tree stage to the extracted lane on releases 1.3 and 2.0, rounded
+  up). The SRAM pins ahead of the registers gained 2 to 5 ps on every
+  routed lane and are held to their share with no margin. On the tree of
+  section 7, with the margin of 7 ps that the first two layouts gave, it
+  fails five shares at SS::
+
+     Register spread                       47.5 ps  at most  28.0 ps  FAIL
+     SRAM lead bank 1 half 1              -13.4 ps  at least  20.5 ps  FAIL
+     SRAM lead bank 0 half 0               16.6 ps  at least  20.5 ps  FAIL
+     SRAM lead bank 3 half 1               17.2 ps  at least  20.5 ps  FAIL
+     SRAM lead bank 7 half 1               19.6 ps  at least  20.5 ps  FAIL
+
+  and the stage stops with an error. On release 1.3's tree it passes
+  (spread 23.1 ps, least lead 21.5 ps at SS and 17.8 ps at FF).
+
+8.3 Result
+----------
+
+The lane was laid out again from its placement with the changed tree
+scripts, and the top on it. The next table compares the lane's clock
+figures of release 1.3, of the layout of section 7 and of the new layout,
+each at SS and FF, from ``flow/lut_lane/clock_shares.tcl`` on the tree
+stage (estimated wires) and on the final database with its extracted
+parasitics (lane alone, derates off).
+
+=========================================  ==============  ==============  ==============
+Figure, SS / FF                            Release 1.3     Section 7       Release 2.0
+=========================================  ==============  ==============  ==============
+Register spread, tree stage                23.1 / 16.5 ps  47.5 / 33.4 ps  16.0 / 17.4 ps
+Register spread, routed                    23.7 / 17.1 ps  48.6 / 33.9 ps  17.3 / 17.1 ps
+SRAM pins ahead of the registers, routed   31.8 / 31.7 ps  26.4 / 23.8 ps  30.2 / 24.8 ps
+Least SRAM lead, tree stage                21.5 / 17.8 ps  -13.4 / -7.3 ps 30.7 / 22.9 ps
+Least SRAM lead, routed                    21.0 / 18.1 ps  -9.2 / -4.0 ps  21.7 / 20.3 ps
+Registers, routed, SS                      200.6-224.3 ps  174.5-223.0 ps  198.0-215.2 ps
+=========================================  ==============  ==============  ==============
+
+The least routed lead is that of bank 1, half 1, whose gate takes its
+clock through three BUFx12f from the second repeater of the chain that
+serves bank 0, half 0 from the clock port. The chained SRAMs lose the most
+lead from the tree stage to extraction (9.7 ps at SS), which set the stage
+check's margin at SS.
