@@ -444,15 +444,18 @@ configuration.
 ==========  ==========  ===============  ==========  ===========  ================
 Grade       Lane power  Drop             Goal        Share        Margin to share
 ==========  ==========  ===============  ==========  ===========  ================
-1.0625 GHz  91.4 mW     0.49% (3.46 mV)  0.63%       0.7%         0.21% (1.44 mV)
-1.2 GHz     95.0 mW     0.56% (3.90 mV)  0.63%       0.7%         0.14% (1.00 mV)
+1.0625 GHz  91.6 mW     0.50% (3.49 mV)  0.63%       0.7%         0.20% (1.41 mV)
+1.2 GHz     95.3 mW     0.56% (3.94 mV)  0.63%       0.7%         0.14% (0.96 mV)
 ==========  ==========  ===============  ==========  ===========  ================
 
-At 0.0066% a milliwatt the lane could take about 11 mW more at 1.2 GHz
-before it reached its goal. The worst node still lies under a clock tree
-buffer at the west end of an east bank channel row (``clkbuf_2_0__f_clk``,
-VSS, x = 64.9 um, y = 86.4 um), now beside the channel's new strap pair.
-The first layout of release 2.0 read 0.47% at 1.2 GHz at the same place.
+At 0.0066% a milliwatt the lane could take about 10 mW more at 1.2 GHz
+before it reached its goal. On the final layout the worst node lies under
+the tree's first split (``clkbuf_1_0_0_clk``, VSS, x = 100.9 um,
+y = 84.2 um), beside the repeaters that feed the SRAM clock gates. Chains
+of clock buffers to the SRAMs in the lane's far corners had first put
+0.72% at the root and then 0.85% on a bank channel row at 1.2 GHz, before
+the chains were held to the fewest and weakest buffers (respin record,
+section 8).
 
 6 Pin placement
 ===============

@@ -814,8 +814,8 @@ figures are given in the next table.
 ===================  ============  ============  ==========
 Figure               Release 1.3   Release 2.0   Limit
 ===================  ============  ============  ==========
-VDD, worst node      0.0698 ohm    0.0507 ohm    0.0656 ohm
-VSS, worst node      0.0731 ohm    0.0526 ohm    0.0656 ohm
+VDD, worst node      0.0698 ohm    0.0560 ohm    0.0656 ohm
+VSS, worst node      0.0731 ohm    0.0528 ohm    0.0656 ohm
 VDD, mean            0.0136 ohm    0.0084 ohm    0.0128 ohm
 VSS, mean            0.0136 ohm    0.0078 ohm    0.0128 ohm
 ===================  ============  ============  ==========
@@ -828,8 +828,8 @@ layouts in the project's folder.
 ==========  ===============  ==============  ==========  ==================
 Grade       Lane power (TT)  All power (TT)  Lane drop   Top drop VDD / VSS
 ==========  ===============  ==============  ==========  ==================
-1.0625 GHz  91.4 mW          368.0 mW        0.49%       1.09% / 1.44%
-1.2 GHz     95.0 mW          382.9 mW        0.56%       1.14% / 1.50%
+1.0625 GHz  91.6 mW          369.0 mW        0.50%       1.10% / 1.44%
+1.2 GHz     95.3 mW          384.1 mW        0.56%       1.14% / 1.50%
 ==========  ===============  ==============  ==========  ==================
 
 10 Size
@@ -860,9 +860,9 @@ Synthesized, release 1.2                22,022       2,088            90,176
 Routed, release 1.2                     26,117       4,425            108,893
 Synthesized, release 1.3                22,022       2,427            90,515
 Routed, release 1.3 (ECO)               26,117       4,864            109,332
-Synthesized, release 2.0                22,022       2,419            90,507
-Routed, release 2.0, spares included    26,453       4,895            110,707
-Routed, release 2.0, spares left out    26,245       4,791            109,771
+Synthesized, release 2.0                22,022       2,417            90,505
+Routed, release 2.0, spares included    25,882       5,158            108,686
+Routed, release 2.0, spares left out    25,674       5,054            107,750
 ======================================  ===========  ===============  ============
 
 Release 1.1 adds exactly one clock gate per SRAM, 16 a lane and 64 in all.
@@ -884,16 +884,15 @@ registers, 238 gates of their cones, 87 cells of the read terms and 40
 buffers of the repair (section 12). The routed block of release 1.3 is 4.1%
 over the planned size.
 
-Release 2.0 synthesizes the top with the counts in its RTL to 2,419 cells,
+Release 2.0 synthesizes the top with the counts in its RTL to 2,417 cells,
 979 of them registers, and lays out both levels again with their spare
 groups (section 8.3), 208 cells a lane and 104 at the top. Spares left out,
-the routed lane has 128 cells more than release 1.2's, most of them the
-124 buffers of its new hold round on the input paths, and the routed top
-366 more, of which the counts and their read terms take most. Spares are
-0.79% of the lane's routed cells and 2.12% of the top's. They sit in rows
-counted in each outline, so utilization rises by their area, 52.4% without
-them and 52.5% with them in the lane. The routed block of release 2.0 is
-4.6% over the planned size without spares and 5.5% with them.
+the routed lane has 443 cells fewer than release 1.2's, with 933 hold
+buffers against 948, and the routed top 629 more, of which the counts and
+their read terms take most. Spares are 0.80% of the lane's routed cells and 2.02% of the top's.
+They sit in rows counted in each outline, so utilization rises by their
+area, to 52.5% in the lane. The routed block of release 2.0 is 2.6% over
+the planned size without spares and 3.5% with them.
 
 NODES was first synthesized at 15 (20,734 cells a lane and 2,100 at the top,
 85,036 in all). Of the sizes from 13 to 16 that keep 16 SRAMs a lane, 16

@@ -343,7 +343,7 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - n/r
      - n/r
      - respin_2_0
-   * - Top 2.0, final: scan inputs left to their routed round (941.176 / 833.333 ps)
+   * - Top 2.0 on the lane of section 7: scan inputs left to their routed round (941.176 / 833.333 ps)
      - sign-off slack
      - +5.7 / +32.3
      - 0
@@ -352,6 +352,82 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - n/r
      - 706.8
      - respin_2_0
+   * - Lane 2.0, tree skew limit 15 ps, three SRAM gate chains from the clock port (941.176 ps)
+     - sign-off goals FAIL (drop 0.637%; 0.720% at 1.2 GHz, four BUFx12f at the root)
+     - +72.0
+     - 0
+     - +13.0
+     - 0
+     - n/r
+     - n/r
+     - respin_2_0
+   * - Lane 2.0, chains branching from one chain, repeaters held to 5 ps (at 833.333 ps)
+     - sign-off ir FAIL (0.846% at 1.2 GHz, bank channel 1)
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - respin_2_0
+   * - Lane 2.0, final: fewest and weakest chain repeaters within 10 ps (941.176 / 833.333 ps)
+     - sign-off
+     - +86.2 / +22.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 4,292.5
+     - respin_2_0
+   * - Top 2.0, final, on that lane (941.176 / 833.333 ps)
+     - sign-off
+     - +6.5 / +38.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 729.8
+     - respin_2_0
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.
+
+2 Continuous integration
+========================
+
+``make ci`` runs its steps side by side on a pool of eight processors, each
+step pinned to processors of its own, and times the top against views of
+the globally placed lane instead of routing the lane. The next table gives
+the step times of one run on a clean clone of commit f9674a6 with an empty
+HOME, beside a whole sign-off run of ``udine_lut_1200`` on the same machine.
+All 20 steps passed in 1,003 s of wall time, against 33 to 40 minutes for
+the steps one after another before.
+
+=================  ==========  ======  ==========================================
+Step               Processors  Time    Waits for
+=================  ==========  ======  ==========================================
+lane_flow          4           86 s
+top_synth          3           23 s    lane_flow
+top_early          2           165 s   top_synth
+top_early_941      2           176 s   top_synth
+top_bench          3           958 s
+lane_bench         3           552 s
+lane_early         1           890 s   lane_flow
+lane_early_941     1           839 s   lane_flow
+resets             1           90 s
+resets_bad         1           143 s
+lane_lock          1           35 s
+top_lock           1           14 s
+model              1           1 s
+grades             1           0 s
+grades_top         1           1 s
+grades_bad         1           0 s
+floorplan          1           4 s     top_synth
+spares             1           8 s     lane_flow
+slvt               1           1 s     lane_flow
+sram_rule          1           11 s    lane_flow
+=================  ==========  ======  ==========================================
+
+The testbench of the top and the early runs of the lane set the time. CI
+keeps one reset run of each kind at 1.2 GHz and the negative case; the
+whole set of reset runs at both grades runs in ``make signoff``.

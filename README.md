@@ -22,22 +22,20 @@ in `doc/images/lut_lane_spares.png` and `doc/images/udine_lut_spares.png`.
 
 ## Status
 
-Release 2.0 is **not signed off**. Its layouts of both levels are built by
-`make signoff` from this tree, and in the project's folder the sign-off
-command gives SIGNOFF PASS on `lut_lane` (29 passed), `lut_lane_1200` (28),
-`udine_lut` (30) and `udine_lut_1200` (29), each run whole and one at
-a time. Every own check at both grades passes but one: the clock check
-(`make check-clock`) finds the lane's register spread at 49.1 ps at SS
-against its share of 30 ps, and the clock of one SRAM (bank 1, half 1)
-11.0 ps after its input registers where its share asks for a lead of
-13.5 ps (budgets document, section 4). The tree of the final lane clocks
-that bank's input registers about 57 ps after the lane's mean, and no tree
-net near the SRAM's clock gate is early enough. The timing that the shares
-protect still holds: SRAM input hold is +15.3 ps at FF and skew over both
-levels 77.5 ps against 100 ps. A clean-clone `make signoff` and the
-`--release` runs were not made for release 2.0, since the lane must be
-laid out again first. Release 1.3 (commit 14cd300) stays the signed-off
-release, rebuilt from a clone at its commit.
+Release 2.0 is **not yet signed off**. The lane was laid out again with its
+clock tree held to its shares, after the first layouts of the respin had
+spread the lane's registers over 49.1 ps against a share of 30 ps
+(runs/respin_2_0.rst, section 8), and the top was laid out on it. In the
+project's folder the sign-off command gives SIGNOFF PASS on `lut_lane`
+(29 passed), `lut_lane_1200` (28), `udine_lut` (30) and `udine_lut_1200`
+(29), each run whole and one at a time, and every own check passes at
+both grades. The lane's registers now spread 17.1 ps and the least SRAM
+clock lead is 17.5 ps at FF against at least 13.5 ps (budgets document,
+section 4), and the lane's flow checks those shares right after its tree
+is built. A release is made by `make signoff` in a clean clone and the four
+`--release` runs, which have not been run for release 2.0 yet. Release 1.3
+(commit 14cd300) stays the signed-off release, rebuilt from a clone at its
+commit.
 
 Release 2.0 is the block's next base layout, a respin of both levels for a
 new set of masks, on the floorplan, outlines, grades, locked limits and
@@ -52,14 +50,16 @@ spare groups for fixes in the metal layers alone, 16 in a lane and 8 at the
 top (specification, section 8.3), and the lane's supply grid has wider M5
 straps and straps at both ends of the bank channel rows (specification,
 section 9), which keeps the lane's drop under its goal of 0.63% at both
-grades. The runs that decided the respin are in `runs/respin_2_0.rst`. The
+grades. The lane's tree spends at most 15 ps of skew on data paths, and
+the SRAMs in the lane's far corners take their clock through chains of
+clock buffers from its clock pin (design review, row P7). The runs that decided the respin are in `runs/respin_2_0.rst`. The
 grades are given in the next table, with the figures of the project
 folder's sign-off runs of the final layouts.
 
 | Grade | Period | Throughput | Configurations | Power goal, lane / all | Power at TT, lane / all | Setup at SS, lane / top | Hold, lane / top |
 |---|---|---|---|---|---|---|---|
-| 1.0625 GHz | 941.176 ps | 4.25 Gpixel/s | `lut_lane`, `udine_lut` | 96 / 388 mW | 91.4 / 368.0 mW | +95.4 / +5.7 ps | +9.6 / +9.7 ps |
-| 1.2 GHz | 833.333 ps | 4.8 Gpixel/s | `lut_lane_1200`, `udine_lut_1200` | 101 / 409 mW | 95.0 / 382.9 mW | +33.2 / +32.3 ps | +9.6 / +9.7 ps |
+| 1.0625 GHz | 941.176 ps | 4.25 Gpixel/s | `lut_lane`, `udine_lut` | 96 / 388 mW | 91.6 / 369.0 mW | +86.2 / +6.5 ps | +11.5 / +9.4 ps |
+| 1.2 GHz | 833.333 ps | 4.8 Gpixel/s | `lut_lane_1200`, `udine_lut_1200` | 101 / 409 mW | 95.3 / 384.1 mW | +22.6 / +38.9 ps | +11.5 / +9.4 ps |
 
 | Release | Commit | Change |
 |---|---|---|
@@ -67,7 +67,7 @@ folder's sign-off runs of the final layouts.
 | 1.1 | 156fd77 | a clock gate for each SRAM, enabled by its chip enable; 80 ps clock-path transition limit in both constraint sets; flat timing of the top's ports as sign-off times them; clock shares derived again |
 | 1.2 | e88fb6c | 1.2 GHz speed grade on the same layout, built at 833.333 ps; the clk period taken from each mode's grade; asynchronous and crossing bounds derived from the synchronizers; reset run at the fast grade; own checks at both grades; skew shares derived again |
 | 1.3 | 14cd300 | `FRAME_COUNT` and `LINE_LENGTH`, ID version 2, as an ECO on release 1.2's routed top; reset runs at both grades from random start states |
-| 2.0 | not released | respin of both levels: the counts in the RTL, MBIST strobe fix, spare cells at both levels, stronger lane grid, hold rounds on the lane's inputs, reset runs during MBIST and across table commits |
+| 2.0 | not released | respin of both levels: the counts in the RTL, MBIST strobe fix, spare cells at both levels, stronger lane grid, lane tree held to its skew shares with a stage check, hold rounds on the lane's inputs, reset runs during MBIST and across table commits |
 
 A part tells its release by the ID: 0x554C0110 on releases 1.0 to 1.2,
 0x554C0210 on releases 1.3 and 2.0, whose parts are told apart by the
@@ -79,7 +79,15 @@ The mutation draw of the top still has one survivor, the SRAM clock gate's
 test input stuck low, which the locked testbench cannot reach since it
 never raises `test_mode`. The extra bench
 `tests/benches/sram_clock_gate_tb.sv` catches it, but an extra bench does
-not count in a release run. The `mutants` check passes with it.
+not count in a release run. The `mutants` check passes with it. Other
+limits of the checks stand as in earlier releases: the sign-off DRC
+samples a fifth of the windows, SRAM timing and power rest on the macro's
+typical-only view, the three corner SPEFs of each run are equal, and a
+spare group's region is judged from the group's mean place with a 10 um
+rule of the project's own. The top's setup at 941.176 ps is thin (+6.5 ps
+on `scan_in[26]` under its crossing bound, against +31.7 ps in release
+1.3) and its hold at FF is +9.4 ps, under release 1.2's 10.9 ps; the
+respin did not give either back.
 
 The hand-off views are those of release 1.3 until release 2.0 signs off.
 `make handoff` after `make signoff` writes a level's views with a
@@ -98,8 +106,8 @@ which must see that each instance receives frames and in which format.
 Release 2.0 takes release 1.3's change into the RTL unchanged, and gates
 the MBIST controller's strobes with the synchronized `mbist_mode`, for the
 reset run that failed (design review, row P6). Built at 833.333 ps,
-synthesis gives 22,022 cells a lane and 2,419 at the top; the routed lane
-has 26,453 cells and the routed top 4,895, spare cells included and taps,
+synthesis gives 22,022 cells a lane and 2,417 at the top; the routed lane
+has 25,882 cells and the routed top 5,158, spare cells included and taps,
 fill and decap cells aside (specification, section 10).
 
 ## Targets and results
@@ -112,31 +120,31 @@ every figure that involves an SRAM is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps / 833.333 ps | lane +95.4 / +33.2 ps, top +5.7 / +32.3 ps at sign-off (top at 941.176 ps on `scan_in[26]` under its crossing bound); flat +5.7 / +25.9 ps | sign-off runs (`slack`), `make check-flat` | closed, thin at the top |
-| Hold at SS and FF | 0 ps | lane +9.6 ps, top +9.7 ps at sign-off; flat +18.0 ps at SS, +9.6 ps at FF | sign-off runs (`slack`), `make check-flat` | closed; top under release 1.2's 10.9 ps |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 941.176 ps / 833.333 ps | lane +86.2 / +22.6 ps, top +6.5 / +38.9 ps at sign-off (top at 941.176 ps on `scan_in[26]` under its crossing bound); flat +6.4 / +22.4 ps | sign-off runs (`slack`), `make check-flat` | closed, thin at the top |
+| Hold at SS and FF | 0 ps | lane +11.5 ps, top +9.4 / +9.4 ps at sign-off; flat +31.7 ps at SS, +9.4 ps at FF | sign-off runs (`slack`), `make check-flat` | closed; top under release 1.2's 10.9 ps |
 | Modes func, mbist, shift and capture | all closed | setup and hold met in all four at SS, TT and FF | sign-off runs, `make check-flat` | closed |
 | Port-to-port latency | at most 17 cycles | 14 cycles | top runs, bench `workload` | closed |
 | Throughput | 4.25 / 4.8 Gpixel/s | 4.000 pixels a cycle, 4.25 / 4.8 Gpixel/s | top runs, bench `workload` | closed |
-| Power at the workload, TT | 96 / 388 mW and 101 / 409 mW | 91.4 / 368.0 mW at 1.0625 GHz, 95.0 / 382.9 mW at 1.2 GHz | sign-off runs (`power`, `goals`) | closed |
+| Power at the workload, TT | 96 / 388 mW and 101 / 409 mW | 91.6 / 369.0 mW at 1.0625 GHz, 95.3 / 384.1 mW at 1.2 GHz | sign-off runs (`power`, `goals`) | closed |
 | Resets of 15 ns | 16 cycles at 1.0625 GHz, 18 at 1.2 GHz | 50 of 50 runs pass at both grades, MBIST and cut commits included; the bridge fault and 18 cycles fail | `make check-resets`, `make check-resets-negative` | closed |
 | SRAM clock gates | each macro clock pin behind a gate of its own, enabled by its `ce_in` | 16 of 16 in the routed lane; a bypassed gate fails the check | `make check-sram-gates` | closed |
-| Hold into the SRAM inputs at FF | 0 ps on all 1,184 | +15.3 ps; gate enables +222.7 ps setup (SS), +117.8 ps hold (FF) | `make check-sram-timing` | closed |
-| Clock insertion from the corner pin | at most 595 ps | 426.0 ps (SS), 279.6 ps (FF) | `make check-clock` | closed |
-| Skew over both levels | at most 100 ps | 77.5 ps (SS), 60.3 ps (FF) | `make check-clock` | closed |
-| Lane clock shares | budgets document, section 4 | SRAM pins ahead 26.2 ps (at most 36); register spread 49.1 ps (at most 30); SRAM lead -11.0 ps at SS and -5.5 ps at FF (at least 13.5) | `make check-clock` | **open** |
-| Clock-path transition | at most 80 ps | 68.4 ps in the lane, 64.4 ps at the top (SS) | `make check-clock` | closed |
-| Lane drop goal | 0.63% at both grades | 0.49% / 0.56% | lane runs (`ir`, `goals`) | closed |
-| Lane grid resistance | 6% under release 1.3's | worst 0.0507 / 0.0526 ohm (VDD / VSS) against 0.0698 / 0.0731, mean 0.0084 / 0.0078 ohm against 0.0136 | `make check-grid` | closed |
-| Static IR drop, top | 2.3% | 1.09% / 1.44% (VDD / VSS) at 1.0625 GHz; own model 0.93% VDD, 0.87% VSS with the lane included | top runs (`ir`), `make check-ir` | closed |
-| Spare cells | 16 groups a lane, at least 8 at the top, within 3% of the cells | 16 and 8 groups, 208 of 26,453 (0.79%) and 104 of 4,895 cells (2.12%), every input tied, outputs open, flops on the tree and off the chains | `make check-spares`, `make ci-spares` | closed |
-| Lane utilization | 52% | 52.6% with the spares | lane runs (`placement`) | closed |
+| Hold into the SRAM inputs at FF | 0 ps on all 1,184 | +19.6 ps; gate enables +289.2 ps setup (SS), +105.7 ps hold (FF) | `make check-sram-timing` | closed |
+| Clock insertion from the corner pin | at most 595 ps | 419.0 ps (SS), 274.2 ps (FF) | `make check-clock` | closed |
+| Skew over both levels | at most 100 ps | 53.0 ps (SS), 42.3 ps (FF) | `make check-clock` | closed |
+| Lane clock shares | budgets document, section 4 | SRAM pins ahead 31.0 ps (at most 36); register spread 17.1 ps (at most 30); SRAM lead 18.8 ps at SS and 17.5 ps at FF (at least 13.5); the lane's flow checks them on estimated wires once its tree is built | `make check-clock`, the lane's tree stage | closed |
+| Clock-path transition | at most 80 ps | 64.5 ps in the lane, 60.1 ps at the top (SS) | `make check-clock` | closed |
+| Lane drop goal | 0.63% at both grades | 0.50% / 0.56% | lane runs (`ir`, `goals`) | closed |
+| Lane grid resistance | 6% under release 1.3's | worst 0.0560 / 0.0528 ohm (VDD / VSS) against 0.0698 / 0.0731, mean 0.0084 / 0.0078 ohm against 0.0136 | `make check-grid` | closed |
+| Static IR drop, top | 2.3% | 1.10% / 1.44% (VDD / VSS) at 1.0625 GHz; own model 0.94% VDD, 0.88% VSS with the lane included | top runs (`ir`), `make check-ir` | closed |
+| Spare cells | 16 groups a lane, at least 8 at the top, within 3% of the cells | 16 and 8 groups, 208 of 25,882 (0.80%) and 104 of 5,158 cells (2.02%), every input tied, outputs open, flops on the tree and off the chains | `make check-spares`, `make ci-spares` | closed |
+| Lane utilization | 52% | 52.5% with the spares | lane runs (`placement`) | closed |
 | Outlines | 30,612 and 146,075 um2 | 30,611 and 146,074 um2 | lane and top runs (`goals`) | closed |
-| SLVT share | at most 35% | 13.1% (routed lane), 13.6% (routed block) | `make check-slvt` | closed |
+| SLVT share | at most 35% | 12.3% (routed lane), 11.8% (routed block) | `make check-slvt` | closed |
 | One 2:1 mux before each SRAM input | at most one | one on all 1,184 inputs | `make check-sram-rule` | closed |
 | March C- on the top netlist | under 12,000 cycles | 2,569 cycles, 64 macros pass, a stuck bit raises exactly its flag | `make check-mbist` | closed |
 | Scan chains | 6 a lane, 4 at the top, within 10% | 942/941 and 244/243/243/243 flops, spares off the chains | `make check-scan`, `make check-spares` | closed |
 | Review hazards planted as faults | each caught | 4 of 4 (lane), 13 of 13 (top, the four of the counts among them) | lane and top runs (`faults`) | closed |
-| Cells | planned 87,203 synthesized and 104,983 routed, measured at NODES = 16 (first estimate about 124,000) | 90,507 synthesized, 109,771 routed without spares, 110,707 with them | synthesis, layout (specification, section 10) | 4.6% over the planned size without spares |
+| Cells | planned 87,203 synthesized and 104,983 routed, measured at NODES = 16 (first estimate about 124,000) | 90,505 synthesized, 107,750 routed without spares, 108,686 with them | synthesis, layout (specification, section 10) | 2.6% over the planned size without spares |
 
 ## Use
 
@@ -148,7 +156,7 @@ tools, their versions and which step each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `lock` and `design` of both levels, benches with coverage and mutants at 1.2 GHz, the reset runs and their bad cases, the lane flow through global placement at 833.333 ps with its equivalence proof, the early sign-off runs at both grades on the placed lane and the top's synthesis, the floorplan, spare-cell (with two injected faults), SLVT and SRAM rule checks |
+| `make ci` | the test command, its steps side by side on eight processors: `lock` and `design` of both levels, benches with coverage and mutants at 1.2 GHz, one reset run of each kind at 1.2 GHz and the bad cases, the lane flow through global placement at 833.333 ps with its equivalence proof, the early sign-off runs at both grades on the placed lane and on the top's synthesis against views of the placed lane, the floorplan, spare-cell (with two injected faults), SLVT and SRAM rule checks; about 17 minutes on a clean clone (runs/index.rst, section 2) |
 | `make lane` | lane from RTL to routed GDS with its spare groups, the hold round of its input paths (`lane-eco`) and its views, built at `GRADE_PERIOD_PS` (833.333 ps) |
 | `make top-final` | top from RTL to routed GDS on the lane's views, with its spare groups and the hold rounds of its port paths |
 | `make top-abstract` | the top's LEF and Liberty for each corner |
