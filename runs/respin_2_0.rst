@@ -267,7 +267,12 @@ the two trees, arrival at each input pin first::
     235.6 ps  capture[31]/CLK       (23.1, 150.4), one buffer below the gate
 
 The branch itself did not move: its registers are clocked at 236.4 ps and
-235.6 ps. What moved is the rest of the lane. The first split of the 2.0
+235.6 ps. In release 2.0 the gate hangs on a leaf buffer that is itself
+fed by a leaf net of 8 buffers spread over 82.6 by 48.3 um
+(``clknet_leaf_2_clk``), where release 1.3 fed it from a leaf net of one
+sink. The leaf cluster of ``capture[31]`` below the gate spans 1.9 by
+3.5 um in release 1.3 and 3.5 by 10.3 um in release 2.0. What moved is the
+rest of the lane. The first split of the 2.0
 tree stands in the middle of the lane instead of beside the bank columns,
 and the leaves over the logic came 21 ps ahead of those in the bank
 columns, against 9 ps in release 1.3. The next table gives the register
