@@ -90,6 +90,18 @@ figure = "ir_drop_pct"
 max    = 0.63
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# SRAM pins checked against every access, BIST operations that March C-
+# never issues, breakpoint edges, the fraction's saturation and the table
+# gates in test mode, none of which the locked testbench reaches
+[[extra_bench]]
+top      = "lane_directed_tb"
+files    = ["tests/benches/lane_directed_tb.sv"]
+plusargs = ["+test=sram_pins", "+test=breakpoints", "+test=saturation", "+test=test_mode"]
+
+# ============================================================================
 # Faults
 # ============================================================================
 

@@ -91,5 +91,17 @@ max    = 101
 figure = "ir_drop_pct"
 max    = 0.63
 
+# ============================================================================
+# Benches
+# ============================================================================
+
+# SRAM pins checked against every access, BIST operations that March C-
+# never issues, breakpoint edges, the fraction's saturation and the table
+# gates in test mode, none of which the locked testbench reaches
+[[extra_bench]]
+top      = "lane_directed_tb"
+files    = ["tests/benches/lane_directed_tb.sv"]
+plusargs = ["+test=sram_pins", "+test=breakpoints", "+test=saturation", "+test=test_mode"]
+
 # The faults of the project's own hazards are planted by the configuration
 # of the specification's grade, lut_lane.toml, on the same RTL and layout.
