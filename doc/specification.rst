@@ -822,8 +822,8 @@ VSS, mean            0.0136 ohm    0.0078 ohm    0.0128 ohm
 
 The lane's drop must stay at most 0.63%, a tenth below its share, at both
 grades. The power and drop of release 2.0 at each grade are given in the
-next table, from the whole sign-off runs of each configuration on the final
-layouts in the project's folder.
+next table, from the sign-off runs of ``make signoff`` in a clean clone of
+the release commit. Leakage at SS is 2.37 mW a lane and 9.52 mW in all.
 
 ==========  ===============  ==============  ==========  ==================
 Grade       Lane power (TT)  All power (TT)  Lane drop   Top drop VDD / VSS

@@ -388,6 +388,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 729.8
      - respin_2_0
+   * - Release 2.0, four configurations from a clean clone (941.176 / 833.333 ps)
+     - release PASS
+     - +6.5 / +38.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 729.8
+     - release_2_0
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.

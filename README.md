@@ -22,20 +22,17 @@ in `doc/images/lut_lane_spares.png` and `doc/images/udine_lut_spares.png`.
 
 ## Status
 
-Release 2.0 is **not yet signed off**. The lane was laid out again with its
-clock tree held to its shares, after the first layouts of the respin had
-spread the lane's registers over 49.1 ps against a share of 30 ps
-(runs/respin_2_0.rst, section 8), and the top was laid out on it. In the
-project's folder the sign-off command gives SIGNOFF PASS on `lut_lane`
-(29 passed), `lut_lane_1200` (28), `udine_lut` (30) and `udine_lut_1200`
-(29), each run whole and one at a time, and every own check passes at
-both grades. The lane's registers now spread 17.1 ps and the least SRAM
-clock lead is 17.5 ps at FF against at least 13.5 ps (budgets document,
-section 4), and the lane's flow checks those shares right after its tree
-is built. A release is made by `make signoff` in a clean clone and the four
-`--release` runs, which have not been run for release 2.0 yet. Release 1.3
-(commit 14cd300) stays the signed-off release, rebuilt from a clone at its
-commit.
+Release 2.0 (commit 74c6307) is **signed off** at both grades. From a
+clean clone of that commit, `make signoff` built both levels from the RTL
+and gave SIGNOFF PASS on `lut_lane` (29 passed), `lut_lane_1200` (28),
+`udine_lut` (30) and `udine_lut_1200` (29), with every own check passing at
+both grades, and `signoff run --release` then gave SIGNOFF PASS on each of
+the four (runs/release_2_0.rst). The lane was laid out again with its clock
+tree held to its shares, after the first layouts of the respin had spread
+the lane's registers over 49.1 ps against a share of 30 ps (runs/respin_2_0.rst,
+section 8). The lane's registers now spread 17.1 ps and the least SRAM clock
+lead is 17.5 ps at FF against at least 13.5 ps (budgets document, section
+4), and the lane's flow checks those shares right after its tree is built.
 
 Release 2.0 is the block's next base layout, a respin of both levels for a
 new set of masks, on the floorplan, outlines, grades, locked limits and
@@ -53,8 +50,8 @@ section 9), which keeps the lane's drop under its goal of 0.63% at both
 grades. The lane's tree spends at most 15 ps of skew on data paths, and
 the SRAMs in the lane's far corners take their clock through chains of
 clock buffers from its clock pin (design review, row P7). The runs that decided the respin are in `runs/respin_2_0.rst`. The
-grades are given in the next table, with the figures of the project
-folder's sign-off runs of the final layouts.
+grades are given in the next table, with the figures of release 2.0's
+sign-off runs in the clean clone, which equal those of the project's folder.
 
 | Grade | Period | Throughput | Configurations | Power goal, lane / all | Power at TT, lane / all | Setup at SS, lane / top | Hold, lane / top |
 |---|---|---|---|---|---|---|---|
@@ -67,7 +64,7 @@ folder's sign-off runs of the final layouts.
 | 1.1 | 156fd77 | a clock gate for each SRAM, enabled by its chip enable; 80 ps clock-path transition limit in both constraint sets; flat timing of the top's ports as sign-off times them; clock shares derived again |
 | 1.2 | e88fb6c | 1.2 GHz speed grade on the same layout, built at 833.333 ps; the clk period taken from each mode's grade; asynchronous and crossing bounds derived from the synchronizers; reset run at the fast grade; own checks at both grades; skew shares derived again |
 | 1.3 | 14cd300 | `FRAME_COUNT` and `LINE_LENGTH`, ID version 2, as an ECO on release 1.2's routed top; reset runs at both grades from random start states |
-| 2.0 | not released | respin of both levels: the counts in the RTL, MBIST strobe fix, spare cells at both levels, stronger lane grid, lane tree held to its skew shares with a stage check, hold rounds on the lane's inputs, reset runs during MBIST and across table commits |
+| 2.0 | 74c6307 | respin of both levels: the counts in the RTL, MBIST strobe fix, spare cells at both levels, stronger lane grid, lane tree held to its skew shares with a stage check, hold rounds on the lane's inputs, reset runs during MBIST and across table commits |
 
 A part tells its release by the ID: 0x554C0110 on releases 1.0 to 1.2,
 0x554C0210 on releases 1.3 and 2.0, whose parts are told apart by the
@@ -75,24 +72,33 @@ chip's own revision. Each release is rebuilt from a clean clone checked out
 at its commit, then `make signoff`; releases 1.1 (156fd77) and 1.0
 (d0817d4) sign off 1.0625 GHz alone.
 
-The mutation draw of the top still has one survivor, the SRAM clock gate's
-test input stuck low, which the locked testbench cannot reach since it
-never raises `test_mode`. The extra bench
-`tests/benches/sram_clock_gate_tb.sv` catches it, but an extra bench does
-not count in a release run. The `mutants` check passes with it. Other
-limits of the checks stand as in earlier releases: the sign-off DRC
-samples a fifth of the windows, SRAM timing and power rest on the macro's
-typical-only view, the three corner SPEFs of each run are equal, and a
-spare group's region is judged from the group's mean place with a 10 um
-rule of the project's own. The top's setup at 941.176 ps is thin (+6.5 ps
-on `scan_in[26]` under its crossing bound, against +31.7 ps in release
-1.3) and its hold at FF is +9.4 ps, under release 1.2's 10.9 ps; the
-respin did not give either back.
+The mutation draws of release 2.0 leave survivors that the locked
+testbench cannot reach, and an extra bench does not count in a release run.
+The top's draw keeps the SRAM clock gate's test input stuck low, since the
+locked testbench never raises `test_mode`, and the extra bench
+`tests/benches/sram_clock_gate_tb.sv` catches it. The lane's draw keeps six
+at 1.0625 GHz and seven at 1.2 GHz (a table gate's test input, one bit of
+the fraction's saturation limit, two BIST write enables and one BIST chip
+enable stuck high, an SRAM half enabled on reads of the other half, and at
+1.2 GHz one breakpoint bit), none of which the locked testbench's runs
+reach. After the release commit the lane configurations took the extra
+bench `tests/benches/lane_directed_tb.sv`, which checks every SRAM pin
+against the access that the specification allows, the breakpoint edges,
+the saturation limit and the table gates in test mode, and catches all
+seven (runs/release_2_0.rst, section 4). The `mutants` check passes at every
+configuration with or without them. Other limits of the checks stand as in
+earlier releases: the sign-off DRC samples a fifth of the windows, SRAM
+timing and power rest on the macro's typical-only view, the three corner
+SPEFs of each run are equal, and a spare group's region is judged from the
+group's mean place with a 10 um rule of the project's own. The top's setup
+at 941.176 ps is thin (+6.5 ps on `scan_in[26]` under its crossing bound,
+against +31.7 ps in release 1.3) and its hold at FF is +9.4 ps, under
+release 1.2's 10.9 ps; the respin did not give either back.
 
-The hand-off views are those of release 1.3 until release 2.0 signs off.
-`make handoff` after `make signoff` writes a level's views with a
-stand-alone SDC for each mode at each grade and its spare list
-(doc/integration.rst, section 1).
+The hand-off views are those of release 2.0, rebuilt by `make signoff` and
+then `make handoff` in a clean clone at its commit. `make handoff` writes a
+level's views with a stand-alone SDC for each mode at each grade and its
+spare list (doc/integration.rst, section 1).
 
 ## RTL freeze
 
@@ -112,10 +118,12 @@ fill and decap cells aside (specification, section 10).
 
 ## Targets and results
 
-Figures come from the final layouts of release 2.0 in the project's folder:
-the whole sign-off runs of the four configurations and the own checks
-(`make check-own`) at each grade. Where a figure depends on the grade it is given as 1.0625 GHz /
-1.2 GHz. SRAM timing and power rest on the macro's typical-only view, so
+Figures come from release 2.0 (commit 74c6307): the layouts that `make
+signoff` built in a clean clone, the sign-off runs of that target on the
+four configurations and the own checks (`make check-own`) that it ran at
+each grade. The routed layouts and the sign-off figures equal those of the
+project's folder. Where a figure depends on the grade it is given as
+1.0625 GHz / 1.2 GHz. SRAM timing and power rest on the macro's typical-only view, so
 every figure that involves an SRAM is an estimate.
 
 | Target | Limit | Measured | Run | State |
@@ -125,7 +133,7 @@ every figure that involves an SRAM is an estimate.
 | Modes func, mbist, shift and capture | all closed | setup and hold met in all four at SS, TT and FF | sign-off runs, `make check-flat` | closed |
 | Port-to-port latency | at most 17 cycles | 14 cycles | top runs, bench `workload` | closed |
 | Throughput | 4.25 / 4.8 Gpixel/s | 4.000 pixels a cycle, 4.25 / 4.8 Gpixel/s | top runs, bench `workload` | closed |
-| Power at the workload, TT | 96 / 388 mW and 101 / 409 mW | 91.6 / 369.0 mW at 1.0625 GHz, 95.3 / 384.1 mW at 1.2 GHz | sign-off runs (`power`, `goals`) | closed |
+| Power at the workload, TT | 96 / 388 mW and 101 / 409 mW | 91.6 / 369.0 mW at 1.0625 GHz, 95.3 / 384.1 mW at 1.2 GHz; leakage at SS 2.37 mW a lane, 9.52 mW in all | sign-off runs (`power`, `goals`), `make report-leakage` | closed |
 | Resets of 15 ns | 16 cycles at 1.0625 GHz, 18 at 1.2 GHz | 50 of 50 runs pass at both grades, MBIST and cut commits included; the bridge fault and 18 cycles fail | `make check-resets`, `make check-resets-negative` | closed |
 | SRAM clock gates | each macro clock pin behind a gate of its own, enabled by its `ce_in` | 16 of 16 in the routed lane; a bypassed gate fails the check | `make check-sram-gates` | closed |
 | Hold into the SRAM inputs at FF | 0 ps on all 1,184 | +19.6 ps; gate enables +289.2 ps setup (SS), +105.7 ps hold (FF) | `make check-sram-timing` | closed |
