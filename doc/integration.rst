@@ -79,8 +79,8 @@ Each Liberty view is written in a session with its own corner alone, in the
 their ``set_driving_cell`` lines, on the flow's own extraction of the routed
 level. The arcs do not depend on the period. One view serves both grades as
 long as the minimum period of ``clk`` in the top's slow view lies below
-833.333 ps. It was 668.4 ps in the view of release 1.2 and 768.2 ps in that
-of release 1.3. Section 3 gives the arcs that the top's views carry and the
+833.333 ps. It was 668.4 ps in the view of release 1.2, 768.2 ps in that
+of release 1.3 and 742.0 ps in that of release 2.0. Section 3 gives the arcs that the top's views carry and the
 exceptions that they leave to the chip.
 
 The SPEF files are copies of the extraction that the level's last whole
@@ -114,12 +114,12 @@ are given in the next table. The ECO's 74 registers moved the mean arrival of
 other. Release 2.0 builds both levels again, so its SDCs hold only with its
 own netlists, and each names its own reference pins.
 
-===========  ==================================  ==================================
-Clock        Release 1.2                         Release 1.3
-===========  ==================================  ==================================
-``clk``      ``pix_out_data[149]``               ``u_mbist.bist_addr[5]``
-``reg_clk``  ``u_bridge_host.reg_rdata[14]``     ``u_bridge_host.reg_rdata[14]``
-===========  ==================================  ==================================
+===========  ==================================  ==================================  ==================================
+Clock        Release 1.2                         Release 1.3                         Release 2.0
+===========  ==================================  ==================================  ==================================
+``clk``      ``pix_out_data[149]``               ``u_mbist.bist_addr[5]``            ``pix_out_data[148]``
+``reg_clk``  ``u_bridge_host.reg_rdata[14]``     ``u_bridge_host.reg_rdata[14]``     ``u_bridge_host.reg_rdata[21]``
+===========  ==================================  ==================================  ==================================
 
 The ``func`` and ``mbist`` files are equal. The lane's SDC derates the SRAM
 by its library cell ``fakeram_256x64/fakeram_256x64``, so it must be read
@@ -139,18 +139,16 @@ that involve it are estimates.
 1.3 Releases
 ------------
 
-Release 1.3 is the signed-off release, and its hand-off stands until release
-2.0 signs off. The views of release 2.0, the lane and the top of this tree,
-are handed off only once its own sign-off has passed (its lane clock shares
-are still open). Each release is rebuilt from a clean clone at its own
-commit, as the next table gives, and ``make handoff`` is run after ``make
-signoff`` in each.
+Release 2.0 is the signed-off release (commit 74c6307), and its hand-off
+replaces that of release 1.3. Each release is rebuilt from a clean clone at
+its own commit, as the next table gives, and ``make handoff`` is run after
+``make signoff`` in each.
 
 =======  ===========================================  ================================================
 Release  Top handed off                               Rebuilt by
 =======  ===========================================  ================================================
-2.0      routed top of release 2.0 with the routed    ``make signoff`` at the release commit, once
-         lane of release 2.0, once signed off         there is one
+2.0      routed top of release 2.0 with the routed    clean clone at 74c6307, then ``make signoff``
+         lane of release 2.0
 1.3      ECO top (flow variant ``eco1``) on the       clean clone at 14cd300, then ``make signoff``,
          routed top of release 1.2, with the lane     which builds release 1.2's top and applies the
          of release 1.2                               ECO
@@ -189,21 +187,20 @@ Release       ID            ``FRAME_COUNT`` (0x0A), ``LINE_LENGTH`` (0x0B)
 generator must give the abutting blocks the same insertion as the pixel port
 registers see, because the port budgets count from the mean clock arrival at
 the registers (budgets document, section 2). The mean clock arrival at the
-top's 402 ``clk`` port registers and the port register farthest from it,
+top's ``clk`` port registers and the port register farthest from it,
 measured from the ``clk`` pin on the routed top by the sign-off command's
-``clocks`` check, are given in the next table. Release 1.3's figures come
-from a run of ``udine_lut_eco1`` limited to that check, and release 1.2's
-from the whole sign-off run of ``udine_lut``. The ECO's registers hang on
-leaf buffers of the same tree, which delays the mean by about 2 ps. Release
-2.0 builds the top again, so its figures are those of the ``clocks`` check in
-its own sign-off runs of ``udine_lut`` and ``udine_lut_1200``.
+``clocks`` check, are given in the next table. Release 2.0's figures come
+from the whole sign-off run of ``udine_lut`` in the clean clone of its
+commit (403 registers), and release 1.3's from a run of ``udine_lut_eco1``
+limited to that check (402 registers). Release 2.0 builds the top again,
+and its mean arrival lies 10.3 ps earlier at SS than release 1.3's.
 
 ======  ==================  ==================  ==================  ==================
-Corner  Mean arrival, 1.3   Farthest, 1.3       Mean arrival, 1.2   Farthest, 1.2
+Corner  Mean arrival, 2.0   Farthest, 2.0       Mean arrival, 1.3   Farthest, 1.3
 ======  ==================  ==================  ==================  ==================
-SS      409.1 ps            13.1 ps             406.2 ps            10.6 ps
-TT      307.2 ps            15.3 ps             305.3 ps            13.6 ps
-FF      250.1 ps            16.8 ps             248.6 ps            15.6 ps
+SS      398.8 ps            11.6 ps             409.1 ps            13.1 ps
+TT      297.8 ps            13.0 ps             307.2 ps            15.3 ps
+FF      241.6 ps            14.0 ps             250.1 ps            16.8 ps
 ======  ==================  ==================  ==================  ==================
 
 Both resets are asynchronous inputs with a minimum length of three
@@ -221,9 +218,11 @@ The Liberty views model the ports of the whole block in the ``func`` mode.
 They keep every arc between a port and a register and the insertion of each
 clock pin, and leave out the exceptions given with ``-through`` or ``-to``, so
 they may be tighter than the constraints on those paths. The arcs of the slow
-view of release 1.3, written on the ECO's routed top (``udine_lut_ss.lib``,
-1,053 timing groups), are given in the next table. The view of release 1.2's
-top has the same groups on the same pins. Every clock-to-output arc
+view of release 2.0, written on its routed top (``udine_lut_ss.lib``, 1,053
+timing groups), are given in the next table. The view of release 1.3 has
+the same groups, but for one more ``scan_in`` bit on ``reg_clk`` (26 bits on
+``clk`` and 2 on ``reg_clk``), since its top chains began on other flops.
+Every clock-to-output arc
 is given twice, once with late and once with early times, and the early group
 is the one with an ``sdf_cond``.
 
@@ -234,8 +233,8 @@ setup and hold       clk         ``pix_in_data`` (192 bits), ``pix_in_valid``,  
                                  ``pix_in_sof``, ``pix_in_eol``
 setup and hold       reg_clk     ``reg_req``, ``reg_we``, ``reg_addr`` (6),      80
                                  ``reg_wdata`` (32)
-setup and hold       clk         ``scan_in`` (26 bits)                           52
-setup and hold       reg_clk     ``scan_in`` (2 bits)                            4
+setup and hold       clk         ``scan_in`` (27 bits)                           54
+setup and hold       reg_clk     ``scan_in`` (1 bit)                             2
 setup only           clk         ``rst_n``, ``mbist_mode``                       2
 setup only           reg_clk     ``reg_rst_n``                                   1
 clock to output      clk         ``pix_out_data`` (192 bits),                    390
@@ -360,7 +359,7 @@ Once the last comparison has reached the flags, the controller raises
 ``mbist_done`` and registers the OR of the 64 flags into ``mbist_fail`` on the
 same edge. Both hold until ``mbist_mode`` falls. The tester raises
 ``mbist_mode`` and waits for ``mbist_done``. In ``make check-mbist``, on the
-top netlist of release 1.3 with the lane netlists, ``mbist_done`` rose 2,569
+top netlist of release 2.0 with the lane netlists, ``mbist_done`` rose 2,569
 cycles after the request with all 64 SRAMs passing, and a stuck bit in SRAM
 11 of lane 2 raised flag 43 alone.
 
@@ -402,7 +401,7 @@ by at most one flop, and the stitch stops if a chain is more than 10% from
 the mean. From release 2.0 the 74 flops of ``u_frame_stats`` are stitched
 with every other flop of the top, and the spare flops of both levels stay
 off the chains (specification, section 8.3). The chains are given in the
-next table, with the lengths from the chain files of release 1.3's routed
+next table, with the lengths from the chain files of release 2.0's routed
 layouts.
 
 =============  ======  ==========================  ==========================  ================
@@ -410,12 +409,13 @@ Level          Chains  Pins of the top             Flops a chain               s
 =============  ======  ==========================  ==========================  ================
 lut_lane (l)   6       ``scan_in/out[6l+5:6l]``    942 (chains 0 to 3)         even
                                                    941 (chains 4 and 5)        odd
-udine_lut      4       ``scan_in/out[27:24]``      244 (bits 24 to 26)         even
-                                                   241 (bit 27)                odd
+udine_lut      4       ``scan_in/out[27:24]``      244 (bit 24)                even
+                                                   243 (bits 25 to 27)         odd
 =============  ======  ==========================  ==========================  ================
 
 The chain files hold 5,650 flops a lane and 973 at the top, 23,573 in all.
-Release 1.2's top held 899 (chains of 225 and 224 flops), 23,499 in all. The
+Release 1.3's top held 973 too, in chains of 244 and 241 flops, and release
+1.2's top 899 (chains of 225 and 224 flops), 23,499 in all. The
 lane chains pass through the top with no flop between, so chain 6l + c of the
 top is chain c of lane l. Each build writes the chain file of a level
 (``scan_chains.txt`` in the lane's results and
@@ -441,10 +441,10 @@ kind nearest the end of the chain to its end, and stops with an error if a
 chain has no flop of the ``clk`` domain. ``scan_out`` then follows ``clk`` in
 every mode, no chain end crosses from the register port's domain, and
 ``scan_out`` is known after reset in functional mode. The lane's chains end
-on flops of its only clock. In the chain files of releases 1.2 and 1.3 the
-top's chains end on ``u_download.count[1]``,
-``u_bridge_core.request_previous``, ``u_reg_file.data_low[27]`` and
-``pix_out_eol``, since the ECO kept the ends.
+on flops of its only clock. In the chain file of release 2.0 the top's
+chains end on ``u_frame_stats.frame_lines[0]``, ``u_reg_file.data_low[21]``,
+``u_reg_file.data_low[22]`` and ``pix_out_sof``. The chain ends depend on
+the placement, so each release's chain file gives its own.
 
 5.5 Test clocking
 -----------------
@@ -466,10 +466,10 @@ Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high, and capture at
 the same period with ``scan_en`` low. Both modes are timed at sign-off.
 ``make check-scan`` shifts a pattern that sets and clears every bit through
 all 28 chains of the top netlist with the lane netlists, with ``rst_n`` and
-``reg_rst_n`` held high. On the routed layouts of release 1.3 every one of
+``reg_rst_n`` held high. On the routed layouts of release 2.0 every one of
 the 23,573 flops held 0 and 1 in its place, and the length and inversion of
-each chain matched its chain file. Release 1.2's layouts passed the same run
-with 23,499 flops.
+each chain matched its chain file. The layouts of releases 1.3 and 1.2
+passed the same run with 23,573 and 23,499 flops.
 
 6 Metal-only ECOs
 =================
