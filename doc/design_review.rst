@@ -11,10 +11,10 @@ Udine-LUT design review
 ==========
 
 The plan was reviewed before design work, and once more later from the plan
-and the requirements alone. The plan of the release 2.0 respin was reviewed
-in turn (section 1.7). Each finding below gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it.
+and the requirements alone. The plans of the release 2.0 respin and of the
+release 2.1 ECO were reviewed in turn (sections 1.7 and 1.8). Each finding
+below gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it.
 
 1.1 First review
 ----------------
@@ -339,3 +339,45 @@ given in the next table.
      - high
      - The builder's skew limit is 15 ps. A gate that no tree net reaches early enough takes its clock through a chain of clock buffers from the lane's clock pin or an earlier chain, with the fewest and weakest buffers within 10 ps of its target. The lead target is 35 ps at SS. Right after the tree is built, the flow stops where the register spread, the SRAM pins ahead of the registers or any SRAM lead misses its share less a margin for extraction (specification, section 9)
      - The flow's stage check at SS and FF on every lane layout, ``make check-clock`` on the routed layouts of both grades, and the sign-off ``ir`` of both lane configurations for the chains' drop
+
+1.8 Release 2.1 findings
+------------------------
+
+The plan of the release 2.1 ECO (specification, section 13), which adds the
+flag ``lost`` to ``DOWNLOAD_STATUS``, gave the five findings in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - A flag that writes of ``TABLE_POINTER`` clear tells the host nothing that it did not know, since the host wrote the pointer itself, and it loses a drop. A load of several pointer writes, each followed by commits, forgets a drop made before its last pointer write
+     - high
+     - The flag is cleared only by the host, by a write of one to bit 9 of ``DOWNLOAD_STATUS``. It is set by a dropped commit, while ``rst_n`` is asserted and while MBIST runs, and a set and a clear in the same cycle leave it set (interface, section 4.4)
+     - The patched bench's ``registers`` run: a load over several pointer writes with one drop in its middle, a clear by writing one and none by writing zero, MBIST and ``rst_n``. The faults in which a read clears the flag, ``rst_n`` does not set it and MBIST does not set it
+   * - D2
+     - A set term behind the bridge's ready gate misses 833.333 ps with x1 spares. The pointer registers, the range check, ``access_ready``, the access and the write decode take about 740 ps at SS, and an inverter, a NOR2, an OA21 and a NAND2 of the RVT x1 spares add about 150 ps with derate
+     - medium
+     - The set term is taken ahead of the ready gate, from the live request, the held write and address bits and the range check, or is registered in a second spare flop (specification, section 5.7). The ECO record times every new path at both grades on the release 2.0 database before it is wired
+     - Sign-off timing of ``udine_lut_eco2_1200`` and the path table of the release 2.1 ECO record
+   * - D3
+     - The base layers are judged against a rebuild of release 2.0, not against release 2.0 itself, and the upper metals are not held, so a rebuild that differs or a route on M5 to M9 would change masks that the ECO must keep
+     - medium
+     - The ECO stage stops unless the rebuilt top's final DEF has the SHA-256 digest of release 2.0's, which is held in the repository. The router works on M1 to M4 with V1 to V3 and holds every other wire as a special net, and the frozen layers hold M5 to M9 and V4 to V8. A script lists the changed masks from the GDS files of both releases (specification, section 13.2)
+     - The stage's digest step, which must be seen to stop once on a changed DEF, and sign-off ``frozen`` in ``udine_lut_eco2`` and ``udine_lut_eco2_1200``
+   * - D4
+     - The reset runs judge the frozen RTL, and the reset bench rejects the new ID, so no reset run reaches the flag
+     - medium
+     - The ECO's patches cover the reset bench. The patched reset runs assert each reset alone and both apart at every offset of a dropped commit and of a clearing write
+     - The patched reset runs at both grades in ``make signoff``, and their negative case
+   * - D5
+     - A drop in the first access after each reset cannot happen after ``rst_n``, because the pointer resets to lattice entry 0, which is in range
+     - low
+     - After ``rst_n`` the flag reads 1 and the first commit is valid. After ``reg_rst_n`` alone the pointer and the flag survive, so a drop in the first access sets the flag (interface, sections 4.4 and 6)
+     - The patched bench's ``registers`` run and the patched reset runs

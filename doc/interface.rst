@@ -157,7 +157,8 @@ it uses, for any table contents.
 During MBIST (``mbist_mode`` high) the SRAMs are taken by the test, so
 ``pix_out_data`` holds no meaning. Valid, ``sof`` and ``eol`` still follow the
 input with latency L. MBIST overwrites every lattice node, so the lattice must
-be loaded again afterwards.
+be loaded again afterwards. From release 2.1 the flag ``lost`` of
+``DOWNLOAD_STATUS`` records this (section 4.4).
 
 4 Register port
 ===============
@@ -187,14 +188,16 @@ read as zero.
 ========  ================  ======  ===========  =========================================  =========
 Address   Name              Access  Reset        Fields                                     Since
 ========  ================  ======  ===========  =========================================  =========
-0x00      ID                RO      0x554C0210   [31:16] 0x554C, [15:8] version, [7:0]      1.0
-                                                 NODES; value from release 1.3 on
+0x00      ID                RO      0x554C0310   [31:16] 0x554C, [15:8] version, [7:0]      1.0
+                                                 NODES; value from release 2.1 on
 0x01      CONTROL           RW      0x00000001   [0] auto_increment                         1.0
 0x02      TABLE_POINTER     RW      0x00000000   [17:16] table, [11:0] entry (section 4.3)  1.0
 0x03      TABLE_DATA_LOW    RW      0x00000000   lattice node: [15:0] red, [31:16] green    1.0
 0x04      TABLE_DATA_HIGH   WO      .            write commits the entry (section 4.3);     1.0
                                                  reads zero
-0x05      DOWNLOAD_STATUS   RO      0x00000000   [2:0] writes pending, [8] buffer full      1.0
+0x05      DOWNLOAD_STATUS   RO/W1C  0x00000200   [2:0] writes pending, [8] buffer full,     1.0
+                                                 [9] lost, write one to clear, from 2.1
+                                                 (section 4.4)
 0x06      MBIST_STATUS      RO      0x00000000   [0] running, [1] done, [2] fail            1.0
 0x08      MBIST_FAIL_LOW    RO      0x00000000   fail flags of SRAMs 0 to 31                1.0
 0x09      MBIST_FAIL_HIGH   RO      0x00000000   fail flags of SRAMs 32 to 63               1.0
@@ -208,9 +211,11 @@ The ID's low byte gives NODES, the number of nodes per axis, which is 16 in
 every release. The version field tells the parts apart by the register map:
 it reads 1 in releases 1.0, 1.1 and 1.2, whose map ends at 0x09, so that
 ``FRAME_COUNT`` and ``LINE_LENGTH`` read zero there like any unlisted
-address; it reads 2 from release 1.3 on, which adds those two registers. The
-ID of a release 1.2 part is therefore 0x554C0110 and that of a release 1.3
-part 0x554C0210. Release 1.1 gates each SRAM's clock (section 7) and release
+address; it reads 2 in releases 1.3 and 2.0, whose map adds those two
+registers, and 3 from release 2.1 on, which adds the flag ``lost`` at bit 9
+of ``DOWNLOAD_STATUS``. The ID of a release 1.2 part is therefore
+0x554C0110, that of a release 1.3 part 0x554C0210 and that of a release 2.1
+part 0x554C0310. Release 1.1 gates each SRAM's clock (section 7) and release
 1.2 adds a speed grade, and neither changes anything at the ports; release
 1.3 changes nothing at the ports either. Fail flag bit n belongs to SRAM
 n mod 16 of lane n / 16 (section 2.2).
@@ -218,6 +223,11 @@ n mod 16 of lane n / 16 (section 2.2).
 Release 2.0 has the register map and the ID of release 1.3 and changes
 nothing at the ports. Its ID also reads 0x554C0210, so a part of release 2.0
 is told from a part of release 1.3 only by the chip's own revision.
+
+Release 2.1 adds the flag ``lost`` (section 4.4) and changes nothing else at
+the ports. Where the version reads 2 or less, bit 9 of ``DOWNLOAD_STATUS``
+reads zero, the register resets to 0x00000000 and a write to it has no
+effect, so firmware reads the version before it relies on the flag.
 
 4.3 Table entries
 -----------------
@@ -246,15 +256,22 @@ reciprocals  ``TABLE_DATA_HIGH[15:0]`` mantissa m, ``TABLE_DATA_HIGH[20:16]`` sh
 ===========  ==========================================================================
 
 If an index of the pointer is out of its range, or the table code is 3, the
-commit is acknowledged and dropped, and the pointer does not move. Otherwise,
-with ``auto_increment`` set, the pointer then moves to the next entry of the
-same table: i first, then j, then k for the lattice, and n first, then the
-channel, for the axis tables. From the last entry it returns to entry 0. Bits
-of the entry field outside the coded fields are written as zero by the move.
+commit is acknowledged at once and dropped, and the pointer does not move.
+Otherwise, with ``auto_increment`` set, the pointer then moves to the next
+entry of the same table: i first, then j, then k for the lattice, and n
+first, then the channel, for the axis tables. From the last entry it returns
+to entry 0. Bits of the entry field outside the coded fields are written as
+zero by the move.
 
 A lattice load of NODES cubed nodes is therefore one write of
 ``TABLE_POINTER`` followed by two writes for each node, in the order red
 fastest, which is the order of common cube files.
+
+At NODES = 16 every lattice index is in range, so a commit is dropped only
+for table code 3, for channel 3 of the breakpoint or reciprocal table, or for
+reciprocal interval 15. A dropped commit never waits for the posted write
+buffer and never enters it. From release 2.1 it sets the flag ``lost``
+(section 4.4).
 
 4.4 Posted writes and status
 ----------------------------
@@ -263,8 +280,63 @@ The posted write buffer holds four entries. A commit is acknowledged as soon
 as it is in the buffer. If the buffer is full, the acknowledge waits until a
 bubble has taken the oldest entry. An entry leaves the buffer in the first
 bubble, one entry for each bubble, in the order of the commits.
-``DOWNLOAD_STATUS`` gives the number of entries still in the buffer, and the
-full flag. Writes and reads of the other registers never wait.
+``DOWNLOAD_STATUS`` gives the number of entries still in the buffer, the
+full flag and, from release 2.1, the flag ``lost``. Writes and reads of the
+other registers never wait.
+
+``lost`` tells the host that table entries may have been lost since it last
+cleared the flag. Drops, MBIST and ``rst_n`` set it, and only the host
+clears it. The events are given in the next table.
+
+=====================================================  ============================================
+Event                                                  ``lost``
+=====================================================  ============================================
+``rst_n`` holds the clk domain in reset (section 6.1)  set in every cycle of the reset
+MBIST runs (``MBIST_STATUS`` bit 0 reads 1)            set in every cycle of the test
+Commit that the range check drops (section 4.3)        set
+Write of ``DOWNLOAD_STATUS`` with bit 9 set            cleared
+Write of ``DOWNLOAD_STATUS`` with bit 9 clear          unchanged
+Valid commit                                           unchanged
+Read of any register                                   unchanged
+Write of ``TABLE_POINTER`` or another register         unchanged
+``reg_rst_n`` alone (section 6.2)                      unchanged
+=====================================================  ============================================
+
+A set and a clear in the same cycle leave the flag set, so a clear written
+while MBIST runs has no effect.
+
+The flag is set no later than one cycle of ``clk`` after the bridge takes a
+dropped commit, so every read acknowledged after that commit's acknowledge
+sees it. A read of ``DOWNLOAD_STATUS`` during a load therefore counts every
+commit acknowledged before the read was requested. Such a commit counts in
+the pending writes while its entry is still in the buffer, and it has set
+``lost`` if it was dropped. A dropped commit never counts in the pending
+writes.
+
+After ``rst_n`` the flag reads 1, which gives ``DOWNLOAD_STATUS`` its reset
+value of 0x00000200, and the pointer selects entry 0 of the lattice, which
+is in range. A commit in the first access after the reset therefore goes to
+that entry and is valid. After ``reg_rst_n`` alone the pointer and the flag keep their values, so a
+commit in the first access after that reset is dropped, and sets the flag,
+if the pointer was out of range before the reset.
+
+Firmware uses the flag for a table load as follows. Because only the host
+clears the flag, one read covers every commit of the load.
+
+1. Write 0x00000200 to ``DOWNLOAD_STATUS``, which clears the flag.
+2. Load the tables as several writes of ``TABLE_POINTER``, each followed by
+   its commits.
+3. Read ``DOWNLOAD_STATUS`` once at the end. If ``lost`` reads 1, a commit
+   was dropped, or MBIST or ``rst_n`` came after the clear, and the load is
+   repeated from step 1.
+
+The flag records only what happens after the clear. A clear that is pending
+when ``rst_n`` is asserted is served after the reset (section 6.1) and
+clears the flag that the reset set. The flag therefore covers a load
+completely only when the load writes every table after the clear. A lattice
+commit made while ``mbist_mode`` is still high after the test has finished
+is lost as well (section 3.2), but the flag does not record it, since the
+test no longer runs. Tables must therefore be loaded with ``mbist_mode`` low.
 
 4.5 Where requests meet
 -----------------------
@@ -282,9 +354,20 @@ Commit and a valid beat in the same cycle               beats sampled before the
 ``TABLE_POINTER`` written while entries are pending     entries already committed keep their address
 ``TABLE_DATA_LOW`` written while a commit is pending    the pending commit keeps its data
 Commit during MBIST                                     written to the SRAM input register and
-                                                        overridden by the test: the node is lost
+                                                        overridden by the test: the node is lost,
+                                                        and ``lost`` is set while the test runs
 Read of ``DOWNLOAD_STATUS`` during a commit             counts the commit once it is acknowledged
-``mbist_mode`` raised while writes are pending          the buffer drains as usual; nodes are lost
+``mbist_mode`` raised while writes are pending          the buffer drains as usual; nodes are lost,
+                                                        and ``lost`` is set once the test runs
+Dropped commit while the buffer is full                 acknowledged at once, and ``lost`` is set
+Read of ``DOWNLOAD_STATUS`` after a dropped commit      ``lost`` reads 1 in every read acknowledged
+                                                        after the commit's acknowledge
+Clear of ``lost`` while MBIST runs                      ``lost`` stays set
+Clear of ``lost`` pending when ``rst_n`` is asserted    served after the reset, and clears the flag
+                                                        that the reset set
+Commit in the first access after ``rst_n``              goes to lattice entry 0 and is valid
+Commit in the first access after ``reg_rst_n`` alone    uses the pointer as it was, and a drop sets
+                                                        ``lost``
 ======================================================  ============================================
 
 4.6 Frame and line counts
@@ -398,10 +481,15 @@ An assertion of ``rst_n`` alone:
 
 - clears the pixel pipeline, so ``pix_out_valid`` stays low until the first
   beat taken after the reset has passed the latency L;
-- clears the registers, the breakpoint and reciprocal tables (to zero), the
-  posted write buffer and every write in flight, acknowledged or not;
+- returns the registers to their reset values (section 4.2), and clears the
+  breakpoint and reciprocal tables (to zero), the posted write buffer and
+  every write in flight, acknowledged or not;
 - leaves the lattice SRAMs unwritten, but the host must load the lattice and
-  both axis tables again, because writes already acknowledged may be lost;
+  both axis tables again, because writes already acknowledged may be lost.
+  From release 2.1 the flag ``lost`` records this, since it is set
+  throughout the reset and reads 1 afterwards (section 4.4);
+- points ``TABLE_POINTER`` at entry 0 of the lattice, so a commit in the
+  first access after the reset is valid;
 - stops MBIST and clears the fail flags;
 - closes every SRAM clock gate outside test mode (section 7);
 - does not disturb the register port handshake. An access already
@@ -422,7 +510,9 @@ while ``reg_rst_n`` is low and until that edge. An assertion of
 
 - lowers ``reg_ack`` and abandons an access in progress, which is never
   acknowledged and may or may not have taken effect, so the host repeats it;
-- leaves the registers, tables, pixel stream and MBIST untouched.
+- leaves the registers, tables, pixel stream and MBIST untouched. The table
+  pointer and the flag ``lost`` keep their values, so a commit in the first
+  access after the reset that the range check drops sets the flag.
 
 6.3 Minimum lengths
 -------------------

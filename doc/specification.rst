@@ -31,7 +31,9 @@ This document describes release 2.0, a new layout of both levels. Its
 function is that of release 1.3 (section 12), with the frame and line counts
 in the RTL of the top (section 5.6) and one fix in the MBIST controller
 (section 5.4). Both levels carry spare cells (section 8.3), and the lane has
-a stronger supply grid (section 9).
+a stronger supply grid (section 9). Release 2.1 adds the flag ``lost`` to
+``DOWNLOAD_STATUS`` and the ID's version 3 (section 5.7), as an ECO in the
+metal layers of release 2.0's routed top (section 13).
 
 The main figures are given in the next table.
 
@@ -493,6 +495,41 @@ and ended since reset. The read multiplexer gives ``{lines, frames}`` at
 0x0A and ``{20'd0, beats}`` at 0x0B, and the held read word of the bridge
 takes it at the serving edge like every other register.
 
+5.7 Lost flag
+-------------
+
+From release 2.1 the register file holds the flag ``lost`` at bit 9 of
+``DOWNLOAD_STATUS``, and the ID's version reads 3 (interface document,
+sections 4.2 and 4.4). The flag is one register in the clk domain. Its terms
+are given in the next table.
+
+=====  ===================================================================
+Term   Condition
+=====  ===================================================================
+set    the synchronized ``rst_n`` is asserted, the MBIST controller's
+       ``running`` is high, or a commit is dropped
+drop   the request is live, the held write bit is high, the held address
+       is 0x04 (``TABLE_DATA_HIGH``) and the range check of the table
+       pointer fails (interface document, section 4.3)
+clear  the access is a write to 0x05 (``DOWNLOAD_STATUS``) with write
+       data bit 9 high
+=====  ===================================================================
+
+The set term wins over the clear. The reset reaches the flag only through
+the set term, like the synchronous reset of every other register of the clk
+domain (section 5.5), so the flag reads 1 once the domain leaves reset. The
+read multiplexer gives the flag at bit 9 of 0x05, and the held read word of
+the bridge takes it at the serving edge.
+
+The drop term is taken ahead of the bridge's ready gate (section 5.2), from
+the live request, the held write and address bits and the range check. A
+dropped commit never waits, because the gate holds back only a valid commit
+while the buffer is full. The term therefore equals the RTL's, which is
+written from the write decode behind the gate. Taken there, it would extend
+a path that already takes about 740 ps at SS, from the pointer registers
+through the range check, ``access_ready``, the access and the write decode
+(design review, row D2).
+
 6 Clocks and modes
 ==================
 
@@ -935,6 +972,13 @@ after a test was stopped during a reset of ``reg_rst_n`` alone (section 5.4).
 The lane's RTL is that of release 1.1. The function, the ports, the register
 map, the latency of 14 cycles and the floorplan are unchanged.
 
+Release 2.1 changes the top's RTL so that the host can see that table
+entries were lost, which no register of release 2.0 shows. It adds the flag
+``lost`` to the register file (section 5.7) and sets the ID's version to 3.
+The change is a patch on a copy of release 2.0's files, with release 2.0
+frozen as the start of an ECO in the metal layers (section 13). The lanes,
+the ports, the latency of 14 cycles and the floorplan are unchanged.
+
 12 Release 1.3 ECO
 ==================
 
@@ -960,3 +1004,65 @@ Release 1.3 is rebuilt from a clean clone at commit 14cd300 with ``make
 signoff``, which builds the lane and release 1.2's top and then applies the
 ECO. The earlier releases are rebuilt in the same way at their own commits,
 release 1.2 at e88fb6c, release 1.1 at 156fd77 and release 1.0 at d0817d4.
+
+13 Release 2.1 ECO
+==================
+
+Release 2.1 adds the flag ``lost`` and the ID's version 3 (section 5.7) as
+an ECO in the metal layers of release 2.0's routed top. The lanes, the
+ports, the pixel path with its latency of 14 cycles, MBIST, both outlines
+and every target of both grades are unchanged.
+
+13.1 Frozen design and patches
+------------------------------
+
+The frozen design is release 2.0 (commit 74c6307). Its RTL, testbench,
+reset bench and scripts stay as they are. The changes of the RTL and the
+testbench are patches that ``make eco-src`` applies to copies of release
+2.0's files under ``build/udine_lut_eco2/src``, and a patch of the ECO
+covers the reset bench as well (design review, row D4). The ECO starts
+from release 2.0's final top as rebuilt from the frozen design, and stops
+unless the rebuilt final DEF has the SHA-256 digest of release 2.0's, which
+is held in the repository (design review, row D3).
+
+13.2 Layers
+-----------
+
+The base layers of release 2.0 stay. Every cell keeps its place and size,
+fill included, and no cell is added or removed. Only the top's metal and via
+masks change, and the lanes keep every mask of release 2.0. The layers of
+the top are given in the next table.
+
+====================  ======================================================
+Layers                Release 2.1
+====================  ======================================================
+Cell layers, V0       those of release 2.0
+M1 to M4, V1 to V3    the nets of the change routed again, every other wire
+                      held
+M5 to M9, V4 to V8    those of release 2.0
+====================  ======================================================
+
+The router works on M1 to M4 with V1 to V3 alone, and holds every other
+wire as a special net. These layers lie within the top's metal-only set of
+section 8.3. A script lists the masks that changed, from the GDS files of
+both releases.
+
+13.3 Cells of the change
+------------------------
+
+The flag and its logic are built from spare cells of the top (section 8.3).
+The flag is a spare scan flop, already a sink of the top's clock tree, so
+the tree is unchanged. The set and clear terms, the flag's read term at bit
+9 and ID bit 8, which turns the version from 2 to 3, are made from spare
+gates and join the held read word of the bridge at its D pins. Every new path is timed at both
+grades on the release 2.0 database before it is wired (design review, row
+D2).
+
+13.4 Sign-off
+-------------
+
+The configurations ``udine_lut_eco2`` (941.176 ps) and
+``udine_lut_eco2_1200`` (833.333 ps) judge the ECO's top at each grade
+against the top's limits. Their design files take the RTL and the bench from
+the patched copies, and their frozen comparison holds release 2.0's
+placement and the layers M5 to M9 and V4 to V8.
