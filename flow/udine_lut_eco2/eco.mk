@@ -79,7 +79,7 @@ eco_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK),TOP_BUILD=$(abspath $(ECO)) 
 eco-patch: $(ECO_RESULT)/1_patch.odb
 
 $(ECO)/patch.sha: $(ECO)/start.txt FORCE
-	$(call hash_inputs,$< $(ECO_FLOW)/connections.txt $(ECO_FLOW)/eco_patch.tcl $(ECO_FLOW)/eco.mk)
+	$(call hash_inputs,$< $(ECO_FLOW)/connections.txt $(ECO_FLOW)/eco_patch.tcl)
 
 $(ECO_RESULT)/1_patch.odb: $(ECO)/patch.sha
 	@mkdir -p $(ECO_RESULT)
@@ -173,6 +173,25 @@ $(ECO_FINAL) &: $(ECO)/final.sha
 eco-masks: $(ECO)/masks.txt
 
 $(ECO)/masks.txt: $(TOP)/final/udine_lut.gds $(ECO)/final/udine_lut.gds $(ECO_FLOW)/mask_diff.py
-	$(PYTHON_EXE) $(ECO_FLOW)/mask_diff.py $(TOP)/final/udine_lut.gds $(ECO)/final/udine_lut.gds \
-	    --layers $(ECO_FLOW)/gds_layers.txt -o $@
+	klayout -zz -r $(ECO_FLOW)/mask_diff.py -rd old=$(TOP)/final/udine_lut.gds -rd new=$(ECO)/final/udine_lut.gds \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Picture of the used spares and rerouted nets
+# ----------------------------------------------------------------------------
+
+# From the register file group to the download group (x0 y0 x1 y1 in um)
+ECO_PICTURE_AREA ?= 150 170 205 200
+
+doc/images/udine_lut_eco2.png: $(ECO)/final/udine_lut.def $(ECO_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_CELLS=$(ECO)/final/udine_lut_spares.txt \
+	    PICTURE_NETS=$(ECO)/nets_rerouted.txt PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+	    PICTURE_LEFS='$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE)/abstract/lut_lane.lef' \
+	    PICTURE_IMAGE=$(abspath $(ECO)/picture.png) \
+	    $(PIN) openroad -gui -no_splash $(ECO_FLOW)/picture.tcl > $(ECO)/picture.log 2>&1 \
+	  || { tail -20 $(ECO)/picture.log; exit 1; }
+	magick $(ECO)/picture.png -colors 64 PNG8:$@
+
+eco-picture: doc/images/udine_lut_eco2.png
