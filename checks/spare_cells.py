@@ -276,12 +276,17 @@ def read_net(layout, entry):
 class Spare:
     def __init__(self, words):
         (self.name, self.group, self.region, self.function, self.master,
-         x, y, self.orient, dont_touch, self.layers) = words
+         x, y, self.orient, dont_touch, self.layers) = words[:10]
         self.x = float(x)
         self.y = float(y)
         if dont_touch not in ("0", "1"):
             raise ValueError(dont_touch)
         self.dont_touch = int(dont_touch)
+        self.use = words[10] if len(words) > 10 else "-"
+
+    @property
+    def used(self):
+        return self.use != "-"
 
 
 def read_list(path):
@@ -293,16 +298,20 @@ def read_list(path):
         raise Unreadable(f"spare list {path} lacks its two header lines or any cell")
     match = re.search(r"Spare cells of ([^\s,]+)", lines[0])
     design = match.group(1) if match else ""
+
+    # An ECO's list adds the column use, '-' or the net that the cell drives
+    marked = lines[1].split()[-1] == "use"
+    width = 11 if marked else 10
     spares = []
     for number, line in enumerate(lines[2:], start=3):
         words = line.split()
         try:
-            if len(words) != 10:
+            if len(words) != width:
                 raise ValueError(len(words))
             spares.append(Spare(words))
         except ValueError:
             raise Unreadable(f"unparsed line {number} of {path}: {line.strip()}")
-    return design, spares
+    return design, spares, marked
 
 
 def read_chains(path):
@@ -312,6 +321,7 @@ def read_chains(path):
         raise Unreadable(f"cannot read chain file {path}: {error.strerror}")
     chains = {}
     declared = {}
+    ports = {}
     current = None
     for number, line in enumerate(lines, start=1):
         words = line.split()
@@ -321,22 +331,24 @@ def read_chains(path):
             current = words[1]
             chains[current] = []
             declared[current] = int(words[4])
+            ports[current] = (words[2], words[3])
         elif current is not None and len(words) == 3 and words[0].isdigit() and words[1] in ("0", "1"):
             chains[current].append(words[2])
         else:
             raise Unreadable(f"unparsed line {number} of {path}: {line.strip()}")
     if not chains:
         raise Unreadable(f"chain file {path} holds no chain")
-    return chains, declared
+    return chains, declared, ports
 
 
 # ============================================================================
 # Fault injection
 # ============================================================================
 
-def inject(fault, spares, layout, chains):
+def inject(fault, spares, layout, chains, declared):
     kind, _, target = fault.partition("=")
     groups = sorted({spare.group for spare in spares})
+    used = [spare for spare in spares if spare.used]
     if kind == "open-input":
         instance, _, pin = (target or f"spare_{groups[0]}_nand2_0/B").partition("/")
         net = layout.pin_net.pop((instance, pin), None)
@@ -384,7 +396,45 @@ def inject(fault, spares, layout, chains):
                 entry[2] += int(200 * layout.units)
                 spare.x += 200.0
         return f"group {group} moved 200 um east"
-    raise Unreadable(f"unknown fault '{fault}' (open-input, missing-group, chained-flop, driven-output, loose-clock, moved-group)")
+    if kind == "wrong-use":
+        spare = used_spare(fault, used, target.partition("/")[0])
+        if len(used) < 2:
+            raise Unreadable(f"cannot inject {fault}: the list marks fewer than two used spares")
+        before = spare.use
+        spare.use = used[(used.index(spare) + 1) % len(used)].use
+        return f"use of {spare.name} changed from {before} to {spare.use}"
+    if kind == "tied-input":
+        instance, _, pin = target.partition("/")
+        spare = used_spare(fault, used, instance)
+        if not pin:
+            pin = min((pin for owner, pin in layout.pin_net if owner == spare.name
+                       and pin != "CLK" and layout.pin_net[(owner, pin)] != spare.use), default="")
+        net = layout.pin_net.get((spare.name, pin))
+        if net is None or net == spare.use:
+            raise Unreadable(f"cannot inject {fault}: {spare.name}/{pin} is no connected input")
+        tie_net = f"spare_{spare.group}_zero"
+        layout.nets[net].remove((spare.name, pin))
+        layout.nets.setdefault(tie_net, []).append((spare.name, pin))
+        layout.pin_net[(spare.name, pin)] = tie_net
+        return f"input {spare.name}/{pin} moved from {net} back onto {tie_net}"
+    if kind == "unchained-flop":
+        spare = used_spare(fault, [spare for spare in used if spare.function == "flop"], target)
+        chain = next((chain for chain, members in chains.items() if spare.name in members), None)
+        if chain is None:
+            raise Unreadable(f"cannot inject {fault}: {spare.name} is on no chain")
+        chains[chain].remove(spare.name)
+        declared[chain] -= 1
+        return f"flop {spare.name} taken off chain {chain}"
+    raise Unreadable(f"unknown fault '{fault}' (open-input, missing-group, chained-flop, driven-output, loose-clock, "
+                     f"moved-group, wrong-use, tied-input, unchained-flop)")
+
+
+def used_spare(fault, used, name):
+    """The named used spare, or the first one where no name is given."""
+    for spare in used:
+        if spare.name == name or not name:
+            return spare
+    raise Unreadable(f"cannot inject {fault}: " + (f"{name} is no used spare" if name else "the list marks no used spare"))
 
 
 # ============================================================================
@@ -489,6 +539,86 @@ def clock_reaches_port(layout, masters, net, port_net, drivers):
     return False, path + ["clock path loops or exceeds 64 cells"]
 
 
+def signal_pins(master, direction):
+    return [pin for pin, info in sorted(master.pins.items())
+            if info["direction"] == direction and info["use"] not in ("POWER", "GROUND")]
+
+
+def used_inputs(spare, master, layout):
+    problems = []
+    for pin in signal_pins(master, "INPUT"):
+        if spare.function == "flop" and pin == "CLK":
+            continue
+        net = layout.pin_net.get((spare.name, pin))
+        if net is None:
+            problems.append(f"input {spare.name}/{pin} of a used spare open")
+        elif net.startswith("spare_") and net.endswith("_zero"):
+            problems.append(f"input {spare.name}/{pin} of a used spare on {net}")
+    return problems
+
+
+def used_outputs(spare, master, layout, masters):
+    problems = []
+    pins = signal_pins(master, "OUTPUT")
+    nets = {pin: layout.pin_net.get((spare.name, pin)) for pin in pins}
+    for pin, net in nets.items():
+        if net != spare.use and (net is not None or spare.use not in nets.values()):
+            problems.append(f"output {spare.name}/{pin} drives {net or 'nothing'}, not {spare.use}")
+    if spare.use not in nets.values():
+        return problems
+    others = [(owner, pin) for owner, pin in layout.nets[spare.use] if owner != spare.name]
+    for owner, pin in others:
+        if owner != "PIN" and owner in layout.components:
+            info = masters[layout.components[owner][0]].pins.get(pin)
+            if info is not None and info["direction"] == "OUTPUT":
+                problems.append(f"{spare.use} driven by {owner}/{pin} as well as {spare.name}")
+    if not others:
+        problems.append(f"{spare.use} from {spare.name} has no load")
+    return problems
+
+
+def scan_source(layout, masters, net, drivers):
+    """Flop pin or port that drives a scan net, looking through buffers."""
+    for _ in range(16):
+        driver = drivers.get(net)
+        if driver is None:
+            ports = [pin for owner, pin in layout.nets.get(net, []) if owner == "PIN"]
+            return ("PIN", ports[0]) if ports else None
+        instance, _ = driver
+        master = masters[layout.components[instance][0]]
+        inputs = signal_pins(master, "INPUT")
+        if not master.name.startswith("BUF") or len(inputs) != 1:
+            return driver
+        net = layout.pin_net.get((instance, inputs[0]))
+    return None
+
+
+def pin_name(pin):
+    if pin is None:
+        return "nothing"
+    return f"port {pin[1]}" if pin[0] == "PIN" else f"{pin[0]}/{pin[1]}"
+
+
+def chain_links(spare, chain, members, ports, layout, masters, drivers):
+    """A used flop must take SI from its predecessor and feed its successor."""
+    problems = []
+    index = members.index(spare.name)
+    want = ("PIN", ports[0]) if index == 0 else (members[index - 1], "QN")
+    got = scan_source(layout, masters, layout.pin_net.get((spare.name, "SI")), drivers)
+    if got != want:
+        problems.append(f"used flop {spare.name} takes SI from {pin_name(got)}, "
+                        f"not from {pin_name(want)} before it on chain {chain}")
+    if index + 1 < len(members):
+        successor = f"{members[index + 1]}/SI"
+        net = layout.pin_net.get((members[index + 1], "SI"))
+    else:
+        successor = f"port {ports[1]}"
+        net = layout.port_nets.get(ports[1])
+    if scan_source(layout, masters, net, drivers) != (spare.name, "QN"):
+        problems.append(f"used flop {spare.name}/QN does not reach {successor} after it on chain {chain}")
+    return problems
+
+
 def judge(arguments):
     masters = {}
     for path in arguments.lef:
@@ -498,16 +628,16 @@ def judge(arguments):
     if level not in LEVELS:
         raise Unreadable(f"design {level} is neither lut_lane nor udine_lut")
     plan = LEVELS[level]
-    listed_design, spares = read_list(arguments.list)
+    listed_design, spares, marked = read_list(arguments.list)
     if listed_design and listed_design != level:
         raise Unreadable(f"spare list is of {listed_design}, layout of {level}")
-    chains, declared = read_chains(arguments.chains)
+    chains, declared, ports = read_chains(arguments.chains)
 
     unknown = sorted({entry[0] for entry in layout.components.values() if entry[0] not in masters})
     if unknown:
         raise Unreadable(f"no LEF for {len(unknown)} masters, first {unknown[0]}")
 
-    injected = [inject(fault, spares, layout, chains) for fault in arguments.inject]
+    injected = [inject(fault, spares, layout, chains, declared) for fault in arguments.inject]
 
     stage = "global placement" if arguments.stage == "global" else "final"
     print(f"Spare cells of {level}, {stage} stage")
@@ -541,6 +671,8 @@ def judge(arguments):
     items.add("groups", f"{len(by_group)} groups, {rule} the {len(expected)} of the plan", problems)
 
     # Recipe
+    # A used cell still fills its role, because a metal-only ECO leaves every
+    # cell of a group in place with its master
     problems = []
     for name, members in sorted(by_group.items()):
         roles = {}
@@ -560,7 +692,11 @@ def judge(arguments):
         for role in RECIPE:
             if role not in roles:
                 problems.append(f"spare_{name}_{role} missing")
-    items.add("recipe", f"{len(spares)} cells, {len(RECIPE)} a group", problems)
+    used = [spare for spare in spares if spare.used]
+    figure = f"{len(spares)} cells, {len(RECIPE)} a group"
+    if marked:
+        figure += f", {len(used)} used in {len({spare.group for spare in used})} groups"
+    items.add("recipe", figure, problems)
 
     # List against the layout
     problems = []
@@ -636,7 +772,7 @@ def judge(arguments):
     items.add("region", f"{len(by_group)} groups, unit limit {arguments.unit_distance:g} um, "
               f"{'bank channel halves' if level == 'lut_lane' else 'spine thirds'}", problems)
 
-    # Inputs tied and outputs open
+    # Inputs tied and outputs open, used cells wired as listed
     tie_problems, open_problems = [], []
     for name, members in sorted(by_group.items()):
         tie_net = f"spare_{name}_zero"
@@ -650,6 +786,10 @@ def judge(arguments):
             if spare.name not in layout.components:
                 continue
             master = masters[layout.components[spare.name][0]]
+            if spare.used:
+                tie_problems += used_inputs(spare, master, layout)
+                open_problems += used_outputs(spare, master, layout, masters)
+                continue
             for pin, info in sorted(master.pins.items()):
                 if info["use"] in ("POWER", "GROUND"):
                     continue
@@ -665,8 +805,12 @@ def judge(arguments):
                     others = [entry for entry in layout.nets.get(net, []) if entry != (spare.name, pin)]
                     if net is not None and others:
                         open_problems.append(f"output {spare.name}/{pin} drives {net} ({len(others)} more pins)")
-    items.add("ties", "every input on its own group's tie net, nothing else on it", tie_problems)
-    items.add("outputs", "every output of gates and flops open", open_problems)
+    if marked:
+        items.add("ties", "unused inputs on their own group's tie net, used ones off every tie net", tie_problems)
+        items.add("outputs", "unused outputs open, used ones on the listed net with a load", open_problems)
+    else:
+        items.add("ties", "every input on its own group's tie net, nothing else on it", tie_problems)
+        items.add("outputs", "every output of gates and flops open", open_problems)
 
     # Flop clocks
     problems = []
@@ -705,7 +849,16 @@ def judge(arguments):
     # Chains
     problems = []
     members = {name for chain in chains.values() for name in chain}
-    problems += [f"{spare.name} on a scan chain" for spare in spares if spare.name in members]
+    for spare in spares:
+        if not (spare.used and spare.function == "flop"):
+            if spare.name in members:
+                problems.append(f"{spare.name} on a scan chain")
+            continue
+        chain = next((chain for chain in sorted(chains, key=int) if spare.name in chains[chain]), None)
+        if chain is None:
+            problems.append(f"used flop {spare.name} on no scan chain")
+        else:
+            problems += chain_links(spare, chain, chains[chain], ports[chain], layout, masters, drivers)
     lengths = [len(chains[chain]) for chain in sorted(chains, key=int)]
     problems += [f"chain {chain} lists {len(chains[chain])} flops, declares {declared[chain]}"
                  for chain in sorted(chains, key=int) if len(chains[chain]) != declared[chain]]
@@ -715,8 +868,10 @@ def judge(arguments):
         problems.append(f"{len(chains)} chains, not {plan['chains']}")
     if spread > BALANCE_LIMIT:
         problems.append(f"chain lengths {100 * spread:.1f}% from the mean")
-    chained = sum(1 for spare in spares if spare.name in members)
-    items.add("chains", f"{chained} spares chained, lengths {'/'.join(map(str, lengths))}, "
+    figure = f"{sum(1 for spare in spares if spare.name in members)} spares chained"
+    if marked:
+        figure += f" ({sum(1 for spare in used if spare.name in members)} used)"
+    items.add("chains", f"{figure}, lengths {'/'.join(map(str, lengths))}, "
               f"{100 * spread:.1f}% from the mean (limit {100 * BALANCE_LIMIT:.0f}%)", problems)
 
     # Dont-touch flags
@@ -777,7 +932,8 @@ def main():
     parser.add_argument("--unit-distance", type=float, default=UNIT_DISTANCE_UM, help="um")
     parser.add_argument("--share-limit", type=float, default=SHARE_LIMIT_PCT, help="percent")
     parser.add_argument("--inject", action="append", default=[], metavar="FAULT[=TARGET]",
-                        help="open-input, missing-group, chained-flop, driven-output, loose-clock or moved-group")
+                        help="open-input, missing-group, chained-flop, driven-output, loose-clock, moved-group, "
+                             "wrong-use, tied-input or unchained-flop")
     arguments = parser.parse_args()
     arguments.lef = [os.path.join(arguments.flow_home, "platforms", "asap7", "lef", name)
                      for name in CELL_LEFS] + arguments.macro_lef
