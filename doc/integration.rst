@@ -13,12 +13,15 @@ Udine-LUT integration notes
 1.1 Database and files
 ----------------------
 
-Release 2.0 is delivered as the routed top ``udine_lut`` with the routed lane
-``lut_lane`` inside it four times. Both levels are built again from the RTL
-of release 2.0. The lane's views are taken from its final layout
-(``build/lut_lane/final``) and its sign-off run ``lut_lane``, and the top's
-from ``build/udine_lut/final`` and the sign-off run ``udine_lut``. Release 2.0 changes no port, so the LEF of each level keeps
-the pins of release 1.3.
+Release 2.1 is delivered as the routed top ``udine_lut`` after its metal-only
+ECO, with the routed lane ``lut_lane`` of release 2.0 inside it four times.
+The top is the ECO's database (flow variant ``eco2``), which is built on
+release 2.0's routed top: its final database ``6_final.odb``, its final views
+in ``build/udine_lut_eco2/final`` and the extraction of its sign-off run
+``udine_lut_eco2``. The lane's views are those of release 2.0, taken from its
+final layout (``build/lut_lane/final``) and its sign-off run ``lut_lane``.
+The ECO changes no port, so the level keeps the name ``udine_lut``, its LEF
+is equal to release 2.0's and its Liberty views carry the same arcs.
 
 ``make handoff`` gathers the views of both levels in ``build/handoff/LEVEL``,
 where LEVEL is ``lut_lane`` or ``udine_lut``, and lists every file there in
@@ -28,28 +31,38 @@ in the next table with the make target that builds each one's source and the
 step that produces it. MODE is ``func``, ``mbist``, ``shift`` or
 ``capture``.
 
-==========================  ===================  ===============================================
-File                        Made by              Source
-==========================  ===================  ===============================================
-``lut_lane.gds``            ``lane-final``       final stage of the router, streamed by KLayout
-``udine_lut.gds``           ``top-final``        final stage of the router, merged with the
-                                                 lane's layout
-``LEVEL.v``                 ``lane-final``,      final netlist of the router
-                            ``top-final``
-``LEVEL.lef``               ``lane-abstract``,   abstract of the final database
-                            ``top-abstract``
-``LEVEL_{ss,tt,ff}.lib``    ``lane-abstract``,   timing model, written in one session a corner
-                            ``top-abstract``
-``LEVEL_{ss,tt,ff}.spef``   ``signoff``          extraction of the sign-off run ``lut_lane``
-                                                 or ``udine_lut``
-``LEVEL_MODE.sdc``          ``handoff``          SDC writer on the final database, 941.176 ps
-``LEVEL_1200_MODE.sdc``     ``handoff``          SDC writer on the final database, 833.333 ps
-``LEVEL_spares.txt``        ``lane-final``,      spare list, written by
-                            ``top-final``        ``flow/common/spare_list.tcl`` from the final
-                                                 database
-``MANIFEST.txt``            ``handoff``          layout, sign-off run, size and SHA-256 of every
-                                                 file above
-==========================  ===================  ===============================================
+=============================  ===================  ===============================================
+File                           Made by              Source
+=============================  ===================  ===============================================
+``lut_lane.gds``               ``lane-final``       final stage of the router, streamed by KLayout
+``udine_lut.gds``              ``eco-final``        final stage of the ECO, merged with the lane's
+                                                    layout
+``LEVEL.v``                    ``lane-final``,      final netlist of the router or of the ECO
+                               ``eco-final``
+``LEVEL.lef``                  ``lane-abstract``,   abstract of the final database
+                               ``eco-abstract``
+``LEVEL_{ss,tt,ff}.lib``       ``lane-abstract``,   timing model, written in one session a corner
+                               ``eco-abstract``
+``LEVEL_{ss,tt,ff}.spef``      ``signoff``          extraction of the sign-off run ``lut_lane``
+                                                    or ``udine_lut_eco2``
+``LEVEL_MODE.sdc``             ``handoff``          SDC writer on the final database, 941.176 ps
+``LEVEL_1200_MODE.sdc``        ``handoff``          SDC writer on the final database, 833.333 ps
+``LEVEL_spares.txt``           ``lane-final``,      spare list of the final database, written by
+                               ``eco-final``        ``flow/common/spare_list.tcl`` for the lane and
+                                                    by ``flow/udine_lut_eco2/spare_list.py`` for
+                                                    the top
+``udine_lut_scan_chains.txt``  ``eco-patch``        chain file of the ECO's top (section 5.2)
+``udine_lut_masks.txt``        ``eco-masks``        masks that differ from release 2.0's top
+                                                    (section 1.4)
+``MANIFEST.txt``               ``handoff``          top, layout, sign-off run, masks, spares and
+                                                    chains, and the size and SHA-256 of every file
+                                                    above
+=============================  ===================  ===============================================
+
+``eco-abstract`` is a step of ``make handoff``. It writes the top's LEF and
+Liberty views from the ECO's final database into
+``build/udine_lut_eco2/abstract``, in the same way as ``top-abstract`` writes
+those of release 2.0.
 
 The spare list (``lut_lane_spares.txt`` or ``udine_lut_spares.txt``) holds
 one line for each spare cell of the level, with the columns in the next
@@ -69,7 +82,20 @@ x_um, y_um      lower-left corner of the cell in um
 orient          orientation of the cell
 dont_touch      1 for the gates and the tie cell, 0 for the flops
 layers          the layers a metal-only fix may use at the level
+use             the net that the cell drives after the ECO, or ``-`` for a
+                spare still unused (top of release 2.1 only)
 ==============  ==============================================================
+
+Before a file of the ECO's top is copied, ``flow/handoff/check_eco.py``
+checks the three lists of the ECO against the hand-off netlist. The mask
+list must compare the top's own GDS with release 2.0's and change no layer
+outside the top's metal-only set, M1 to M7 and V1 to V6 (specification,
+section 8.3). Every scan flop of the netlist must lie on exactly one chain of
+the chain file or be a spare that the spare list gives as unused, and each
+chain's length and parities must match its positions. The spare list must
+carry the ``use`` column and at least one used spare. The manifest repeats
+the changed masks, the count of used spares, the chain lengths and the chain
+ends.
 
 1.2 Liberty, SPEF and SDC
 -------------------------
@@ -77,24 +103,32 @@ layers          the layers a metal-only fix may use at the level
 Each Liberty view is written in a session with its own corner alone, in the
 ``func`` mode at the 1.2 GHz grade (833.333 ps), from the constraints without
 their ``set_driving_cell`` lines, on the flow's own extraction of the routed
-level. The arcs do not depend on the period. One view serves both grades as
-long as the minimum period of ``clk`` in the top's slow view lies below
-833.333 ps. It was 668.4 ps in the view of release 1.2, 768.2 ps in that
-of release 1.3 and 742.0 ps in that of release 2.0. Section 3 gives the arcs that the top's views carry and the
-exceptions that they leave to the chip.
+level. With several corners in one session, every view would take the slow
+corner's clock-to-output, which hides hold at the chip. The arcs do not
+depend on the period. One view serves both grades as long as the minimum
+period of ``clk`` in the top's slow view lies below 833.333 ps. It was 668.4
+ps in the view of release 1.2, 768.2 ps in that of release 1.3, 742.0 ps in
+that of release 2.0 and 746.5 ps in the view that ``eco-abstract`` wrote on
+release 2.1's top. Section 3 gives the arcs that the top's views carry and
+the exceptions that they leave to the chip.
 
 The SPEF files are copies of the extraction that the level's last whole
 sign-off run (``make signoff``, report in ``build/signoff/lut_lane`` and
-``build/signoff/udine_lut``) made for each corner and judged its timing
+``build/signoff/udine_lut_eco2``) made for each corner and judged its timing
 on. ``make handoff`` never starts a sign-off run. It stops and asks for
 ``make signoff`` when the report is missing, when it is a run of another
 configuration, when its verdict is not SIGNOFF PASS, or when its list of
 inputs does not hold the hash of the level's final DEF, and it then copies
-nothing of that level. The manifest names the final DEF with its SHA-256, the
-run with its verdict, and the SHA-256 of the run's report. The run extracts
-the slow corner with maximum and the fast corner with minimum RC, but the kit
-has one set of extraction rules, so the three files hold the same values. The
-flow's own SPEF, on which the Liberty views were written, is not handed off.
+nothing of that level. A run of the top's configuration limited with
+``--only`` can be named with ``HANDOFF_SIGNOFF=FOLDER`` and
+``HANDOFF_VERDICTS=PARTIAL`` for a trial hand-off, whose manifest then gives
+that verdict. A change of the top or of the run named redoes the check and
+every copy of the level. The manifest names the final DEF with its SHA-256,
+the run with its verdict, and the SHA-256 of the run's report. The run
+extracts the slow corner with maximum and the fast corner with minimum RC,
+but the kit has one set of extraction rules, so the three files hold the
+same values. The flow's own SPEF, on which the Liberty views were written, is
+not handed off.
 
 Each SDC is written by a session of the router that reads the final database
 with the sign-off SPEF of the slow corner, marks the clock tree as built,
@@ -108,18 +142,26 @@ a number counted from the clock pin of the register nearest the mean clock
 arrival, which ``-reference_pin`` names (budgets document, section 2.1). A
 reference pin is a leaf pin of the netlist, so an SDC holds only with the
 netlist of the same build. The registers whose clock pins the top's port
-delays count from in the SDCs that ``make handoff`` wrote for each release
-are given in the next table. The ECO's 74 registers moved the mean arrival of
-``clk``, so an SDC of one release must not be used with the netlist of the
-other. Release 2.0 builds both levels again, so its SDCs hold only with its
-own netlists, and each names its own reference pins.
+delays count from in the ``func`` and ``mbist`` SDCs that ``make handoff``
+wrote for each release are given in the next table.
 
-===========  ==================================  ==================================  ==================================
-Clock        Release 1.2                         Release 1.3                         Release 2.0
-===========  ==================================  ==================================  ==================================
-``clk``      ``pix_out_data[149]``               ``u_mbist.bist_addr[5]``            ``pix_out_data[148]``
-``reg_clk``  ``u_bridge_host.reg_rdata[14]``     ``u_bridge_host.reg_rdata[14]``     ``u_bridge_host.reg_rdata[21]``
-===========  ==================================  ==================================  ==================================
+=======  ==================================  ==================================
+Release  ``clk``                             ``reg_clk``
+=======  ==================================  ==================================
+1.2      ``pix_out_data[149]``               ``u_bridge_host.reg_rdata[14]``
+1.3      ``u_mbist.bist_addr[5]``            ``u_bridge_host.reg_rdata[14]``
+2.0      ``pix_out_data[148]``               ``u_bridge_host.reg_rdata[21]``
+2.1      ``pix_out_data[102]``               ``u_bridge_host.reg_rdata[21]``
+=======  ==================================  ==================================
+
+In the ``shift`` and ``capture`` SDCs every port delay counts from ``clk``,
+at ``u_download.g_entry[0].word[39]`` in release 2.0 and at
+``u_download.g_entry[2].word[36]`` in release 2.1. Release 1.3's 74
+registers moved the mean arrival of ``clk``, and release 2.0 built both
+levels again. Release 2.1 keeps every cell of release 2.0, but its new wires
+move the mean arrival by 0.1 ps (section 2), which is enough to change the
+nearest register. The delays of the two releases are equal, and an SDC of
+one release must still be used only with the netlist of the same release.
 
 The ``func`` and ``mbist`` files are equal. The lane's SDC derates the SRAM
 by its library cell ``fakeram_256x64/fakeram_256x64``, so it must be read
@@ -139,14 +181,18 @@ that involve it are estimates.
 1.3 Releases
 ------------
 
-Release 2.0 is the signed-off release (commit 74c6307), and its hand-off
-replaces that of release 1.3. Each release is rebuilt from a clean clone at
-its own commit, as the next table gives, and ``make handoff`` is run after
-``make signoff`` in each.
+Release 2.0 (commit 74c6307) is the signed-off base layout. Release 2.1 is a
+metal-only ECO on release 2.0's routed top, and its hand-off replaces that of
+release 2.0 once both of its configurations give SIGNOFF PASS. Each release
+is rebuilt from a clean clone at its own commit, as the next table gives, and
+``make handoff`` is run after ``make signoff`` in each.
 
 =======  ===========================================  ================================================
 Release  Top handed off                               Rebuilt by
 =======  ===========================================  ================================================
+2.1      ECO top (flow variant ``eco2``) on the       clean clone at its release commit, then
+         routed top of release 2.0, with the lane     ``make signoff``, which builds release 2.0's
+         of release 2.0                               top and applies the ECO
 2.0      routed top of release 2.0 with the routed    clean clone at 74c6307, then ``make signoff``
          lane of release 2.0
 1.3      ECO top (flow variant ``eco1``) on the       clean clone at 14cd300, then ``make signoff``,
@@ -158,27 +204,57 @@ Release  Top handed off                               Rebuilt by
 1.0      routed top of release 1.0                    clean clone at d0817d4, then ``make signoff``
 =======  ===========================================  ================================================
 
-At commit 14cd300 the targets ``top-final`` and ``top-abstract`` build the
-top of release 1.2 unchanged, and the ECO's targets build the top of release
-1.3 under ``build/udine_lut_eco1`` from copies of the RTL and bench with the
-ECO's patches applied. ``make handoff`` there hands off the ECO's top, and
-``make handoff HANDOFF_TOP=base`` hands off release 1.2's top. Release 2.0
-has no ECO stage and no flow variant other than ``base``. Its netlist holds
-the 74 flops of ``u_frame_stats`` as ordinary flops of the top, placed,
-clocked and stitched by the flow, and the spare cells of both levels.
+In release 2.1 the targets ``top-final`` and ``top-abstract`` build release
+2.0's top unchanged from release 2.0's RTL, and the ECO's targets
+(``eco-*``) build the top of release 2.1 under ``build/udine_lut_eco2`` from
+copies of the RTL and the benches with the ECO's patches applied. The ECO
+starts only from a rebuilt top whose final DEF has release 2.0's SHA-256.
+``make handoff`` hands off the ECO's top (``HANDOFF_TOP=eco2``), and ``make
+handoff HANDOFF_TOP=base`` hands off release 2.0's top from its own sign-off
+run (``build/signoff/udine_lut``), file for file as at commit 74c6307. The
+two tops share their LEF and their lane views, and the manifest's top and
+layout lines tell their files apart.
 
 A part is told apart by its ID register (interface document, section 4.2),
 as the next table gives. Releases 1.3 and 2.0 read the same ID, so a part of
 either is told apart only by the chip's own revision.
 
-============  ============  ==============================================
-Release       ID            ``FRAME_COUNT`` (0x0A), ``LINE_LENGTH`` (0x0B)
-============  ============  ==============================================
-1.0 to 1.2    0x554C0110    not listed, read as zero
-1.3           0x554C0210    frame and line counts (interface document,
-                            section 4.6)
-2.0           0x554C0210    as release 1.3
-============  ============  ==============================================
+============  ============  ==================================================
+Release       ID            Registers beyond release 1.0's map
+============  ============  ==================================================
+1.0 to 1.2    0x554C0110    none, ``FRAME_COUNT`` and ``LINE_LENGTH`` read
+                            zero
+1.3, 2.0      0x554C0210    ``FRAME_COUNT`` (0x0A) and ``LINE_LENGTH`` (0x0B)
+                            with the frame and line counts (interface
+                            document, section 4.6)
+2.1           0x554C0310    as release 2.0, and the flag ``lost`` at bit 9 of
+                            ``DOWNLOAD_STATUS`` (0x05), which resets to
+                            0x00000200 (interface document, section 4.4)
+============  ============  ==================================================
+
+1.4 Masks of release 2.1
+------------------------
+
+Release 2.1 makes new masks for the top alone. The lane is release 2.0's
+layout, so all four lanes keep every mask of release 2.0. At the top the
+cell layers, V0, M5 to M9 and V4 to V8 are reused from release 2.0, and
+seven masks are made again. The list ``udine_lut_masks.txt`` compares the two
+top GDS files layer by layer, and its shapes that differ are given in the
+next table.
+
+==================================  ============  ==============================
+Layers                              Mask          Shapes that differ
+==================================  ============  ==============================
+M1, V1                              new           89, 89
+M2, V2                              new           429, 205
+M3, V3                              new           476, 122
+M4                                  new           177
+cell layers, V0                     release 2.0   0
+V4 to V8, M5 to M9                  release 2.0   0
+==================================  ============  ==============================
+
+The pin and label layers of M1, M2 and M4 are unchanged, and so is every
+port of the top.
 
 2 Clock, reset and supply
 =========================
@@ -187,20 +263,22 @@ Release       ID            ``FRAME_COUNT`` (0x0A), ``LINE_LENGTH`` (0x0B)
 generator must give the abutting blocks the same insertion as the pixel port
 registers see, because the port budgets count from the mean clock arrival at
 the registers (budgets document, section 2). The mean clock arrival at the
-top's ``clk`` port registers and the port register farthest from it,
+top's 403 ``clk`` port registers and the port register farthest from it,
 measured from the ``clk`` pin on the routed top by the sign-off command's
-``clocks`` check, are given in the next table. Release 2.0's figures come
-from the whole sign-off run of ``udine_lut`` in the clean clone of its
-commit (403 registers), and release 1.3's from a run of ``udine_lut_eco1``
-limited to that check (402 registers). Release 2.0 builds the top again,
-and its mean arrival lies 10.3 ps earlier at SS than release 1.3's.
+``clocks`` check, are given in the next table. Release 2.1's figures come
+from a run of ``udine_lut_eco2`` limited to the ``parasitics`` and
+``clocks`` checks, and release 2.0's from the whole sign-off run of
+``udine_lut`` in the clean clone of its commit. The ECO leaves the clock
+tree as it was, and its new wires delay the mean by about 0.1 ps at each
+corner. Release 2.0 built the top again, and its mean arrival lies 10.3 ps
+earlier at SS than release 1.3's (409.1 ps).
 
 ======  ==================  ==================  ==================  ==================
-Corner  Mean arrival, 2.0   Farthest, 2.0       Mean arrival, 1.3   Farthest, 1.3
+Corner  Mean arrival, 2.1   Farthest, 2.1       Mean arrival, 2.0   Farthest, 2.0
 ======  ==================  ==================  ==================  ==================
-SS      398.8 ps            11.6 ps             409.1 ps            13.1 ps
-TT      297.8 ps            13.0 ps             307.2 ps            15.3 ps
-FF      241.6 ps            14.0 ps             250.1 ps            16.8 ps
+SS      398.9 ps            11.5 ps             398.8 ps            11.6 ps
+TT      297.9 ps            12.9 ps             297.8 ps            13.0 ps
+FF      241.7 ps            14.0 ps             241.6 ps            14.0 ps
 ======  ==================  ==================  ==================  ==================
 
 Both resets are asynchronous inputs with a minimum length of three
@@ -219,7 +297,9 @@ They keep every arc between a port and a register and the insertion of each
 clock pin, and leave out the exceptions given with ``-through`` or ``-to``, so
 they may be tighter than the constraints on those paths. The arcs of the slow
 view of release 2.0, written on its routed top (``udine_lut_ss.lib``, 1,053
-timing groups), are given in the next table. The view of release 1.3 has
+timing groups), are given in the next table. The views that
+``eco-abstract`` wrote on release 2.1's top hold the same groups on the same
+pins at each corner. The view of release 1.3 has
 the same groups, but for one more ``scan_in`` bit on ``reg_clk`` (26 bits on
 ``clk`` and 2 on ``reg_clk``), since its top chains began on other flops.
 Every clock-to-output arc
@@ -401,7 +481,7 @@ by at most one flop, and the stitch stops if a chain is more than 10% from
 the mean. From release 2.0 the 74 flops of ``u_frame_stats`` are stitched
 with every other flop of the top, and the spare flops of both levels stay
 off the chains (specification, section 8.3). The chains are given in the
-next table, with the lengths from the chain files of release 2.0's routed
+next table, with the lengths from the chain files of release 2.1's routed
 layouts.
 
 =============  ======  ==========================  ==========================  ================
@@ -409,18 +489,29 @@ Level          Chains  Pins of the top             Flops a chain               s
 =============  ======  ==========================  ==========================  ================
 lut_lane (l)   6       ``scan_in/out[6l+5:6l]``    942 (chains 0 to 3)         even
                                                    941 (chains 4 and 5)        odd
-udine_lut      4       ``scan_in/out[27:24]``      244 (bit 24)                even
-                                                   243 (bits 25 to 27)         odd
+udine_lut      4       ``scan_in/out[27:24]``      244 (bits 24 and 26)        even
+                                                   243 (bits 25 and 27)        odd
 =============  ======  ==========================  ==========================  ================
 
-The chain files hold 5,650 flops a lane and 973 at the top, 23,573 in all.
-Release 1.3's top held 973 too, in chains of 244 and 241 flops, and release
-1.2's top 899 (chains of 225 and 224 flops), 23,499 in all. The
-lane chains pass through the top with no flop between, so chain 6l + c of the
-top is chain c of lane l. Each build writes the chain file of a level
-(``scan_chains.txt`` in the lane's results and
-``build/udine_lut/scan_chains.txt`` at the top), which lists every position
-of every chain with its inversion parity.
+The ECO of release 2.1 links its flag flop ``spare_registers_flop_0`` into
+top chain 2 (``scan_in/out[26]``) at position 12, between
+``u_bridge_host.request_wdata[18]`` and ``u_reg_file.data_low[27]``. The
+flop takes its SI pin from the output of ``request_wdata[18]`` and its SE
+pin from the ``scan_en`` tree, and ``data_low[27]`` takes its SI pin from the
+flag flop. Chain 2 grows from 243 to 244 flops, so ``scan_out[26]`` turns
+from odd to even parity. The other three chains are those of release 2.0.
+
+The chain files of release 2.1 hold 5,650 flops a lane and 974 at the top,
+23,574 in all. Release 2.0's top held 973 (chains of 244 and 243 flops),
+23,573 in all. Release 1.3's top held 973 too, in chains of 244 and 241
+flops, and release 1.2's top 899 (chains of 225 and 224 flops), 23,499 in
+all. The lane chains pass through the top with no flop between, so chain
+6l + c of the top is chain c of lane l. Each build writes the chain file of
+a level (``scan_chains.txt`` in the lane's results,
+``build/udine_lut/scan_chains.txt`` for release 2.0's top and
+``build/udine_lut_eco2/scan_chains.txt`` for release 2.1's), which lists
+every position of every chain with its inversion parity. The top's chain
+file of release 2.1 is handed off as ``udine_lut_scan_chains.txt``.
 
 5.3 Inversion parity
 --------------------
@@ -441,10 +532,11 @@ kind nearest the end of the chain to its end, and stops with an error if a
 chain has no flop of the ``clk`` domain. ``scan_out`` then follows ``clk`` in
 every mode, no chain end crosses from the register port's domain, and
 ``scan_out`` is known after reset in functional mode. The lane's chains end
-on flops of its only clock. In the chain file of release 2.0 the top's
-chains end on ``u_frame_stats.frame_lines[0]``, ``u_reg_file.data_low[21]``,
-``u_reg_file.data_low[22]`` and ``pix_out_sof``. The chain ends depend on
-the placement, so each release's chain file gives its own.
+on flops of its only clock. In the chain files of releases 2.0 and 2.1 the
+top's chains end on ``u_frame_stats.frame_lines[0]``,
+``u_reg_file.data_low[21]``, ``u_reg_file.data_low[22]`` and
+``pix_out_sof``. The chain ends depend on the placement, so each release's
+chain file gives its own.
 
 5.5 Test clocking
 -----------------
@@ -469,10 +561,16 @@ all 28 chains of the top netlist with the lane netlists, with ``rst_n`` and
 ``reg_rst_n`` held high. On the routed layouts of release 2.0 every one of
 the 23,573 flops held 0 and 1 in its place, and the length and inversion of
 each chain matched its chain file. The layouts of releases 1.3 and 1.2
-passed the same run with 23,573 and 23,499 flops.
+passed the same run with 23,573 and 23,499 flops. The routed layouts of
+release 2.1 passed it with 23,574 flops, and with release 2.0's chain file
+in place of release 2.1's the run failed on top chain 2, so each release's
+chain file must be used with its own netlist.
 
 6 Metal-only ECOs
 =================
+
+6.1 Spare cells
+---------------
 
 From release 2.0 both levels carry groups of spare cells, so that a later fix
 can be made in the metal layers alone. The specification, section 8.3, gives
@@ -491,7 +589,51 @@ Every input of a spare gate, and the D, SI and SE pins of each spare flop,
 are tied to the group's tie net (``spare_GROUP_zero``), and every output is
 open. A spare gate is used by cutting its inputs from the tie net and
 joining its pins to the new nets. Its output is an M1 pin with no V1 cut
-until then, which is why V1 is among the layers that a fix may change. A spare flop is already a sink of the
-level's clock tree, so only its D input is cut from the tie net and joined,
-and its clock needs no change. Its scan input and scan enable stay tied, so
-a flop taken into use stays off the scan chains.
+until then, which is why V1 is among the layers that a fix may change. A
+spare flop is already a sink of the level's clock tree, so its clock needs
+no change. Its D input is cut from the tie net and joined, and a flop that
+should be tested with the rest of the level has its SI and SE pins joined
+into a chain as well (section 5.2).
+
+6.2 Release 2.1
+---------------
+
+Release 2.1 builds the flag ``lost`` (specification, section 5.7) from 15
+spare cells of the top, in the groups ``registers`` and ``download``, and
+leaves the lanes and the other 89 cells of the top's spare list as they
+were. The used spares are given in the next table by their function, with
+the nets that they drive, which the ``use`` column of
+``udine_lut_spares.txt`` gives for each cell.
+
+=================  ============================  ==================================================
+Function           Spares                        Nets driven
+=================  ============================  ==================================================
+flag register      ``spare_registers_flop_0``,   ``eco2_lost_n`` (QN of the flop), ``eco2_lost``
+                   ``spare_registers_inv_0``
+clear term         ``spare_registers_inv_1``,    ``eco2_wdata9_n``, ``eco2_clear_data``,
+                   ``spare_registers_nor2_0``,   ``eco2_clear_live_n``, ``eco2_hold``
+                   ``spare_registers_nand2_0``,
+                   ``spare_registers_oa21_0``
+set term           ``spare_download_nand2_0``,   ``eco2_drop_live_n``, ``eco2_drop_write``,
+                   ``spare_download_nor2_0``,    ``eco2_drop_or_hold``, ``eco2_mbist_running``,
+                   ``spare_download_ao21_0``,    ``eco2_set_n``, ``eco2_lost_next`` (D of the
+                   ``spare_download_inv_0``,     flop)
+                   ``spare_download_nor2_1``,
+                   ``spare_download_nand2_1``
+read, bit 9        ``spare_registers_nor2_1``,   ``eco2_read_lost``, ``eco2_read_data9`` (D of
+                   ``spare_registers_xor2_0``    ``u_bridge_core.response_data[9]``)
+read, ID bit 8     ``spare_download_xor2_0``     ``eco2_read_data8`` (D of
+                                                 ``u_bridge_core.response_data[8]``)
+=================  ============================  ==================================================
+
+The clear term decodes a write of ``DOWNLOAD_STATUS`` with bit 9 set, and
+the hold term keeps the flag unless that write is served. The set term joins
+the dropped commit, MBIST and the clk domain's reset with the hold term into
+the flop's D input, so a set wins over a clear. The read terms sit in
+front of two D inputs of the bridge's held read word. Bit 9 carries the flag
+on a read of ``DOWNLOAD_STATUS``, and bit 8 reads 1 on a read of the ID,
+which turns its version from 2 to 3 (0x554C0310). The flag flop lies on top
+chain 2 (section 5.2).
+
+The ECO routes its 30 touched nets on M1 to M4 with V1 to V3 and holds every
+other wire. Its masks are given in section 1.4.

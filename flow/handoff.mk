@@ -9,13 +9,40 @@ HANDOFF_MODES   := func mbist shift capture
 HANDOFF_CORNERS := ss tt ff
 
 # ----------------------------------------------------------------------------
-# Sign-off runs
+# Top of the hand-off
 # ----------------------------------------------------------------------------
 
-# Sign-off run whose extraction the top's SPEF files copy, and the verdicts
-# that a run may have given. A run limited with --only gives PARTIAL.
-HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/udine_lut
-HANDOFF_VERDICTS ?= PASS
+# Release 2.1 hands off the ECO's top (eco2) with the lanes of release 2.0,
+# and HANDOFF_TOP=base hands off release 2.0's top. The level is udine_lut
+# either way, since the ECO changes no port.
+HANDOFF_TOP ?= eco2
+
+HANDOFF_TOP_RUN_base      := udine_lut
+HANDOFF_TOP_FOLDER_base   := $(TOP)
+HANDOFF_TOP_RESULT_base   := $(TOP_RESULT)
+HANDOFF_TOP_ABSTRACT_base := $(TOP)/abstract
+
+# The ECO's folders come from eco.mk, which is read ahead of this file
+HANDOFF_ECO_ABSTRACT ?= $(ECO)/abstract
+
+HANDOFF_TOP_RUN_eco2      := udine_lut_eco2
+HANDOFF_TOP_FOLDER_eco2   := $(ECO)
+HANDOFF_TOP_RESULT_eco2   := $(ECO_RESULT)
+HANDOFF_TOP_ABSTRACT_eco2 := $(HANDOFF_ECO_ABSTRACT)
+HANDOFF_TOP_NAME_eco2     := eco2, release 2.1 ECO (flow variant $(ECO_VARIANT)) on release 2.0's routed top
+
+ifeq ($(HANDOFF_TOP_RUN_$(HANDOFF_TOP)),)
+$(error HANDOFF_TOP is '$(HANDOFF_TOP)': use eco2 for release 2.1 or base for release 2.0)
+endif
+ifeq ($(and $(HANDOFF_TOP_FOLDER_$(HANDOFF_TOP)),$(HANDOFF_TOP_RESULT_$(HANDOFF_TOP))),)
+$(error HANDOFF_TOP=$(HANDOFF_TOP) names no build folder: read flow/handoff.mk after the file that sets it)
+endif
+
+# Sign-off runs whose extraction the SPEF files copy, and the verdicts that
+# a run may have given. A run limited with --only gives PARTIAL.
+HANDOFF_SIGNOFF      ?= $(BUILD)/signoff/$(HANDOFF_TOP_RUN_$(HANDOFF_TOP))
+HANDOFF_LANE_SIGNOFF ?= $(BUILD)/signoff/lut_lane
+HANDOFF_VERDICTS     ?= PASS
 
 # ----------------------------------------------------------------------------
 # Sources of each level
@@ -28,29 +55,64 @@ HANDOFF_LIBERTY_lut_lane  := $(HANDOFF_KIT_LIBS) $(SRAM_LIB)
 HANDOFF_LIBERTY_udine_lut := $(HANDOFF_KIT_LIBS) $(HANDOFF)/lut_lane/lut_lane_ss.lib
 
 HANDOFF_FINAL_lut_lane  := $(LANE_FINAL)
-HANDOFF_FINAL_udine_lut := $(TOP)/final
+HANDOFF_FINAL_udine_lut := $(HANDOFF_TOP_FOLDER_$(HANDOFF_TOP))/final
 
 HANDOFF_ABSTRACT_lut_lane  := $(LANE)/abstract
-HANDOFF_ABSTRACT_udine_lut := $(TOP)/abstract
+HANDOFF_ABSTRACT_udine_lut := $(HANDOFF_TOP_ABSTRACT_$(HANDOFF_TOP))
 
 HANDOFF_RESULT_lut_lane  := $(LANE_RESULT)
-HANDOFF_RESULT_udine_lut := $(TOP_RESULT)
+HANDOFF_RESULT_udine_lut := $(HANDOFF_TOP_RESULT_$(HANDOFF_TOP))
 
-HANDOFF_SIGNOFF_lut_lane  := $(BUILD)/signoff/lut_lane
+HANDOFF_SIGNOFF_lut_lane  := $(HANDOFF_LANE_SIGNOFF)
 HANDOFF_SIGNOFF_udine_lut := $(HANDOFF_SIGNOFF)
 
 HANDOFF_SDC_lut_lane  := $(LANE_SDC)
 HANDOFF_SDC_udine_lut := $(TOP_SDC)
 
+# Lists that only an ECO's top hands off, and the check that they wait for
+HANDOFF_LISTS_eco2 := _scan_chains.txt _masks.txt
+HANDOFF_CHECK_eco2 := $(HANDOFF_LOGS)/udine_lut/eco.txt
+
 # Constraints of each mode at each grade: LEVEL_MODE.sdc at 941.176 ps and
 # LEVEL_1200_MODE.sdc at 833.333 ps
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _spares.txt \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _1200_$(mode).sdc))
+                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _1200_$(mode).sdc) \
+                  $(if $(filter udine_lut,$(1)),$(HANDOFF_LISTS_$(HANDOFF_TOP))))
 
-.PHONY: handoff handoff-check-sdc
+.PHONY: handoff handoff-check-sdc eco-abstract
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+
+# ----------------------------------------------------------------------------
+# Abstract of the ECO's top: LEF, and Liberty from one session a corner
+# ----------------------------------------------------------------------------
+
+# The views are written from the ECO's final database in its own flow
+# variant, as top-abstract writes those of release 2.0. HANDOFF_ECO_LOGS
+# moves the sessions' logs and reports out of the top's work folder.
+HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO_ABSTRACT)/,udine_lut.lef udine_lut_ss.lib udine_lut_ff.lib udine_lut_tt.lib)
+HANDOFF_ECO_LOGS  ?=
+
+handoff_eco_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK), \
+                        TOP_BUILD=$(abspath $(ECO)) FLOW_VARIANT=$(ECO_VARIANT) \
+                        $(if $(HANDOFF_ECO_LOGS),LOG_DIR=$(abspath $(HANDOFF_ECO_LOGS))/logs \
+                          REPORTS_DIR=$(abspath $(HANDOFF_ECO_LOGS))/reports \
+                          OBJECTS_DIR=$(abspath $(HANDOFF_ECO_LOGS))/objects) $(1))
+
+eco-abstract: $(HANDOFF_ECO_FILES)
+
+$(HANDOFF_ECO_ABSTRACT)/udine_lut_%.lib: $(ECO)/final/udine_lut.def flow/common/abstract.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(call handoff_eco_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$* CORNERS=$(call view_corner,$*) STAGE_DB=6_final.odb \
+	    VIEW_SPEF=$(abspath $(ECO)/final/udine_lut.spef) VIEW_SDC=$(abspath $(TOP_SDC)) \
+	    VIEW_LIB=$(abspath $@))
+
+$(HANDOFF_ECO_ABSTRACT)/udine_lut.lef: $(ECO)/final/udine_lut.def flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(call handoff_eco_stage,run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow STAGE_DB=6_final.odb VIEW_LEF=$(abspath $@))
 
 # ----------------------------------------------------------------------------
 # Sign-off run of each level
@@ -61,11 +123,23 @@ $(HANDOFF_SIGNOFF_lut_lane)/report.json $(HANDOFF_SIGNOFF_udine_lut)/report.json
 	@echo "$@ is missing. Run make signoff first: the hand-off SPEFs are the extraction of the sign-off run."
 	@exit 1
 
+# The top, the run and the verdicts that a level was handed off with. The
+# file changes only when one of them does, and the level is then checked
+# and copied again even where the files named are older than its copies.
+handoff_selection_lut_lane  = run $(HANDOFF_SIGNOFF_lut_lane), verdicts $(HANDOFF_VERDICTS)
+handoff_selection_udine_lut = top $(HANDOFF_TOP), run $(HANDOFF_SIGNOFF_udine_lut), verdicts $(HANDOFF_VERDICTS)
+
+$(HANDOFF_LOGS)/%/selection.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(handoff_selection_$*)' > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
 # Each sign-off run extracts every corner itself and judges timing on that
 # extraction. Its files belong to the layout only while the run's list of
 # inputs holds the hash of the level's final DEF. Every hand-off file of a
 # level waits for this check, so that a failed check leaves the level's
-# folder as it was.
+# folder as it was. A passed check empties the folder, whose files are all
+# copied again, so that no file of another top stays behind.
 # $(call handoff_signoff,LEVEL,RUN)
 define handoff_signoff
 	@mkdir -p $(@D)
@@ -73,16 +147,17 @@ define handoff_signoff
 	    --run $(2) $(foreach verdict,$(HANDOFF_VERDICTS),--verdict $(verdict)) --layout $(HANDOFF_FINAL_$(1))/$(1).def --design $(1) \
 	    $(foreach corner,SS TT FF,--spef $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef) > $@.new \
 	  || { rm -f $@.new; exit 1; }
+	rm -rf $(HANDOFF)/$(1)
 	mv $@.new $@
 endef
 
 $(HANDOFF_LOGS)/lut_lane/signoff.txt: $(HANDOFF_SIGNOFF_lut_lane)/report.json $(LANE_FINAL)/lut_lane.gds \
-                                      flow/handoff/check_signoff.py
+                                      $(HANDOFF_LOGS)/lut_lane/selection.txt flow/handoff/check_signoff.py
 	$(call handoff_signoff,lut_lane,lut_lane)
 
 $(HANDOFF_LOGS)/udine_lut/signoff.txt: $(HANDOFF_SIGNOFF_udine_lut)/report.json $(HANDOFF_FINAL_udine_lut)/udine_lut.def \
-                                       flow/handoff/check_signoff.py
-	$(call handoff_signoff,udine_lut,udine_lut)
+                                       $(HANDOFF_LOGS)/udine_lut/selection.txt flow/handoff/check_signoff.py
+	$(call handoff_signoff,udine_lut,$(HANDOFF_TOP_RUN_$(HANDOFF_TOP)))
 
 # ----------------------------------------------------------------------------
 # Layout, abstract and parasitics
@@ -107,7 +182,8 @@ $(HANDOFF)/lut_lane/lut_lane.v: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FINA
 $(HANDOFF)/lut_lane/lut_lane_spares.txt: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(LANE_FINAL)/lut_lane.gds
 	$(call handoff_copy,$(LANE_FINAL)/lut_lane_spares.txt)
 
-$(HANDOFF)/udine_lut/udine_lut_spares.txt: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HANDOFF_FINAL_udine_lut)/udine_lut.def
+$(HANDOFF)/udine_lut/udine_lut_spares.txt: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HANDOFF_FINAL_udine_lut)/udine_lut.def \
+                                          $(HANDOFF_CHECK_$(HANDOFF_TOP))
 	$(call handoff_copy,$(HANDOFF_FINAL_udine_lut)/udine_lut_spares.txt)
 
 $(HANDOFF)/lut_lane/lut_lane.lef: $(HANDOFF_LOGS)/lut_lane/signoff.txt $(HANDOFF_ABSTRACT_lut_lane)/lut_lane.lef
@@ -134,6 +210,30 @@ $(HANDOFF)/udine_lut/udine_lut_%.lib: $(HANDOFF_LOGS)/udine_lut/signoff.txt $(HA
 
 $(HANDOFF)/udine_lut/udine_lut_%.spef: $(HANDOFF_LOGS)/udine_lut/signoff.txt
 	$(call handoff_copy,$(HANDOFF_SIGNOFF_udine_lut)/parasitics/$(call handoff_spef_corner,$*).spef)
+
+# ----------------------------------------------------------------------------
+# Masks, scan chains and spares of the ECO
+# ----------------------------------------------------------------------------
+
+# A metal-only ECO may change the top's metal-only layers alone
+# (specification, section 8.3). The chain list and the spare list must
+# account for every scan flop of the hand-off netlist, since the ECO links
+# its used spare flop into a chain.
+HANDOFF_ECO_LAYERS := M1-M7,V1-V6
+
+$(HANDOFF_CHECK_eco2): $(HANDOFF_LOGS)/udine_lut/signoff.txt $(ECO)/masks.txt $(ECO)/scan_chains.txt \
+                       $(ECO)/final/udine_lut_spares.txt $(ECO)/final/udine_lut.v flow/handoff/check_eco.py
+	python3 flow/handoff/check_eco.py --masks $(ECO)/masks.txt --gds $(ECO)/final/udine_lut.gds \
+	    --layers $(HANDOFF_ECO_LAYERS) --chains $(ECO)/scan_chains.txt \
+	    --spares $(ECO)/final/udine_lut_spares.txt --netlist $(ECO)/final/udine_lut.v > $@.new \
+	  || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF)/udine_lut/udine_lut_masks.txt: $(HANDOFF_CHECK_eco2)
+	$(call handoff_copy,$(ECO)/masks.txt)
+
+$(HANDOFF)/udine_lut/udine_lut_scan_chains.txt: $(HANDOFF_CHECK_eco2)
+	$(call handoff_copy,$(ECO)/scan_chains.txt)
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode
@@ -215,8 +315,10 @@ handoff-check-sdc:
 define handoff_manifest
 	{ echo "# MANIFEST.txt : hand-off files of $(1)"; \
 	  echo "# Generated by make handoff, rule $@ of flow/handoff.mk. Do not edit."; \
+	  $(if $(filter udine_lut,$(1)),$(if $(HANDOFF_TOP_NAME_$(HANDOFF_TOP)),echo "# Top: $(HANDOFF_TOP_NAME_$(HANDOFF_TOP))";)) \
 	  sed -n 's/^layout: /# Layout: /p; s/^run: /# Sign-off run: /p' $(HANDOFF_LOGS)/$(1)/signoff.txt; \
 	  echo "# SPEF files: extraction of that run, whose report.json has sha256 $$(sha256sum < $(HANDOFF_SIGNOFF_$(1))/report.json | cut -d' ' -f1)"; \
+	  $(if $(filter udine_lut,$(1)),$(if $(HANDOFF_CHECK_$(HANDOFF_TOP)),sed 's/^/# /' $(HANDOFF_CHECK_$(HANDOFF_TOP));)) \
 	  echo "# file bytes sha256"; \
 	  for file in $(notdir $(call handoff_files,$(1))); do \
 	    printf '%-28s %10d  %s\n' $$file $$(stat -c %s $(@D)/$$file) $$(sha256sum < $(@D)/$$file | cut -d' ' -f1); \
@@ -228,5 +330,6 @@ endef
 $(HANDOFF)/lut_lane/MANIFEST.txt: $(call handoff_files,lut_lane) $(HANDOFF_LOGS)/lut_lane/signoff.txt
 	$(call handoff_manifest,lut_lane)
 
-$(HANDOFF)/udine_lut/MANIFEST.txt: $(call handoff_files,udine_lut) $(HANDOFF_LOGS)/udine_lut/signoff.txt
+$(HANDOFF)/udine_lut/MANIFEST.txt: $(call handoff_files,udine_lut) $(HANDOFF_LOGS)/udine_lut/signoff.txt \
+                                   $(HANDOFF_CHECK_$(HANDOFF_TOP))
 	$(call handoff_manifest,udine_lut)

@@ -98,7 +98,7 @@ $(ECO_RESULT)/1_patch.odb: $(ECO)/patch.sha
 ECO_TIMING_STAGE      ?= 1_patch.odb
 ECO_TIMING_VARIANT    ?= $(ECO_VARIANT)
 ECO_TIMING_PARASITICS ?= placement
-ECO_TIMING            := $(ECO)/timing/$(ECO_TIMING_VARIANT)_$(basename $(ECO_TIMING_STAGE))_$(CLK_PERIOD_PS)
+ECO_TIMING            := $(ECO)/timing/$(ECO_TIMING_VARIANT)_$(basename $(ECO_TIMING_STAGE))_$(ECO_TIMING_PARASITICS)_$(CLK_PERIOD_PS)
 
 eco-timing: $(foreach run,func_slow func_fast shift_fast capture_fast,$(ECO_TIMING)/$(run).txt)
 	cat $^ > $(ECO_TIMING)/summary.txt
