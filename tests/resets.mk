@@ -2,7 +2,8 @@
 # resets.mk : reset runs of the top at both grades
 # ============================================================================
 
-.PHONY: check-resets check-resets-ci check-resets-negative
+.PHONY: check-resets check-resets-ci check-resets-negative check-resets-eco2 check-resets-eco2-ci \
+        check-resets-eco2-negative
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -14,7 +15,16 @@ RESETS_SCRATCH   ?= build/resets_scratch
 RESETS_SIMULATOR ?= verilate
 RESETS_PATCH     ?= tests/faults/bridge_ignores_core_reset.patch
 
-RESETS_SOURCES := $(wildcard rtl/*/*.sv) tb/udine_lut_tb.sv
+# Release 2.1: RESETS_ECO=1 applies the ECO's patches to the copy, takes the
+# own bench from it and adds the runs of the lost flag
+RESETS_ECO         ?=
+RESETS_ECO_DIR     ?= build/owncheck_eco2/resets
+RESETS_ECO_SCRATCH ?= build/owncheck_eco2/resets_scratch
+RESETS_ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/resets.patch
+RESETS_ECO_FAULT   ?= tests/faults/eco2_lost_no_core_reset.patch
+
+RESETS_SOURCES := $(wildcard rtl/*/*.sv) tb/udine_lut_tb.sv \
+                  $(if $(RESETS_ECO),tests/benches/reset_release_tb.sv $(RESETS_ECO_PATCHES))
 RESETS_DESIGN  := designs/udine_lut.json
 
 # Three reg_clk periods are 15 ns. The benches round the clk period to whole
@@ -32,6 +42,8 @@ RESETS_CUT_RUNS     ?= mbist_clk mbist_reg mbist_both commit_clk_first commit_re
 RESETS_LOCKED_SEEDS ?= 1 2
 RESETS_OWN_SEEDS    ?= 1 2 3
 RESETS_CUT_SEEDS    ?= 1 2
+RESETS_LOST_RUNS    ?= $(if $(RESETS_ECO),lost_drop lost_clear)
+RESETS_LOST_SEEDS   ?= 1 2
 RESETS_MONITOR      := tests/benches/reset_monitor.sv
 
 # The runs read a copy of the sources, taken when they change, so that an
@@ -40,6 +52,8 @@ RESETS_MONITOR      := tests/benches/reset_monitor.sv
 RESET_FAULT ?=
 RESETS_OUT  := $(if $(RESET_FAULT),$(RESETS_SCRATCH)/fault,$(RESETS_DIR))
 RESETS_COPY := $(RESETS_OUT)/source
+
+RESETS_OWN_BENCH := $(if $(RESETS_ECO),$(RESETS_COPY)/tests/benches/reset_release_tb.sv,tests/benches/reset_release_tb.sv)
 
 resets_design = $(RESETS_OUT)/$(1).json
 
@@ -52,10 +66,15 @@ resets_start = $(if $(filter verilate,$(RESETS_SIMULATOR)),+verilator+rand+reset
 # Generated benches and descriptions
 # ----------------------------------------------------------------------------
 
+# The ECO's patches are copied first, so that a fault may patch them too
 $(RESETS_COPY)/copied: $(RESETS_SOURCES) $(if $(RESET_FAULT),$(RESETS_PATCH))
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r rtl tb $(@D)
+	$(if $(RESETS_ECO),mkdir -p $(@D)/eco $(@D)/tests/benches && cp $(RESETS_ECO_PATCHES) $(@D)/eco \
+	    && cp tests/benches/reset_release_tb.sv $(@D)/tests/benches)
 	$(if $(RESET_FAULT),patch -d $(@D) -p1 --forward --batch < $(RESETS_PATCH))
+	$(if $(RESETS_ECO),for patch in $(notdir $(RESETS_ECO_PATCHES)); do \
+	    patch -d $(@D) -p1 --forward --batch < $(@D)/eco/$$patch || exit 1; done)
 	touch $@
 
 $(RESETS_OUT)/%/udine_lut_tb.sv: $(RESETS_COPY)/copied tests/reset_bench.py
@@ -69,8 +88,9 @@ $(RESETS_OUT)/%/locked.json: $(RESETS_DESIGN) $(RESETS_OUT)/%/udine_lut_tb.sv te
 	python3 tests/reset_bench.py design $< -o $@ --top udine_lut_tb --files $(RESETS_OUT)/$*/udine_lut_tb.sv \
 	    --move rtl $(RESETS_COPY)/rtl
 
-$(RESETS_OUT)/own.json: $(RESETS_DESIGN) $(RESETS_COPY)/copied tests/benches/reset_release_tb.sv tests/reset_bench.py
-	python3 tests/reset_bench.py design $< -o $@ --top reset_release_tb --files tests/benches/reset_release_tb.sv \
+$(RESETS_OUT)/own.json: $(RESETS_DESIGN) $(RESETS_COPY)/copied $(filter-out $(RESETS_COPY)/%,$(RESETS_OWN_BENCH)) \
+                        tests/reset_bench.py
+	python3 tests/reset_bench.py design $< -o $@ --top reset_release_tb --files $(RESETS_OWN_BENCH) \
 	    --move rtl $(RESETS_COPY)/rtl
 
 # ----------------------------------------------------------------------------
@@ -105,6 +125,8 @@ $(foreach grade,$(RESETS_GRADES), \
   $(foreach run,$(RESETS_OWN_RUNS),$(foreach seed,$(RESETS_OWN_SEEDS), \
     $(eval $(call resets_run,$(grade),$(run),$(seed),own)))) \
   $(foreach run,$(RESETS_CUT_RUNS),$(foreach seed,$(RESETS_CUT_SEEDS), \
+    $(eval $(call resets_run,$(grade),$(run),$(seed),own)))) \
+  $(foreach run,$(RESETS_LOST_RUNS),$(foreach seed,$(RESETS_LOST_SEEDS), \
     $(eval $(call resets_run,$(grade),$(run),$(seed),own)))))
 
 .PHONY: $(RESETS_TARGETS)
@@ -149,3 +171,27 @@ check-resets-negative:
 	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/reset_both_seed1/run.log
 	grep -H -m 3 '^reset_monitor: .*below three reg_clk periods' $(RESETS_SCRATCH)/short/1200/together_seed1/run.log
 	@echo "$@: PASS, the patched RTL fails both benches and resets of 18 cycles fail the monitor"
+
+# ----------------------------------------------------------------------------
+# Release 2.1 copy
+# ----------------------------------------------------------------------------
+
+RESETS_ECO2 := RESETS_ECO=1 RESETS_DIR=$(RESETS_ECO_DIR) RESETS_SCRATCH=$(RESETS_ECO_SCRATCH)
+
+check-resets-eco2:
+	$(MAKE) --no-print-directory check-resets $(RESETS_ECO2)
+
+check-resets-eco2-ci:
+	$(MAKE) --no-print-directory check-resets-ci $(RESETS_ECO2) RESETS_LOST_SEEDS=1
+
+# Release 2.0's negative case on the patched copy, then the flag left unset
+# by rst_n, which both runs of the flag must fail with their own message
+check-resets-eco2-negative:
+	$(MAKE) --no-print-directory check-resets-negative $(RESETS_ECO2) RESETS_LOST_RUNS=
+	@rm -rf $(RESETS_ECO_SCRATCH)/lost
+	! $(MAKE) --no-print-directory check-resets $(RESETS_ECO2) RESETS_SCRATCH=$(RESETS_ECO_SCRATCH)/lost \
+	    RESET_FAULT=1 RESETS_PATCH=$(RESETS_ECO_FAULT) $(RESETS_ONE) RESETS_LOST_SEEDS=1 \
+	    RESETS_LOCKED_RUNS= RESETS_OWN_RUNS= RESETS_CUT_RUNS=
+	grep -H -m 3 '^BENCH FAIL' $(RESETS_ECO_SCRATCH)/lost/fault/1200/lost_drop_seed1/run.log
+	grep -H -m 3 '^BENCH FAIL' $(RESETS_ECO_SCRATCH)/lost/fault/1200/lost_clear_seed1/run.log
+	@echo "$@: PASS, both benches fail on the patched copy with the bridge fault, resets of 18 cycles fail the monitor and the runs of the flag fail without its set by rst_n"
