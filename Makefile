@@ -547,23 +547,28 @@ report-leakage: $(LANE_FINAL)/lut_lane.gds $(TOP_FOLDER)/final/udine_lut.v
 	  | tee $(OWN)/leakage/summary.txt
 	@test $$(grep -c '^leakage:' $(OWN)/leakage/summary.txt) -eq 2
 
-# Every level from its sources to GDS, then the sign-off command on both
-# levels at both grades, one run at a time, and the project's own checks at
-# each grade. A failing step does not stop the later ones, and the target
-# fails if any step failed.
+# Every level from its sources to GDS, release 2.1's ECO on release 2.0's
+# top, then the sign-off command on every configuration, one run at a time,
+# and the project's own checks on both tops at each grade. A failing step
+# does not stop the later ones, and the target fails if any step failed.
 MISSION_GRADE  := CLK_PERIOD_PS=941.176 CHECK_PERIOD_NS=0.941176 GRADE_SUFFIX=
 FAST_GRADE     := CLK_PERIOD_PS=833.333 CHECK_PERIOD_NS=0.833333 GRADE_SUFFIX=_1200
-CONFIGURATIONS := lut_lane lut_lane_1200 udine_lut udine_lut_1200
+ECO_TOP         = TOP_RUN=udine_lut_eco2 TOP_FOLDER=$(ECO) OWN_TOP_RESULT=$(ECO_RESULT)
+CONFIGURATIONS := lut_lane lut_lane_1200 udine_lut udine_lut_1200 udine_lut_eco2 udine_lut_eco2_1200
 
-signoff: lane top-final top-abstract
+signoff: lane top-final top-abstract eco-final eco-synth eco-masks
 	status=0; \
 	for config in $(CONFIGURATIONS); do \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) -k check-own $(MISSION_GRADE) || status=1; \
 	$(MAKE) -k check-own $(FAST_GRADE) || status=1; \
+	$(MAKE) -k check-own $(MISSION_GRADE) $(ECO_TOP) || status=1; \
+	$(MAKE) -k check-own $(FAST_GRADE) $(ECO_TOP) || status=1; \
 	$(MAKE) check-resets || status=1; \
+	$(MAKE) check-resets-eco2 || status=1; \
 	$(MAKE) report-leakage || status=1; \
+	$(MAKE) report-leakage $(ECO_TOP) || status=1; \
 	exit $$status
 
 FORCE:

@@ -198,3 +198,47 @@ reason = "release 2.1 reuses release 2.0's base-layer masks and its masks from V
 top      = "sram_clock_gate_tb"
 files    = ["tests/benches/sram_clock_gate_tb.sv"]
 plusargs = ["+test=clock_gates"]
+
+# ============================================================================
+# Faults of release 2.1
+# ============================================================================
+
+# Each patches the RTL patch of the ECO, and make eco-src builds the copy
+# that the configuration judges again. The register run of the patched
+# bench holds the lost flag and the ID.
+
+# Flag set by a valid commit
+[[fault]]
+patch = "tests/faults/eco2_lost_valid_commit.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+# Flag cleared by a read of DOWNLOAD_STATUS, design review D1
+[[fault]]
+patch = "tests/faults/eco2_lost_cleared_by_read.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+# Flag not set while rst_n is asserted, design review D1
+[[fault]]
+patch = "tests/faults/eco2_lost_no_core_reset.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+# Flag not set while MBIST runs, design review D1
+[[fault]]
+patch = "tests/faults/eco2_lost_no_mbist.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+# A clear in the cycle of a set wins over it
+[[fault]]
+patch = "tests/faults/eco2_lost_clear_wins.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+# ID left at version 2
+[[fault]]
+patch = "tests/faults/eco2_id_version_2.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
