@@ -109,3 +109,22 @@ udine_lut_eco1_1200,synth_cells,2423
 udine_lut_eco1_1200,throughput_gpixel_s,4.8
 udine_lut_eco1_1200,timed_endpoints,11044
 udine_lut_eco1_1200,wire_length_um,130877
+udine_lut_eco2,bench_latency_cycles,14
+udine_lut_eco2,bench_mbist_cycles,2569
+udine_lut_eco2,bench_pixels_per_cycle,4
+udine_lut_eco2,bench_stream_end_ns,12584.9
+udine_lut_eco2,bench_stream_start_ns,9694.2
+udine_lut_eco2,cell_area_um2,729.802
+udine_lut_eco2,core_area_um2,144427
+udine_lut_eco2,die_area_um2,146074
+udine_lut_eco2,excepted_endpoints,1260
+udine_lut_eco2,exceptions,12
+udine_lut_eco2,hold_slack_ns,0.009456
+udine_lut_eco2,max_delays_ns,0.941176
+udine_lut_eco2,period_ns,0.941176
+udine_lut_eco2,power_mw,369.042
+udine_lut_eco2,setup_slack_ns,0.004933
+udine_lut_eco2,synth_cells,2440
+udine_lut_eco2,throughput_gpixel_s,4.25
+udine_lut_eco2,timed_endpoints,11052
+udine_lut_eco2,wire_length_um,129858
