@@ -33,7 +33,9 @@ STEP_LIMIT=${STEP_LIMIT:-2400}
 
 # step NAME WIDTH AFTER COMMAND...: NAME runs on WIDTH processors once every
 # step named in AFTER has passed. Make steps take the width as THREADS and
-# the processors as CPUS. Steps start in the order given here.
+# the processors as CPUS. Whenever processors come free, the ready steps
+# that fit them start in table order, so a wide step can wait while
+# narrower ones below it start.
 names=()
 declare -A width after command state started pid cpus
 
@@ -58,25 +60,18 @@ step lane_flow 4 "" make ci-flow GRADE_PERIOD_PS=833.333
 # routes
 step top_synth 3 lane_flow make ci-top-synth GRADE_PERIOD_PS=833.333
 
-# Constraints of the synthesized top at both grades, on the same views
-views=build/ci_views
-step top_early      2 top_synth signoff run signoff/udine_lut_1200.toml -j 2 --early $views/udine_lut/synth/udine_lut.v \
-                                -D lane_views=$views/lut_lane/abstract --out "$OUT/top_early"
-step top_early_941  2 top_synth signoff run signoff/udine_lut.toml -j 2 --early $views/udine_lut/synth/udine_lut.v \
-                                -D lane_views=$views/lut_lane/abstract --out "$OUT/top_early_941"
+# Patched copy of the RTL and testbench for release 2.1's configurations
+step eco_src 1 "" make eco-src
 
-# Testbenches with coverage and mutants at the 1.2 GHz grade
-step top_bench  3 "" signoff run signoff/udine_lut_1200.toml -j 3 --only lock,design,bench,coverage,mutants --out "$OUT/top_bench"
-step lane_bench 3 "" signoff run signoff/lut_lane_1200.toml -j 3 --only lock,design,bench,coverage,mutants --out "$OUT/lane_bench"
-
-# Constraints and taps of the placed lane, at both grades
-step lane_early     1 lane_flow signoff run signoff/lut_lane_1200.toml -j 1 --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early"
-step lane_early_941 1 lane_flow signoff run signoff/lut_lane.toml -j 1 --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early_941"
-
-# One reset run of each kind at 1.2 GHz, and the bad cases that must fail;
-# make signoff runs the whole set at both grades
-step resets     1 "" make check-resets-ci
-step resets_bad 1 "" make check-resets-negative
+# Testbenches with coverage and mutants: release 2.1 at both grades and
+# release 2.0 at the 1.2 GHz grade. These four runs set the length of CI,
+# so they are listed ahead of every step that they do not wait for, and
+# take three processors each as soon as three are free.
+bench_groups=lock,design,bench,coverage,mutants
+step eco_bench     3 eco_src signoff run signoff/udine_lut_eco2_1200.toml -j 3 --only $bench_groups --out "$OUT/eco_bench"
+step eco_bench_941 3 eco_src signoff run signoff/udine_lut_eco2.toml -j 3 --only $bench_groups --out "$OUT/eco_bench_941"
+step top_bench     3 ""      signoff run signoff/udine_lut_1200.toml -j 3 --only $bench_groups --out "$OUT/top_bench"
+step lane_bench    3 ""      signoff run signoff/lut_lane_1200.toml -j 3 --only $bench_groups --out "$OUT/lane_bench"
 
 # Lock and design description at both grades, and the model
 step lane_lock  1 "" signoff run signoff/lut_lane.toml -j 1 --only lock,design --out "$OUT/lane_lock"
@@ -87,6 +82,25 @@ step model      1 "" python3 model/lut_model.py --self-test
 step grades     1 "" python3 checks/grade_designs.py designs/lut_lane.json designs/lut_lane_1200.json --period-ns 0.833333
 step grades_top 1 "" python3 checks/grade_designs.py designs/udine_lut.json designs/udine_lut_1200.json --period-ns 0.833333
 step grades_bad 1 "" bash -c '! python3 checks/grade_designs.py designs/udine_lut.json designs/udine_lut.json --period-ns 0.833333'
+
+# Constraints and taps of the placed lane, at both grades
+step lane_early     1 lane_flow signoff run signoff/lut_lane_1200.toml -j 1 --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early"
+step lane_early_941 1 lane_flow signoff run signoff/lut_lane.toml -j 1 --early build/lut_lane/lut_lane_global_place.def --out "$OUT/lane_early_941"
+
+# Constraints of the synthesized top at both grades, on the same views
+views=build/ci_views
+step top_early      2 top_synth signoff run signoff/udine_lut_1200.toml -j 2 --early $views/udine_lut/synth/udine_lut.v \
+                                -D lane_views=$views/lut_lane/abstract --out "$OUT/top_early"
+step top_early_941  2 top_synth signoff run signoff/udine_lut.toml -j 2 --early $views/udine_lut/synth/udine_lut.v \
+                                -D lane_views=$views/lut_lane/abstract --out "$OUT/top_early_941"
+
+# One reset run of each kind at 1.2 GHz and the bad cases that must fail,
+# on release 2.0 and on release 2.1's patched copy. make signoff runs the
+# whole set at both grades.
+step resets         1 "" make check-resets-ci
+step resets_bad     1 "" make check-resets-negative
+step resets_eco     1 "" make check-resets-eco2-ci
+step resets_eco_bad 1 "" make check-resets-eco2-negative
 
 # Floorplan, scan and threshold targets of the placed lane. The floorplan
 # check waits for the top's synthesis, because both make the grade file,
