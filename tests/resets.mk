@@ -74,7 +74,7 @@ $(RESETS_COPY)/copied: $(RESETS_SOURCES) $(if $(RESET_FAULT),$(RESETS_PATCH))
 	    && cp tests/benches/reset_release_tb.sv $(@D)/tests/benches)
 	$(if $(RESET_FAULT),patch -d $(@D) -p1 --forward --batch < $(RESETS_PATCH))
 	$(if $(RESETS_ECO),for patch in $(notdir $(RESETS_ECO_PATCHES)); do \
-	    patch -d $(@D) -p1 --forward --batch < $(@D)/eco/$$patch || exit 1; done)
+	    patch -d $(@D) -p1 --forward --batch --fuzz=0 < $(@D)/eco/$$patch || exit 1; done)
 	touch $@
 
 $(RESETS_OUT)/%/udine_lut_tb.sv: $(RESETS_COPY)/copied tests/reset_bench.py

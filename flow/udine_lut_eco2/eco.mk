@@ -30,7 +30,7 @@ $(ECO_SRC)/patched: $(ECO)/src.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests/benches
 	cp -r rtl tb $(ECO_SRC)
 	cp tests/benches/reset_release_tb.sv $(ECO_SRC)/tests/benches
-	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --forward --batch < $(patch) &&) true
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 < $(patch) &&) true
 	touch $@
 
 # ----------------------------------------------------------------------------
