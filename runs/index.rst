@@ -397,6 +397,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 729.8
      - release_2_0
+   * - Top 2.1, metal-only ECO on release 2.0's top: 15 spares, 30 nets on M2 to M4 (941.176 / 833.333 ps)
+     - sign-off PASS, project's folder
+     - +4.9 / +37.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 729.8
+     - eco_2_1
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.
@@ -406,37 +415,50 @@ does not give.
 
 ``make ci`` runs its steps side by side on a pool of eight processors, each
 step pinned to processors of its own, and times the top against views of
-the globally placed lane instead of routing the lane. The next table gives
-the step times of one run on a clean clone of commit f9674a6 with an empty
-HOME, beside a whole sign-off run of ``udine_lut_1200`` on the same machine.
-All 20 steps passed in 1,003 s of wall time, against 33 to 40 minutes for
-the steps one after another before.
+the globally placed lane instead of routing the lane. Release 2.1 adds the
+patched copy (``eco_src``), the benches with coverage and mutants of both
+ECO configurations and the patched reset runs with their negative case. A
+step that fits the free processors starts at once, so the four bench runs
+lead the table and the short checks follow them. The next table gives the
+step times of one run on a clean clone of commit a75b7a5 with the step
+table of commit cfe405d and an empty HOME, on processors 0 to 7 while other
+simulations shared them. All 25 steps passed in 1,046 s of wall time.
 
 =================  ==========  ======  ==========================================
 Step               Processors  Time    Waits for
 =================  ==========  ======  ==========================================
-lane_flow          4           86 s
-top_synth          3           23 s    lane_flow
-top_early          2           165 s   top_synth
-top_early_941      2           176 s   top_synth
-top_bench          3           958 s
-lane_bench         3           552 s
-lane_early         1           890 s   lane_flow
-lane_early_941     1           839 s   lane_flow
-resets             1           90 s
-resets_bad         1           143 s
-lane_lock          1           35 s
-top_lock           1           14 s
+lane_flow          4           55 s
+top_synth          3           12 s    lane_flow
+eco_src            1           0 s
+top_bench          3           505 s
+eco_bench          3           501 s   eco_src
+eco_bench_941      3           517 s   eco_src
+lane_bench         3           478 s
+lane_lock          1           8 s
+top_lock           1           7 s
 model              1           1 s
 grades             1           0 s
-grades_top         1           1 s
+grades_top         1           0 s
 grades_bad         1           0 s
-floorplan          1           4 s     top_synth
-spares             1           8 s     lane_flow
-slvt               1           1 s     lane_flow
-sram_rule          1           11 s    lane_flow
+resets             1           70 s
+lane_early         1           557 s   lane_flow
+lane_early_941     1           577 s   lane_flow
+resets_bad         1           82 s
+resets_eco         1           91 s
+resets_eco_bad     1           104 s
+floorplan          1           3 s     top_synth
+spares             1           7 s     lane_flow
+slvt               1           0 s     lane_flow
+sram_rule          1           6 s     lane_flow
+top_early          2           102 s   top_synth
+top_early_941      2           100 s   top_synth
 =================  ==========  ======  ==========================================
 
-The testbench of the top and the early runs of the lane set the time. CI
-keeps one reset run of each kind at 1.2 GHz and the negative case; the
-whole set of reset runs at both grades runs in ``make signoff``.
+The benches and the early runs of the lane set the time, about 8,100
+processor-seconds in all, so the run was within 4% of what eight processors
+allow and any new step adds almost its own time. CI keeps one reset run of
+each kind at 1.2 GHz on release 2.0's RTL and on the patched copy, with the
+negative cases; the whole sets at both grades run in ``make signoff``. A
+changed line of ``eco/rtl.patch`` stopped ``eco_src`` and both ECO bench
+steps, and the fault of ID version 2 applied to it failed ``eco_bench`` on
+the register run.

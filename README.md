@@ -22,6 +22,36 @@ in `doc/images/lut_lane_spares.png` and `doc/images/udine_lut_spares.png`.
 
 ## Status
 
+Release 2.1 is built and its two configurations pass in the project's
+folder, but it is **not yet signed off**: the clean-clone `make signoff` at
+one commit and the `--release` runs of the six configurations have not been
+run. Release 2.1 is the block's first fix in the metal layers alone. The top
+gains the sticky flag `lost` at bit 9 of `DOWNLOAD_STATUS`, set while
+`rst_n` is asserted, while MBIST runs and by a commit that the range check
+drops, and cleared only by a write of one, and the ID reads 0x554C0310
+(interface, sections 4.2 to 4.5). The change is a patch in `eco/` that make
+applies to copies of release 2.0's RTL and benches, and the ECO stage
+(`flow/udine_lut_eco2`) joins 14 spare gates and one spare flop of release
+2.0's routed top through M1 to M4 and V1 to V3 alone. Release 2.0's base
+layers, its masks from V4 up and its lanes are reused unchanged
+(runs/eco_2_1.rst). The stage starts only once the rebuilt top's final DEF
+has release 2.0's SHA-256. In the project's folder `udine_lut_eco2` gave
+SIGNOFF PASS (31 passed) with 0 cells added, removed, moved or resized and 30
+nets rerouted, and `udine_lut_eco2_1200` SIGNOFF PASS (31 passed) as well. The ECO's picture
+below marks the used spares and the rerouted nets between the register-file
+group (left) and the download group (right); `make eco-picture` draws it
+from the ECO's final layout.
+
+![Release 2.1 ECO: used spares and rerouted nets](doc/images/udine_lut_eco2.png)
+
+The next table compares the sign-off runs of release 2.0's top with those
+of the ECO's top in the project's folder (runs/eco_2_1.rst, section 6).
+
+| Grade | Setup at SS, 2.0 / 2.1 | Hold, 2.0 / 2.1 | Power at TT, 2.0 / 2.1 | Drop, 2.0 / 2.1 |
+|---|---|---|---|---|
+| 1.0625 GHz | +6.5 / +4.9 ps | +9.4 / +9.5 ps | 369.0 / 369.0 mW | 1.44% / 1.44% |
+| 1.2 GHz | +38.9 / +37.3 ps | +9.4 / +9.5 ps | 384.1 / 384.1 mW | 1.50% / 1.50% |
+
 Release 2.0 (commit 74c6307) is **signed off** at both grades. From a
 clean clone of that commit, `make signoff` built both levels from the RTL
 and gave SIGNOFF PASS on `lut_lane` (29 passed), `lut_lane_1200` (28),
@@ -65,10 +95,11 @@ sign-off runs in the clean clone, which equal those of the project's folder.
 | 1.2 | e88fb6c | 1.2 GHz speed grade on the same layout, built at 833.333 ps; the clk period taken from each mode's grade; asynchronous and crossing bounds derived from the synchronizers; reset run at the fast grade; own checks at both grades; skew shares derived again |
 | 1.3 | 14cd300 | `FRAME_COUNT` and `LINE_LENGTH`, ID version 2, as an ECO on release 1.2's routed top; reset runs at both grades from random start states |
 | 2.0 | 74c6307 | respin of both levels: the counts in the RTL, MBIST strobe fix, spare cells at both levels, stronger lane grid, lane tree held to its skew shares with a stage check, hold rounds on the lane's inputs, reset runs during MBIST and across table commits |
+| 2.1 | not released | metal-only ECO on release 2.0's top: `lost` flag at `DOWNLOAD_STATUS[9]`, ID version 3, from 14 spare gates and one spare flop on M1 to M4; the lanes and every base layer as in release 2.0 |
 
 A part tells its release by the ID: 0x554C0110 on releases 1.0 to 1.2,
 0x554C0210 on releases 1.3 and 2.0, whose parts are told apart by the
-chip's own revision. Each release is rebuilt from a clean clone checked out
+chip's own revision, and 0x554C0310 on release 2.1. Each release is rebuilt from a clean clone checked out
 at its commit, then `make signoff`; releases 1.1 (156fd77) and 1.0
 (d0817d4) sign off 1.0625 GHz alone.
 
@@ -93,10 +124,19 @@ SPEFs of each run are equal, and a spare group's region is judged from the
 group's mean place with a 10 um rule of the project's own. The top's setup
 at 941.176 ps is thin (+6.5 ps on `scan_in[26]` under its crossing bound,
 against +31.7 ps in release 1.3) and its hold at FF is +9.4 ps, under
-release 1.2's 10.9 ps; the respin did not give either back.
+release 1.2's 10.9 ps; the respin did not give either back. On release
+2.1's top the same path has +4.9 ps, because the flag's register moves the
+mean clock arrival that the port budgets count from, and another register
+becomes their reference (doc/integration.rst, section 2). The flag follows
+MBIST's running bit, so commits lost while `mbist_mode` stays high after a
+test has ended are not recorded (interface, section 4.4). The sign-off DRC
+of `udine_lut_eco2` sampled 304 of 1,520 windows, which hold 96% of the
+ECO's changed shapes by area (runs/eco_2_1.rst, section 6).
 
 The hand-off views are those of release 2.0, rebuilt by `make signoff` and
-then `make handoff` in a clean clone at its commit. `make handoff` writes a
+then `make handoff HANDOFF_TOP=base` in a clean clone at its commit. In the
+project's folder `make handoff` now hands off release 2.1's ECO top, with
+its chain and mask lists, for trial use until release 2.1 is signed off. `make handoff` writes a
 level's views with a stand-alone SDC for each mode at each grade and its
 spare list (doc/integration.rst, section 1).
 
@@ -164,7 +204,7 @@ tools, their versions and which step each runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, its steps side by side on eight processors: `lock` and `design` of both levels, benches with coverage and mutants at 1.2 GHz, one reset run of each kind at 1.2 GHz and the bad cases, the lane flow through global placement at 833.333 ps with its equivalence proof, the early sign-off runs at both grades on the placed lane and on the top's synthesis against views of the placed lane, the floorplan, spare-cell (with two injected faults), SLVT and SRAM rule checks; about 17 minutes on a clean clone (runs/index.rst, section 2) |
+| `make ci` | the test command, its steps side by side on eight processors: `lock` and `design` of both levels, benches with coverage and mutants at 1.2 GHz, `lock`, `design`, bench, coverage and mutants of both ECO configurations on the patched copy, one reset run of each kind at 1.2 GHz on release 2.0's RTL and on the patched copy and the bad cases of both, the lane flow through global placement at 833.333 ps with its equivalence proof, the early sign-off runs at both grades on the placed lane and on the top's synthesis against views of the placed lane, the floorplan, spare-cell (with two injected faults), SLVT and SRAM rule checks; 25 steps in about 17 minutes on a clean clone (runs/index.rst, section 2) |
 | `make lane` | lane from RTL to routed GDS with its spare groups, the hold round of its input paths (`lane-eco`) and its views, built at `GRADE_PERIOD_PS` (833.333 ps) |
 | `make top-final` | top from RTL to routed GDS on the lane's views, with its spare groups and the hold rounds of its port paths |
 | `make top-abstract` | the top's LEF and Liberty for each corner |
@@ -175,8 +215,10 @@ tools, their versions and which step each runs are listed in
 | `make report-leakage` | leakage of the final lane and block netlists at SS |
 | `make check-mix` | the workload run's cycles by part and the SRAM clock edges in each (runs/release_1_1.rst, section 3); `GRADE_SUFFIX=_1200` runs it at 833.333 ps |
 | `make spare-pictures` | both levels' final layouts with the spare cells highlighted |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on `lut_lane`, `lut_lane_1200`, `udine_lut` and `udine_lut_1200`, one at a time, the project's own checks at each grade, the reset runs and the leakage report |
-| `make handoff` | after `make signoff`: GDS, LEF, netlist, spare list, Liberty and SPEF for each corner, and a stand-alone SDC for each mode at each grade, of the lane and the top, in `build/handoff` (doc/integration.rst) |
+| `make eco-final` | release 2.1's ECO on release 2.0's routed top: `eco-src` (patched copies of the RTL and benches), `eco-start` (stops unless the rebuilt top's DEF has release 2.0's SHA-256), `eco-patch`, `eco-route` and the final views under `build/udine_lut_eco2`; `make eco-timing`, `eco-masks` and `eco-picture` give its path table, changed masks and picture (runs/eco_2_1.rst) |
+| `make check-resets-eco2` | the reset runs on the patched copy at both grades, with the runs of the lost flag; `make check-resets-eco2-negative` must see them fail |
+| `make signoff` | every level from a clean checkout to GDS and the ECO on the top, then the sign-off command on `lut_lane`, `lut_lane_1200`, `udine_lut`, `udine_lut_1200`, `udine_lut_eco2` and `udine_lut_eco2_1200`, one at a time, the project's own checks on both tops at each grade, both sets of reset runs and the leakage reports |
+| `make handoff` | after `make signoff`: GDS, LEF, netlist, spare list, Liberty and SPEF for each corner, and a stand-alone SDC for each mode at each grade, of the lane and the top, in `build/handoff` (doc/integration.rst); the top is release 2.1's ECO top with its chain and mask lists, or release 2.0's with `HANDOFF_TOP=base` |
 
 The test command is `make ci`.
 
