@@ -39,7 +39,7 @@ design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print
 .PHONY: check-ir check-lane-shares lane-tree-paths all lane lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-grt lane-route lane-eco \
         lane-final lane-timing lane-abstract lane-picture top-synth top-place ci-flow ci-proof FORCE
 
-all: lane top-final top-abstract
+all: lane top-final top-abstract eco-final
 
 lane: lane-final lane-timing lane-abstract
 
