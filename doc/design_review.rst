@@ -370,7 +370,7 @@ table.
      - The base layers are judged against a rebuild of release 2.0, not against release 2.0 itself, and the upper metals are not held, so a rebuild that differs or a route on M5 to M9 would change masks that the ECO must keep
      - medium
      - The ECO stage stops unless the rebuilt top's final DEF has the SHA-256 digest of release 2.0's, which is held in the repository. The router works on M1 to M4 with V1 to V3 and holds every other wire as a special net, and the frozen layers hold M5 to M9 and V4 to V8. A script lists the changed masks from the GDS files of both releases (specification, section 13.2)
-     - The stage's digest step, which must be seen to stop once on a changed DEF, and sign-off ``frozen`` in ``udine_lut_eco2`` and ``udine_lut_eco2_1200``
+     - The stage's digest step, seen to stop on a copy of the DEF with one line added (release 2.1 ECO record, section 1), and sign-off ``frozen`` in ``udine_lut_eco2`` and ``udine_lut_eco2_1200``
    * - D4
      - The reset runs judge the frozen RTL, and the reset bench rejects the new ID, so no reset run reaches the flag
      - medium
