@@ -336,8 +336,11 @@ list compared orientations in the DEF's names with the database's. The
 routing and the choice of spares held at the first attempt, so no other
 group, registered set term or wiring was tried.
 
-The clean-clone ``make signoff`` at one commit and the ``--release`` runs
-of the six configurations have not been run, so release 2.1 is not signed
+In the project's folder, ``signoff run --release`` on the same layout gave
+SIGNOFF PASS with 32 checks passed on ``udine_lut_eco2_1200`` and on
+``udine_lut_eco2``, after the records above were committed. The clean-clone
+``make signoff`` at one commit and the ``--release`` runs of the six
+configurations from it have not been run, so release 2.1 is not signed
 off. The flag follows MBIST's running bit: commits lost while
 ``mbist_mode`` stays high after the test has ended are not recorded
 (interface, section 4.4). A clear that a reset cuts is checked only as

@@ -37,7 +37,8 @@ layers, its masks from V4 up and its lanes are reused unchanged
 (runs/eco_2_1.rst). The stage starts only once the rebuilt top's final DEF
 has release 2.0's SHA-256. In the project's folder `udine_lut_eco2` gave
 SIGNOFF PASS (31 passed) with 0 cells added, removed, moved or resized and 30
-nets rerouted, and `udine_lut_eco2_1200` SIGNOFF PASS (31 passed) as well. The ECO's picture
+nets rerouted, and `udine_lut_eco2_1200` SIGNOFF PASS (31 passed) as well;
+`signoff run --release` then passed on both in the project's folder. The ECO's picture
 below marks the used spares and the rerouted nets between the register-file
 group (left) and the download group (right); `make eco-picture` draws it
 from the ECO's final layout.
