@@ -437,20 +437,20 @@ registers into the controller and into the read data of ``MBIST_FAIL_LOW``
 
 Once the last comparison has reached the flags, the controller raises
 ``mbist_done`` and registers the OR of the 64 flags into ``mbist_fail`` on the
-same edge. Both hold until ``mbist_mode`` falls. The tester raises
-``mbist_mode`` and waits for ``mbist_done``. In ``make check-mbist``, on the
-top netlist of release 2.0 with the lane netlists, ``mbist_done`` rose 2,569
-cycles after the request with all 64 SRAMs passing, and a stuck bit in SRAM
-11 of lane 2 raised flag 43 alone.
+same edge. Both hold while the synchronized ``mbist_mode`` stays high. The
+tester raises ``mbist_mode`` and waits for ``mbist_done``. In
+``make check-mbist``, on the top netlist of release 2.0 with the lane
+netlists, ``mbist_done`` rose 2,569 cycles after the request with all 64 SRAMs
+passing, and a stuck bit in SRAM 11 of lane 2 raised flag 43 alone.
 
-If ``mbist_mode`` falls before ``mbist_done`` rises, the test stops. From
-release 2.0 the controller gates ``bist_ce``, ``bist_we`` and ``bist_cmp``
-with the synchronized ``mbist_mode``, so every strobe at the lane pins falls
-at the same edge as ``bist_sel``. A compare strobe that outlasts ``bist_sel``
-would judge read data of pixel mode and set false flags, so a lane placed in
-another top must be driven in the same way. The flags of a stopped test hold
-only the mismatches found before the stop, and the next rise of
-``mbist_mode`` clears them and starts a new test (specification, section
+If the synchronized ``mbist_mode`` falls before ``mbist_done`` rises, the test
+stops. From release 2.0 the controller gates ``bist_ce``, ``bist_we`` and
+``bist_cmp`` with the synchronized ``mbist_mode``, so every strobe at the lane
+pins falls at the same edge as ``bist_sel``. A compare strobe that outlasts
+``bist_sel`` would judge read data of pixel mode and set false flags, so a
+lane placed in another top must be driven in the same way. The flags of a
+stopped test hold only the mismatches found before the stop, and the next rise
+of ``mbist_mode`` clears them and starts a new test (specification, section
 5.4).
 
 5 Scan

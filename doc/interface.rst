@@ -61,7 +61,9 @@ mbist_fail        out    1      clk        memory BIST found a fault
 
 The period of ``clk`` is that of the speed grade, given in the next table
 (specification, section 6.2). ``reg_clk`` runs at 200 MHz at both grades,
-and in shift and capture ``clk`` runs at 100 MHz.
+and in shift and capture ``clk`` runs at 100 MHz. ``reg_clk`` may stop while
+no access is in progress and ``reg_rst_n`` is high, and the clk domain works
+on meanwhile.
 
 ==========  ===============
 Grade       ``clk`` period
@@ -154,10 +156,12 @@ old and the new tables. Section 3.4 of the specification states that every
 output lies between the smallest and the largest of the four lattice nodes that
 it uses, for any table contents.
 
-During MBIST (``mbist_mode`` high) the SRAMs are taken by the test, so
-``pix_out_data`` holds no meaning. Valid, ``sof`` and ``eol`` still follow the
-input with latency L. MBIST overwrites every lattice node, so the lattice must
-be loaded again afterwards. From release 2.1 the flag ``lost`` of
+While ``mbist_mode`` is high the SRAMs are taken by the test. ``pix_out_data``
+holds no meaning for the beats from the one sampled at the edge before the
+first edge of ``clk`` that samples ``mbist_mode`` high, up to the last beat
+sampled while ``mbist_mode`` is high. Valid, ``sof`` and ``eol`` still follow
+the input with latency L. MBIST overwrites every lattice node, so the lattice
+must be loaded again afterwards. From release 2.1 the flag ``lost`` of
 ``DOWNLOAD_STATUS`` records this (section 4.4).
 
 4 Register port
@@ -170,10 +174,16 @@ An access is a four-phase handshake on ``reg_clk``. The host sets ``reg_we``,
 ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and holds all four
 until ``reg_ack`` is high. The design raises ``reg_ack`` once the access is
 done, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``,
-and the design lowers ``reg_ack`` in the next cycle or later. A new access may
-start once ``reg_ack`` is low. Each access is carried into the ``clk`` domain,
-where the registers live, and takes about four ``reg_clk`` cycles from
-``reg_req`` to ``reg_ack``.
+and ``reg_ack`` falls at the first rising edge of ``reg_clk`` that samples
+``reg_req`` low. A new access may start once ``reg_ack`` is low.
+
+Each access is carried into the ``clk`` domain, where the registers live. In
+func and mbist mode ``reg_ack`` rises at the third rising edge of ``reg_clk``
+after the edge that first samples ``reg_req`` high. It rises at the fourth if
+that edge is the second after the rise of the previous access's ``reg_ack``,
+that is when ``reg_req`` is sampled low at the first edge after that rise and
+high again at the next. These counts hold unless a commit waits for a full
+buffer, or either domain is in reset or leaving it.
 
 Reads never wait for pixel traffic. A table write waits only when the posted
 write buffer is full (section 4.4).
@@ -199,6 +209,7 @@ Address   Name              Access  Reset        Fields                         
                                                  [9] lost, write one to clear, from 2.1
                                                  (section 4.4)
 0x06      MBIST_STATUS      RO      0x00000000   [0] running, [1] done, [2] fail            1.0
+                                                 (section 5)
 0x08      MBIST_FAIL_LOW    RO      0x00000000   fail flags of SRAMs 0 to 31                1.0
 0x09      MBIST_FAIL_HIGH   RO      0x00000000   fail flags of SRAMs 32 to 63               1.0
 0x0A      FRAME_COUNT       RO      0x00000000   [15:0] frames, [31:16] lines of the last   1.3
@@ -353,9 +364,11 @@ Commit and a valid beat in the same cycle               beats sampled before the
                                                         the old entry, later ones the new one
 ``TABLE_POINTER`` written while entries are pending     entries already committed keep their address
 ``TABLE_DATA_LOW`` written while a commit is pending    the pending commit keeps its data
-Commit during MBIST                                     written to the SRAM input register and
-                                                        overridden by the test: the node is lost,
-                                                        and ``lost`` is set while the test runs
+Commit during MBIST                                     a lattice commit is written to the SRAM
+                                                        input register and overridden by the test:
+                                                        the node is lost, and ``lost`` is set while
+                                                        the test runs. A breakpoint or reciprocal
+                                                        commit takes effect
 Read of ``DOWNLOAD_STATUS`` during a commit             counts the commit once it is acknowledged
 ``mbist_mode`` raised while writes are pending          the buffer drains as usual; nodes are lost,
                                                         and ``lost`` is set once the test runs
@@ -444,25 +457,41 @@ frames wraps, so a read during traffic may be smaller than an earlier one.
 =============
 
 While ``mbist_mode`` is low the test is idle and ``mbist_done`` and
-``mbist_fail`` are low. When the synchronized ``mbist_mode`` rises, the test
-clears the 64 fail flags and runs March C- on all 64 SRAMs at once, one
-operation per cycle over the 256 words: up w0; up r0, w1; up r1, w0; down r0,
-w1; down r1, w0; down r0. Every read compares all 64 bits. After the last
-comparison ``mbist_done`` rises and stays high, with ``mbist_fail`` high if
-any flag is set, until ``mbist_mode`` falls. The flags stay readable until the
-next test starts or ``rst_n`` is asserted. ``MBIST_STATUS`` follows the pins,
-so its done and fail bits read zero once ``mbist_mode`` is low. If ``mbist_mode`` is still high
-when the clk domain leaves reset, the test starts again. The test makes 2,560
-operations and
-takes at most 2,600 cycles from the first rising edge of ``clk`` at which
-``mbist_mode`` is high to the rise of ``mbist_done``.
+``mbist_fail`` are low. The test starts at the second rising edge of ``clk``
+after the first edge that samples ``mbist_mode`` high, or at the edge at
+which the clk domain leaves reset if ``mbist_mode`` is high then. It clears
+the 64 fail flags and runs March C- on all 64 SRAMs at once, one operation
+per cycle over the 256 words: up w0; up r0, w1; up r1, w0; down r0, w1; down
+r1, w0; down r0. Every read compares all 64 bits. After the last comparison
+``mbist_done`` rises, with ``mbist_fail`` high if any flag is set. The test
+makes 2,560 operations, and ``mbist_done`` rises at most 2,600 cycles after
+the first rising edge of ``clk`` at which ``mbist_mode`` is high. For a test
+that starts when the clk domain leaves reset, the count runs from the edge at
+which the domain leaves reset.
 
-If ``mbist_mode`` falls before ``mbist_done`` rises, the test stops, and
-``mbist_done`` and ``mbist_fail`` stay low. From release 2.0 the fail flags
-of a stopped test hold only the mismatches found before the stop, and they
-stay readable as above. The next rise of ``mbist_mode`` clears them and
-starts a new test. In releases 1.0 to 1.3 a stopped test could also set
-false flags.
+``mbist_done`` and ``mbist_fail`` fall at the second rising edge of ``clk``
+after the first edge that samples ``mbist_mode`` low. The fail flags stay
+readable until the next test starts or ``rst_n`` is asserted.
+
+The bits of ``MBIST_STATUS`` are given in the next table.
+
+===  =======  ================================================================
+Bit  Name     Value
+===  =======  ================================================================
+0    running  1 from the edge at which the test starts up to the edge at which
+              ``mbist_done`` rises or a stopped test ends, 0 from that edge
+1    done     ``mbist_done``
+2    fail     ``mbist_fail``
+===  =======  ================================================================
+
+If ``mbist_mode`` falls and the test has not reached its end by the second
+rising edge of ``clk`` after the first edge that samples ``mbist_mode`` low,
+the test stops at that edge, and ``mbist_done`` and ``mbist_fail`` stay low. A
+test that reaches its end before that edge still raises ``mbist_done``, for
+one or two cycles. From release 2.0 the fail flags of a stopped test hold only
+the mismatches found before the stop, and they stay readable as above. The
+next rise of ``mbist_mode`` clears them and starts a new test. In releases 1.0
+to 1.3 a stopped test could also set false flags.
 
 6 Resets
 ========
@@ -473,9 +502,12 @@ false flags.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. The clk domain leaves reset at the third rising edge of ``clk``
 after ``rst_n`` rises, or the fourth if ``rst_n`` changes within the setup
-time of an edge. While ``rst_n`` is low, and until then, no pixel beat is
-taken, ``pix_out_valid`` is low, and no register access is served. The first
-beat that is taken is the one sampled at that third edge.
+time of an edge. From the first rising edge of ``clk`` after ``rst_n`` falls
+until the domain leaves reset, no pixel beat is taken, ``pix_out_valid`` is
+low, and no register access is served. The output register is reset at that
+edge, so the beat shown on the outputs before it is one taken before the
+reset. The first beat that is taken is the one sampled at the edge at which
+the domain leaves reset.
 
 An assertion of ``rst_n`` alone:
 
@@ -521,8 +553,7 @@ Each reset must stay asserted for at least three ``reg_clk`` periods
 (15 ns), whether it is asserted alone or with the other. That is long enough
 for the other domain's two-flop synchronizer to see it, so the bridge
 abandons the access in flight on both sides. ``reg_ack`` never rises while
-either domain is in reset. In test mode the reg_clk domain runs from
-``clk``, and both resets follow ``clk``.
+either domain is in reset.
 
 The minimum in ``clk`` cycles depends on the grade, as the next table gives.
 
@@ -532,6 +563,9 @@ Grade       Minimum  ``clk`` cycles
 1.0625 GHz  15 ns    16
 1.2 GHz     15 ns    18
 ==========  =======  =================
+
+In test mode the reg_clk domain runs from ``clk``, and each reset must stay
+asserted for at least three periods of ``clk`` (30 ns at 100 MHz).
 
 7 SRAM clock gates
 ==================

@@ -353,9 +353,11 @@ pulses ``bist_clear``, then issues the six March C- elements on ``bist_ce``,
 ``bist_we``, ``bist_addr`` and ``bist_data`` to all lanes at once, and waits
 for the last comparison before it raises ``mbist_done``. ``bist_sel`` is the
 synchronized ``mbist_mode``. ``mbist_fail`` takes the OR of the 64 flags in
-the cycle that ``mbist_done`` rises, and both hold until ``mbist_mode`` falls.
+the cycle that ``mbist_done`` rises, and both hold while the synchronized
+``mbist_mode`` stays high.
 
-A test ends early when ``mbist_mode`` falls before ``mbist_done`` rises.
+A test ends early when the synchronized ``mbist_mode`` falls before
+``mbist_done`` rises.
 ``bist_ce``, ``bist_we`` and ``bist_cmp`` are gated with the synchronized
 ``mbist_mode``, so each strobe falls at the same edge as ``bist_sel``. The
 gate is needed because the sequencer stops one edge after the synchronized
