@@ -1,8 +1,13 @@
 Release 2.1 main testbench: ID version 3 and the lost flag of
-DOWNLOAD_STATUS in the register model, and the flag's checks in the
-register run. Make applies it after eco/rtl.patch to the copy of tb/ under
-build/udine_lut_eco2/src, and tb/udine_lut_tb.sv stays release 2.0's
-locked testbench. Interface document, sections 4.2 to 4.5 and 6.
+DOWNLOAD_STATUS in the register model, the flag's checks in the register
+run, and a load whose fourth commit reg_rst_n cuts before each reg_clk edge
+from its request to its acknowledge and once just after it (run lost_cut,
+which the register run also goes on with). reg_ack may rise at the first
+three reg_clk edges at or after the fall of rst_n, for an access that the
+clk domain served before the fall. Make applies it after eco/rtl.patch to
+the copy of tb/ under build/udine_lut_eco2/src, and tb/udine_lut_tb.sv
+stays release 2.0's locked testbench. Interface document, sections 4.2 to
+4.5 and 6.
 
 --- a/tb/udine_lut_tb.sv
 +++ b/tb/udine_lut_tb.sv
@@ -23,25 +28,43 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
    int          release_edges;
    int          first_reset_edge;
    int          last_reset_edge;
-@@ -203,6 +204,9 @@
+@@ -183,6 +184,8 @@
+   int          reg_edge_count;
+   int          reg_release_edges;
+   bit          reg_ready;
++  realtime     reg_edge_time;
++  int          fall_reg_edges;
+   realtime     reg_rst_fall_time;
+   realtime     reg_leave_time;
+ 
+@@ -203,6 +206,17 @@
    int          access_count_low;
    int          access_count_high;
    int          access_hold;
 +  int          access_start_edge;
 +  bit          access_lost_allowed [2];
 +  bit          access_lost_settles;
++
++  // Service of the access in flight before rst_n falls: the first reg_clk
++  // edge that sampled reg_req, the clk edges after it, and whether the model
++  // was reset while the access waited
++  realtime     access_sample_time;
++  int          access_clk_edges;
++  bit          access_served;
++  bit          access_frozen;
    logic [31:0] last_read;
  
    // Requests to the register host
-@@ -236,6 +240,7 @@
+@@ -236,6 +250,8 @@
    int          count_traffic_reads;
    int          reset_at_edge;
    bit          reset_domain;
 +  int          lost_checks;
++  int          served_acknowledges;
  
    function automatic string now_text();
      return $sformatf("%0.3f ns, edge %0d", $realtime, edge_count);
-@@ -368,6 +373,14 @@
+@@ -368,6 +384,14 @@
    logic [31:0] frames_held [$];
    logic [31:0] line_held   [$];
  
@@ -56,15 +79,62 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
    // ==========================================================================
    // Mapping model
    // ==========================================================================
-@@ -746,6 +759,7 @@
+@@ -746,6 +770,9 @@
      int slot;
      int target;
      edge_count++;
 +    clk_rise_time = $realtime;
++    if (access_active && access_sample_time >= 0.0 && $realtime > access_sample_time && rst_n === 1'b1)
++      access_clk_edges++;
      if (access_active && !access_acked && !access_we)
        record_counts();
  
-@@ -1164,6 +1178,39 @@
+@@ -1127,6 +1154,10 @@
+ 
+   always @(posedge reg_clk) begin : reg_edge
+     reg_edge_count++;
++    reg_edge_time = $realtime;
++    fall_reg_edges++;
++    if (access_active && reg_req === 1'b1 && access_sample_time < 0.0)
++      access_sample_time = $realtime;
+     if (reg_rst_n !== 1'b1) begin
+       reg_release_edges = 0;
+       reg_ready         = 1'b0;
+@@ -1144,16 +1175,31 @@
+       fail("reg_ack unknown");
+   end
+ 
++  // rst_n falling: reg_clk edges count from here, an edge in the same time
++  // step included. The clk domain serves an access at the third clk edge
++  // after the first reg_clk edge that samples reg_req, unless it waits for
++  // room in the buffer, so fewer edges before the fall mean it was not served.
++  always @(negedge rst_n) begin : clk_reset_fall
++    fall_reg_edges = reg_edge_time == $realtime ? 1 : 0;
++    access_served  = access_active && !access_acked && access_clk_edges >= 3;
++  end
++
+   // The register effects of an access are taken when reg_ack rises, before
+-  // any later reset can reach the model.
++  // any later reset can reach the model. In clk reset reg_ack may rise only
++  // at the first three reg_clk edges at or after rst_n fell, for an access
++  // served before the fall.
+   always @(posedge reg_ack) begin : ack_rise
++    bit served;
+     if (first_reset_edge != 0 && reg_edge_count > 2) begin
+-      if (clk_in_reset_at($realtime))
++      served = clk_in_reset_at($realtime) && access_served && fall_reg_edges <= 3;
++      if (clk_in_reset_at($realtime) && !served)
+         fail("reg_ack rose while the clk domain was in reset");
+       if (reg_in_reset_at($realtime))
+         fail("reg_ack rose while the reg_clk domain was in reset");
+       if (!access_active || access_acked || reg_req !== 1'b1)
+         fail("reg_ack rose without a request");
++      else if (served && access_frozen)
++        take_served_acknowledge();
+       else
+         take_acknowledge();
+     end
+@@ -1164,6 +1210,39 @@
        fail("reg_ack fell while reg_req was still high");
    end
  
@@ -104,7 +174,7 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
    function automatic void expect_read(input logic [5:0] addr);
      access_mask     = '1;
      access_expected = '0;
-@@ -1179,6 +1226,9 @@
+@@ -1179,6 +1258,9 @@
          access_count_high = commit_count - access_drained_low;
          if (access_count_low < 0)
            access_count_low = 0;
@@ -114,7 +184,7 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
        end
        REG_MBIST: begin
          access_expected = mbist_status_expected;
-@@ -1217,8 +1267,13 @@
+@@ -1217,8 +1299,13 @@
              commit_acked[access_commit]    = 1'b1;
              commit_ack_time[access_commit] = $realtime;
              model_entry = access_next_entry;
@@ -128,15 +198,34 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
          default: ;
        endcase
      end else begin
-@@ -1239,6 +1294,7 @@
+@@ -1226,6 +1313,14 @@
+     end
+   endfunction
+ 
++  // Served before rst_n fell: the reset has undone a write, and a read was
++  // expected from the model as it stood before the reset
++  function automatic void take_served_acknowledge();
++    access_acked = 1'b1;
++    acknowledged_accesses++;
++    served_acknowledges++;
++  endfunction
++
+   function automatic void start_access(input bit we, input logic [5:0] addr, input logic [31:0] wdata);
+     int          table_code;
+     int          index;
+@@ -1239,6 +1334,11 @@
      access_abandoned    = 1'b0;
      access_commit       = -1;
      access_drained_low  = drained_low;
 +    access_start_edge   = edge_count;
++    access_sample_time  = -1.0;
++    access_clk_edges    = 0;
++    access_served       = 1'b0;
++    access_frozen       = 1'b0;
      frames_held.delete();
      line_held.delete();
      record_counts();
-@@ -1283,10 +1339,16 @@
+@@ -1283,10 +1383,16 @@
        if (!host_we) begin
          checked_reads++;
          if (access_count_low >= 0) begin
@@ -154,7 +243,20 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
          end else if (access_counts) begin
            count_reads++;
            if (!count_was_held(host_addr, rdata))
-@@ -1453,6 +1515,9 @@
+@@ -1420,6 +1526,12 @@
+     int recent;
+     recent = edge_count - 24;
+ 
++    // An access in flight may still be acknowledged as served before the
++    // reset, a read with what the model holds now
++    access_frozen = access_active && !access_acked;
++    if (access_frozen && !access_we)
++      expect_read(access_addr);
++
+     // Lattice writes that may have been cut off become unknown
+     /* verilator unroll_disable */
+     for (int w = base_count; w < drained_low; w++)
+@@ -1453,6 +1565,9 @@
      end
      access_drained_low = 0;
  
@@ -164,19 +266,22 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
      // Memory BIST stops and its flags clear
      if (mbist_active) begin
        /* verilator unroll_disable */
-@@ -1491,6 +1556,11 @@
+@@ -1491,6 +1606,14 @@
      reg_rst_n = 1'b0;
      reg_rst_fall_time = $realtime;
      reg_req = 1'b0;
 +
-+    // An abandoned drop or clear may or may not have acted
-+    if (access_active && !access_acked && access_we
-+        && ((access_addr == REG_DATA_HIGH && access_commit < 0) || (access_addr == REG_DOWNLOAD && access_wdata[9])))
++    // An abandoned drop or clear may or may not have acted. A valid commit
++    // sets the flag when the clk domain served it, or acknowledged it just
++    // before the reset.
++    if (access_active && access_we
++        && ((access_addr == REG_DATA_HIGH && (!access_acked || access_commit >= 0))
++            || (access_addr == REG_DOWNLOAD && access_wdata[9] && !access_acked)))
 +      lost_open = 1'b1;
      if (access_active && !access_acked) begin
        access_abandoned = 1'b1;
        if (access_commit >= 0)
-@@ -1552,6 +1622,7 @@
+@@ -1552,6 +1675,7 @@
    task automatic start_mbist();
      @(posedge clk);
      mbist_active = 1'b1;
@@ -184,13 +289,20 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
      if (fault_flag >= 0)
        flags_known = 1'b0;
      /* verilator unroll_disable */
-@@ -1652,7 +1723,16 @@
+@@ -1652,7 +1776,23 @@
      access_count_low = -1;
      access_count_high = 0;
      access_hold = 0;
 +    access_start_edge = 0;
 +    access_lost_allowed = '{1'b0, 1'b0};
 +    access_lost_settles = 1'b0;
++    access_sample_time = -1.0;
++    access_clk_edges = 0;
++    access_served = 1'b0;
++    access_frozen = 1'b0;
++    reg_edge_time = -1.0;
++    fall_reg_edges = 0;
++    served_acknowledges = 0;
      last_read = '0;
 +    lost_value = 1'b1;
 +    lost_before = 1'b1;
@@ -201,7 +313,16 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
      traffic_mode = TRAFFIC_IDLE;
      valid_per_mille = 1000;
      pixel_mode = PIXELS_REGION;
-@@ -2137,7 +2217,7 @@
+@@ -1744,6 +1884,8 @@
+              test_name, compared_beats, skipped_beats, range_checks, acknowledged_accesses, checked_reads);
+     $display("run %s: %0d accesses served again after rst_n, %0d abandoned commits taken, %0d dropped",
+              test_name, redone_accesses, abandoned_taken, abandoned_dropped);
++    $display("run %s: %0d accesses acknowledged after rst_n fell, as served before it", test_name,
++             served_acknowledges);
+     if (compared_beats < minimum_beats)
+       fail($sformatf("only %0d beats compared, the run needs %0d", compared_beats, minimum_beats));
+     if (checked_reads < minimum_reads)
+@@ -2137,7 +2279,7 @@
          if ($realtime - started > 40 * 5.0)
            fail($sformatf("commit %0d of the burst waited %0.1f ns with room in the buffer", count,
                           $realtime - started));
@@ -210,7 +331,7 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
          reg_expect(REG_ID, ID_VALUE);
        end
        reg_check(REG_POINTER);
-@@ -2156,14 +2236,14 @@
+@@ -2156,14 +2298,14 @@
        join
        if (edge_count - waited > 120)
          fail($sformatf("the waiting commit took %0d cycles after the bubble", edge_count - waited));
@@ -227,7 +348,7 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
        wait_cycles(200);
      end
      finish_run(1500, 20);
-@@ -2470,7 +2550,8 @@
+@@ -2470,7 +2612,8 @@
      for (int addr = 0; addr < 64; addr++)
        reg_check(6'(addr));
  
@@ -237,7 +358,7 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
      written = '{REG_ID, REG_DOWNLOAD, REG_MBIST, REG_FAIL_LOW, REG_FAIL_HIGH, 6'h07, REG_FRAMES, 6'h20,
                  6'h3f, REG_CONTROL, REG_DATA_LOW, REG_POINTER, REG_LINE};
      set_traffic(TRAFFIC_FULL);
-@@ -2494,7 +2575,7 @@
+@@ -2494,7 +2637,7 @@
      // A function call inside these patterns reads as zero in Verilator, so
      // they hold constants. With 16 nodes every lattice index is in range,
      // which leaves channel 3, the reciprocal past the last interval and
@@ -246,7 +367,7 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
      dropped = '{'{TABLE_BREAKPOINT, 'h030},
                  '{TABLE_BREAKPOINT, 'h03f},
                  '{TABLE_BREAKPOINT, 'hff5},
-@@ -2508,20 +2589,22 @@
+@@ -2508,20 +2651,22 @@
                  '{3, 'hfff}};
      /* verilator unroll_disable */
      for (int number = 0; number < 11; number++) begin
@@ -273,7 +394,7 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
  
      // Moves and wraps of every table, then with auto_increment clear
      moves = '{'{TABLE_LATTICE, 'h111 * LAST_NODE - 1, 'h111 * LAST_NODE},
-@@ -2571,6 +2654,245 @@
+@@ -2571,6 +2716,423 @@
    endtask
  
    // ==========================================================================
@@ -516,21 +637,220 @@ locked testbench. Interface document, sections 4.2 to 4.5 and 6.
 +  endtask
 +
 +  // ==========================================================================
++  // Run: commit cut by reg_rst_n
++  // ==========================================================================
++
++  // A load of eight lattice entries from (11, 15, 15) with auto_increment
++  // set and the lost flag cleared, whose fourth commit reg_rst_n alone cuts
++  // lead ns before the reg_clk edge edge_number of its request, or with late
++  // set, inside the clk cycle after the first clk edge that follows reg_ack,
++  // too soon for the host to have sampled it. The host repeats the cut
++  // commit once reg_ready is back, finishes the load and reads
++  // DOWNLOAD_STATUS and TABLE_POINTER. Before the repeat the bench reads
++  // DOWNLOAD_STATUS as well: the buffer drained before the cut commit and
++  // takes no bubble until then, so its count tells whether the clk domain
++  // served the commit. Entries 3 and 4 of the load are nodes (14, 15, 15)
++  // and (15, 15, 15), which the pixels reach.
++  task automatic cut_load(input int edge_number, input bit late, input real lead, output bit served);
++    logic [47:0] data [8];
++    logic [47:0] node [2];
++    logic [31:0] status;
++    logic [31:0] pointer;
++    real         period;
++    bit          lost;
++    bit          wrong;
++
++    period = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0;
++    for (int n = 0; n < 8; n++)
++      data[n] = random_node();
++    if (data[4] === data[3])
++      data[4] = ~data[3];
++
++    // Load up to the cut commit, with bubbles on about half the beats
++    set_traffic(TRAFFIC_RANDOM, 500);
++    reg_write(REG_CONTROL, 32'd1);
++    clear_lost();
++    set_pointer(TABLE_LATTICE, lattice_entry(11, 15, 15));
++    /* verilator unroll_disable */
++    for (int n = 0; n < 3; n++) begin
++      reg_write(REG_DATA_LOW, data[n][31:0]);
++      reg_write(REG_DATA_HIGH, {16'd0, data[n][47:32]});
++    end
++    reg_write(REG_DATA_LOW, data[3][31:0]);
++    wait_drained();
++    set_traffic(TRAFFIC_FULL);
++
++    // Cut, held for the reset length of the bench
++    cut_edge_number = edge_number;
++    cut_late        = late;
++    cut_lead        = lead;
++    cut_period      = period;
++    cut_mode        = CUT_RESET;
++    reg_write(REG_DATA_HIGH, {16'd0, data[3][47:32]});
++    wait (cut_mode == CUT_IDLE);
++    wait (reg_ready);
++    @(negedge reg_clk);
++    reg_access(1'b0, REG_DOWNLOAD, 32'd0, status, 1'b1);
++    served = status[2:0] != 3'd0;
++    resolve_abandoned(served);
++
++    // Repeat and rest of the load, then status and pointer
++    set_traffic(TRAFFIC_RANDOM, 500);
++    reg_write(REG_DATA_HIGH, {16'd0, data[3][47:32]});
++    /* verilator unroll_disable */
++    for (int n = 4; n < 8; n++) begin
++      reg_write(REG_DATA_LOW, data[n][31:0]);
++      reg_write(REG_DATA_HIGH, {16'd0, data[n][47:32]});
++    end
++    reg_read(REG_DOWNLOAD, status);
++    lost = status[9];
++    reg_read(REG_POINTER, pointer);
++    wait_drained();
++    wait_cycles(100);
++
++    // Eight entries on from (11, 15, 15) is (3, 0, 0)
++    void'(node_at(node_number(NODES - 2, NODES - 1, NODES - 1), commit_count, node[0]));
++    void'(node_at(node_number(NODES - 1, NODES - 1, NODES - 1), commit_count, node[1]));
++    wrong = pointer !== lattice_entry(3, 0, 0) || node[0] !== data[3] || node[1] !== data[4];
++    $display("run %s: load cut %s, served %b, lost %b, pointer %h, node (15, 15, 15) %h of %h", test_name,
++             late ? "after reg_ack" : $sformatf("%0.3f ns before reg_clk edge %0d", lead, edge_number),
++             served, lost, pointer, node[1], data[4]);
++    if (!lost && wrong)
++      fail($sformatf("lost reads 0 after a load whose commit 3 was cut %s, with TABLE_POINTER %h and node (15, 15, 15) %h, not %h and %h",
++                     late ? "after reg_ack" : $sformatf("before reg_clk edge %0d", edge_number), pointer,
++                     node[1], lattice_entry(3, 0, 0), data[4]));
++    if (lost && !served)
++      fail($sformatf("lost reads 1 after a load whose commit 3 was cut before reg_clk edge %0d, %s",
++                     edge_number, "which the clk domain never served"));
++  endtask
++
++  // The cut comes from a process of its own rather than a fork, as the
++  // reset of reset_during_script does. It times reg_rst_n from the request
++  // of the next access, or with CUT_MEASURE only finds the reg_clk edge of
++  // the request at which reg_ack rises.
++  localparam int CUT_IDLE    = 0;
++  localparam int CUT_MEASURE = 1;
++  localparam int CUT_RESET   = 2;
++
++  int      cut_mode = CUT_IDLE;
++  int      cut_edge_number;
++  bit      cut_late;
++  real     cut_lead;
++  real     cut_period;
++  int      cut_edges;
++  realtime cut_request_time;
++
++  initial begin : cut_process
++    forever begin
++      wait (cut_mode != CUT_IDLE);
++      wait (access_active);
++      cut_request_time = $realtime;
++      if (cut_mode == CUT_MEASURE) begin
++        wait (access_acked);
++        cut_edges = $rtoi(($realtime - cut_request_time - 2.5) / 5.0 + 0.5) + 1;
++      end else begin
++        if (cut_late) begin
++          wait (access_acked);
++          @(posedge clk);
++          #(0.4 * cut_period);
++        end else begin
++          #(cut_request_time + 2.5 + 5.0 * (cut_edge_number - 1) - cut_lead - $realtime);
++        end
++        assert_reg_reset();
++        #(RESET_CYCLES * cut_period);
++        reg_rst_n = 1'b1;
++      end
++      cut_mode = CUT_IDLE;
++    end
++  end
++
++  // One cut before each reg_clk edge from the one that first samples reg_req
++  // to the one that raises reg_ack, at a different phase each, and one after
++  // reg_ack. Every axis entry but the last breakpoint of each channel is
++  // zero, so that each pixel maps exactly onto a node of the last cell.
++  task automatic run_lost_cut();
++    real     lead [4];
++    int      edges;
++    int      served_loads;
++    int      unserved_loads;
++    bit      served;
++
++    set_traffic(TRAFFIC_IDLE);
++    wait_drained();
++    pulse_clk_reset();
++    wait (clk_ready);
++    set_region(0, 65535, 0, 65535, 0, 65535);
++    /* verilator unroll_disable */
++    for (int c = 0; c < 3; c++)
++      load_axis_entry(TABLE_BREAKPOINT, c, NODES - 1, 21'h8000);
++    load_last_cell();
++
++    // Edge of a commit's reg_ack
++    cut_mode = CUT_MEASURE;
++    reg_write(REG_DATA_LOW, model_low);
++    wait (cut_mode == CUT_IDLE);
++    edges = cut_edges;
++    $display("run %s: reg_ack rises at reg_clk edge %0d of a request", test_name, edges);
++
++    lead = '{1.2, 0.7, 2.9, 4.3};
++    served_loads   = 0;
++    unserved_loads = 0;
++    /* verilator unroll_disable */
++    for (int number = 1; number <= edges + 1; number++) begin
++      cut_load(number > edges ? edges : number, number > edges, lead[(number - 1) % 4], served);
++      if (served)
++        served_loads++;
++      else
++        unserved_loads++;
++    end
++    $display("run %s: %0d cut commits served and %0d not", test_name, served_loads, unserved_loads);
++    if (served_loads == 0 || unserved_loads == 0)
++      fail("the cuts did not find both a served and an unserved commit");
++
++    // The frame and line counts start from rst_n
++    set_traffic(TRAFFIC_IDLE);
++    wait_drained();
++    pulse_clk_reset();
++    wait (clk_ready);
++  endtask
++
++  // ==========================================================================
    // Run: frame and line counts
    // ==========================================================================
  
-@@ -2971,11 +3293,12 @@
+@@ -2917,6 +3479,7 @@
+       "random":      selected_run = 10;
+       "mbist_fault": selected_run = 11;
+       "frame_counts": selected_run = 12;
++      "lost_cut":     selected_run = 13;
+       default: begin
+         fail($sformatf("unknown run %s", test_name));
+         $display("BENCH FAIL: unknown run");
+@@ -2971,11 +3534,14 @@
      run_reset_both();
    end
  
 -  // The register map run goes on with the frame and line counts, since the
 -  // sign-off takes twelve runs at most
-+  // The register map run goes on with the lost flag and then the frame and
-+  // line counts, since the sign-off takes twelve runs at most
++  // The register map run goes on with the lost flag, a load cut by
++  // reg_rst_n and then the frame and line counts, since the sign-off takes
++  // twelve runs at most
    initial begin : registers_run
      wait (selected_run == 9);
      run_registers();
 +    run_lost_flag();
++    run_lost_cut();
      selected_run = 12;
    end
  
+@@ -2995,4 +3561,10 @@
+     finish_run(0, 120);
+   end
+ 
++  initial begin : lost_cut_run
++    wait (selected_run == 13);
++    run_lost_cut();
++    finish_run(500, 10);
++  end
++
+ endmodule

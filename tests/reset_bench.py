@@ -94,16 +94,18 @@ NUMBERS = {
     "shortest_reg": r"^reset_monitor: .*?shortest reg_rst_n ([0-9.]+) ns",
 }
 
-# Figures of the runs that cut a memory test or a commit, required of the
-# runs whose name starts with the key
+# Figures of the runs that cut a memory test or a commit, or that time the
+# bridge, required of the runs whose name starts with the key
 CUT_NUMBERS = {
     "mbist": ("mbist_runs", r"^run \S+: (\d+) MBIST runs judged"),
     "commit": ("commits_cut", r"^run \S+: (\d+) commits cut"),
+    "lost_cut": ("commits_cut", r"^run \S+: (\d+) commits cut"),
+    "ack_timing": ("edges_timed", r"^run \S+: (\d+) reg_clk edges timed"),
 }
 
 COLUMNS = ("Grade", "Run", "Seed", "Held, cycles", "Shortest, ns", "rst_n alone", "reg_rst_n alone",
            "Together", "Asserted apart", "Released apart", "Beats compared", "Reads checked",
-           "MBIST runs", "Commits cut", "Verdict")
+           "MBIST runs", "Commits cut", "Edges timed", "Verdict")
 
 
 def summarize(folder):
@@ -152,7 +154,8 @@ def summarize(folder):
         "Beats compared": f"{found.get('compared', 0):.0f}",
         "Reads checked": f"{found.get('reads', 0):.0f}",
         "MBIST runs": f"{found.get('mbist_runs', 0):.0f}" if run.startswith("mbist") else ".",
-        "Commits cut": f"{found.get('commits_cut', 0):.0f}" if run.startswith("commit") else ".",
+        "Commits cut": f"{found.get('commits_cut', 0):.0f}" if run.startswith(("commit", "lost_cut")) else ".",
+        "Edges timed": f"{found.get('edges_timed', 0):.0f}" if run.startswith("ack_timing") else ".",
         "Verdict": verdict,
     })
     return row

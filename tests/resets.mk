@@ -16,15 +16,17 @@ RESETS_SIMULATOR ?= verilate
 RESETS_PATCH     ?= tests/faults/bridge_ignores_core_reset.patch
 
 # Release 2.1: RESETS_ECO=1 applies the ECO's patches to the copy, takes the
-# own bench from it and adds the runs of the lost flag
+# own bench from it and adds the runs of the lost flag and of the bridge's
+# acknowledge timing. The patched bench instantiates the timing monitor.
 RESETS_ECO         ?=
 RESETS_ECO_DIR     ?= build/owncheck_eco2/resets
 RESETS_ECO_SCRATCH ?= build/owncheck_eco2/resets_scratch
 RESETS_ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/resets.patch
 RESETS_ECO_FAULT   ?= tests/faults/eco2_lost_no_core_reset.patch
+RESETS_ECO_MONITOR := tests/benches/bridge_timing_monitor.sv
 
 RESETS_SOURCES := $(wildcard rtl/*/*.sv) tb/udine_lut_tb.sv \
-                  $(if $(RESETS_ECO),tests/benches/reset_release_tb.sv $(RESETS_ECO_PATCHES))
+                  $(if $(RESETS_ECO),tests/benches/reset_release_tb.sv $(RESETS_ECO_PATCHES) $(RESETS_ECO_MONITOR))
 RESETS_DESIGN  := designs/udine_lut.json
 
 # Three reg_clk periods are 15 ns. The benches round the clk period to whole
@@ -42,8 +44,10 @@ RESETS_CUT_RUNS     ?= mbist_clk mbist_reg mbist_both commit_clk_first commit_re
 RESETS_LOCKED_SEEDS ?= 1 2
 RESETS_OWN_SEEDS    ?= 1 2 3
 RESETS_CUT_SEEDS    ?= 1 2
-RESETS_LOST_RUNS    ?= $(if $(RESETS_ECO),lost_drop lost_clear)
+RESETS_LOST_RUNS    ?= $(if $(RESETS_ECO),lost_drop lost_clear lost_cut)
 RESETS_LOST_SEEDS   ?= 1 2
+RESETS_BRIDGE_RUNS  ?= $(if $(RESETS_ECO),ack_timing)
+RESETS_BRIDGE_SEEDS ?= $(RESETS_LOST_SEEDS)
 RESETS_MONITOR      := tests/benches/reset_monitor.sv
 
 # The runs read a copy of the sources, taken when they change, so that an
@@ -53,7 +57,8 @@ RESET_FAULT ?=
 RESETS_OUT  := $(if $(RESET_FAULT),$(RESETS_SCRATCH)/fault,$(RESETS_DIR))
 RESETS_COPY := $(RESETS_OUT)/source
 
-RESETS_OWN_BENCH := $(if $(RESETS_ECO),$(RESETS_COPY)/tests/benches/reset_release_tb.sv,tests/benches/reset_release_tb.sv)
+RESETS_OWN_BENCH := $(if $(RESETS_ECO),$(RESETS_COPY)/tests/benches/reset_release_tb.sv $(RESETS_ECO_MONITOR), \
+                      tests/benches/reset_release_tb.sv)
 
 resets_design = $(RESETS_OUT)/$(1).json
 
@@ -127,6 +132,8 @@ $(foreach grade,$(RESETS_GRADES), \
   $(foreach run,$(RESETS_CUT_RUNS),$(foreach seed,$(RESETS_CUT_SEEDS), \
     $(eval $(call resets_run,$(grade),$(run),$(seed),own)))) \
   $(foreach run,$(RESETS_LOST_RUNS),$(foreach seed,$(RESETS_LOST_SEEDS), \
+    $(eval $(call resets_run,$(grade),$(run),$(seed),own)))) \
+  $(foreach run,$(RESETS_BRIDGE_RUNS),$(foreach seed,$(RESETS_BRIDGE_SEEDS), \
     $(eval $(call resets_run,$(grade),$(run),$(seed),own)))))
 
 .PHONY: $(RESETS_TARGETS)
@@ -184,14 +191,30 @@ check-resets-eco2:
 check-resets-eco2-ci:
 	$(MAKE) --no-print-directory check-resets-ci $(RESETS_ECO2) RESETS_LOST_SEEDS=1
 
+# $(call resets_eco_fault,FOLDER,PATCH,LOST_RUNS,BRIDGE_RUNS): the runs at
+# 1.2 GHz from seed 1 on the patched copy with one more fault, which must fail
+define resets_eco_fault
+	! $(MAKE) --no-print-directory check-resets $(RESETS_ECO2) RESETS_SCRATCH=$(RESETS_ECO_SCRATCH)/$(1) \
+	    RESET_FAULT=1 RESETS_PATCH=$(2) $(RESETS_ONE) RESETS_LOST_SEEDS=1 RESETS_BRIDGE_SEEDS=1 \
+	    RESETS_LOCKED_RUNS= RESETS_OWN_RUNS= RESETS_CUT_RUNS= RESETS_LOST_RUNS='$(3)' RESETS_BRIDGE_RUNS='$(4)'
+endef
+
 # Release 2.0's negative case on the patched copy, then the flag left unset
-# by rst_n, which both runs of the flag must fail with their own message
+# by rst_n, which both runs of the flag must fail with their own message. A
+# served commit that reg_rst_n cuts, left unflagged or flagged from the
+# acknowledge level alone, must fail lost_cut, and the clk domain's reset
+# reaching issue and take at once must fail the timing check of ack_timing.
 check-resets-eco2-negative:
-	$(MAKE) --no-print-directory check-resets-negative $(RESETS_ECO2) RESETS_LOST_RUNS=
-	@rm -rf $(RESETS_ECO_SCRATCH)/lost
-	! $(MAKE) --no-print-directory check-resets $(RESETS_ECO2) RESETS_SCRATCH=$(RESETS_ECO_SCRATCH)/lost \
-	    RESET_FAULT=1 RESETS_PATCH=$(RESETS_ECO_FAULT) $(RESETS_ONE) RESETS_LOST_SEEDS=1 \
-	    RESETS_LOCKED_RUNS= RESETS_OWN_RUNS= RESETS_CUT_RUNS=
+	$(MAKE) --no-print-directory check-resets-negative $(RESETS_ECO2) RESETS_LOST_RUNS= RESETS_BRIDGE_RUNS=
+	@rm -rf $(addprefix $(RESETS_ECO_SCRATCH)/,lost cut held ready)
+	$(call resets_eco_fault,lost,$(RESETS_ECO_FAULT),lost_drop lost_clear,)
 	grep -H -m 3 '^BENCH FAIL' $(RESETS_ECO_SCRATCH)/lost/fault/1200/lost_drop_seed1/run.log
 	grep -H -m 3 '^BENCH FAIL' $(RESETS_ECO_SCRATCH)/lost/fault/1200/lost_clear_seed1/run.log
-	@echo "$@: PASS, both benches fail on the patched copy with the bridge fault, resets of 18 cycles fail the monitor and the runs of the flag fail without its set by rst_n"
+	$(call resets_eco_fault,cut,tests/faults/eco2_cut_not_flagged.patch,lost_cut,)
+	grep -H -m 3 '^BENCH FAIL.*lost reads 0 after a load' $(RESETS_ECO_SCRATCH)/cut/fault/1200/lost_cut_seed1/run.log
+	$(call resets_eco_fault,held,tests/faults/eco2_cut_not_held.patch,lost_cut,)
+	grep -H -m 3 '^BENCH FAIL.*lost reads 0 after a load' $(RESETS_ECO_SCRATCH)/held/fault/1200/lost_cut_seed1/run.log
+	$(call resets_eco_fault,ready,tests/faults/eco2_core_ready_async.patch,,ack_timing)
+	grep -H -m 3 '^bridge_timing_monitor: .* changed .* the reg_clk edge' $(RESETS_ECO_SCRATCH)/ready/fault/1200/ack_timing_seed1/run.log
+	grep -H -m 3 '^BENCH FAIL.*inside the setup and hold window' $(RESETS_ECO_SCRATCH)/ready/fault/1200/ack_timing_seed1/run.log
+	@echo "$@: PASS, both benches fail on the patched copy with the bridge fault, resets of 18 cycles fail the monitor, the runs of the flag fail without its set by rst_n, lost_cut fails with a cut commit unflagged or flagged without its hold, and ack_timing fails with the clk reset reaching take at once"
