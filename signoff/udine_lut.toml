@@ -125,7 +125,7 @@ reason = "each reset is asserted asynchronously and released through a synchroni
 [[crossing]]
 scheme = "reset"
 from   = ["u_rst_sync.sync_rst_n"]
-reason = "the clk domain's synchronized reset asserts the reg_clk side's own reset synchronizer, which releases it after two reg_clk edges (specification section 5.2)"
+reason = "covers the release alone: the clk domain's synchronized reset releases the reg_clk side's reset synchronizer two reg_clk edges late. Its assertion reaches issue, take and the read-data gate between reg_clk edges, a hazard that release 2.0 parts keep (interface, section 6.3)"
 
 [[crossing]]
 scheme = "synchroniser"

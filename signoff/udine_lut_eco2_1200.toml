@@ -123,8 +123,8 @@ reason = "each reset is asserted asynchronously and released through a synchroni
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_rst_sync.sync_rst_n"]
-reason = "the clk domain's synchronized reset asserts the reg_clk side's own reset synchronizer, which releases it after two reg_clk edges (specification section 5.2)"
+from   = ["u_rst_sync.sync_rst_n", "u_reg_rst_sync.sync_rst_n"]
+reason = "each domain's synchronized reset is read as a level by two plain flops of the other domain, asserted and released at that domain's edges: the clk reset by u_bridge_host.u_core_ready on reg_clk, the reg_clk reset by the lost flag's commit-cut term on clk (specification, sections 5.2 and 5.7)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -157,8 +157,8 @@ figure = "power_mw"
 max    = 409
 
 # Metal-only ECO: spare cells alone, every base layer kept, and no net
-# rerouted beyond the 30 that the connections touch (specification,
-# section 13)
+# rewired beyond the 48 that the connections touch (47 routed again, one
+# trimmed; specification, section 13)
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -177,7 +177,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 48
 
 # ============================================================================
 # Start of the ECO
@@ -240,5 +240,18 @@ fails = "bench:run/test=registers"
 # ID left at version 2
 [[fault]]
 patch = "tests/faults/eco2_id_version_2.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+# A served commit that reg_rst_n cuts leaves the flag clear; the register
+# run goes on into the recovery of a cut commit at each reg_clk edge
+[[fault]]
+patch = "tests/faults/eco2_cut_not_flagged.patch"
+build = "make eco-src"
+fails = "bench:run/test=registers"
+
+# The cut term without the acknowledge's one-cycle hold
+[[fault]]
+patch = "tests/faults/eco2_cut_not_held.patch"
 build = "make eco-src"
 fails = "bench:run/test=registers"

@@ -73,19 +73,20 @@ $(ECO)/start.txt: $(ECO_START_DEF) eco/release_2_0.sha256 FORCE
 eco_stage = $(call layout,$(TOP_CONFIG),$(TOP_WORK),TOP_BUILD=$(abspath $(ECO)) FLOW_VARIANT=$(ECO_VARIANT) $(1))
 
 # ----------------------------------------------------------------------------
-# Spare pins joined to the flag's nets
+# Spare pins joined to the new nets, and trims of nets that keep their M5
 # ----------------------------------------------------------------------------
 
 eco-patch: $(ECO_RESULT)/1_patch.odb
 
 $(ECO)/patch.sha: $(ECO)/start.txt FORCE
-	$(call hash_inputs,$< $(ECO_FLOW)/connections.txt $(ECO_FLOW)/eco_patch.tcl)
+	$(call hash_inputs,$< $(ECO_FLOW)/connections.txt $(ECO_FLOW)/trims.txt $(ECO_FLOW)/eco_patch.tcl $(ECO_FLOW)/trim_def.py)
 
 $(ECO_RESULT)/1_patch.odb: $(ECO)/patch.sha
 	@mkdir -p $(ECO_RESULT)
 	$(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_patch.tcl) RUN_LOG_NAME_STEM=1_patch \
 	    ECO_START=$(abspath $(ECO_START)) ECO_CONNECTIONS=$(abspath $(ECO_FLOW)/connections.txt) \
-	    ECO_NETS=$(abspath $(ECO)/nets_rerouted.txt))
+	    ECO_TRIMS=$(abspath $(ECO_FLOW)/trims.txt) ECO_NETS=$(abspath $(ECO)/nets_rerouted.txt))
+	python3 $(ECO_FLOW)/trim_def.py $(ECO_RESULT)/1_patch.def $(ECO_FLOW)/trims.txt -o $(ECO_RESULT)/1_trim.def
 	python3 $(ECO_FLOW)/scan_chains.py $(TOP)/scan_chains.txt $(ECO_FLOW)/connections.txt -o $(ECO)/scan_chains.txt
 
 # ----------------------------------------------------------------------------
@@ -128,9 +129,9 @@ $(ECO)/route.sha: $(ECO_RESULT)/1_patch.odb FORCE
 $(ECO_RESULT)/2_route.odb: $(ECO)/route.sha
 	rm -f $(ECO_RESULT)/2_*
 	$(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_route.tcl) RUN_LOG_NAME_STEM=2_1_route \
-	    ECO_INPUT_DEF=$(abspath $(ECO_RESULT)/1_patch.def) ECO_NETS=$(abspath $(ECO)/nets_rerouted.txt) \
+	    ECO_INPUT_DEF=$(abspath $(ECO_RESULT)/1_trim.def) ECO_NETS=$(abspath $(ECO)/nets_rerouted.txt) \
 	    ECO_OUTPUT_DEF=$(abspath $(ECO_RESULT)/2_1_route.def))
-	python3 $(ECO_FLOW)/splice_def.py $(ECO_RESULT)/1_patch.def $(ECO_RESULT)/2_1_route.def \
+	python3 $(ECO_FLOW)/splice_def.py $(ECO_RESULT)/1_trim.def $(ECO_RESULT)/2_1_route.def \
 	    --nets $(ECO)/nets_rerouted.txt -o $(ECO_RESULT)/2_route.def
 	$(call eco_stage,run RUN_SCRIPT=$(abspath $(ECO_FLOW)/eco_load.tcl) RUN_LOG_NAME_STEM=2_2_load \
 	    ECO_INPUT_DEF=$(abspath $(ECO_RESULT)/2_route.def) ECO_OUTPUT=$(abspath $@))

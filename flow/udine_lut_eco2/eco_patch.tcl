@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_patch.tcl : spare cells joined to the lost flag's nets
+# eco_patch.tcl : spare cells joined to release 2.1's nets
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -85,11 +85,25 @@ if {[llength [$block getInsts]] != [dict size $placed_before]} {
 # ----------------------------------------------------------------------------
 
 # Every touched net loses its wires. The router may not reach above M4, so a
-# touched net that is wired on a higher layer would change a held mask.
+# touched net that is wired on a higher layer would change a held mask. A
+# net in the trim list keeps its wires here, and trim_def.py takes off only
+# the listed shapes that reached the pins it lost.
+set trimmed [dict create]
+set stream [open $::env(ECO_TRIMS)]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^\s*(#|$)} $line]} {
+    dict set trimmed [lindex $line 0] 1
+  }
+}
+close $stream
+
 set held_layers {M5 M6 M7 M8 M9}
 set list [open $::env(ECO_NETS) w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
+  if {[dict exists $trimmed $name]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set shapes [odb::dbWireShapeItr]
@@ -114,6 +128,11 @@ foreach name [lsort [dict keys $touched]] {
   puts $list "$name [llength [$net getITerms]]"
 }
 close $list
+foreach name [dict keys $trimmed] {
+  if {![dict exists $touched $name]} {
+    utl::error FLW 708 "Net $name is in the trim list but lost no pin."
+  }
+}
 
 write_db $::env(RESULTS_DIR)/1_patch.odb
 write_def $::env(RESULTS_DIR)/1_patch.def

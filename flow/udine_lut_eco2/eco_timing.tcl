@@ -52,7 +52,14 @@ proc path_slack {check args} {
   if {[llength $paths] == 0} {
     return [list "-" "unconstrained"]
   }
+  # One path comes from each path group, so a net that feeds two clocks
+  # gives two: keep the worst
   set path [lindex $paths 0]
+  foreach candidate $paths {
+    if {[get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   set start [get_full_name [get_property $path startpoint]]
   set end   [get_full_name [get_property $path endpoint]]
   return [list [format %.1f [get_property $path slack]] "$start -> $end"]
