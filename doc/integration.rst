@@ -466,7 +466,10 @@ pin to ``scan_en``, and ties its SI pin to its own output until the chains are
 stitched. Later repair may resize a scan flop. The reset synchronizer flops
 (DFFASRHQN) keep their asynchronous reset, which no ASAP7 scan flop has. All
 six are at the top, two each in ``u_rst_sync``, ``u_reg_rst_sync`` and
-``u_bridge_host.u_core_ready``, and the lane has none.
+``u_bridge_host.u_core_ready``, and the lane has none. In release 2.1 the two
+flops of ``u_bridge_host.u_core_ready`` keep their cells, with both resets
+tied high, and form a plain two-flop synchronizer of the clk domain's
+synchronized reset.
 
 5.2 Chains and their order
 --------------------------
@@ -489,20 +492,32 @@ Level          Chains  Pins of the top             Flops a chain               s
 =============  ======  ==========================  ==========================  ================
 lut_lane (l)   6       ``scan_in/out[6l+5:6l]``    942 (chains 0 to 3)         even
                                                    941 (chains 4 and 5)        odd
-udine_lut      4       ``scan_in/out[27:24]``      244 (bits 24 and 26)        even
-                                                   243 (bits 25 and 27)        odd
+udine_lut      4       ``scan_in/out[27:24]``      244 (bit 24)                even
+                                                   245 (bits 25 and 26)        odd
+                                                   243 (bit 27)                odd
 =============  ======  ==========================  ==========================  ================
 
-The ECO of release 2.1 links its flag flop ``spare_registers_flop_0`` into
-top chain 2 (``scan_in/out[26]``) at position 12, between
-``u_bridge_host.request_wdata[18]`` and ``u_reg_file.data_low[27]``. The
-flop takes its SI pin from the output of ``request_wdata[18]`` and its SE
-pin from the ``scan_en`` tree, and ``data_low[27]`` takes its SI pin from the
-flag flop. Chain 2 grows from 243 to 244 flops, so ``scan_out[26]`` turns
-from odd to even parity. The other three chains are those of release 2.0.
+The ECO of release 2.1 links four spare flops into the top's chains, as the
+next table gives. Each takes its SI pin from the output of the flop before
+it and its SE pin from the ``scan_en`` tree, and the flop after it takes its
+SI pin from the spare. Chains 1 and 2 grow from 243 to 245 flops, so their
+parity stays odd. Chains 0 and 3 are those of release 2.0.
 
-The chain files of release 2.1 hold 5,650 flops a lane and 974 at the top,
-23,574 in all. Release 2.0's top held 973 (chains of 244 and 243 flops),
+==========================  =====  ========  ========================================  ======================================
+Spare flop                  Chain  Position  After                                     Before
+==========================  =====  ========  ========================================  ======================================
+``spare_registers_flop_0``  2      12        ``u_bridge_host.request_wdata[18]``       ``u_reg_file.data_low[27]``
+(flag)
+``spare_download_flop_0``   2      71        ``u_download.g_entry[3].word[44]``        ``u_download.dl_data[44]``
+(held acknowledge)
+``spare_spine_1_flop_1``    1      176       ``u_download.g_entry[0].word[39]``        ``u_download.dl_data[39]``
+(reset synchronizer, 2nd)
+``spare_spine_1_flop_0``    1      178       ``u_download.dl_data[39]``                ``u_reg_file.pointer_entry[9]``
+(reset synchronizer, 1st)
+==========================  =====  ========  ========================================  ======================================
+
+The chain files of release 2.1 hold 5,650 flops a lane and 977 at the top,
+23,577 in all. Release 2.0's top held 973 (chains of 244 and 243 flops),
 23,573 in all. Release 1.3's top held 973 too, in chains of 244 and 241
 flops, and release 1.2's top 899 (chains of 225 and 224 flops), 23,499 in
 all. The lane chains pass through the top with no flop between, so chain
@@ -598,12 +613,12 @@ into a chain as well (section 5.2).
 6.2 Release 2.1
 ---------------
 
-Release 2.1 builds the flag ``lost`` (specification, section 5.7) from 15
-spare cells of the top, in the groups ``registers`` and ``download``, and
-leaves the lanes and the other 89 cells of the top's spare list as they
-were. The used spares are given in the next table by their function, with
-the nets that they drive, which the ``use`` column of
-``udine_lut_spares.txt`` gives for each cell.
+Release 2.1 builds the flag ``lost`` and its commit-cut term (specification,
+section 5.7) from 23 spare cells of the top, in the groups ``registers``,
+``download`` and ``spine_1``, and leaves the lanes and the other 81 cells of
+the top's spare list as they were. The used spares are given in the next
+table by their function, with the nets that they drive, which the ``use``
+column of ``udine_lut_spares.txt`` gives for each cell.
 
 =================  ============================  ==================================================
 Function           Spares                        Nets driven
@@ -620,6 +635,13 @@ set term           ``spare_download_nand2_0``,   ``eco2_drop_live_n``, ``eco2_dr
                    ``spare_download_inv_0``,     flop)
                    ``spare_download_nor2_1``,
                    ``spare_download_nand2_1``
+commit cut         ``spare_spine_1_flop_0``,     ``eco2_host_reset_1``, ``eco2_host_ready``,
+                   ``spare_spine_1_flop_1``,     ``eco2_ack_held_n``, ``eco2_write``,
+                   ``spare_download_flop_0``,    ``eco2_commit_n``, ``eco2_no_cut_window``,
+                   ``spare_spine_1_inv_0``,      ``eco2_set_cut_n`` (into the set term's last
+                   ``spare_spine_1_nand2_0``,    gate)
+                   ``spare_spine_1_ao21_0``,
+                   ``spare_download_oa21_0``
 read, bit 9        ``spare_registers_nor2_1``,   ``eco2_read_lost``, ``eco2_read_data9`` (D of
                    ``spare_registers_xor2_0``    ``u_bridge_core.response_data[9]``)
 read, ID bit 8     ``spare_download_xor2_0``     ``eco2_read_data8`` (D of
@@ -632,8 +654,19 @@ the dropped commit, MBIST and the clk domain's reset with the hold term into
 the flop's D input, so a set wins over a clear. The read terms sit in
 front of two D inputs of the bridge's held read word. Bit 9 carries the flag
 on a read of ``DOWNLOAD_STATUS``, and bit 8 reads 1 on a read of the ID,
-which turns its version from 2 to 3 (0x554C0310). The flag flop lies on top
-chain 2 (section 5.2).
+which turns its version from 2 to 3 (0x554C0310). The commit-cut term
+synchronizes the reg_clk domain's reset into the clk domain through two
+spare flops, holds the bridge's acknowledge one cycle in a third, decodes
+the held request as a write of ``TABLE_DATA_HIGH``, and enters the set term
+at its last gate. The four flops lie on top chains 1 and 2 (section 5.2).
 
-The ECO routes its 30 touched nets on M1 to M4 with V1 to V3 and holds every
-other wire. Its masks are given in section 1.4.
+The reg_clk side's synchronizer of the clk domain's reset uses no spare:
+``u_bridge_host.u_core_ready``'s two flops have their RESETN pins moved to
+the tie cells beside them, and the first flop's D pin moves from its tie to
+``net857``, a copy of the clk domain's synchronized reset. The old reset
+net of those pins, ``net1700``, is wired on M5, so it keeps its wiring but
+for the vias and M3 stubs that reached the two pins.
+
+The ECO routes 47 touched nets again on M1 to M4 with V1 to V3, trims
+``net1700``, and holds every other wire. Its masks are given in section
+1.4.

@@ -235,10 +235,12 @@ Release 2.0 has the register map and the ID of release 1.3 and changes
 nothing at the ports. Its ID also reads 0x554C0210, so a part of release 2.0
 is told from a part of release 1.3 only by the chip's own revision.
 
-Release 2.1 adds the flag ``lost`` (section 4.4) and changes nothing else at
-the ports. Where the version reads 2 or less, bit 9 of ``DOWNLOAD_STATUS``
-reads zero, the register resets to 0x00000000 and a write to it has no
-effect, so firmware reads the version before it relies on the flag.
+Release 2.1 adds the flag ``lost`` (section 4.4) and changes nothing else in
+the register map. Its register port differs from release 2.0's only around an
+assertion of ``rst_n`` (section 6.3). Where the version reads 2 or less, bit 9
+of ``DOWNLOAD_STATUS`` reads zero, the register resets to 0x00000000 and a
+write to it has no effect, so firmware reads the version before it relies on
+the flag.
 
 4.3 Table entries
 -----------------
@@ -296,8 +298,9 @@ full flag and, from release 2.1, the flag ``lost``. Writes and reads of the
 other registers never wait.
 
 ``lost`` tells the host that table entries may have been lost since it last
-cleared the flag. Drops, MBIST and ``rst_n`` set it, and only the host
-clears it. The events are given in the next table.
+cleared the flag. Drops, MBIST, ``rst_n`` and a served commit that
+``reg_rst_n`` cuts set it, and only the host clears it. The events are given
+in the next table.
 
 =====================================================  ============================================
 Event                                                  ``lost``
@@ -310,11 +313,16 @@ Write of ``DOWNLOAD_STATUS`` with bit 9 clear          unchanged
 Valid commit                                           unchanged
 Read of any register                                   unchanged
 Write of ``TABLE_POINTER`` or another register         unchanged
-``reg_rst_n`` alone (section 6.2)                      unchanged
+Served commit cut by ``reg_rst_n`` (section 6.2)       set
+Commit cut by ``reg_rst_n`` before it is served        unchanged
+``reg_rst_n`` with no access in progress               unchanged
 =====================================================  ============================================
 
 A set and a clear in the same cycle leave the flag set, so a clear written
-while MBIST runs has no effect.
+while MBIST runs has no effect. A commit is served when the clk domain takes
+it into the buffer or drops it. A commit whose ``reg_ack`` rose less than
+about one period of ``clk`` before ``reg_rst_n`` was asserted also sets the
+flag, and one whose ``reg_ack`` rose up to two periods before can set it.
 
 The flag is set no later than one cycle of ``clk`` after the bridge takes a
 dropped commit, so every read acknowledged after that commit's acknowledge
@@ -327,9 +335,18 @@ writes.
 After ``rst_n`` the flag reads 1, which gives ``DOWNLOAD_STATUS`` its reset
 value of 0x00000200, and the pointer selects entry 0 of the lattice, which
 is in range. A commit in the first access after the reset therefore goes to
-that entry and is valid. After ``reg_rst_n`` alone the pointer and the flag keep their values, so a
-commit in the first access after that reset is dropped, and sets the flag,
-if the pointer was out of range before the reset.
+that entry and is valid. After ``reg_rst_n`` alone the pointer keeps its
+value, so a commit in the first access after that reset is dropped, and sets
+the flag, if the pointer was out of range before the reset.
+
+The host repeats a commit that ``reg_rst_n`` cut (section 6.2). If the clk
+domain had served it, the repeat writes it a second time, and with
+``auto_increment`` set every later commit of the load lands one entry further
+on. The flag shows this, since the cut of a served commit sets it. A commit
+cut before it was served has not been written, and the repeat is its only
+write. Release 2.0 parts have no flag, so firmware for them must load the
+tables again, or write the pointer and the entries again, after any
+``reg_rst_n`` during a load.
 
 Firmware uses the flag for a table load as follows. Because only the host
 clears the flag, one read covers every commit of the load.
@@ -338,8 +355,8 @@ clears the flag, one read covers every commit of the load.
 2. Load the tables as several writes of ``TABLE_POINTER``, each followed by
    its commits.
 3. Read ``DOWNLOAD_STATUS`` once at the end. If ``lost`` reads 1, a commit
-   was dropped, or MBIST or ``rst_n`` came after the clear, and the load is
-   repeated from step 1.
+   was dropped, ``reg_rst_n`` cut a served commit, or MBIST or ``rst_n``
+   came after the clear, and the load is repeated from step 1.
 
 The flag records only what happens after the clear. A clear that is pending
 when ``rst_n`` is asserted is served after the reset (section 6.1) and
@@ -381,6 +398,9 @@ Clear of ``lost`` pending when ``rst_n`` is asserted    served after the reset, 
 Commit in the first access after ``rst_n``              goes to lattice entry 0 and is valid
 Commit in the first access after ``reg_rst_n`` alone    uses the pointer as it was, and a drop sets
                                                         ``lost``
+Commit cut by ``reg_rst_n``                             repeated by the host. If it was served, it
+                                                        is written twice and sets ``lost``, and
+                                                        otherwise the repeat is its only write
 ======================================================  ============================================
 
 4.6 Frame and line counts
@@ -526,10 +546,13 @@ An assertion of ``rst_n`` alone:
 - closes every SRAM clock gate outside test mode (section 7);
 - does not disturb the register port handshake. An access already
   acknowledged stays acknowledged, with ``reg_ack`` high until ``reg_req``
-  falls, and is not repeated. An access requested but not yet acknowledged is
-  served once the clk domain has left reset and then acknowledged. It is
-  served against the reset registers, and it may also have taken effect once
-  before the reset.
+  falls, and is not repeated. An access that the clk domain served before the
+  reset can still be acknowledged at the first three rising edges of
+  ``reg_clk`` at or after the assertion, with the read data that it served
+  (section 6.3). An access requested but not acknowledged by then is dropped
+  on the reg_clk side, issued again once the clk domain has left reset, and
+  then served and acknowledged. It is served against the reset registers, and
+  it may also have taken effect once before the reset.
 
 6.2 Reset of the reg_clk domain
 -------------------------------
@@ -540,11 +563,17 @@ synchronizer, so the reg_clk domain leaves reset at the third rising edge of
 while ``reg_rst_n`` is low and until that edge. An assertion of
 ``reg_rst_n`` alone:
 
-- lowers ``reg_ack`` and abandons an access in progress, which is never
-  acknowledged and may or may not have taken effect, so the host repeats it;
+- lowers ``reg_ack`` at the first rising edge of ``reg_clk`` after the
+  assertion. A ``reg_ack`` that rose before the assertion is still sampled
+  high at that edge, and its access is acknowledged. Any other access in
+  progress is abandoned and never acknowledged, and the host repeats it.
+  Such an access has taken effect if the clk domain served it, and a served
+  commit then sets the flag ``lost`` (section 4.4). An access that was not
+  served has not taken effect;
 - leaves the registers, tables, pixel stream and MBIST untouched. The table
-  pointer and the flag ``lost`` keep their values, so a commit in the first
-  access after the reset that the range check drops sets the flag.
+  pointer keeps its value, and so does the flag ``lost`` unless the reset cut
+  a served commit. A commit in the first access after the reset that the
+  range check drops sets the flag.
 
 6.3 Minimum lengths
 -------------------
@@ -553,7 +582,18 @@ Each reset must stay asserted for at least three ``reg_clk`` periods
 (15 ns), whether it is asserted alone or with the other. That is long enough
 for the other domain's two-flop synchronizer to see it, so the bridge
 abandons the access in flight on both sides. ``reg_ack`` never rises while
-either domain is in reset.
+the reg_clk domain is in reset.
+
+After ``rst_n`` is asserted, ``reg_ack`` can still rise at the first three
+rising edges of ``reg_clk`` at or after the assertion, but only for an access
+that the clk domain served before its reset, and then with the read data that
+it served. From the fourth edge no ``reg_ack`` rises until the clk domain has
+left reset. In release 2.0 the clk domain's reset reaches the reg_clk side of
+the handshake between edges of ``reg_clk``. An assertion of ``rst_n`` near the
+edge at which ``reg_ack`` rises can then raise ``reg_ack`` with ``reg_rdata``
+holding the previous word or a mix of two words, or let ``reg_ack`` settle
+late. On release 2.0 parts a read acknowledged within one period of
+``reg_clk`` of an assertion of ``rst_n`` must not be trusted.
 
 The minimum in ``clk`` cycles depends on the grade, as the next table gives.
 

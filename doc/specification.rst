@@ -319,17 +319,24 @@ qualifies them is high, so they cross without synchronizers.
 
 On the reg_clk side a request is issued when ``reg_req`` is high, the
 access's done flag is clear, the clk domain is out of reset, and the
-synchronized acknowledge is low. The clk domain's reset reaches this side
-through a reset synchronizer of its own, which asserts at once and releases
-after two ``reg_clk`` edges, so no acknowledge can rise once the clk domain is
-in reset. The
-side latches the address and data, raises the request level, and waits for
-the synchronized acknowledge. It then takes the read data, sets the done flag,
-raises ``reg_ack``, and lowers the request level. The done flag and
-``reg_ack`` clear once ``reg_req`` is low. If the clk domain enters reset
-while the request level is high, the request is abandoned and issued again
-once the clk domain is out of reset. The done flag is reset only by the
-reg_clk domain's own reset, so an acknowledged access is never repeated.
+synchronized acknowledge is low. The side latches the address and data,
+raises the request level, and waits for the synchronized acknowledge. It then
+takes the read data, sets the done flag, raises ``reg_ack``, and lowers the
+request level. The done flag and ``reg_ack`` clear once ``reg_req`` is low.
+The done flag is reset only by the reg_clk domain's own reset, so an
+acknowledged access is never repeated.
+
+On the reg_clk side the clk domain's synchronized reset passes a plain
+two-flop synchronizer, which asserts and releases at edges of ``reg_clk``. It
+therefore reaches the issue and take terms, the request and ``reg_ack`` flops
+and the enables of the read-data and capture clock gates only at an edge of
+``reg_clk``. An acknowledge taken before the synchronizer passes the reset on
+belongs to an access that the clk domain served before its reset, and carries
+the data that it served. A request level that is still high when the
+synchronizer passes the reset on is abandoned, and issued again once the clk
+domain is out of reset (interface document, section 6.3). Release 2.0 takes
+the clk domain's reset through a reset synchronizer that asserts at once, so
+the reset reaches issue and take between edges of ``reg_clk``.
 
 On the clk side a rising edge of the synchronized request starts the access.
 The edge detector's previous value resets to one, so a request level that was
@@ -502,20 +509,32 @@ takes it at the serving edge like every other register.
 
 From release 2.1 the register file holds the flag ``lost`` at bit 9 of
 ``DOWNLOAD_STATUS``, and the ID's version reads 3 (interface document,
-sections 4.2 and 4.4). The flag is one register in the clk domain. Its terms
-are given in the next table.
+sections 4.2 and 4.4). The flag is one register in the clk domain, beside a
+two-flop synchronizer of the reg_clk domain's reset and a copy of the
+bridge's acknowledge level delayed by one cycle. Its terms are given in the
+next table.
 
 =====  ===================================================================
 Term   Condition
 =====  ===================================================================
 set    the synchronized ``rst_n`` is asserted, the MBIST controller's
-       ``running`` is high, or a commit is dropped
+       ``running`` is high, a commit is dropped, or a served commit is cut
 drop   the request is live, the held write bit is high, the held address
        is 0x04 (``TABLE_DATA_HIGH``) and the range check of the table
        pointer fails (interface document, section 4.3)
+cut    the acknowledge level or its delayed copy is high, the synchronized
+       reset of the reg_clk domain is asserted, the held write bit is high
+       and the held address is 0x04
 clear  the access is a write to 0x05 (``DOWNLOAD_STATUS``) with write
        data bit 9 high
 =====  ===================================================================
+
+The cut term marks a commit that the clk domain served and whose acknowledge
+the reg_clk domain's reset cut, which the host repeats (interface document,
+section 6.2). The delayed copy keeps the term high for one cycle more, so that
+the synchronized reset still finds it after the acknowledge has fallen. The
+held write bit and address stay steady until the next request, which is issued
+only after the acknowledge has fallen.
 
 The set term wins over the clear. The reset reaches the flag only through
 the set term, like the synchronous reset of every other register of the clk
@@ -1010,10 +1029,14 @@ release 1.2 at e88fb6c, release 1.1 at 156fd77 and release 1.0 at d0817d4.
 13 Release 2.1 ECO
 ==================
 
-Release 2.1 adds the flag ``lost`` and the ID's version 3 (section 5.7) as
-an ECO in the metal layers of release 2.0's routed top. The lanes, the
-ports, the pixel path with its latency of 14 cycles, MBIST, both outlines
-and every target of both grades are unchanged.
+Release 2.1 adds the flag ``lost`` and the ID's version 3 (section 5.7),
+and changes the register bridge at two resets. A commit that the clk domain
+served and that ``reg_rst_n`` cut sets the flag (section 5.7), and the
+reg_clk side takes the clk domain's reset through a plain two-flop
+synchronizer (section 5.2). The changes are made as an ECO in the metal
+layers of release 2.0's routed top. The lanes, the ports, the pixel path
+with its latency of 14 cycles, MBIST, both outlines and every target of both
+grades are unchanged.
 
 13.1 Frozen design and patches
 ------------------------------
@@ -1046,8 +1069,10 @@ M5 to M9, V4 to V8    those of release 2.0
 
 The router works on M1 to M4 with V1 to V3 alone, and holds every other
 wire as a special net. These layers lie within the top's metal-only set of
-section 8.3. A script lists the masks that changed, from the GDS files of
-both releases.
+section 8.3. A net that loses pins but is wired on M5 is not routed again.
+Only the vias and lower stubs that reached the lost pins are taken off, and
+its M4 run stays under the unchanged M5 as a dead end. A script lists the
+masks that changed, from the GDS files of both releases.
 
 13.3 Cells of the change
 ------------------------
@@ -1056,7 +1081,15 @@ The flag and its logic are built from spare cells of the top (section 8.3).
 The flag is a spare scan flop, already a sink of the top's clock tree, so
 the tree is unchanged. The set and clear terms, the flag's read term at bit
 9 and ID bit 8, which turns the version from 2 to 3, are made from spare
-gates and join the held read word of the bridge at its D pins. Every new path is timed at both
+gates and join the held read word of the bridge at its D pins. The
+commit-cut term takes three more spare scan flops, the two stages of the
+reg_clk reset's synchronizer and the held acknowledge, and four spare gates.
+The reg_clk side's synchronizer of the clk domain's reset is
+``u_bridge_host.u_core_ready`` itself. Its two flops keep their cells, their
+asynchronous resets are tied off to the tie cells beside them, and the first
+stage's D input moves from its tie to a copy of the clk domain's
+synchronized reset. The four new flops join the top's scan chains in metal,
+each ahead of a flop on its own clock leaf. Every new path is timed at both
 grades on the release 2.0 database before it is wired (design review, row
 D2).
 
