@@ -614,8 +614,8 @@ into a chain as well (section 5.2).
 ---------------
 
 Release 2.1 builds the flag ``lost`` and its commit-cut term (specification,
-section 5.7) from 23 spare cells of the top, in the groups ``registers``,
-``download`` and ``spine_1``, and leaves the lanes and the other 81 cells of
+section 5.7) from 22 spare cells of the top, in the groups ``registers``,
+``download`` and ``spine_1``, and leaves the lanes and the other 82 cells of
 the top's spare list as they were. The used spares are given in the next
 table by their function, with the nets that they drive, which the ``use``
 column of ``udine_lut_spares.txt`` gives for each cell.

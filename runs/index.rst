@@ -406,6 +406,15 @@ extracted parasitics. SRAM timing rests on the macro's typical-only view.
      - 0
      - 729.8
      - eco_2_1
+   * - Top 2.1 with the bridge mends: 22 spares, two reset pins tied off, 47 nets on M2 to M4 and one trimmed (941.176 / 833.333 ps)
+     - sign-off PASS, project's folder
+     - +4.9 / +37.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 729.8
+     - eco_2_1
 
 "n/r" marks a figure that the run did not record, and "." one that the stage
 does not give.

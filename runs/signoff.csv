@@ -119,15 +119,15 @@ udine_lut_eco2,core_area_um2,144427
 udine_lut_eco2,die_area_um2,146074
 udine_lut_eco2,excepted_endpoints,1260
 udine_lut_eco2,exceptions,12
-udine_lut_eco2,hold_slack_ns,0.009456
+udine_lut_eco2,hold_slack_ns,0.009437
 udine_lut_eco2,max_delays_ns,0.941176
 udine_lut_eco2,period_ns,0.941176
-udine_lut_eco2,power_mw,369.042
-udine_lut_eco2,setup_slack_ns,0.004933
-udine_lut_eco2,synth_cells,2440
+udine_lut_eco2,power_mw,369.043
+udine_lut_eco2,setup_slack_ns,0.004916
+udine_lut_eco2,synth_cells,2430
 udine_lut_eco2,throughput_gpixel_s,4.25
-udine_lut_eco2,timed_endpoints,11052
-udine_lut_eco2,wire_length_um,129858
+udine_lut_eco2,timed_endpoints,11072
+udine_lut_eco2,wire_length_um,129929
 udine_lut_eco2_1200,bench_latency_cycles,14
 udine_lut_eco2_1200,bench_mbist_cycles,2569
 udine_lut_eco2_1200,bench_pixels_per_cycle,4
@@ -138,12 +138,12 @@ udine_lut_eco2_1200,core_area_um2,144427
 udine_lut_eco2_1200,die_area_um2,146074
 udine_lut_eco2_1200,excepted_endpoints,1260
 udine_lut_eco2_1200,exceptions,12
-udine_lut_eco2_1200,hold_slack_ns,0.009456
+udine_lut_eco2_1200,hold_slack_ns,0.009437
 udine_lut_eco2_1200,max_delays_ns,0.941176
 udine_lut_eco2_1200,period_ns,0.833333
 udine_lut_eco2_1200,power_mw,384.12
-udine_lut_eco2_1200,setup_slack_ns,0.037286
-udine_lut_eco2_1200,synth_cells,2440
+udine_lut_eco2_1200,setup_slack_ns,0.037269
+udine_lut_eco2_1200,synth_cells,2430
 udine_lut_eco2_1200,throughput_gpixel_s,4.8
-udine_lut_eco2_1200,timed_endpoints,11052
-udine_lut_eco2_1200,wire_length_um,129858
+udine_lut_eco2_1200,timed_endpoints,11072
+udine_lut_eco2_1200,wire_length_um,129929

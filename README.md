@@ -22,36 +22,44 @@ in `doc/images/lut_lane_spares.png` and `doc/images/udine_lut_spares.png`.
 
 ## Status
 
-Release 2.1 is built and its two configurations pass in the project's
+Release 2.1 is built and all six configurations pass in the project's
 folder, but it is **not yet signed off**: the clean-clone `make signoff` at
 one commit and the `--release` runs of the six configurations have not been
 run. Release 2.1 is the block's first fix in the metal layers alone. The top
 gains the sticky flag `lost` at bit 9 of `DOWNLOAD_STATUS`, set while
-`rst_n` is asserted, while MBIST runs and by a commit that the range check
-drops, and cleared only by a write of one, and the ID reads 0x554C0310
-(interface, sections 4.2 to 4.5). The change is a patch in `eco/` that make
-applies to copies of release 2.0's RTL and benches, and the ECO stage
-(`flow/udine_lut_eco2`) joins 14 spare gates and one spare flop of release
-2.0's routed top through M1 to M4 and V1 to V3 alone. Release 2.0's base
-layers, its masks from V4 up and its lanes are reused unchanged
-(runs/eco_2_1.rst). The stage starts only once the rebuilt top's final DEF
-has release 2.0's SHA-256. In the project's folder `udine_lut_eco2` gave
-SIGNOFF PASS (31 passed) with 0 cells added, removed, moved or resized and 30
-nets rerouted, and `udine_lut_eco2_1200` SIGNOFF PASS (31 passed) as well;
-`signoff run --release` then passed on both in the project's folder. The ECO's picture
-below marks the used spares and the rerouted nets between the register-file
-group (left) and the download group (right); `make eco-picture` draws it
-from the ECO's final layout.
+`rst_n` is asserted, while MBIST runs, by a commit that the range check
+drops and by a served commit that `reg_rst_n` cuts, and cleared only by a
+write of one, and the ID reads 0x554C0310 (interface, sections 4.2 to 4.5).
+The register bridge is mended at both resets: the host's repeat of a commit
+that `reg_rst_n` cut after it was served now shows in `lost`, and the clk
+domain's reset reaches the reg_clk side of the handshake through a plain
+two-flop synchronizer, so no flop or clock-gate latch there samples it
+between edges (interface, sections 6.1 to 6.3). Release 2.0 parts keep both
+bridge hazards, and the interface says what their firmware must do.
+
+The change is a patch in `eco/` that make applies to copies of release
+2.0's RTL and benches, and the ECO stage (`flow/udine_lut_eco2`) joins 18
+spare gates and four spare flops of release 2.0's routed top, ties off the
+two resets of the bridge's synchronizer flops and trims the net that fed
+them, through M1 to M4 and V1 to V3 alone. Release 2.0's base layers, its
+masks from V4 up and its lanes are reused unchanged (runs/eco_2_1.rst). The
+stage starts only once the rebuilt top's final DEF has release 2.0's
+SHA-256. In the project's folder `udine_lut_eco2` and `udine_lut_eco2_1200`
+gave SIGNOFF PASS (31 passed each) with 0 cells added, removed, moved or
+resized and 48 nets rewired, and every own check passed on the ECO's top at
+both grades. The ECO's picture below marks the used spares and the rerouted
+nets between the register-file group (left) and the download and `spine_1`
+groups (right); `make eco-picture` draws it from the ECO's final layout.
 
 ![Release 2.1 ECO: used spares and rerouted nets](doc/images/udine_lut_eco2.png)
 
 The next table compares the sign-off runs of release 2.0's top with those
-of the ECO's top in the project's folder (runs/eco_2_1.rst, section 6).
+of the ECO's top in the project's folder (runs/eco_2_1.rst, section 7).
 
 | Grade | Setup at SS, 2.0 / 2.1 | Hold, 2.0 / 2.1 | Power at TT, 2.0 / 2.1 | Drop, 2.0 / 2.1 |
 |---|---|---|---|---|
-| 1.0625 GHz | +6.5 / +4.9 ps | +9.4 / +9.5 ps | 369.0 / 369.0 mW | 1.44% / 1.44% |
-| 1.2 GHz | +38.9 / +37.3 ps | +9.4 / +9.5 ps | 384.1 / 384.1 mW | 1.50% / 1.50% |
+| 1.0625 GHz | +6.5 / +4.9 ps | +9.4 / +9.4 ps | 369.0 / 369.0 mW | 1.44% / 1.44% |
+| 1.2 GHz | +38.9 / +37.3 ps | +9.4 / +9.4 ps | 384.1 / 384.1 mW | 1.50% / 1.50% |
 
 Release 2.0 (commit 74c6307) is **signed off** at both grades. From a
 clean clone of that commit, `make signoff` built both levels from the RTL
