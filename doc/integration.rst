@@ -245,10 +245,10 @@ next table.
 ==================================  ============  ==============================
 Layers                              Mask          Shapes that differ
 ==================================  ============  ==============================
-M1, V1                              new           89, 89
-M2, V2                              new           429, 205
-M3, V3                              new           476, 122
-M4                                  new           177
+M1, V1                              new           145, 145
+M2, V2                              new           693, 335
+M3, V3                              new           746, 180
+M4                                  new           260
 cell layers, V0                     release 2.0   0
 V4 to V8, M5 to M9                  release 2.0   0
 ==================================  ============  ==============================

@@ -429,45 +429,47 @@ patched copy (``eco_src``), the benches with coverage and mutants of both
 ECO configurations and the patched reset runs with their negative case. A
 step that fits the free processors starts at once, so the four bench runs
 lead the table and the short checks follow them. The next table gives the
-step times of one run on a clean clone of commit a75b7a5 with the step
-table of commit cfe405d and an empty HOME, on processors 0 to 7 while other
-simulations shared them. All 25 steps passed in 1,046 s of wall time.
+step times of one run of ``.ci/run`` on a clean clone of commit ea47798
+with an empty HOME, on processors 0 to 7 with nothing else running. All 25
+steps passed in about 1,013 s of wall time.
 
 =================  ==========  ======  ==========================================
 Step               Processors  Time    Waits for
 =================  ==========  ======  ==========================================
-lane_flow          4           55 s
-top_synth          3           12 s    lane_flow
+lane_flow          4           57 s
+top_synth          3           11 s    lane_flow
 eco_src            1           0 s
-top_bench          3           505 s
-eco_bench          3           501 s   eco_src
-eco_bench_941      3           517 s   eco_src
-lane_bench         3           478 s
+top_bench          3           521 s
+eco_bench          3           527 s   eco_src
+eco_bench_941      3           442 s   eco_src
+lane_bench         3           399 s
 lane_lock          1           8 s
-top_lock           1           7 s
+top_lock           1           8 s
 model              1           1 s
-grades             1           0 s
+grades             1           1 s
 grades_top         1           0 s
 grades_bad         1           0 s
-resets             1           70 s
-lane_early         1           557 s   lane_flow
-lane_early_941     1           577 s   lane_flow
-resets_bad         1           82 s
-resets_eco         1           91 s
-resets_eco_bad     1           104 s
-floorplan          1           3 s     top_synth
-spares             1           7 s     lane_flow
+resets             1           75 s
+lane_early         1           628 s   lane_flow
+lane_early_941     1           620 s   lane_flow
+resets_bad         1           73 s
+resets_eco         1           88 s
+resets_eco_bad     1           92 s
+floorplan          1           2 s     top_synth
+spares             1           5 s     lane_flow
 slvt               1           0 s     lane_flow
 sram_rule          1           6 s     lane_flow
-top_early          2           102 s   top_synth
-top_early_941      2           100 s   top_synth
+top_early          2           81 s   top_synth
+top_early_941      2           76 s   top_synth
 =================  ==========  ======  ==========================================
 
-The benches and the early runs of the lane set the time, about 8,100
-processor-seconds in all, so the run was within 4% of what eight processors
-allow and any new step adds almost its own time. CI keeps one reset run of
-each kind at 1.2 GHz on release 2.0's RTL and on the patched copy, with the
-negative cases; the whole sets at both grades run in ``make signoff``. A
+The benches and the early runs of the lane set the time, about 7,850
+processor-seconds in all, so the run was within about 3% of what eight
+processors allow and any new step adds almost its own time. CI keeps one
+reset run of each kind at 1.2 GHz on release 2.0's RTL and on the patched
+copy, with the negative cases, among them the cut commit left unflagged or
+flagged without its hold and the clk reset reaching the bridge at once; the
+whole sets at both grades run in ``make signoff``. A
 changed line of ``eco/rtl.patch`` stopped ``eco_src`` and both ECO bench
 steps, and the fault of ID version 2 applied to it failed ``eco_bench`` on
 the register run.

@@ -104,7 +104,7 @@ sign-off runs in the clean clone, which equal those of the project's folder.
 | 1.2 | e88fb6c | 1.2 GHz speed grade on the same layout, built at 833.333 ps; the clk period taken from each mode's grade; asynchronous and crossing bounds derived from the synchronizers; reset run at the fast grade; own checks at both grades; skew shares derived again |
 | 1.3 | 14cd300 | `FRAME_COUNT` and `LINE_LENGTH`, ID version 2, as an ECO on release 1.2's routed top; reset runs at both grades from random start states |
 | 2.0 | 74c6307 | respin of both levels: the counts in the RTL, MBIST strobe fix, spare cells at both levels, stronger lane grid, lane tree held to its skew shares with a stage check, hold rounds on the lane's inputs, reset runs during MBIST and across table commits |
-| 2.1 | not released | metal-only ECO on release 2.0's top: `lost` flag at `DOWNLOAD_STATUS[9]`, ID version 3, from 14 spare gates and one spare flop on M1 to M4; the lanes and every base layer as in release 2.0 |
+| 2.1 | not released | metal-only ECO on release 2.0's top: `lost` flag at `DOWNLOAD_STATUS[9]` (also set by a served commit that `reg_rst_n` cuts), ID version 3, and the clk reset into the register bridge through a plain two-flop synchronizer, from 18 spare gates and four spare flops on M1 to M4; the lanes and every base layer as in release 2.0 |
 
 A part tells its release by the ID: 0x554C0110 on releases 1.0 to 1.2,
 0x554C0210 on releases 1.3 and 2.0, whose parts are told apart by the
