@@ -498,10 +498,13 @@ and hold by 9.4 ps, March C- took 2,569 cycles, and the drop model gave
 patched reset runs 66 of 66, both at both grades, and leakage at SS is
 2.372 mW a lane and 9.524 mW in all.
 
-The sign-off DRC ran on 304 of the die's 1,520 windows in both ECO runs.
-How much of this layout's new wiring those windows hold was not measured,
-so part of it was not checked by the deck. ``routing`` checked every net's
-connectivity and the LEF's rules on all of it.
+The sign-off DRC ran on 304 of the die's 1,520 windows in both ECO runs,
+and the first of them lie over the ECO's area. Taking each window's extent
+from its M1 to M4 and via shapes, those windows hold all of the shapes that
+the ECO changed in the top cell: 14.4 um2 of the XOR of both releases'
+merged M1 to M4 and V1 to V3, measured by a scratch klayout script that is
+not part of the project. ``routing`` checked every net's connectivity and
+the LEF's rules as well.
 
 8 Attempts and open items
 =========================
