@@ -529,8 +529,11 @@ worst. The first ``lost_cut`` run of the main bench started the cut in a
 fork, which the coverage build of the bench could not compile; the cut now
 comes from a process of its own.
 
-Release 2.1 is not signed off: the clean-clone ``make signoff`` at one
-commit and the ``--release`` runs of the six configurations have not been
+In the project's folder, ``signoff run --release`` on the same layout gave
+SIGNOFF PASS with 32 checks passed on ``udine_lut_eco2`` and on
+``udine_lut_eco2_1200``, after the records above were committed. Release
+2.1 is still not signed off: the clean-clone ``make signoff`` at one commit
+and the ``--release`` runs of the six configurations from it have not been
 run. The flag follows MBIST's running bit, so commits lost while
 ``mbist_mode`` stays high after the test has ended are not recorded
 (interface, section 4.4). A commit whose ``reg_ack`` rose one or two clk

@@ -46,8 +46,9 @@ masks from V4 up and its lanes are reused unchanged (runs/eco_2_1.rst). The
 stage starts only once the rebuilt top's final DEF has release 2.0's
 SHA-256. In the project's folder `udine_lut_eco2` and `udine_lut_eco2_1200`
 gave SIGNOFF PASS (31 passed each) with 0 cells added, removed, moved or
-resized and 48 nets rewired, and every own check passed on the ECO's top at
-both grades. The ECO's picture below marks the used spares and the rerouted
+resized and 48 nets rewired, every own check passed on the ECO's top at
+both grades, and `signoff run --release` then passed on both in the
+project's folder (32 passed each). The ECO's picture below marks the used spares and the rerouted
 nets between the register-file group (left) and the download and `spine_1`
 groups (right); `make eco-picture` draws it from the ECO's final layout.
 
